@@ -1,0 +1,518 @@
+=========================================
+Dingo-Laysan demapper: specification
+=========================================
+
+1 Design
+========
+
+Dingo-Laysan is the demapping direction of a four-client CPRI-over-OTN
+transparent mapper. It takes the FEC-corrected OTU2 stream at 80 bits per
+cycle and 133.865 MHz, finds the frame at any bit offset, descrambles it,
+reads the ODU2 overhead and demultiplexes four AMP-mapped ODU1
+tributaries. Each tributary feeds one client partition, which frames its
+ODU1, decodes the GMP justification and the far mapper's per-frame
+timestamp, buffers the CPRI option 3 line bits (2457.6 Mbit/s) in SRAM and
+plays them out as gapped 40-bit words. A digital PLL paces the words and
+drives a 32-bit frequency word to the client's external synthesizer.
+
+The block is built in IHP SG13G2 on a long-life grade (20 years outdoor).
+The loop integrator and the frequency word are triplicated with voting,
+and the rest is left unhardened, following the selective hardening of
+Restrepo Calle, "Co-diseño de sistemas hardware/software tolerantes a
+fallos inducidos por radiación", chapter 3.
+
+The ports and registers are given in the interface document. This
+document gives the formats, the function, the timing relations and the
+floorplan.
+
+2 Levels, clocks and modes
+==========================
+
+2.1 Levels
+----------
+
+The design has two levels. ``client_partition`` is hardened once and
+placed four times, as ``u_client0`` to ``u_client3`` from west to east.
+The top ``demapper`` holds the line side, the register file, network
+time and the reset synchronizers.
+
+2.2 Clocks
+----------
+
+The clocks are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source and relation
+   * - ``clk_core``
+     - 7.470 ns
+     - port at the southwest corner, OTU2 rate divided by 80
+   * - ``clk_axi``
+     - 14.940 ns
+     - port on the south edge, ``clk_core`` divided by 2 in the chip's clock generator, rising edges on ``clk_core`` rising edges
+   * - ``clk_tref``
+     - 8.000 ns
+     - port on the south edge, asynchronous to both
+
+The AXI master outside is clocked by the same ``clk_axi``, so the divided
+clock's phase is the same on both sides of the interface. Inside the
+block the ``clk_axi`` tree is built to the insertion delay of the
+``clk_core`` tree, and paths between the two clocks are timed as
+synchronous paths. The chip must deliver the two clocks to the pins with
+at most 0.15 ns of skew of either sign. The SDC adds that skew to the
+setup and hold uncertainty between the two clocks.
+
+2.3 Modes
+---------
+
+The ``func`` mode runs the clocks above with ``scan_mode`` and
+``scan_en`` at 0. The ``shift`` mode runs every clock at 25 MHz (40 ns)
+with ``scan_mode`` and ``scan_en`` at 1.
+
+3 Line formats
+==============
+
+3.1 OTU2 frame
+--------------
+
+The OTU2 frame has 4 rows of 4080 byte columns, sent row by row from
+column 1, most significant bit first. On ``otu_data`` bit 79 is the
+earliest bit of a cycle and byte k of the word is bits 79-8k down to
+72-8k. A frame is 130,560 bits, exactly 1632 words, so its bit offset in
+the word is the same in every frame. The frame may start at any of the 80
+offsets.
+
+The frame's fields are listed below. Rows and columns count from 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - place
+     - use
+   * - FAS
+     - row 1, columns 1 to 6
+     - F6 F6 F6 28 28 28, not scrambled
+   * - MFAS
+     - row 1, column 7
+     - frame count modulo 256
+   * - OTU and ODU overhead
+     - row 1 columns 8 to 14, rows 2 to 4 columns 1 to 14
+     - ignored
+   * - OPU2 overhead
+     - columns 15 and 16
+     - AMP justification control (3.3)
+   * - OPU2 payload
+     - columns 17 to 3824
+     - four tributary slots (3.3)
+   * - FEC
+     - columns 3825 to 4080
+     - ignored (already corrected)
+
+3.2 Scrambling
+--------------
+
+Every bit of the frame except the FAS bytes is scrambled by a
+frame-synchronous scrambler of generator polynomial
+1 + x + x\ :sup:`3` + x\ :sup:`12` + x\ :sup:`16`. It is a shift register
+``s[15:0]`` set to 16'hFFFF at the first bit of the MFAS byte. For each
+bit in order, the data bit is XORed with ``s[15]``, and the register then
+becomes ``{s[14:0], s[15] ^ s[11] ^ s[2] ^ s[0]}``. Descrambling is the
+same operation.
+
+3.3 AMP multiplexing of ODU1 into OPU2
+--------------------------------------
+
+Tributary slot t (0 to 3) carries the ODU1 of client t. It holds payload
+columns 17 + 4k + t (k = 0 to 951) in every row, which is 3808 bytes a
+frame. Justification for slot t is signalled in the frames whose MFAS
+satisfies MFAS mod 4 = t, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - place
+     - content
+   * - JC
+     - column 16, rows 1 to 3
+     - bits 1 and 0 of each byte, taken by majority of the three
+   * - NJO
+     - column 16, row 4
+     - negative justification opportunity
+   * - PJO
+     - row 4, column 17 + t
+     - positive justification opportunity (the slot's first byte of row 4)
+
+The JC values are listed below. The value 2'b10 is never sent and is
+taken as 2'b00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - JC
+     - NJO
+     - PJO
+   * - 2'b00
+     - stuff
+     - data
+   * - 2'b01
+     - data
+     - data
+   * - 2'b11
+     - stuff
+     - stuff
+
+The ODU1 bytes of a slot are delivered in order. A 10-byte word holds
+two or three bytes of each slot, so each partition receives up to three
+bytes a cycle on ``trib_data``. While the top is out of frame it sends
+no bytes. A frame whose MFAS is not the previous one plus 1 takes no
+justification for any slot (it sets ``mfas_error``), and its NJO is
+taken as stuff and its PJO as data.
+
+3.4 ODU1 frame and GMP mapping
+------------------------------
+
+The ODU1 frame has 4 rows of 3824 byte columns (no FEC), 15,296 bytes,
+sent row by row. Its fields are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - place
+     - content
+   * - FAS
+     - row 1, columns 1 to 6
+     - F6 F6 F6 28 28 28
+   * - MFAS
+     - row 1, column 7
+     - frame count modulo 256
+   * - timestamp
+     - row 3, columns 10 to 13
+     - 32 bits, most significant byte first (3.5)
+   * - timestamp check
+     - row 3, column 14
+     - CRC-8 of the four timestamp bytes
+   * - JC1, JC2, JC3
+     - column 16, rows 1 to 3
+     - JC1 = Cm[13:6] in bits 7:0, JC2 = Cm[5:0] in bits 7:2, JC3 = CRC-8 of JC1 and JC2
+   * - JC4, JC5
+     - column 15, rows 1 and 2
+     - JC4 = CnD in bits 4:0, JC5 = CRC-8 of JC4
+   * - other overhead
+     - columns 1 to 16 elsewhere
+     - ignored
+   * - OPU1 payload
+     - columns 17 to 3824
+     - 15,232 bytes, numbered j = 1 to 15,232 in order
+
+Every CRC-8 has the polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1, starts
+at 0, takes the bytes in order, most significant bit first, and is not
+inverted.
+
+The Cm in frame i gives the number of client data bytes in the payload
+of frame i + 1. Payload byte j carries client data when
+(j x Cm) mod 15232 < Cm, and is stuff otherwise. The client bits are the
+data bytes in order, most significant bit first. A frame whose JC3 check
+fails keeps the previous Cm and sets ``gmp_crc_error``. CnD counts the
+client bits of the next frame beyond 8 x Cm, for the synthesizer's
+information only, and is reported in ``GMP``. The nominal Cm is 15,044,
+and a far mapper within 100 ppm sends 15,042 to 15,046.
+
+ODU1 frame alignment looks for the 48-bit FAS in the byte stream. Two FAS
+15,296 bytes apart give ``frame_lock``. Five frames in a row with an
+errored FAS drop it and set ``frame_lost``. Only frames in lock deliver
+client bits.
+
+3.5 Timestamps and network time
+-------------------------------
+
+Network time is counted in units of 1/16 ns modulo 2\ :sup:`27` (8.388608
+ms). A timestamp carries in bits 26:0 the network time at which the
+timestamped client bit entered the far mapper. Bit 31 set marks the
+timestamp as present, and bits 30:27 are 0. The timestamped bit is the
+first client data bit in the payload of the same ODU1 frame. A timestamp
+that is absent, or whose CRC fails, is missing and sets
+``timestamp_missing``.
+
+The time reference runs at 125 MHz, so one ``clk_tref`` cycle is 8 ns,
+and a ``tref_sync`` pulse marks network time 0 modulo 2\ :sup:`27` units.
+The chip sends the pulse once in 2\ :sup:`20` ``clk_tref`` cycles, and the
+block takes any pulse as an epoch.
+
+4 Network time
+==============
+
+4.1 Crossing
+------------
+
+The ``clk_tref`` domain holds only three registers: a free-running 20-bit
+Gray count of reference cycles, the count captured at each ``tref_sync``
+pulse (held until the next pulse), and a toggle that flips at each pulse.
+The Gray count and the toggle cross to ``clk_core`` through two-stage
+synchronizers. The captured count is read on the core side only after
+the synchronized toggle has changed, when it has been stable for at least
+two reference cycles. Network time in the core is the decoded current
+count less the captured count, modulo 2\ :sup:`20`, in 8 ns units. The
+epoch and the count therefore come from one reference edge, and a skewed
+capture of the toggle and the count cannot give an 8 ns error.
+
+4.2 Validity
+------------
+
+Because the core period (7.470 ns) is only 0.53 ns shorter than the
+reference period, a skew between the Gray bits' paths can make the
+synchronized count step by two in one core cycle. Steps of 0, 1 and 2 are
+therefore accepted. Time becomes invalid on any other step, on a reset of
+the ``clk_tref`` domain (seen through a synchronizer), when the count has
+not moved for 16 core cycles, and on a core reset. It becomes valid again
+at the next epoch. The arrival skew of the Gray bits, capture-clock skew
+included, is held below 2 ns by a ``set_max_delay`` in the SDC.
+
+4.3 Distribution
+----------------
+
+One ``time_count`` bus with ``time_valid`` runs to all four partitions
+through the same number of registers. The time seen at a partition's
+phase detector therefore lags network time by the same amount in every
+partition. The value that a detector uses in a cycle was sampled by the first
+synchronizer stage five core cycles before the edge that starts that
+cycle (second stage, decode register, two link registers and the
+partition's input register). A sampled count is on average half a
+reference cycle old. The lag is therefore 5 x 7.470 + 4 = 41.35 ns, and
+the detector adds it to its local time in 1/16 ns units
+(``TIME_LAG`` = 662). The detector's local time is that of the clock edge
+that starts its cycle.
+
+5 Top level
+===========
+
+5.1 Frame aligner
+-----------------
+
+The aligner keeps the previous and the current word (160 bits) and
+compares the FAS at all 80 offsets in every cycle. Out of frame it takes
+the first offset that matches and checks the FAS one frame (1632 cycles)
+later at the same offset. A second match enters the in-frame state, and
+a miss returns to the search. In frame, five errored frames in a row
+return to the search and set ``frame_lost``. The aligned word is taken
+from the 160-bit window with a barrel shift, so part of each aligned word
+is held for one cycle.
+
+5.2 Descrambler, overhead and demultiplexer
+-------------------------------------------
+
+The descrambler applies 3.2 to the aligned words, 80 bits a cycle. The
+overhead unit counts rows and columns, checks the MFAS and takes the JC
+majority of each slot's frame. The demultiplexer sends each slot's bytes,
+less stuffed opportunities, to its partition.
+
+5.3 Register file
+-----------------
+
+The AXI slave sits on ``clk_axi`` beside the AXI pins. Each access is
+carried to ``clk_core`` as one pulse of exactly one core cycle on a
+narrow pipelined register bus, which runs along the strip to the global
+bank and the four client banks. Each client bank sits under its
+partition and is wired to its ``cfg_`` and ``sts_`` pins. The sticky bits
+and counters live in the banks.
+
+6 Client partition
+==================
+
+6.1 Data path
+-------------
+
+The ODU1 framer aligns the byte stream and extracts the overhead and the
+timestamp. The GMP decoder marks the data positions from Cm and passes
+the client bits, at most 24 a cycle, to the write packer, which packs them
+into 128-bit buffer words, the first bit in bit 127. The elastic buffer is
+256 words of 128 bits, four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind one
+wrapper that share one address. Port A writes and port B reads, both on
+``clk_core``. Word bits 127:96 are in SRAM 0, and so on down. The read
+gearbox turns buffer words into 40-bit client words, one at each NCO
+wrap.
+
+6.2 Latency
+-----------
+
+The fixed latencies are budgeted as listed below. Every signal that
+crosses the partition boundary is launched and captured by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - definition
+     - top stages
+     - partition stages
+     - limit
+   * - input latency
+     - from the cycle in which the word's last client bit is on ``otu_data`` to the ``A_CLK`` edge that writes the word
+     - 8
+     - 6
+     - 14 cycles
+   * - output latency
+     - from the ``B_CLK`` edge that reads a word to the cycle in which its first 40-bit word is at the client port
+     - 0
+     - 6
+     - 6 cycles
+
+The aligner holds part of each word for one cycle, so the top's stages
+are counted from the oldest bit of an aligned word. The time a word waits
+in the packer while it fills is not latency. The output latency includes
+the transport from the SRAM pin registers to the gearbox. The gearbox
+reads ahead, so that a word is read before the NCO needs its first bit.
+
+6.3 SRAM read path
+------------------
+
+The read access is 5.25 to 5.55 ns at the slow corner before derates,
+which leaves about 1.0 ns of the period. The read data is captured by
+registers at the ``B_DOUT`` pins with no logic between, and the SRAM
+address and enables come from registers. The SRAM enables are held off
+while ``scan_mode`` is high, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+6.4 Phase detector
+------------------
+
+The programmed delay D (``DELAY``, in ns) is the only setpoint. It is the
+end-to-end delay from the far mapper's input to the NCO phase of the
+client bit, link delay included. For each good timestamp the detector
+computes the phase error
+
+   e = L - ts - D
+
+in 1/16 ns, modulo 2\ :sup:`27` and taken as signed. ts is the timestamp.
+L is the local time at which the NCO phase reaches the timestamped bit,
+computed as the partition's time plus ``TIME_LAG`` plus the bits between
+the NCO's present phase and the bit, at the nominal bit period of
+0.40690 ns (1/2.4576 GHz). The bench measures the same error from the
+ports, with the phase of interface section 2.2 and the true network time
+of the core clock edges.
+
+6.5 Loop filter and NCO
+-----------------------
+
+The loop filter is proportional and integral. At each phase detector
+output e, the integrator ``I`` (``LOOP_WIDTH`` bits, signed, 24 planned)
+adds e shifted left by ``ki_shift`` and saturates. The frequency word is
+
+   F = NOMINAL_FREQ + I + (e << kp_shift)
+
+where e is saturated to 16 bits and the proportional term holds until the
+next update, so F is held between updates. A late phase (e > 0) raises F
+and so brings the following bits earlier. The NCO adds F to its
+32-bit accumulator in every cycle, and each wrap sends one word. The
+accumulator and the wrap close in one cycle, and the wrap steers the
+gearbox in the same cycle.
+
+The loop is locked (``loop_locked``) after four timestamps in a row with
+|e| below 4 ns, and leaves lock after four in a row above 16 ns. With
+``loop_enable`` at 0 the frequency word stays at ``NOMINAL_FREQ``.
+
+6.6 Buffer control, holdover and recentering
+--------------------------------------------
+
+The fill is the number of buffer words written and not yet read. The
+fill target is (D - T) x 2.4576 / 128 words, where T is the transit of the
+good timestamps, the local arrival time of the timestamped bit at the
+write packer less its timestamp. The fill window is the target plus or
+minus ``FILL_WINDOW``. The reader never reads the word being written in
+the same cycle. When the fill is below 2 words the gearbox sends the
+replacement word 40'hAAAAAAAAAA instead of a client word and sets
+``replacement_sent``. When the fill would reach 255 the writer drops the
+word.
+
+The client starts when ``enable`` is set. After two good timestamps the
+read position is placed, to one bit, where the timestamped bit leaves at
+ts + D, and only then does the loop run. The loop holds over on loss of
+the ODU1 frame, on a missing timestamp and while time is invalid. In
+holdover the integrator and the frequency word are frozen and reads go
+on. When the fill leaves its window, ``fill_alarm`` is raised. Holdover
+ends after two good timestamps in a row. If the fill left its window
+during the holdover, the read position is then placed again as at start
+(recentering). Otherwise the loop resumes from the present read
+position, so a short holdover costs no client data.
+
+6.7 Triplicated loop state
+--------------------------
+
+The integrator and the frequency word each have three copies. In every
+cycle the bitwise majority of the three feeds the datapath and is written
+back into all three, so an upset in one copy is corrected in the next
+cycle. Each copy has its own reset synchronizer and reset net, so one
+upset in a reset path clears at most one copy. Any disagreement between
+the copies in a cycle gives a one-cycle pulse on
+``sts_integrator_disagree`` or ``sts_frequency_disagree``. ``INJECT``
+inverts one bit of one copy for test. The copies are kept through
+synthesis and counted in the final netlist, and the three copies of each
+bit are placed at least 10 um apart.
+
+7 Floorplan
+===========
+
+The floorplan is sized from the first synthesis at 52% partition
+utilization. Utilization is the placed standard-cell area over the core
+area less the SRAMs and their halos.
+
+The partition's four SRAMs stand in one column against its west edge.
+From south to north, ``SRAM0`` and ``SRAM1`` are in R0 with their pins
+facing south, then ``SRAM2`` and ``SRAM3`` in MX with their pins facing
+north. Each pin edge faces a band or a 70 um channel of standard-cell rows
+that holds only that SRAM's pin registers. The south band holds the
+framer, the GMP decoder and the write packer next to the input pins. The
+north band holds the output registers next to the client pins. The east
+band holds the PLL, the NCO and the read gearbox.
+
+The four partitions sit in a row along the top's north edge, 30 um apart,
+20 um from the west and east edges and 30 um from the north edge, in an
+outline of about 4:1. The top's logic sits in a strip along the south
+edge. The aligner, descrambler, overhead and demultiplexer sit at the
+strip's west end beside the line input. The AXI slave and network time
+sit near their south-edge pins. The client port buffers sit in rows in
+the north channel.
+
+8 Clock structure
+=================
+
+The core clock enters at the southwest corner. A trunk runs east on
+Metal5 to the strip's midpoint, and a balanced H-tree carries it to the
+four partition clock pins at the middle of each partition's south edge.
+Inside the partition a trunk on Metal4 and Metal5 runs to the leaf
+buffers, which drive at most 8 loads each. The trunks are routed on
+Metal4, Metal5 or TopMetal1 only, at twice the minimum width and spacing.
+Insertion delay is at most 5.1 ns at the slow corner aged, and the skew
+over every sink of ``clk_core``, the SRAM clock pins and the ``clk_axi``
+registers included, is at most 0.6 ns.
+
+9 Long-life grade
+=================
+
+A script reads the installed kit at build time and writes the grade that
+the SDC and the flow read. Its settings are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slow corner (``slow_1p08V_125C``, maximum RC)
+     - cells late 1.092 (5% OCV and 4% aging), early 0.95, nets 1.05 and 0.95
+   * - fast corner (``fast_1p32V_m40C``, minimum RC)
+     - unaged, cells and nets 1.05 and 0.95
+   * - checks
+     - setup and hold at the slow corner, hold at the fast corner
+   * - uncertainty
+     - setup 0.22 ns, hold 0.05 ns
+   * - maximum transition
+     - 0.6 ns on clock nets, 1.0 ns on data nets
+   * - trunk rule
+     - width and spacing of the technology LEF, doubled
+
+The static IR-drop limit of 2% is shared between the levels, 1.5% in the
+partition and 0.5% in the top.
