@@ -126,7 +126,9 @@ client's ``NOMINAL_FREQ`` register until the loop first updates it.
 The NCO phase at the clock edge that ends cycle c is the number of wraps
 in cycles up to c plus ``A/2^32`` after that edge. The phase of a client
 bit is the index of the wrap that sent its word plus its position in the
-word divided by 40 (bit 39 is position 0). These definitions set the phase
+word divided by 40 (bit 39 is position 0). Wraps are counted up to and
+including the word's own wrap, so bit 39 of a word reaches its phase
+within its wrap cycle. These definitions set the phase
 error of the specification, section 6.4.
 
 While a client is disabled or in reset, ``client<n>_valid`` is 0,

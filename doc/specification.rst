@@ -70,7 +70,10 @@ setup and hold uncertainty between the two clocks.
 
 The ``func`` mode runs the clocks above with ``scan_mode`` and
 ``scan_en`` at 0. The ``shift`` mode runs every clock at 25 MHz (40 ns)
-with ``scan_mode`` and ``scan_en`` at 1.
+with ``scan_mode`` and ``scan_en`` at 1, and the three resets held high.
+A capture cycle has ``scan_mode`` at 1 and ``scan_en`` at 0 and is timed
+as ``shift``. To leave test, ``scan_mode`` and ``scan_en`` are set to 0
+and all three resets are then asserted for their minimum lengths.
 
 3 Line formats
 ==============
@@ -83,7 +86,8 @@ column 1, most significant bit first. On ``otu_data`` bit 79 is the
 earliest bit of a cycle and byte k of the word is bits 79-8k down to
 72-8k. A frame is 130,560 bits, exactly 1632 words, so its bit offset in
 the word is the same in every frame. The frame may start at any of the 80
-offsets.
+offsets. The offset is the number of bits of a word that come before the
+frame's first bit, so the first FAS bit is at ``otu_data[79 - offset]``.
 
 The frame's fields are listed below. Rows and columns count from 1.
 
@@ -147,8 +151,8 @@ satisfies MFAS mod 4 = t, as listed below.
      - row 4, column 17 + t
      - positive justification opportunity (the slot's first byte of row 4)
 
-The JC values are listed below. The value 2'b10 is never sent and is
-taken as 2'b00.
+The majority is taken bit by bit. The JC values are listed below. The
+value 2'b10 is never sent and is taken as 2'b00.
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +170,14 @@ taken as 2'b00.
      - stuff
      - stuff
 
-The ODU1 bytes of a slot are delivered in order. A 10-byte word holds
+The ODU1 bytes of a slot are delivered in order. A data NJO comes ahead
+of the slot's row-4 bytes, and a stuffed PJO is dropped. A 10-byte word holds
 two or three bytes of each slot, so each partition receives up to three
 bytes a cycle on ``trib_data``. While the top is out of frame it sends
 no bytes. A frame whose MFAS is not the previous one plus 1 takes no
 justification for any slot (it sets ``mfas_error``), and its NJO is
-taken as stuff and its PJO as data.
+taken as stuff and its PJO as data. The first frame in frame is compared
+with the MFAS of the frame that gave the first FAS match.
 
 3.4 ODU1 frame and GMP mapping
 ------------------------------
@@ -215,11 +221,14 @@ at 0, takes the bytes in order, most significant bit first, and is not
 inverted.
 
 The Cm in frame i gives the number of client data bytes in the payload
-of frame i + 1. Payload byte j carries client data when
+of frame i + 1. Bits 1:0 of JC2 and bits 7:5 of JC4 are sent as 0 and are
+covered by the CRCs. The first frame after ODU1 lock takes its Cm from
+the frame whose FAS gave the lock, and a frame with no known Cm delivers
+no client bits. Payload byte j carries client data when
 (j x Cm) mod 15232 < Cm, and is stuff otherwise. The client bits are the
 data bytes in order, most significant bit first. A frame whose JC3 check
-fails keeps the previous Cm and sets ``gmp_crc_error``. CnD counts the
-client bits of the next frame beyond 8 x Cm, for the synthesizer's
+fails keeps the previous Cm and sets ``gmp_crc_error``. CnD (0 to 7) counts
+the client bits of the next frame beyond 8 x Cm, for the synthesizer's
 information only, and is reported in ``GMP``. The nominal Cm is 15,044,
 and a far mapper within 100 ppm sends 15,042 to 15,046.
 
@@ -235,7 +244,9 @@ Network time is counted in units of 1/16 ns modulo 2\ :sup:`27` (8.388608
 ms). A timestamp carries in bits 26:0 the network time at which the
 timestamped client bit entered the far mapper. Bit 31 set marks the
 timestamp as present, and bits 30:27 are 0. The timestamped bit is the
-first client data bit in the payload of the same ODU1 frame. A timestamp
+first client data bit in the payload of the same ODU1 frame, and its
+entry time is that of the bit's leading edge, rounded down to 1/16 ns.
+Bits 30:27 are ignored on receive. A timestamp
 that is absent, or whose CRC fails, is missing and sets
 ``timestamp_missing``.
 
@@ -362,8 +373,13 @@ crosses the partition boundary is launched and captured by a register.
      - 6
      - 6 cycles
 
-The aligner holds part of each word for one cycle, so the top's stages
-are counted from the oldest bit of an aligned word. The time a word waits
+A cycle c is numbered by the edge that ends it. The input latency is
+the number of the write edge less the number of the cycle in which the
+last bit is on ``otu_data``. The output latency is the number of the
+cycle whose client word holds the buffer word's first bit, less the
+number of the read edge. The aligner holds part of each word for one
+cycle, so the top's stages are counted from the oldest bit of an aligned
+word. The time a word waits
 in the packer while it fills is not latency. The output latency includes
 the transport from the SRAM pin registers to the gearbox. The gearbox
 reads ahead, so that a word is read before the NCO needs its first bit.
@@ -405,7 +421,9 @@ adds e shifted left by ``ki_shift`` and saturates. The frequency word is
    F = NOMINAL_FREQ + I + (e << kp_shift)
 
 where e is saturated to 16 bits and the proportional term holds until the
-next update, so F is held between updates. A late phase (e > 0) raises F
+next update, so F is held between updates. A write of ``NOMINAL_FREQ``
+reaches F at the next update while the loop runs, and in the next cycle
+while ``loop_enable`` is 0 or before the loop has first run. A late phase (e > 0) raises F
 and so brings the following bits earlier. The NCO adds F to its
 32-bit accumulator in every cycle, and each wrap sends one word. The
 accumulator and the wrap close in one cycle, and the wrap steers the
