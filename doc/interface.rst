@@ -542,6 +542,10 @@ between the pins and those registers.
      - out
      - 9
      - ``FILL``
+   * - ``sts_freq``
+     - out
+     - 32
+     - ``FREQ``, a copy of ``client_freq`` on the south edge
    * - ``sts_phase_error``
      - out
      - 16

@@ -176,8 +176,8 @@ two or three bytes of each slot, so each partition receives up to three
 bytes a cycle on ``trib_data``. While the top is out of frame it sends
 no bytes. A frame whose MFAS is not the previous one plus 1 takes no
 justification for any slot (it sets ``mfas_error``), and its NJO is
-taken as stuff and its PJO as data. The first frame in frame is compared
-with the MFAS of the frame that gave the first FAS match.
+taken as stuff and its PJO as data. The first frame in frame is not
+checked (5.2).
 
 3.4 ODU1 frame and GMP mapping
 ------------------------------
@@ -227,7 +227,8 @@ the frame whose FAS gave the lock, and a frame with no known Cm delivers
 no client bits. Payload byte j carries client data when
 (j x Cm) mod 15232 < Cm, and is stuff otherwise. The client bits are the
 data bytes in order, most significant bit first. A frame whose JC3 check
-fails keeps the previous Cm and sets ``gmp_crc_error``. CnD (0 to 7) counts
+fails keeps the previous Cm and sets ``gmp_crc_error``, and one whose JC5
+check fails keeps the previous CnD and sets it too. CnD (0 to 7) counts
 the client bits of the next frame beyond 8 x Cm, for the synthesizer's
 information only, and is reported in ``GMP``. The nominal Cm is 15,044,
 and a far mapper within 100 ppm sends 15,042 to 15,046.
@@ -281,7 +282,9 @@ synchronized count step by two in one core cycle. Steps of 0, 1 and 2 are
 therefore accepted. Time becomes invalid on any other step, on a reset of
 the ``clk_tref`` domain (seen through a synchronizer), when the count has
 not moved for 16 core cycles, and on a core reset. It becomes valid again
-at the next epoch. The arrival skew of the Gray bits, capture-clock skew
+at the next epoch. Time 0 is the ``clk_tref`` edge that samples
+``tref_sync`` high, and the epoch is applied three core cycles after the
+synchronized toggle changes. The arrival skew of the Gray bits, capture-clock skew
 included, is held below 2 ns by a ``set_max_delay`` in the SDC.
 
 4.3 Distribution
@@ -307,9 +310,12 @@ that starts its cycle.
 
 The aligner keeps the previous and the current word (160 bits) and
 compares the FAS at all 80 offsets in every cycle. Out of frame it takes
-the first offset that matches and checks the FAS one frame (1632 cycles)
+the lowest offset that matches and checks the FAS one frame (1632 cycles)
 later at the same offset. A second match enters the in-frame state, and
-a miss returns to the search. In frame, five errored frames in a row
+a miss returns to the search, which takes a new match from the next
+cycle. Only whole frames are delivered. The frame whose FAS confirms the
+lock is delivered from its first word, and the frame that carries the
+fifth errored FAS is not. In frame, five errored frames in a row
 return to the search and set ``frame_lost``. The aligned word is taken
 from the 160-bit window with a barrel shift, so part of each aligned word
 is held for one cycle.
@@ -319,7 +325,10 @@ is held for one cycle.
 
 The descrambler applies 3.2 to the aligned words, 80 bits a cycle. The
 overhead unit counts rows and columns, checks the MFAS and takes the JC
-majority of each slot's frame. The demultiplexer sends each slot's bytes,
+majority of each slot's frame. The first frame in frame is not checked.
+After a wrong MFAS the next frame is compared with the wrong value, so an
+isolated error sets ``mfas_error`` for two frames, and neither takes
+justification. The demultiplexer sends each slot's bytes,
 less stuffed opportunities, to its partition.
 
 5.3 Register file
@@ -330,7 +339,13 @@ carried to ``clk_core`` as one pulse of exactly one core cycle on a
 narrow pipelined register bus, which runs along the strip to the global
 bank and the four client banks. Each client bank sits under its
 partition and is wired to its ``cfg_`` and ``sts_`` pins. The sticky bits
-and counters live in the banks.
+and counters live in the banks. Any write to ``FAS_ERRORS`` clears it,
+whatever its data and strobes, and the ``INJECT`` fields are taken from
+the write data whatever their strobes. The AXI ready outputs rise at the
+fourth ``clk_axi`` edge that samples ``rst_axi_n`` high, and at the
+second ``clk_axi`` edge after the core side has left reset. An access cut
+off by a core reset answers SLVERR no earlier than the fourth cycle after
+it was accepted.
 
 6 Client partition
 ==================
@@ -351,8 +366,9 @@ wrap.
 6.2 Latency
 -----------
 
-The fixed latencies are budgeted as listed below. Every signal that
-crosses the partition boundary is launched and captured by a register.
+The fixed latencies are listed below with the register stages that the
+RTL uses, 13 cycles in and 5 out. Every signal that crosses the partition
+boundary is launched and captured by a register.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +380,13 @@ crosses the partition boundary is launched and captured by a register.
      - limit
    * - input latency
      - from the cycle in which the word's last client bit is on ``otu_data`` to the ``A_CLK`` edge that writes the word
-     - 8
+     - 7
      - 6
      - 14 cycles
    * - output latency
      - from the ``B_CLK`` edge that reads a word to the cycle in which its first 40-bit word is at the client port
      - 0
-     - 6
+     - 5
      - 6 cycles
 
 A cycle c is numbered by the edge that ends it. The input latency is
@@ -446,9 +462,22 @@ replacement word 40'hAAAAAAAAAA instead of a client word and sets
 ``replacement_sent``. When the fill would reach 255 the writer drops the
 word.
 
+Until the first placement every wrap sends the replacement word, so
+``replacement_sent`` is set at every start. While the fill is below 2
+words the read position stalls, so no client bit is skipped. A timestamp
+that has not arrived 8,192 cycles after the previous one is missing. The
+detector takes its snapshot when the read position comes within 80 bits
+of the timestamped bit, which keeps the extrapolation short. The transit
+is measured at the local time when the frame's first data byte enters the
+packer. The fill window is compared with the SRAM fill, which runs about
+three words below the bit-exact target because of the read-ahead.
+Clearing ``enable`` also clears the integrator.
+
 The client starts when ``enable`` is set. After two good timestamps the
 read position is placed, to one bit, where the timestamped bit leaves at
-ts + D, and only then does the loop run. The loop holds over on loss of
+ts + D, and only then does the loop run. The placement uses the second
+good timestamp, latches ``DELAY``, the fill target and the window, and
+is clamped so that the fill stays within 6 to 250 words. The loop holds over on loss of
 the ODU1 frame, on a missing timestamp and while time is invalid. In
 holdover the integrator and the frequency word are frozen and reads go
 on. When the fill leaves its window, ``fill_alarm`` is raised. Holdover

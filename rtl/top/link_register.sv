@@ -1,0 +1,23 @@
+// ============================================================================
+// link_register.sv
+// Pipeline register stage of a strip link
+// ============================================================================
+
+module link_register #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            q <= '0;
+        end else begin
+            q <= d;
+        end
+    end
+
+endmodule
