@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off entry points of the demapper
+# ============================================================================
+
+PYTHON  ?= /usr/bin/python3
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+LEVELS := client_partition demapper
+
+.PHONY: all test test-model test-function test-early test-flow cases \
+        partition top flow signoff handoff clean
+
+all: flow
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test: test-model test-function test-flow test-early
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# The bench, its mutants and the locked limits, for each level
+test-function:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	        --out build/signoff/$$level.function || exit 1; \
+	done
+
+# Through global placement of the partition, with the floorplan held to its targets
+test-flow:
+	$(MAKE) -C flow ci THREADS=$(THREADS)
+
+# Constraints and taps of each level before routing
+test-early:
+	$(MAKE) -C flow grade
+	$(SIGNOFF) run signoff/client_partition.toml --early build/client_partition/global_place.odb \
+	    --out build/signoff/client_partition.early
+	$(MAKE) -C flow top-synth THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/demapper.toml --early build/demapper/synth.v \
+	    --out build/signoff/demapper.early
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/generate_case.py --seed 1 --out tests/cases
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+partition:
+	$(MAKE) -C flow partition THREADS=$(THREADS)
+
+top:
+	$(MAKE) -C flow top THREADS=$(THREADS)
+
+flow: partition top
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+signoff: flow
+	$(SIGNOFF) run signoff/client_partition.toml
+	$(SIGNOFF) run signoff/demapper.toml
+
+handoff: flow
+	$(MAKE) -C flow handoff THREADS=$(THREADS)
+
+clean:
+	rm -rf build/client_partition build/demapper build/signoff build/grade
