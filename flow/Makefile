@@ -1,0 +1,366 @@
+# ============================================================================
+# Makefile
+# Physical flow of the partition and the top
+# ============================================================================
+
+ROOT    ?= ..
+THREADS ?= 4
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all grade partition top ci check clean clean-partition clean-top FORCE
+
+all: partition top
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM       := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF   := $(SRAM_VIEWS)/lef/$(SRAM).lef
+CELLS_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW  := $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Sign-off reads the platform's copies of the kit's cell views, so the flow
+# reads them too. The SRAM views come from the kit.
+VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELLS_SLOW) $(SRAM_SLOW)
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+PYROAD   := openroad -python -exit -threads $(THREADS)
+STAMP    := python3 $(ROOT)/flow/py/stamp.py
+
+# Root-relative names for the tools, which all run from the project's root.
+rel = $(patsubst $(ROOT)/%,%,$(1))
+
+# A stage's recipe line: run from the root, log, and show the log's tail on
+# failure.
+define run
+cd $(ROOT) && $(1) > $(call rel,$(2)) 2>&1 || (tail -40 $(call rel,$(2)); exit 1)
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+GRADE := $(ROOT)/build/grade/grade.tcl
+KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+grade: $(GRADE)
+
+$(ROOT)/build/grade/grade.stamp: FORCE
+	@$(STAMP) $@ $(ROOT)/scripts/grade.py $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
+
+$(GRADE): $(ROOT)/build/grade/grade.stamp
+	cd $(ROOT) && python3 scripts/grade.py --out build/grade
+
+# ----------------------------------------------------------------------------
+# Client partition
+# ----------------------------------------------------------------------------
+
+P := $(ROOT)/build/client_partition
+
+PARTITION_RTL    ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/partition/*.sv))
+PARTITION_SDC    := $(ROOT)/constraints/client_partition_func.sdc
+PARTITION_CHAINS := clk_core:0,1,2,3
+PARTITION_LAYERS := Metal2-Metal5
+PARTITION_PATHS  := {SRAM read} {*sram*/B_DOUT*} {NCO} {u_nco.*/D}
+
+# The smallest accepted loop width (20 bits) and the frequency word (32 bits).
+TMR_MIN_BITS := 52
+
+# Global placement spreads the cells over the free area at a little above the
+# 52% utilization, which leaves room for repair and the tree.
+PLACE_DENSITY := 0.60
+
+partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $(P)/client_partition.lef \
+           $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
+
+# Synthesis
+$(P)/synth.stamp: FORCE
+	@mkdir -p $(P)
+	@$(STAMP) $@ $(ROOT)/flow/tcl/synth.tcl $(ROOT)/flow/py/count_tmr.py $(PARTITION_RTL) $(CELLS_SLOW) $(SRAM_SLOW) \
+	    --value "top client_partition" --value "tmr $(TMR_MIN_BITS)"
+
+$(P)/synth.v: $(P)/synth.stamp
+	$(call run,env DESIGN=client_partition OUT=$(call rel,$(P)) LIB_SLOW=$(CELLS_SLOW) LIB_MACROS=$(SRAM_SLOW) \
+	    BLACKBOXES= RTL="$(call rel,$(PARTITION_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(P)/synth.log)
+	cd $(ROOT) && python3 flow/py/count_tmr.py $(call rel,$@) --min-bits $(TMR_MIN_BITS) --report $(call rel,$(P))/tmr.rpt
+
+# Scan replacement
+$(P)/scan.stamp: $(P)/synth.v FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(P)/synth.v $(VIEWS)
+
+$(P)/scan.odb: $(P)/scan.stamp
+	$(call run,env LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" \
+	    NETLIST=$(call rel,$(P))/synth.v DESIGN=client_partition OUT=$(call rel,$@) \
+	    $(PYROAD) flow/py/scan_replace.py,$(P)/scan.log)
+
+# Floorplan
+$(P)/floorplan.stamp: $(P)/scan.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/floorplan_partition.py $(P)/scan.odb
+
+$(P)/floorplan.odb: $(P)/floorplan.stamp
+	$(call run,env IN=$(call rel,$(P))/scan.odb OUT=$(call rel,$@) \
+	    SUMMARY=$(call rel,$(P))/floorplan.json $(PYROAD) flow/py/floorplan_partition.py,$(P)/floorplan.log)
+
+# Power grid
+$(P)/pdn.stamp: $(P)/floorplan.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/pdn_partition.tcl $(ROOT)/flow/tcl/open.tcl $(P)/floorplan.odb
+
+$(P)/pdn.odb: $(P)/pdn.stamp
+	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" IN=$(call rel,$(P))/floorplan.odb OUT=$(call rel,$@) \
+	    $(OPENROAD) flow/tcl/pdn_partition.tcl,$(P)/pdn.log)
+
+# Timing sessions of the partition
+PARTITION_TIMING = LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" SDC=$(call rel,$(PARTITION_SDC)) \
+    ROUTING_LAYERS=$(PARTITION_LAYERS) DESIGN=client_partition
+TIMING_INPUTS := $(ROOT)/flow/tcl/open.tcl $(ROOT)/flow/tcl/timing_setup.tcl $(ROOT)/constraints/long_life.sdc $(GRADE)
+
+# Global placement
+$(P)/global_place.stamp: $(P)/pdn.odb $(GRADE) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/global_place.tcl $(TIMING_INPUTS) $(PARTITION_SDC) $(P)/pdn.odb \
+	    --value "density $(PLACE_DENSITY)"
+
+$(P)/global_place.odb: $(P)/global_place.stamp
+	$(call run,env $(PARTITION_TIMING) SCAN_FREE=1 PLACE_DENSITY=$(PLACE_DENSITY) IN=$(call rel,$(P))/pdn.odb \
+	    OUT=$(call rel,$@) $(OPENROAD) flow/tcl/global_place.tcl,$(P)/global_place.log)
+
+# Scan stitching
+$(P)/stitch.stamp: $(P)/global_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_stitch.py $(P)/global_place.odb --value "chains $(PARTITION_CHAINS)"
+
+$(P)/stitch.odb: $(P)/stitch.stamp
+	$(call run,env IN=$(call rel,$(P))/global_place.odb OUT=$(call rel,$@) REPORT=$(call rel,$(P))/scan_chains.json \
+	    CHAINS="$(PARTITION_CHAINS)" $(PYROAD) flow/py/scan_stitch.py,$(P)/stitch.log)
+
+# Copies of the triplicated state moved apart
+$(P)/spread.stamp: $(P)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/spread_copies.py $(P)/stitch.odb
+
+$(P)/spread.odb: $(P)/spread.stamp
+	$(call run,env IN=$(call rel,$(P))/stitch.odb OUT=$(call rel,$@) $(PYROAD) flow/py/spread_copies.py,$(P)/spread.log)
+
+# Repair and detailed placement
+$(P)/detail_place.stamp: $(P)/spread.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_place.tcl $(TIMING_INPUTS) $(PARTITION_SDC) $(P)/spread.odb
+
+$(P)/detail_place.odb: $(P)/detail_place.stamp
+	$(call run,env $(PARTITION_TIMING) SCAN_FREE=1 IN=$(call rel,$(P))/spread.odb OUT=$(call rel,$@) \
+	    $(OPENROAD) flow/tcl/detail_place.tcl,$(P)/detail_place.log)
+
+# Placed timing
+$(P)/place_timing.stamp: $(P)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/report_placed.tcl $(TIMING_INPUTS) $(PARTITION_SDC) $(P)/detail_place.odb \
+	    --value "paths $(PARTITION_PATHS)"
+
+$(P)/place_timing.rpt: $(P)/place_timing.stamp
+	$(call run,env $(PARTITION_TIMING) SCAN_FREE=0 IN=$(call rel,$(P))/detail_place.odb REPORT=$(call rel,$@) \
+	    SUMMARY=$(call rel,$(P))/place_timing.json NAMED_PATHS="$(PARTITION_PATHS)" \
+	    $(OPENROAD) flow/tcl/report_placed.tcl,$(P)/place_timing.log)
+	@grep -A5 "worst setup" $@
+
+# Constraint checks, each mode in a session of its own
+$(P)/constraints.stamp: $(P)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/check_constraints.tcl $(ROOT)/flow/tcl/open.tcl $(ROOT)/constraints/long_life.sdc \
+	    $(GRADE) $(ROOT)/constraints/client_partition_func.sdc $(ROOT)/constraints/client_partition_shift.sdc $(P)/stitch.odb
+
+$(P)/constraints.rpt: $(P)/constraints.stamp
+	@rm -f $@
+	for mode in func shift; do \
+	    ( cd $(ROOT) && env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" IN=$(call rel,$(P))/stitch.odb MODE=$$mode \
+	        SDC=constraints/client_partition_$$mode.sdc $(OPENROAD) flow/tcl/check_constraints.tcl ) > $@.$$mode 2>&1 \
+	        || { tail -30 $@.$$mode; exit 1; }; \
+	    if grep -E "WARNING STA-[0-9]+.*not found" $@.$$mode; then exit 1; fi; \
+	done
+	cat $@.func $@.shift | grep check_constraints > $@
+
+# Floorplan and scan targets
+$(P)/check_floorplan.stamp: $(P)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/scripts/check_floorplan.py $(P)/detail_place.odb $(P)/floorplan.json \
+	    $(ROOT)/signoff/client_partition.limits.toml --value "$(PARTITION_LAYERS) $(PARTITION_CHAINS)"
+
+$(P)/check_floorplan.rpt: $(P)/check_floorplan.stamp
+	$(call run,$(PYROAD) scripts/check_floorplan.py --level client_partition --db $(call rel,$(P))/detail_place.odb \
+	    --floorplan $(call rel,$(P))/floorplan.json --limits signoff/client_partition.limits.toml \
+	    --layers $(PARTITION_LAYERS) --chains "$(PARTITION_CHAINS)" --stitched --report $(call rel,$@),$(P)/check_floorplan.log)
+
+# Abstract for the top: the LEF, and one timing view a corner
+$(P)/abstract.stamp: $(P)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/abstract_lef.tcl $(ROOT)/flow/tcl/timing_model.tcl $(TIMING_INPUTS) $(PARTITION_SDC) \
+	    $(P)/detail_place.odb
+
+$(P)/client_partition.lef: $(P)/abstract.stamp
+	$(call run,env IN=$(call rel,$(P))/detail_place.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(P)/abstract_lef.log)
+
+CORNER_slow := slow_1p08V_125C
+CORNER_typ  := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+ROLE_slow   := slow
+ROLE_typ    := typical
+ROLE_fast   := fast
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+$(P)/client_partition_%.lib: $(P)/abstract.stamp
+	$(call run,env LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$*).lib $(SRAM_VIEWS)/lib/$(SRAM)_$(SRAM_CORNER_$*).lib" \
+	    IN=$(call rel,$(P))/detail_place.odb OUT=$(call rel,$@) SDC=$(call rel,$(PARTITION_SDC)) \
+	    ROLE=$(ROLE_$*) CORNER=$(CORNER_$*) $(OPENROAD) flow/tcl/timing_model.tcl,$(P)/timing_model_$*.log)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The partition through global placement and its stitched chains, with every
+# check that does not need the later stages.
+ci: $(P)/constraints.rpt $(P)/ci_floorplan.rpt
+
+$(P)/ci_floorplan.stamp: $(P)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/scripts/check_floorplan.py $(P)/stitch.odb $(P)/floorplan.json \
+	    $(ROOT)/signoff/client_partition.limits.toml --value "$(PARTITION_LAYERS) $(PARTITION_CHAINS)"
+
+$(P)/ci_floorplan.rpt: $(P)/ci_floorplan.stamp
+	$(call run,$(PYROAD) scripts/check_floorplan.py --level client_partition --db $(call rel,$(P))/stitch.odb \
+	    --floorplan $(call rel,$(P))/floorplan.json --limits signoff/client_partition.limits.toml \
+	    --layers $(PARTITION_LAYERS) --chains "$(PARTITION_CHAINS)" --stitched --global-placement \
+	    --report $(call rel,$@),$(P)/ci_floorplan.log)
+	@tail -1 $@
+
+# ----------------------------------------------------------------------------
+# Demapper top
+# ----------------------------------------------------------------------------
+
+D := $(ROOT)/build/demapper
+
+TOP_RTL     ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/partition/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+TOP_SDC     := $(ROOT)/constraints/demapper_func.sdc
+TOP_CHAINS  := clk_core:16,17 clk_axi:18 clk_tref:19
+TOP_LAYERS  := Metal2-TopMetal2
+TOP_PATHS   := {Line input} {u_aligner.*/D} {AXI slave} {u_axi.*/D}
+TOP_DENSITY := 0.45
+
+# The partition enters as its abstract and its slow timing view.
+ABSTRACT := $(P)/client_partition.lef
+TOP_LIBS := $(CELLS_SLOW) $(P)/client_partition_slow.lib
+
+top: $(D)/place_timing.rpt $(D)/check_floorplan.rpt $(D)/constraints.rpt
+
+# Synthesis, with the partition as a black box
+$(D)/synth.stamp: FORCE
+	@mkdir -p $(D)
+	@$(STAMP) $@ $(ROOT)/flow/tcl/synth.tcl $(TOP_RTL) $(CELLS_SLOW) --value "top demapper"
+
+$(D)/synth.v: $(D)/synth.stamp
+	$(call run,env DESIGN=demapper OUT=$(call rel,$(D)) LIB_SLOW=$(CELLS_SLOW) LIB_MACROS=$(SRAM_SLOW) \
+	    BLACKBOXES=client_partition RTL="$(call rel,$(TOP_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(D)/synth.log)
+
+# Scan replacement
+$(D)/scan.stamp: $(D)/synth.v $(ABSTRACT) $(P)/client_partition_slow.lib FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(D)/synth.v $(ABSTRACT) $(P)/client_partition_slow.lib
+
+$(D)/scan.odb: $(D)/scan.stamp
+	$(call run,env LEFS="$(TECH_LEF) $(CELL_LEF) $(call rel,$(ABSTRACT))" LIBS="$(call rel,$(TOP_LIBS))" \
+	    NETLIST=$(call rel,$(D))/synth.v DESIGN=demapper OUT=$(call rel,$@) \
+	    $(PYROAD) flow/py/scan_replace.py,$(D)/scan.log)
+
+# Floorplan
+$(D)/floorplan.stamp: $(D)/scan.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/floorplan_top.py $(D)/scan.odb
+
+$(D)/floorplan.odb: $(D)/floorplan.stamp
+	$(call run,env IN=$(call rel,$(D))/scan.odb OUT=$(call rel,$@) SUMMARY=$(call rel,$(D))/floorplan.json \
+	    $(PYROAD) flow/py/floorplan_top.py,$(D)/floorplan.log)
+
+# Power grid
+$(D)/pdn.stamp: $(D)/floorplan.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/pdn_top.tcl $(ROOT)/flow/tcl/open.tcl $(D)/floorplan.odb
+
+$(D)/pdn.odb: $(D)/pdn.stamp
+	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" IN=$(call rel,$(D))/floorplan.odb OUT=$(call rel,$@) \
+	    $(OPENROAD) flow/tcl/pdn_top.tcl,$(D)/pdn.log)
+
+TOP_TIMING = LIBS="$(call rel,$(TOP_LIBS))" SDC=$(call rel,$(TOP_SDC)) ROUTING_LAYERS=$(TOP_LAYERS) DESIGN=demapper
+
+# Global placement
+$(D)/global_place.stamp: $(D)/pdn.odb $(GRADE) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/global_place.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/pdn.odb --value "density $(TOP_DENSITY)"
+
+$(D)/global_place.odb: $(D)/global_place.stamp
+	$(call run,env $(TOP_TIMING) SCAN_FREE=1 PLACE_DENSITY=$(TOP_DENSITY) IN=$(call rel,$(D))/pdn.odb \
+	    OUT=$(call rel,$@) $(OPENROAD) flow/tcl/global_place.tcl,$(D)/global_place.log)
+
+# Scan stitching
+$(D)/stitch.stamp: $(D)/global_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_stitch.py $(D)/global_place.odb --value "chains $(TOP_CHAINS)"
+
+$(D)/stitch.odb: $(D)/stitch.stamp
+	$(call run,env IN=$(call rel,$(D))/global_place.odb OUT=$(call rel,$@) REPORT=$(call rel,$(D))/scan_chains.json \
+	    CHAINS="$(TOP_CHAINS)" $(PYROAD) flow/py/scan_stitch.py,$(D)/stitch.log)
+
+# Repair and detailed placement
+$(D)/detail_place.stamp: $(D)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_place.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/stitch.odb
+
+$(D)/detail_place.odb: $(D)/detail_place.stamp
+	$(call run,env $(TOP_TIMING) SCAN_FREE=1 IN=$(call rel,$(D))/stitch.odb OUT=$(call rel,$@) \
+	    $(OPENROAD) flow/tcl/detail_place.tcl,$(D)/detail_place.log)
+
+# Placed timing
+$(D)/place_timing.stamp: $(D)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/report_placed.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/detail_place.odb \
+	    --value "paths $(TOP_PATHS)"
+
+$(D)/place_timing.rpt: $(D)/place_timing.stamp
+	$(call run,env $(TOP_TIMING) SCAN_FREE=0 IN=$(call rel,$(D))/detail_place.odb REPORT=$(call rel,$@) \
+	    SUMMARY=$(call rel,$(D))/place_timing.json NAMED_PATHS="$(TOP_PATHS)" \
+	    $(OPENROAD) flow/tcl/report_placed.tcl,$(D)/place_timing.log)
+	@grep -A5 "worst setup" $@
+
+# Constraint checks
+$(D)/constraints.stamp: $(D)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/check_constraints.tcl $(ROOT)/flow/tcl/open.tcl $(ROOT)/constraints/long_life.sdc \
+	    $(GRADE) $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc $(D)/stitch.odb
+
+$(D)/constraints.rpt: $(D)/constraints.stamp
+	@rm -f $@
+	for mode in func shift; do \
+	    ( cd $(ROOT) && env LIBS="$(call rel,$(TOP_LIBS))" IN=$(call rel,$(D))/stitch.odb MODE=$$mode \
+	        SDC=constraints/demapper_$$mode.sdc $(OPENROAD) flow/tcl/check_constraints.tcl ) > $@.$$mode 2>&1 \
+	        || { tail -30 $@.$$mode; exit 1; }; \
+	    if grep -E "WARNING STA-[0-9]+.*not found" $@.$$mode; then exit 1; fi; \
+	done
+	cat $@.func $@.shift | grep check_constraints > $@
+
+# Floorplan and scan targets
+$(D)/check_floorplan.stamp: $(D)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/scripts/check_floorplan.py $(D)/detail_place.odb $(D)/floorplan.json \
+	    $(ROOT)/signoff/demapper.limits.toml --value "$(TOP_LAYERS) $(TOP_CHAINS)"
+
+$(D)/check_floorplan.rpt: $(D)/check_floorplan.stamp
+	$(call run,$(PYROAD) scripts/check_floorplan.py --level demapper --db $(call rel,$(D))/detail_place.odb \
+	    --floorplan $(call rel,$(D))/floorplan.json --limits signoff/demapper.limits.toml \
+	    --layers $(TOP_LAYERS) --chains "$(TOP_CHAINS)" --stitched --report $(call rel,$@),$(D)/check_floorplan.log)
+
+# ----------------------------------------------------------------------------
+# Checks and cleaning
+# ----------------------------------------------------------------------------
+
+check: $(P)/check_floorplan.rpt $(P)/constraints.rpt $(D)/check_floorplan.rpt $(D)/constraints.rpt
+
+clean-partition:
+	rm -rf $(P)
+
+clean-top:
+	rm -rf $(D)
+
+clean: clean-partition clean-top
+	rm -rf $(ROOT)/build/grade

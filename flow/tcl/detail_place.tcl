@@ -1,0 +1,33 @@
+# ============================================================================
+# detail_place.tcl
+# Port buffers, repair and legal placement
+# ============================================================================
+
+source flow/tcl/open.tcl
+source flow/tcl/timing_setup.tcl
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+repair_design
+
+# Setup repair before the tree, with ideal clocks, sizes up the fanout trees
+# that repair_design builds from small buffers.
+repair_timing -setup -skip_last_gasp
+
+# The density limits over the SRAM pin channels steer global placement only.
+# The legalizer takes every blockage as hard and would empty the channels, so
+# they are removed first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Buffers added here have no supply yet. The grid's connection rules are kept
+# in the database.
+global_connect
+
+write_db $::env(OUT)

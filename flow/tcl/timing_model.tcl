@@ -1,0 +1,25 @@
+# ============================================================================
+# timing_model.tcl
+# Partition timing view of one corner
+# ============================================================================
+
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(IN)
+
+set ::SIGNOFF_MODE   func
+set ::SIGNOFF_ROLE   $::env(ROLE)
+set ::SIGNOFF_CORNER $::env(CORNER)
+
+# The view is written without the input drivers, which it would otherwise
+# count into every arc.
+set ::timing_view 1
+source $::env(SDC)
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name client_partition_$::env(CORNER) -cell_name client_partition $::env(OUT)

@@ -1,0 +1,25 @@
+# ============================================================================
+# timing_setup.tcl
+# Slow corner, functional constraints and wire estimates
+# ============================================================================
+
+# The constraints read the corner's role as sign-off sets it.
+set ::SIGNOFF_MODE   func
+set ::SIGNOFF_ROLE   slow
+set ::SIGNOFF_CORNER slow_1p08V_125C
+source $::env(SDC)
+
+# The scan controls are left free while the flow builds, so that repair
+# buffers their nets and later hold repair sees the shift paths. Reports keep
+# the functional case analysis, as sign-off does.
+if {$::env(SCAN_FREE)} {
+    foreach port {scan_mode scan_en} {
+        unset_case_analysis [get_ports $port]
+        set_input_delay 2.0 -clock clk_core [get_ports $port]
+    }
+}
+
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
