@@ -8,7 +8,8 @@ THREADS ?= 4
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all grade partition top ci check clean clean-partition clean-top FORCE
+
+.PHONY: all grade partition top top-synth ci check clean clean-partition clean-top FORCE
 
 all: partition top
 
@@ -253,6 +254,8 @@ ABSTRACT := $(P)/client_partition.lef
 TOP_LIBS := $(CELLS_SLOW) $(P)/client_partition_slow.lib
 
 top: $(D)/place_timing.rpt $(D)/check_floorplan.rpt $(D)/constraints.rpt
+
+top-synth: $(D)/synth.v
 
 # Synthesis, with the partition as a black box
 $(D)/synth.stamp: FORCE

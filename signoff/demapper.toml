@@ -57,3 +57,48 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Scan ports are idle in the functional mode and keep a short budget there.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# In the shift mode the functional ports keep their functional budgets, and
+# the chains take 40% of the 40 ns shift period each way.
+[[timing.port]]
+name      = "otu_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+
+[[timing.port]]
+name      = "client*"
+modes     = ["shift"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "tref_sync"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
