@@ -87,6 +87,7 @@
       "+test=resets",
       "+test=axi",
       "+test=align",
+      "+test=align +seed=5",
       "+test=justify",
       "+test=holdover",
       "+test=tref",

@@ -66,6 +66,7 @@
       "+test=resets",
       "+test=axi",
       "+test=align",
+      "+test=align +seed=5",
       "+test=justify",
       "+test=holdover",
       "+test=tref",

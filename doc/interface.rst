@@ -156,7 +156,9 @@ read-only registers, which change nothing.
 
 The response to a write follows 4 to 12 ``clk_axi`` cycles after both
 halves are accepted, and the data of a read 4 to 12 cycles after its
-address. The bench must not assume a fixed number.
+address. The bench must not assume a fixed number. The window holds for SLVERR
+answers too. It counts from the handshake edge to the first edge at
+which the master samples ``s_axi_bvalid`` or ``s_axi_rvalid`` high.
 
 When a read and a write are both waiting in the same ``clk_axi`` cycle,
 the write is carried out first. A read that is accepted after a write's
@@ -260,7 +262,7 @@ values.
      - ``FRAME_OFFSET``
      - RO
      - 0
-     - [6:0] bit offset of the frame in ``otu_data`` (0 to 79)
+     - [6:0] bit offset of the frame in ``otu_data`` (0 to 79), valid while ``in_frame``
    * - 0x010
      - ``FAS_ERRORS``
      - RC

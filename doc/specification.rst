@@ -282,8 +282,9 @@ synchronized count step by two in one core cycle. Steps of 0, 1 and 2 are
 therefore accepted. Time becomes invalid on any other step, on a reset of
 the ``clk_tref`` domain (seen through a synchronizer), when the count has
 not moved for 16 core cycles, and on a core reset. It becomes valid again
-at the next epoch. Time 0 is the ``clk_tref`` edge that samples
-``tref_sync`` high, and the epoch is applied three core cycles after the
+at the next epoch. Time 0 is the ``clk_tref`` edge that launches
+the ``tref_sync`` pulse, so the captured count is the one held while the
+pulse is high, and the epoch is applied three core cycles after the
 synchronized toggle changes. The arrival skew of the Gray bits, capture-clock skew
 included, is held below 2 ns by a ``set_max_delay`` in the SDC.
 
@@ -396,9 +397,14 @@ cycle whose client word holds the buffer word's first bit, less the
 number of the read edge. The aligner holds part of each word for one
 cycle, so the top's stages are counted from the oldest bit of an aligned
 word. The time a word waits
-in the packer while it fills is not latency. The output latency includes
-the transport from the SRAM pin registers to the gearbox. The gearbox
-reads ahead, so that a word is read before the NCO needs its first bit.
+in the packer while it fills is not latency, but the time a read word
+waits in the gearbox is, so the gearbox must read each word just in time
+for the wrap that first needs it. The output latency includes
+the transport from the SRAM pin registers to the gearbox. The NCO's wraps
+are known four cycles ahead (a second accumulator runs four cycles
+before the one that paces the port), which lets the gearbox issue each
+read so that the word arrives exactly when the first client word that
+needs it is formed.
 
 6.3 SRAM read path
 ------------------
@@ -446,7 +452,9 @@ accumulator and the wrap close in one cycle, and the wrap steers the
 gearbox in the same cycle.
 
 The loop is locked (``loop_locked``) after four timestamps in a row with
-|e| below 4 ns, and leaves lock after four in a row above 16 ns. With
+|e| below 8 ns, and leaves lock after four in a row above 16 ns. The
+detector's own e scatters by about 4 ns either way, because network time
+reaches it in 8 ns steps, so a tighter rule would hold only by chance. With
 ``loop_enable`` at 0 the frequency word stays at ``NOMINAL_FREQ``.
 
 6.6 Buffer control, holdover and recentering

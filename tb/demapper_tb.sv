@@ -1,0 +1,2050 @@
+// ============================================================================
+// demapper_tb.sv
+// Self-checking top-level testbench of the demapper
+// ============================================================================
+
+module demapper_tb;
+
+    timeunit 1ps;
+    timeprecision 1ps;
+
+    import demapper_tb_pkg::*;
+
+    // ========================================================================
+    // Ports
+    // ========================================================================
+
+    logic        clk_core = 1'b0;
+    logic        clk_axi = 1'b0;
+    logic        clk_tref = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        rst_axi_n = 1'b0;
+    logic        rst_tref_n = 1'b0;
+    logic        tref_sync = 1'b0;
+    logic [79:0] otu_data;
+    logic [39:0] client0_data;
+    logic [39:0] client1_data;
+    logic [39:0] client2_data;
+    logic [39:0] client3_data;
+    logic        client0_valid;
+    logic        client1_valid;
+    logic        client2_valid;
+    logic        client3_valid;
+    logic [31:0] client0_freq;
+    logic [31:0] client1_freq;
+    logic [31:0] client2_freq;
+    logic [31:0] client3_freq;
+    logic [11:0] s_axi_awaddr;
+    logic        s_axi_awvalid;
+    logic        s_axi_awready;
+    logic [31:0] s_axi_wdata;
+    logic [3:0]  s_axi_wstrb;
+    logic        s_axi_wvalid;
+    logic        s_axi_wready;
+    logic [1:0]  s_axi_bresp;
+    logic        s_axi_bvalid;
+    logic        s_axi_bready;
+    logic [11:0] s_axi_araddr;
+    logic        s_axi_arvalid;
+    logic        s_axi_arready;
+    logic [31:0] s_axi_rdata;
+    logic [1:0]  s_axi_rresp;
+    logic        s_axi_rvalid;
+    logic        s_axi_rready;
+    logic        scan_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [19:0] scan_in = '0;
+    logic [19:0] scan_out;
+
+    demapper dut (
+        .clk_core      (clk_core),
+        .rst_core_n    (rst_core_n),
+        .otu_data      (otu_data),
+        .client0_data  (client0_data),
+        .client0_valid (client0_valid),
+        .client0_freq  (client0_freq),
+        .client1_data  (client1_data),
+        .client1_valid (client1_valid),
+        .client1_freq  (client1_freq),
+        .client2_data  (client2_data),
+        .client2_valid (client2_valid),
+        .client2_freq  (client2_freq),
+        .client3_data  (client3_data),
+        .client3_valid (client3_valid),
+        .client3_freq  (client3_freq),
+        .clk_axi       (clk_axi),
+        .rst_axi_n     (rst_axi_n),
+        .s_axi_awaddr  (s_axi_awaddr),
+        .s_axi_awvalid (s_axi_awvalid),
+        .s_axi_awready (s_axi_awready),
+        .s_axi_wdata   (s_axi_wdata),
+        .s_axi_wstrb   (s_axi_wstrb),
+        .s_axi_wvalid  (s_axi_wvalid),
+        .s_axi_wready  (s_axi_wready),
+        .s_axi_bresp   (s_axi_bresp),
+        .s_axi_bvalid  (s_axi_bvalid),
+        .s_axi_bready  (s_axi_bready),
+        .s_axi_araddr  (s_axi_araddr),
+        .s_axi_arvalid (s_axi_arvalid),
+        .s_axi_arready (s_axi_arready),
+        .s_axi_rdata   (s_axi_rdata),
+        .s_axi_rresp   (s_axi_rresp),
+        .s_axi_rvalid  (s_axi_rvalid),
+        .s_axi_rready  (s_axi_rready),
+        .clk_tref      (clk_tref),
+        .rst_tref_n    (rst_tref_n),
+        .tref_sync     (tref_sync),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    far_mapper u_far_mapper (
+        .clk_core (clk_core),
+        .otu_data (otu_data)
+    );
+
+    axi_master u_axi (
+        .clk_axi   (clk_axi),
+        .rst_axi_n (rst_axi_n),
+        .awaddr    (s_axi_awaddr),
+        .awvalid   (s_axi_awvalid),
+        .awready   (s_axi_awready),
+        .wdata     (s_axi_wdata),
+        .wstrb     (s_axi_wstrb),
+        .wvalid    (s_axi_wvalid),
+        .wready    (s_axi_wready),
+        .bresp     (s_axi_bresp),
+        .bvalid    (s_axi_bvalid),
+        .bready    (s_axi_bready),
+        .araddr    (s_axi_araddr),
+        .arvalid   (s_axi_arvalid),
+        .arready   (s_axi_arready),
+        .rdata     (s_axi_rdata),
+        .rresp     (s_axi_rresp),
+        .rvalid    (s_axi_rvalid),
+        .rready    (s_axi_rready)
+    );
+
+    buffer_monitor u_buffer_monitor (
+        .clk_core (clk_core)
+    );
+
+    client_checker u_checker0 (
+        .clk_core     (clk_core),
+        .client       (0),
+        .client_valid (client0_valid),
+        .client_data  (client0_data),
+        .client_freq  (client0_freq)
+    );
+
+    client_checker u_checker1 (
+        .clk_core     (clk_core),
+        .client       (1),
+        .client_valid (client1_valid),
+        .client_data  (client1_data),
+        .client_freq  (client1_freq)
+    );
+
+    client_checker u_checker2 (
+        .clk_core     (clk_core),
+        .client       (2),
+        .client_valid (client2_valid),
+        .client_data  (client2_data),
+        .client_freq  (client2_freq)
+    );
+
+    client_checker u_checker3 (
+        .clk_core     (clk_core),
+        .client       (3),
+        .client_valid (client3_valid),
+        .client_data  (client3_data),
+        .client_freq  (client3_freq)
+    );
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    localparam longint CORE_ORIGIN_PS = 20000;
+    longint tref_origin_ps = 21233;
+    localparam longint TREF_PERIOD_PS = 8000;
+    localparam int     FRAME_CYCLES   = 6556;
+
+    // Loops over the clients take their bound from a variable, so that the
+    // simulator keeps them as loops.
+    int client_count = CLIENTS;
+    int copy_count = 3;
+
+    longint period_ps = 0;
+    longint core_assert_cycle = 0;
+    longint core_release_cycle = 0;
+    longint axi_release_cycle = 0;
+    bit     tref_running = 1'b1;
+    longint tref_edges = 0;
+
+    task automatic run_core_clock();
+        longint high;
+        high = period_ps / 2;
+        #(CORE_ORIGIN_PS);
+        forever begin
+            clk_core = 1'b1;
+            clk_axi = ~clk_axi;
+            #(high);
+            clk_core = 1'b0;
+            #(period_ps - high);
+        end
+    endtask
+
+    // The reference keeps its grid while stopped, so it never meets a core
+    // edge in the same step.
+    task automatic run_tref_clock();
+        #(tref_origin_ps);
+        forever begin
+            if (tref_running) begin
+                clk_tref = 1'b1;
+                tref_edges++;
+            end
+            #(TREF_PERIOD_PS / 2);
+            clk_tref = 1'b0;
+            #(TREF_PERIOD_PS / 2);
+        end
+    endtask
+
+    function automatic longint cycle_now();
+        return core_cycle_now();
+    endfunction
+
+    task automatic wait_cycles(longint cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task automatic wait_until_cycle(longint cycle);
+        while (cycle_now() < cycle)
+            @(posedge clk_core);
+    endtask
+
+    // ========================================================================
+    // Test selection and watchdog
+    // ========================================================================
+
+    string  test_name;
+    int     seed = 0;
+    longint watchdog_cycles = 0;
+
+    initial begin
+        longint limit;
+        @(test_begin);
+        limit = watchdog_cycles;
+        #(CORE_ORIGIN_PS + limit * period_ps);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+        finish();
+    end
+
+    function automatic void finish();
+        if (latency_in_over > 0)
+            fail($sformatf("%0d of %0d buffer words written more than 14 cycles after their last bit", latency_in_over, latency_in_count));
+        if (latency_out_over > 0)
+            fail($sformatf("%0d of %0d buffer words at the client port more than 6 cycles after their read", latency_out_over, latency_out_count));
+        print_failures();
+        $display("SUMMARY test=%s cycles=%0d failures=%0d latency_in_max=%0d (%0d words, %0d with the last bit held, max %0d) latency_out_max=%0d (%0d words) unmatched_writes=%0d unmatched_reads=%0d searches=%0d",
+                 test_name, cycle_now(), failures, latency_in_max, latency_in_count, latency_in_held, latency_in_held_max,
+                 latency_out_max, latency_out_count, unmatched_writes, unmatched_reads, source_searches);
+        for (int n = 0; n < client_count; n++)
+            $display("SUMMARY client %0d: %0d data words, %0d replacement words, %0d discontinuities, %0d errors, %0d phase values",
+                     n, data_words[n], replacement_words[n], discontinuities[n], data_errors[n], phase_log[n].size());
+        if (failures == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d failures", failures);
+        $finish(0);
+    endfunction
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+
+    // One process carries out the register accesses of the tests in order.
+    typedef struct {
+        int        kind;
+        bit [11:0] address;
+        bit [31:0] data;
+        bit [3:0]  strobe;
+        bit [1:0]  resp;
+        bit [31:0] mask;
+        string     what;
+    } access_t;
+
+    access_t   access_queue [$];
+    bit [31:0] access_data [int];
+    int        accesses_issued = 0;
+    int        accesses_done = 0;
+    event      access_finished;
+    event      access_requested;
+
+    task automatic register_access(access_t access, output bit [31:0] data);
+        int ticket;
+        ticket = accesses_issued;
+        accesses_issued++;
+        access_queue.push_back(access);
+        -> access_requested;
+        while (accesses_done <= ticket)
+            @(access_finished);
+        data = access_data[ticket];
+        access_data.delete(ticket);
+    endtask
+
+    initial begin
+        forever begin
+            access_t     access;
+            axi_result_t result;
+            while (access_queue.size() == 0)
+                @(access_requested);
+            access = access_queue.pop_front();
+            if (access.kind == 0) begin
+                u_axi.write(access.address, access.data, access.strobe, random_range(0, 2), result);
+                if (!result.aborted && result.resp != access.resp)
+                    fail($sformatf("write of 0x%08h to 0x%03h answered %0d, %0d expected", access.data, access.address, result.resp, access.resp));
+            end else begin
+                u_axi.read(access.address, result);
+                if (!result.aborted && result.resp != access.resp)
+                    fail($sformatf("read of 0x%03h answered %0d, %0d expected", access.address, result.resp, access.resp));
+                if (!result.aborted && result.resp == RESP_SLVERR && result.data != 32'h0)
+                    fail($sformatf("read of 0x%03h answered SLVERR with data 0x%08h", access.address, result.data));
+                if (access.kind == 2 && (result.data & access.mask) != (access.data & access.mask))
+                    fail($sformatf("register 0x%03h %s reads 0x%08h, 0x%08h expected (mask 0x%08h), cycle %0d, %0d after the last core reset",
+                                   access.address, access.what, result.data, access.data, access.mask, result.accept_cycle,
+                                   result.accept_cycle - core_release_cycle));
+            end
+            access_data[accesses_done] = result.data;
+            accesses_done++;
+            -> access_finished;
+        end
+    end
+
+    task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, bit [1:0] expected = RESP_OKAY);
+        access_t   access;
+        bit [31:0] ignored;
+        access.kind = 0;
+        access.address = address;
+        access.data = data;
+        access.strobe = strobe;
+        access.resp = expected;
+        register_access(access, ignored);
+    endtask
+
+    task automatic read_register(bit [11:0] address, output bit [31:0] data, input bit [1:0] expected = RESP_OKAY);
+        access_t access;
+        access.kind = 1;
+        access.address = address;
+        access.resp = expected;
+        register_access(access, data);
+    endtask
+
+    task automatic expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF, string what = "");
+        access_t   access;
+        bit [31:0] ignored;
+        access.kind = 2;
+        access.address = address;
+        access.data = expected;
+        access.mask = mask;
+        access.resp = RESP_OKAY;
+        access.what = what;
+        register_access(access, ignored);
+    endtask
+
+    // failure messages, and progress lines with +progress
+    bit progress = 0;
+
+    always @(posedge clk_core) begin
+        print_failures();
+        if (progress && cycle_now() % 20000 == 0)
+            note($sformatf("cycle %0d: searches %0d, words %0d %0d %0d %0d, reads matched %0d, failures %0d", cycle_now(), source_searches,
+                           data_words[0], data_words[1], data_words[2], data_words[3], latency_out_count, failures));
+    end
+
+    function automatic void print_failures();
+        while (failure_messages.size() > 0) begin
+            string message;
+            message = failure_messages.pop_front();
+            if (failures_printed < 60)
+                $display("%s", message);
+            else if (failures_printed == 60)
+                $display("BENCH FAIL further failures not printed");
+            failures_printed++;
+        end
+    endfunction
+
+    int failures_printed = 0;
+
+    // A write that changes what a client port shows opens a short window in
+    // which the checker accepts the old and the new behaviour.
+    task automatic write_client_control(int client, bit [31:0] value);
+        client_settle[client] = 64'h7FFF_FFFF_FFFF;
+        write_register(client_address(client, REG_CONTROL), value);
+        client_enabled[client] = value[0];
+        freq_fixed[client] = value[0] && !value[1];
+        if (!value[0])
+            freq_fixed[client] = 1'b0;
+        client_settle[client] = cycle_now() + 8;
+    endtask
+
+    task automatic write_nominal(int client, bit [31:0] value);
+        client_settle[client] = 64'h7FFF_FFFF_FFFF;
+        write_register(client_address(client, REG_NOMINAL_FREQ), value);
+        nominal_freq[client] = value;
+        client_settle[client] = cycle_now() + 8;
+    endtask
+
+    task automatic write_delay(int client, longint value);
+        write_register(client_address(client, REG_DELAY), 32'(value));
+        delay_ns[client] = value;
+    endtask
+
+    // ========================================================================
+    // Line and client set-up
+    // ========================================================================
+
+    real client_ppm_set [CLIENTS] = '{default: 0};
+    real nominal_error_ppm = 1.5;
+
+    function automatic bit [31:0] true_frequency_word(int client, real error_ppm);
+        real words_per_cycle;
+        words_per_cycle = CLIENT_RATE * (1.0 + client_ppm_set[client] * 1.0e-6) / 40.0 * real'(period_ps) * 1.0e-12;
+        return 32'(longint'(words_per_cycle * (1.0 + error_ppm * 1.0e-6) * 4294967296.0));
+    endfunction
+
+    function automatic void set_line(real link_us, int offset, real client0, real client1, real client2, real client3,
+                                     real odu0, real odu1, real odu2, real odu3);
+        u_far_mapper.link_delay_ps = link_us * 1.0e6;
+        u_far_mapper.start_offset = offset;
+        u_far_mapper.client_ppm[0] = client0;
+        u_far_mapper.client_ppm[1] = client1;
+        u_far_mapper.client_ppm[2] = client2;
+        u_far_mapper.client_ppm[3] = client3;
+        u_far_mapper.odu1_ppm[0] = odu0;
+        u_far_mapper.odu1_ppm[1] = odu1;
+        u_far_mapper.odu1_ppm[2] = odu2;
+        u_far_mapper.odu1_ppm[3] = odu3;
+        for (int n = 0; n < client_count; n++)
+            client_ppm_set[n] = u_far_mapper.client_ppm[n];
+    endfunction
+
+    // D that leaves about 125 buffer words, half the buffer
+    function automatic longint matching_delay_ns();
+        return longint'(u_far_mapper.link_delay_ps / 1000.0) + 8600;
+    endfunction
+
+    task automatic configure_client(int client, longint delay, bit loop_enable = 1'b1);
+        if (delay != longint'(DELAY_RESET))
+            write_delay(client, delay);
+        else
+            delay_ns[client] = delay;
+        write_nominal(client, true_frequency_word(client, nominal_error_ppm));
+        write_client_control(client, {30'b0, loop_enable, 1'b1});
+    endtask
+
+    task automatic configure_all(longint delay);
+        for (int n = 0; n < client_count; n++)
+            configure_client(n, delay);
+    endtask
+
+    // ========================================================================
+    // Resets and epochs
+    // ========================================================================
+
+    longint planned_epoch_edge = 0;
+
+    task automatic send_epoch_pulse(output longint edge_time);
+        @(posedge clk_tref);
+        edge_time = $time;
+        tref_sync <= 1'b1;
+        @(posedge clk_tref);
+        tref_sync <= 1'b0;
+    endtask
+
+    // the first epoch is known ahead, so stamps made before it agree with it
+    task automatic first_epoch();
+        while (tref_edges < planned_epoch_edge - 1)
+            @(posedge clk_tref);
+        @(posedge clk_tref);
+        tref_sync <= 1'b1;
+        @(posedge clk_tref);
+        tref_sync <= 1'b0;
+    endtask
+
+    // Timestamps are blanked around a new epoch, since a stamp taken before
+    // it and checked after it would be a step of network time.
+    task automatic new_epoch();
+        longint edge_time;
+        stamp_blank = 1'b1;
+        wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 4);
+        send_epoch_pulse(edge_time);
+        epoch_ps = edge_time + EPOCH_EDGE * TREF_PERIOD_PS;
+        stamp_valid_from_ps = edge_time;
+        stamp_blank = 1'b0;
+        note($sformatf("new epoch at %0d ps", edge_time));
+    endtask
+
+    function automatic void clients_enter_reset();
+        for (int n = 0; n < client_count; n++) begin
+            client_in_reset[n] = 1'b1;
+            client_enabled[n] = 1'b0;
+            freq_fixed[n] = 1'b0;
+            client_settle[n] = cycle_now() + 10;
+            nominal_freq[n] = NOMINAL_RESET;
+            delay_ns[n] = longint'(DELAY_RESET);
+            phase_strict[n] = 1'b0;
+            phase_loose_ns[n] = 1.0e9;
+        end
+    endfunction
+
+    function automatic void clients_leave_reset();
+        for (int n = 0; n < client_count; n++) begin
+            client_in_reset[n] = 1'b0;
+            nco_start_cycle[n] = cycle_now() + 1;
+            nco_restart[n] = 1'b1;
+        end
+    endfunction
+
+    // The ready outputs must be low from a few edges after a reset is seen
+    // up to the second clk_axi edge after both resets have ended, which is
+    // the last edge that samples them low.
+    task automatic watch_ready_low();
+        repeat (4) @(posedge clk_axi);
+        #1;
+        u_axi.expect_idle = 1'b1;
+        while (!(rst_core_n && rst_axi_n))
+            @(posedge clk_axi);
+        @(posedge clk_axi);
+        #1;
+        u_axi.expect_idle = 1'b0;
+    endtask
+
+    // Each reset is low for exactly the given number of rising edges of its
+    // clock and changes between edges.
+
+    task automatic pulse_core_reset(longint cycles);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        core_assert_cycle = cycle_now();
+        clients_enter_reset();
+        fork
+            watch_ready_low();
+        join_none
+        repeat (cycles) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_release_cycle = cycle_now();
+        clients_leave_reset();
+    endtask
+
+    task automatic pulse_axi_reset(longint cycles);
+        @(negedge clk_core);
+        rst_axi_n = 1'b0;
+        fork
+            watch_ready_low();
+        join_none
+        repeat (cycles) @(posedge clk_axi);
+        @(negedge clk_core);
+        rst_axi_n = 1'b1;
+        axi_release_cycle = cycle_now();
+    endtask
+
+    task automatic pulse_tref_reset(longint cycles);
+        @(negedge clk_tref);
+        rst_tref_n = 1'b0;
+        repeat (cycles) @(negedge clk_tref);
+        rst_tref_n = 1'b1;
+    endtask
+
+    // first access in the cycle after the readies may rise again
+    task automatic access_after_reset();
+        bit [31:0] value;
+        while (!(rst_core_n && rst_axi_n))
+            @(posedge clk_axi);
+        @(posedge clk_axi);
+        #1;
+        read_register(REG_ID, value);
+        if (value != ID_VALUE)
+            fail($sformatf("first access after reset read ID 0x%08h", value));
+    endtask
+
+    task automatic power_up();
+        clients_enter_reset();
+        for (int n = 0; n < client_count; n++)
+            client_settle[n] = 64'h7FFF_FFFF_FFFF;
+        wait_cycles(20);
+        rst_tref_n = 1'b1;
+        wait_cycles(4);
+        rst_axi_n = 1'b1;
+        wait_cycles(4);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        clients_leave_reset();
+        for (int n = 0; n < client_count; n++)
+            client_settle[n] = cycle_now() + 10;
+        fork
+            first_epoch();
+        join_none
+        wait_cycles(6);
+    endtask
+
+    // ========================================================================
+    // Waiting for the clients
+    // ========================================================================
+
+    task automatic wait_aligned(bit [3:0] mask, longint timeout, string what);
+        longint limit;
+        limit = cycle_now() + timeout;
+        forever begin
+            bit done;
+            done = 1'b1;
+            for (int n = 0; n < client_count; n++)
+                if (mask[n] && !(aligned[n] && data_words[n] > 8))
+                    done = 1'b0;
+            if (done)
+                return;
+            if (cycle_now() > limit) begin
+                for (int n = 0; n < client_count; n++)
+                    if (mask[n] && !aligned[n])
+                        fail($sformatf("client %0d: no client data %s", n, what));
+                return;
+            end
+            wait_cycles(200);
+        end
+    endtask
+
+    task automatic wait_status(bit [3:0] mask, int bit_index, bit value, longint timeout, string what);
+        longint limit;
+        bit [3:0] pending;
+        limit = cycle_now() + timeout;
+        pending = mask;
+        while (pending != 0) begin
+            for (int n = 0; n < client_count; n++) begin
+                if (pending[n]) begin
+                    bit [31:0] status;
+                    read_register(client_address(n, REG_STATUS), status);
+                    if (status[bit_index] == value)
+                        pending[n] = 1'b0;
+                    if (progress) begin
+                        bit [31:0] phase;
+                        read_register(client_address(n, REG_PHASE_ERROR), phase);
+                        note($sformatf("client %0d: STATUS 0x%0h, PHASE_ERROR %0.3f ns, bench %0.3f ns", n, status,
+                                       real'($signed(phase[15:0])) / 16.0, phase_log[n].size() > 0 ? phase_log[n][phase_log[n].size() - 1].error_ns : 0.0));
+                    end
+                end
+            end
+            if (pending != 0 && cycle_now() > limit) begin
+                for (int n = 0; n < client_count; n++)
+                    if (pending[n])
+                        fail($sformatf("client %0d: STATUS bit %0d not %0d %s", n, bit_index, value, what));
+                return;
+            end
+            if (pending != 0)
+                wait_cycles(500);
+        end
+    endtask
+
+    // client data flowing and three phase values measured
+    task automatic wait_running(bit [3:0] mask, string what);
+        wait_aligned(mask, 8 * FRAME_CYCLES, what);
+        set_loose(mask, 100.0);
+        expect_phase_after(mask, cycle_now(), 3, 5 * FRAME_CYCLES, what);
+    endtask
+
+    task automatic wait_time_valid(longint timeout);
+        longint limit;
+        bit [31:0] value;
+        limit = cycle_now() + timeout;
+        forever begin
+            read_register(REG_LINE_STATUS, value);
+            if (value[1])
+                return;
+            if (cycle_now() > limit) begin
+                fail("network time never became valid");
+                return;
+            end
+            wait_cycles(100);
+        end
+    endtask
+
+    function automatic void set_strict(bit [3:0] mask, bit value);
+        for (int n = 0; n < client_count; n++)
+            if (mask[n]) begin
+                phase_strict[n] = value;
+                allow_gap[n] = 1'b0;
+            end
+    endfunction
+
+    function automatic void set_loose(bit [3:0] mask, real bound_ns);
+        for (int n = 0; n < client_count; n++)
+            if (mask[n])
+                phase_loose_ns[n] = bound_ns;
+    endfunction
+
+    function automatic void set_gap(bit [3:0] mask, bit value);
+        for (int n = 0; n < client_count; n++)
+            if (mask[n]) begin
+                allow_gap[n] = value;
+                if (value)
+                    phase_strict[n] = 1'b0;
+            end
+    endfunction
+
+    function automatic longint phase_count(int client, longint from_cycle);
+        longint count;
+        count = 0;
+        foreach (phase_log[client][i])
+            if (phase_log[client][i].cycle >= from_cycle)
+                count++;
+        return count;
+    endfunction
+
+    function automatic real phase_worst(int client, longint from_cycle, longint to_cycle);
+        real worst;
+        worst = 0.0;
+        foreach (phase_log[client][i])
+            if (phase_log[client][i].cycle >= from_cycle && phase_log[client][i].cycle <= to_cycle) begin
+                real value;
+                value = phase_log[client][i].error_ns;
+                if (value < 0.0)
+                    value = -value;
+                if (value > worst)
+                    worst = value;
+            end
+        return worst;
+    endfunction
+
+    task automatic expect_phase_after(bit [3:0] mask, longint from_cycle, int count, longint timeout, string what);
+        longint limit;
+        limit = cycle_now() + timeout;
+        for (int n = 0; n < client_count; n++) begin
+            if (!mask[n])
+                continue;
+            while (phase_count(n, from_cycle) < count && cycle_now() < limit)
+                wait_cycles(500);
+            if (phase_count(n, from_cycle) < count)
+                fail($sformatf("client %0d: %0d phase values %s, %0d expected", n, phase_count(n, from_cycle), what, count));
+        end
+    endtask
+
+    task automatic sticky_expect(int client, bit [31:0] set_bits, bit [31:0] mask, string what);
+        bit [31:0] value;
+        bit [11:0] address;
+        address = client < 0 ? REG_LINE_STICKY : client_address(client, REG_STICKY);
+        read_register(address, value);
+        if ((value & mask) != (set_bits & mask))
+            fail($sformatf("%s sticky 0x%08h, 0x%08h expected under mask 0x%08h (%s)",
+                           client < 0 ? "line" : $sformatf("client %0d", client), value, set_bits, mask, what));
+    endtask
+
+    task automatic sticky_clear(int client);
+        write_register(client < 0 ? REG_LINE_STICKY : client_address(client, REG_STICKY), 32'hFFFF_FFFF);
+    endtask
+
+    // ========================================================================
+    // Register model for the map checks
+    // ========================================================================
+
+    function automatic bit [31:0] rw_mask(bit [11:0] address);
+        if (address == REG_SCRATCH)
+            return 32'hFFFF_FFFF;
+        if (address >= 12'h100 && address < 12'h500) begin
+            case (address[7:0])
+                8'h00: return 32'h0000_0003;
+                8'h04: return 32'h007F_FFFF;
+                8'h08: return 32'hFFFF_FFFF;
+                8'h0C: return 32'h0000_00FF;
+                8'h10: return 32'h0000_00FF;
+                default: return 32'h0;
+            endcase
+        end
+        return 32'h0;
+    endfunction
+
+    // FRAME_OFFSET is left out while the line runs, since its value out of
+    // frame is not defined.
+    task automatic check_reset_values(string what, bit line_running = 1'b1);
+        expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, what);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'hFFFF_FFFD, what);
+        expect_register(REG_LINE_STICKY, 32'h0, 32'hFFFF_FFFF, what);
+        if (!line_running)
+            expect_register(REG_FRAME_OFFSET, 32'h0, 32'hFFFF_FFFF, what);
+        expect_register(REG_FAS_ERRORS, 32'h0, 32'hFFFF_FFFF, what);
+        expect_register(REG_NETWORK_TIME, 32'h0, 32'h8000_0000, what);
+        expect_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, what);
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_CONTROL), 32'h2, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_DELAY), DELAY_RESET, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_NOMINAL_FREQ), NOMINAL_RESET, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_LOOP_GAIN), 32'h69, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_FILL_WINDOW), 32'h30, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_INJECT), 32'h0, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_STATUS), 32'h0, 32'hFFFF_FFF3, what);
+            expect_register(client_address(n, REG_STICKY), 32'h0, 32'hFFFF_FFBF, what);
+            expect_register(client_address(n, REG_GMP), 32'h0, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_FILL), 32'h0, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_FREQ), NOMINAL_RESET, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_PHASE_ERROR), 32'h0, 32'hFFFF_FFFF, what);
+            expect_register(client_address(n, REG_TRANSIT), 32'h0, 32'hFFFF_FFFF, what);
+        end
+    endtask
+
+    // ========================================================================
+    // Network time against the bench's own
+    // ========================================================================
+
+    task automatic check_network_time(string what);
+        axi_result_t result;
+        longint before_ps;
+        longint after_ps;
+        real    low;
+        real    high;
+        real    value;
+        before_ps = $time;
+        u_axi.read(REG_NETWORK_TIME, result);
+        after_ps = $time;
+        if (!result.data[31]) begin
+            fail($sformatf("NETWORK_TIME not valid %s", what));
+            return;
+        end
+        low = network_ps(real'(before_ps)) / 8000.0 - 2.0;
+        high = network_ps(real'(after_ps)) / 8000.0 + 2.0;
+        value = real'(result.data[19:0]);
+        if (high - low < 1.0e5 && (value < low || value > high))
+            fail($sformatf("NETWORK_TIME %0d %s, %0.1f to %0.1f expected", result.data[19:0], what, low, high));
+    endtask
+
+    // ========================================================================
+    // Workload
+    // ========================================================================
+
+    task automatic test_workload();
+        longint window_start;
+        longint window_end;
+        longint words_counted;
+        longint words_good;
+        real    cycles_per_word;
+        real    worst_phase;
+        bit     phases_complete;
+        bit     words_complete;
+        longint last_bit [CLIENTS];
+
+        set_line(41.4, random_range(0, 79), -40.0, -10.0, 15.0, 35.0, -12.0, 3.0, 18.0, -5.0);
+        power_up();
+        for (int n = 0; n < client_count; n++)
+            configure_client(n, longint'(DELAY_RESET));
+        wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
+        note($sformatf("client data at cycle %0d", cycle_now()));
+        set_loose(4'hF, 100.0);
+        wait_status(4'hF, 1, 1'b1, 14 * FRAME_CYCLES, "(loop_locked) after start");
+        note($sformatf("loops locked at cycle %0d", cycle_now()));
+
+        // twelve frames from the locked start
+        set_strict(4'hF, 1'b1);
+        window_start = cycle_now();
+        window_open = 1'b1;
+        wait_cycles(12 * FRAME_CYCLES + 20);
+        window_open = 1'b0;
+        window_end = cycle_now();
+
+        // every bit of the window's words must come out
+        for (int n = 0; n < client_count; n++) begin
+            last_bit[n] = -1;
+            for (longint cycle = window_start; cycle <= window_end; cycle++) begin
+                int slot;
+                slot = int'(cycle % WORD_RING);
+                if (word_ring_cycle[slot] == cycle && word_last_bit[n][slot] > last_bit[n])
+                    last_bit[n] = word_last_bit[n][slot];
+            end
+        end
+        for (int n = 0; n < client_count; n++) begin
+            longint limit;
+            limit = cycle_now() + 3000;
+            while (next_bit[n] <= last_bit[n] && cycle_now() < limit)
+                wait_cycles(50);
+        end
+
+        // words offered whose client bits all reached the ports in order
+        words_counted = 0;
+        words_good = 0;
+        for (longint cycle = window_start; cycle < window_end; cycle++) begin
+            int slot;
+            bit good;
+            slot = int'(cycle % WORD_RING);
+            good = 1'b1;
+            if (word_ring_cycle[slot] == cycle) begin
+                for (int n = 0; n < client_count; n++) begin
+                    bit contained;
+                    if (word_first_bit[n][slot] < 0)
+                        continue;
+                    contained = 1'b0;
+                    foreach (run_first[n][r])
+                        if (word_first_bit[n][slot] >= run_first[n][r] && word_last_bit[n][slot] <= run_last[n][r])
+                            contained = 1'b1;
+                    if (!contained)
+                        good = 1'b0;
+                end
+            end
+            words_counted++;
+            if (good)
+                words_good++;
+        end
+        if (words_good != words_counted)
+            fail($sformatf("%0d of %0d words in the window did not reach the client ports in order", words_counted - words_good, words_counted));
+
+        // a figure is printed only when it was measured
+        cycles_per_word = 0.0;
+        worst_phase = 0.0;
+        phases_complete = 1'b1;
+        words_complete = 1'b1;
+        for (int n = 0; n < client_count; n++) begin
+            real    worst;
+            longint count;
+            if (window_words[n] < 2) begin
+                fail($sformatf("client %0d: no words in the window", n));
+                words_complete = 1'b0;
+                continue;
+            end
+            cycles_per_word += real'(window_last[n] - window_first[n]) / real'(window_words[n] - 1) / real'(CLIENTS);
+            count = phase_count(n, window_start) - phase_count(n, window_end + 1);
+            if (count < 12) begin
+                fail($sformatf("client %0d: only %0d phase values in the window", n, count));
+                phases_complete = 1'b0;
+            end
+            worst = phase_worst(n, window_start, window_end);
+            if (worst > worst_phase)
+                worst_phase = worst;
+        end
+        if (latency_in_count == 0 || latency_out_count == 0)
+            fail("no buffer word was matched, so latency is not measured");
+
+        $display("FIGURE input_words_per_cycle %0.6f", real'(words_good) / real'(window_end - window_start));
+        if (words_complete)
+            $display("FIGURE client_cycles_per_word %0.6f", cycles_per_word);
+        if (latency_in_count > 0)
+            $display("FIGURE latency_in_cycles %0d", latency_in_max);
+        if (latency_out_count > 0)
+            $display("FIGURE latency_out_cycles %0d", latency_out_max);
+        if (phases_complete)
+            $display("FIGURE phase_error_ns %0.3f", worst_phase);
+        report_registers();
+    endtask
+
+    task automatic report_registers();
+        for (int n = 0; n < client_count; n++) begin
+            bit [31:0] gmp;
+            bit [31:0] fill;
+            bit [31:0] phase;
+            bit [31:0] transit;
+            bit        found;
+            read_register(client_address(n, REG_GMP), gmp);
+            read_register(client_address(n, REG_FILL), fill);
+            read_register(client_address(n, REG_PHASE_ERROR), phase);
+            read_register(client_address(n, REG_TRANSIT), transit);
+            found = 1'b0;
+            foreach (u_far_mapper.cm_sent[n][i])
+                if (u_far_mapper.cm_sent[n][i] == int'(gmp[13:0]))
+                    found = 1'b1;
+            if (!found)
+                fail($sformatf("client %0d: GMP reads Cm %0d, not one the far mapper sent", n, gmp[13:0]));
+            note($sformatf("client %0d: Cm %0d, CnD %0d, fill %0d, phase register %0.3f ns, transit %0d ns",
+                           n, gmp[13:0], gmp[20:16], fill[8:0], real'($signed(phase[15:0])) / 16.0, transit[22:0]));
+        end
+    endtask
+
+    // ========================================================================
+    // Register map
+    // ========================================================================
+
+    task automatic test_axi();
+        bit [31:0] model [bit [11:0]];
+        bit [11:0] rw_list [$];
+        bit [11:0] ro_list [$];
+        bit [11:0] unmapped [$];
+        bit [31:0] value;
+
+        set_line(1.4, random_range(0, 79), 20.0, -20.0, 5.0, -5.0, 0.0, 10.0, -10.0, 2.0);
+        planned_epoch_edge = 4000;
+        epoch_ps = tref_origin_ps + (planned_epoch_edge - 1) * TREF_PERIOD_PS + EPOCH_EDGE * TREF_PERIOD_PS;
+        u_far_mapper.otu_fas_errors = 1000000;
+        power_up();
+
+        // reset values before the line is in frame
+        check_reset_values("after power-up", 1'b0);
+        for (int low = 1; low < 4; low++)
+            expect_register(12'(low), ID_VALUE, 32'hFFFF_FFFF, "with address bits 1:0 set");
+
+        // read-write registers with byte strobes
+        rw_list.push_back(REG_SCRATCH);
+        for (int n = 0; n < client_count; n++) begin
+            rw_list.push_back(client_address(n, REG_CONTROL));
+            rw_list.push_back(client_address(n, REG_DELAY));
+            rw_list.push_back(client_address(n, REG_NOMINAL_FREQ));
+            rw_list.push_back(client_address(n, REG_LOOP_GAIN));
+            rw_list.push_back(client_address(n, REG_FILL_WINDOW));
+        end
+        model[REG_SCRATCH] = 32'h0;
+        for (int n = 0; n < client_count; n++) begin
+            model[client_address(n, REG_CONTROL)] = 32'h2;
+            model[client_address(n, REG_DELAY)] = DELAY_RESET;
+            model[client_address(n, REG_NOMINAL_FREQ)] = NOMINAL_RESET;
+            model[client_address(n, REG_LOOP_GAIN)] = 32'h69;
+            model[client_address(n, REG_FILL_WINDOW)] = 32'h30;
+        end
+        for (int pass = 0; pass < 3; pass++) begin
+            foreach (rw_list[i]) begin
+                bit [11:0] address;
+                bit [31:0] data;
+                bit [3:0]  strobe;
+                bit [31:0] byte_mask;
+                address = rw_list[i];
+                data = random32();
+                strobe = pass == 0 ? 4'hF : 4'(random32());
+                // enable stays off here, so no client starts
+                if (address[7:0] == REG_CONTROL[7:0] && address >= 12'h100)
+                    data[0] = 1'b0;
+                byte_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+                if (address[7:0] == REG_NOMINAL_FREQ[7:0] && address >= 12'h100) begin
+                    int client;
+                    client = int'(address[11:8]) - 1;
+                    client_settle[client] = 64'h7FFF_FFFF_FFFF;
+                    write_register(address, data, strobe);
+                    model[address] = (model[address] & ~byte_mask) | (data & byte_mask);
+                    nominal_freq[client] = model[address];
+                    client_settle[client] = cycle_now() + 8;
+                end else begin
+                    write_register(address, data, strobe);
+                    model[address] = (model[address] & ~(byte_mask & rw_mask(address))) | (data & byte_mask & rw_mask(address));
+                end
+                expect_register(address, model[address], 32'hFFFF_FFFF, "after a strobed write");
+            end
+        end
+        for (int n = 0; n < client_count; n++)
+            expect_register(client_address(n, REG_FREQ), model[client_address(n, REG_NOMINAL_FREQ)], 32'hFFFF_FFFF, "following NOMINAL_FREQ");
+
+        // read-only registers ignore writes
+        ro_list.push_back(REG_ID);
+        ro_list.push_back(REG_FRAME_OFFSET);
+        for (int n = 0; n < client_count; n++) begin
+            ro_list.push_back(client_address(n, REG_STATUS));
+            ro_list.push_back(client_address(n, REG_GMP));
+            ro_list.push_back(client_address(n, REG_FILL));
+            ro_list.push_back(client_address(n, REG_FREQ));
+            ro_list.push_back(client_address(n, REG_PHASE_ERROR));
+            ro_list.push_back(client_address(n, REG_TRANSIT));
+        end
+        foreach (ro_list[i]) begin
+            bit [31:0] original;
+            read_register(ro_list[i], original);
+            write_register(ro_list[i], ~original);
+            expect_register(ro_list[i], original, 32'hFFFF_FFFF, "after a write to a read-only register");
+        end
+        for (int n = 0; n < client_count; n++)
+            expect_register(client_address(n, REG_INJECT), 32'h0, 32'hFFFF_FFFF, "write-only INJECT");
+
+        // unmapped addresses
+        unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h134, 12'h1FC, 12'h238, 12'h3F0, 12'h434, 12'h4FC, 12'h500, 12'h804, 12'hFFC};
+        foreach (unmapped[i]) begin
+            write_register(unmapped[i], random32(), 4'hF, RESP_SLVERR);
+            read_register(unmapped[i], value, RESP_SLVERR);
+        end
+        foreach (rw_list[i])
+            expect_register(rw_list[i], model[rw_list[i]], 32'hFFFF_FFFF, "after unmapped accesses");
+
+        // line traffic for events
+        u_far_mapper.otu_fas_errors = 0;
+        for (int n = 0; n < client_count; n++)
+            write_nominal(n, NOMINAL_RESET);
+        while (tref_edges <= planned_epoch_edge + 2)
+            @(posedge clk_tref);
+        wait_time_valid(2000);
+        check_network_time("after the first epoch");
+        wait_line_in_frame(4 * OTU2_WORDS);
+        expect_register(REG_FRAME_OFFSET, 32'(u_far_mapper.start_offset), 32'h7F, "with the line in frame");
+        sticky_expect(-1, 32'h8, 32'h8, "epoch_seen after the first epoch");
+        write_register(REG_LINE_STICKY, 32'h0);
+        sticky_expect(-1, 32'h8, 32'h8, "after writing 0");
+        write_register(REG_LINE_STICKY, 32'h8);
+        sticky_expect(-1, 32'h0, 32'h8, "after clearing epoch_seen");
+
+        // a client that sends replacement words raises replacement_sent
+        write_client_control(0, 32'h1);
+        wait_cycles(200);
+        sticky_expect(0, 32'h8, 32'h8, "replacement_sent of an enabled client");
+        write_register(client_address(0, REG_STICKY), 32'h8);
+        sticky_expect(0, 32'h8, 32'h8, "replacement_sent set again by the next replacement");
+        write_client_control(0, 32'h0);
+        wait_cycles(20);
+        write_register(client_address(0, REG_STICKY), 32'hFFFF_FFFF);
+        sticky_expect(0, 32'h0, 32'h8, "replacement_sent after the client stopped");
+
+        // counter of errored frames
+        write_register(REG_FAS_ERRORS, 32'h0);
+        expect_register(REG_FAS_ERRORS, 32'h0, 32'hFFFF, "after clearing");
+        for (int i = 0; i < 3; i++) begin
+            u_far_mapper.otu_fas_errors = 1;
+            wait_cycles(2 * OTU2_WORDS);
+        end
+        expect_register(REG_FAS_ERRORS, 32'h3, 32'hFFFF, "after three errored frames");
+        write_register(REG_FAS_ERRORS, 32'hFFFF_0000, 4'h8);
+        expect_register(REG_FAS_ERRORS, 32'h0, 32'hFFFF, "after any write");
+        expect_register(REG_LINE_STATUS, 32'h1, 32'h1, "in frame after single errored frames");
+
+        clear_meets_event(1'b0);
+        clear_meets_event(1'b1);
+        read_write_together();
+    endtask
+
+    task automatic wait_line_in_frame(longint timeout);
+        longint limit;
+        bit [31:0] value;
+        limit = cycle_now() + timeout;
+        forever begin
+            read_register(REG_LINE_STATUS, value);
+            if (value[0])
+                return;
+            if (cycle_now() > limit) begin
+                fail("line never in frame");
+                return;
+            end
+            wait_cycles(200);
+        end
+    endtask
+
+    // The clearing write is swept across one event. The result must step once
+    // from kept to cleared as the write moves later. The exact cycle where the
+    // two meet is not visible at the ports, only that no step is missing.
+    task automatic clear_meets_event(bit use_counter);
+        int      offsets [$];
+        int      results [$];
+        int      probe;
+        int      low;
+        int      high;
+        int      kept_last;
+        int      cleared_first;
+        string   what;
+        what = use_counter ? "FAS_ERRORS count" : "mfas_error sticky";
+        low = -60;
+        high = 90;
+        for (int trial = 0; trial < 14; trial++) begin
+            longint event_cycle;
+            axi_result_t result;
+            bit [31:0] value;
+            int outcome;
+            if (trial < 6)
+                probe = low + trial * (high - low) / 5;
+            else
+                probe = (kept_last + cleared_first) / 2;
+            if (trial >= 6 && cleared_first - kept_last <= 2)
+                break;
+
+            // clean start
+            write_register(use_counter ? REG_FAS_ERRORS : REG_LINE_STICKY, use_counter ? 32'h0 : 32'h2);
+            read_register(use_counter ? REG_FAS_ERRORS : REG_LINE_STICKY, value);
+            if (use_counter ? value[15:0] != 0 : value[1])
+                fail($sformatf("%s not clear before a trial", what));
+
+            // fault in the next frame, clearing write around it
+            if (use_counter)
+                u_far_mapper.otu_fas_errors = 1;
+            else
+                u_far_mapper.mfas_errors = 1;
+            event_cycle = next_frame_cycle();
+            wait_until_cycle(event_cycle + probe - 4);
+            u_axi.write(use_counter ? REG_FAS_ERRORS : REG_LINE_STICKY, use_counter ? 32'h0 : 32'h2, 4'hF, 0, result);
+            wait_until_cycle(event_cycle + 300);
+            read_register(use_counter ? REG_FAS_ERRORS : REG_LINE_STICKY, value);
+            // the frame after a bad MFAS is compared with it, so it may count too
+            wait_until_cycle(event_cycle + OTU2_WORDS + 300);
+            outcome = use_counter ? int'(value[15:0]) : int'(value[1]);
+            offsets.push_back(int'(result.accept_cycle - event_cycle));
+            results.push_back(outcome);
+            if (outcome > 1)
+                fail($sformatf("%s reads %0d after one event", what, outcome));
+            if (trial == 0) begin
+                kept_last = -1000;
+                cleared_first = 1000;
+            end
+            foreach (offsets[i]) begin
+                if (results[i] == 1 && offsets[i] > kept_last)
+                    kept_last = offsets[i];
+                if (results[i] == 0 && offsets[i] < cleared_first)
+                    cleared_first = offsets[i];
+            end
+        end
+        if (kept_last >= cleared_first)
+            fail($sformatf("%s: clearing write at %0d cycles from the event kept it, but at %0d cleared it", what, kept_last, cleared_first));
+        if (kept_last == -1000 || cleared_first == 1000)
+            fail($sformatf("%s: the sweep did not cross the event", what));
+        note($sformatf("%s: kept up to write offset %0d, cleared from %0d", what, kept_last, cleared_first));
+    endtask
+
+    // cycle in which the next frame's MFAS is on otu_data
+    function automatic longint next_frame_cycle();
+        longint remaining;
+        remaining = u_far_mapper.otu_byte == 0 ? 0 : longint'(OTU2_BYTES - u_far_mapper.otu_byte);
+        return stream_origin_cycle + (u_far_mapper.stream_bits + 8 * remaining + 48) / 80;
+    endfunction
+
+    // a read and a write waiting in one cycle: the write goes first
+    task automatic read_write_together();
+        for (int trial = 0; trial < 6; trial++) begin
+            bit [31:0] first_value;
+            bit [31:0] second_value;
+            axi_result_t write_result;
+            axi_result_t read_result;
+            first_value = random32();
+            second_value = random32();
+            write_register(REG_SCRATCH, first_value);
+            fork
+                u_axi.write(REG_SCRATCH, second_value, 4'hF, trial % 2 == 0 ? 0 : 2, write_result);
+                u_axi.read(REG_SCRATCH, read_result);
+            join
+            if (trial % 2 == 0 && read_result.data != second_value)
+                fail($sformatf("read waiting with a write returned 0x%08h, 0x%08h written", read_result.data, second_value));
+            if (trial % 2 == 1 && read_result.data != second_value && read_result.data != first_value)
+                fail($sformatf("read beside a write returned 0x%08h", read_result.data));
+            expect_register(REG_SCRATCH, second_value, 32'hFFFF_FFFF, "read after the write's response");
+        end
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic test_resets();
+        bit [31:0] value;
+        bit [31:0] scratch;
+
+        set_line(1.4, random_range(0, 79), -25.0, 5.0, 30.0, -15.0, 4.0, -8.0, 12.0, 0.0);
+        power_up();
+        configure_all(matching_delay_ns());
+        wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
+        set_loose(4'hF, 100.0);
+
+        // AXI reset alone, during a write
+        scratch = random32();
+        write_register(REG_SCRATCH, scratch);
+        begin
+            axi_result_t result;
+            bit [31:0] newer;
+            newer = ~scratch;
+            fork
+                u_axi.write(REG_SCRATCH, newer, 4'hF, 0, result);
+                begin
+                    wait_cycles(random_range(2, 14));
+                    pulse_axi_reset(8);
+                end
+            join
+            access_after_reset();
+            read_register(REG_SCRATCH, value);
+            if (value != scratch && value != newer)
+                fail($sformatf("SCRATCH 0x%08h after an AXI reset in a write of 0x%08h over 0x%08h", value, newer, scratch));
+            if (!result.aborted && value != newer)
+                fail("a write answered before the AXI reset was lost");
+        end
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_CONTROL), 32'h3, 32'hFFFF_FFFF, "kept through an AXI reset");
+            expect_register(client_address(n, REG_DELAY), 32'(delay_ns[n]), 32'hFFFF_FFFF, "kept through an AXI reset");
+            expect_register(client_address(n, REG_NOMINAL_FREQ), nominal_freq[n], 32'hFFFF_FFFF, "kept through an AXI reset");
+        end
+
+        // reference reset alone
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+        pulse_tref_reset(8);
+        read_register(REG_SCRATCH, value);
+        wait_cycles(40);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid after a reference reset");
+        sticky_expect(-1, 32'h4, 32'h4, "time_lost after a reference reset");
+        wait_cycles(FRAME_CYCLES);
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover while time is invalid");
+            sticky_expect(n, 32'h40, 32'h40, "holdover_entered");
+        end
+        expect_register(REG_SCRATCH, value, 32'hFFFF_FFFF, "kept through a reference reset");
+
+        // core reset alone, during a read
+        begin
+            axi_result_t result;
+            fork
+                u_axi.read(REG_SCRATCH, result);
+                begin
+                    wait_cycles(random_range(3, 10));
+                    pulse_core_reset(16);
+                end
+            join
+            if (!result.aborted && result.resp == RESP_SLVERR && result.data != 0)
+                fail("SLVERR read with data after a core reset");
+        end
+        access_after_reset();
+        check_reset_values("after a core reset");
+        wait_cycles(FRAME_CYCLES / 2);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid before the next epoch");
+
+        reset_sweeps();
+
+        // all three at their minimum lengths together, then a restart
+        fork
+            pulse_core_reset(16);
+            pulse_axi_reset(8);
+            pulse_tref_reset(8);
+        join
+        access_after_reset();
+        check_reset_values("after all resets together");
+        new_epoch();
+        wait_time_valid(2000);
+        check_network_time("after the epoch that follows the resets");
+        configure_all(matching_delay_ns());
+        wait_aligned(4'hF, 8 * FRAME_CYCLES, "after the resets");
+        expect_phase_after(4'hF, cycle_now(), 2, 4 * FRAME_CYCLES, "after the restart");
+    endtask
+
+    // Each reset at its minimum length, started in each core cycle of a
+    // register access, from random register contents.
+    task automatic reset_sweeps();
+        for (int kind = 0; kind < 4; kind++) begin
+            for (int offset = 0; offset < 30; offset += (kind == 3 ? 3 : 1)) begin
+                bit [31:0] old_value;
+                bit [31:0] new_value;
+                bit [31:0] value;
+                bit        is_write;
+                axi_result_t result;
+                longint    response_cycle;
+
+                // random start state
+                old_value = random32();
+                write_register(REG_SCRATCH, old_value);
+                write_register(client_address(offset % CLIENTS, REG_LOOP_GAIN), random32());
+                write_register(client_address(offset % CLIENTS, REG_FILL_WINDOW), random32());
+                new_value = ~old_value;
+                is_write = offset % 2 == 0;
+                fork
+                    begin
+                        if (is_write)
+                            u_axi.write(REG_SCRATCH, new_value, 4'hF, random_range(0, 2), result);
+                        else
+                            u_axi.read(REG_SCRATCH, result);
+                    end
+                    begin
+                        wait_cycles(offset);
+                        case (kind)
+                            0: pulse_core_reset(16);
+                            1: pulse_axi_reset(8);
+                            2: fork
+                                   pulse_core_reset(16);
+                                   pulse_axi_reset(8);
+                                   pulse_tref_reset(8);
+                               join
+                            default: pulse_tref_reset(8);
+                        endcase
+                    end
+                join
+                response_cycle = result.response_cycle;
+                access_after_reset();
+
+                if ((kind == 0 || kind == 2) && !result.aborted && result.accept_cycle > core_release_cycle) begin
+                    // accepted after the reset, so carried out in full
+                    if (result.resp != RESP_OKAY)
+                        fail($sformatf("access accepted in cycle %0d, after a core reset from %0d to %0d, answered %0d in cycle %0d",
+                                       result.accept_cycle, core_assert_cycle, core_release_cycle, result.resp, result.response_cycle));
+                    expect_register(REG_SCRATCH, is_write ? new_value : 32'h0, 32'hFFFF_FFFF, "access accepted after a core reset");
+                end else if (kind == 0 || kind == 2) begin
+                    // the core side is back at its reset values
+                    expect_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, $sformatf("after a core reset at offset %0d", offset));
+                    expect_register(client_address(offset % CLIENTS, REG_LOOP_GAIN), 32'h69, 32'hFFFF_FFFF, "after a core reset");
+                    expect_register(client_address(offset % CLIENTS, REG_FILL_WINDOW), 32'h30, 32'hFFFF_FFFF, "after a core reset");
+                    if (kind == 0 && !result.aborted && response_cycle > core_assert_cycle + 8 && result.resp != RESP_SLVERR)
+                        fail($sformatf("access answered OKAY %0d cycles after a core reset began", response_cycle - core_assert_cycle));
+                    if (!result.aborted && result.resp == RESP_SLVERR && result.data != 0)
+                        fail("SLVERR with read data after a core reset");
+                    if (offset == 0 || offset == 17)
+                        check_reset_values($sformatf("after a core reset at offset %0d", offset));
+                end else if (kind == 1) begin
+                    read_register(REG_SCRATCH, value);
+                    if (is_write && !result.aborted && result.accept_cycle > axi_release_cycle && value != new_value)
+                        fail("write accepted after an AXI reset was lost");
+                    if (is_write && value != old_value && value != new_value)
+                        fail($sformatf("SCRATCH 0x%08h after an AXI reset in a write of 0x%08h over 0x%08h", value, new_value, old_value));
+                    if (is_write && !result.aborted && value != new_value)
+                        fail("a write answered before the AXI reset was lost");
+                    if (!is_write && value != old_value)
+                        fail("SCRATCH changed by an AXI reset during a read");
+                end else begin
+                    read_register(REG_SCRATCH, value);
+                    if (is_write && (result.aborted || result.resp != RESP_OKAY || value != new_value))
+                        fail("a write failed across a reference reset");
+                    if (!is_write && (result.aborted || result.resp != RESP_OKAY || result.data != old_value))
+                        fail("a read failed across a reference reset");
+                end
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Frame alignment
+    // ========================================================================
+
+    task automatic test_align();
+        int offsets [$];
+        longint held_before;
+
+        offsets = '{1, 79, random_range(2, 78), 0, random_range(2, 78)};
+        set_line(1.4, random_range(2, 78), 10.0, -30.0, 25.0, -5.0, 6.0, -3.0, 9.0, 14.0);
+        power_up();
+        configure_all(matching_delay_ns());
+        wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
+        set_loose(4'hF, 100.0);
+        expect_phase_after(4'hF, cycle_now(), 2, 4 * FRAME_CYCLES, "after start");
+        expect_register(REG_FRAME_OFFSET, 32'(u_far_mapper.start_offset), 32'h7F, "at the start offset");
+        wait_cycles(FRAME_CYCLES);
+        held_before = latency_in_held;
+
+        // loss and recovery of frame at a new offset
+        sticky_clear(-1);
+        set_gap(4'hF, 1'b1);
+        set_loose(4'hF, 1.0e9);
+        u_far_mapper.insert_bits = (offsets[0] - line_offset + 80) % 80;
+        wait_cycles(8 * OTU2_WORDS);
+        sticky_expect(-1, 32'h1, 32'h1, "frame_lost after the offset moved");
+        wait_line_in_frame(4 * OTU2_WORDS);
+        expect_register(REG_FRAME_OFFSET, 32'(offsets[0]), 32'h7F, "after recovery");
+        wait_cycles(2 * FRAME_CYCLES);
+        wait_status(4'hF, 2, 1'b0, 14 * FRAME_CYCLES, "(holdover) after the frame came back");
+        wait_cycles(FRAME_CYCLES);
+        set_gap(4'hF, 1'b0);
+        set_loose(4'hF, 100.0);
+        wait_aligned(4'hF, 4 * FRAME_CYCLES, "after the frame came back");
+        expect_phase_after(4'hF, cycle_now(), 2, 4 * FRAME_CYCLES, "after the frame came back");
+        for (int n = 0; n < client_count; n++)
+            if (discontinuities[n] == 0)
+                fail($sformatf("client %0d: no new read position after the frame came back", n));
+        note($sformatf("offset %0d: %0d buffer words with the last bit held by the aligner", offsets[0], latency_in_held - held_before));
+        if (latency_in_held == held_before)
+            fail($sformatf("offset %0d: no buffer word with its last bit held", offsets[0]));
+
+        // more offsets, each from a core reset; only the write side is needed
+        for (int i = 1; i < offsets.size(); i++) begin
+            longint edge_time;
+            held_before = latency_in_held;
+            set_gap(4'hF, 1'b1);
+            pulse_core_reset(16);
+            u_far_mapper.insert_bits = (offsets[i] - line_offset + 80) % 80;
+            access_after_reset();
+            for (int n = 0; n < client_count; n++)
+                write_client_control(n, 32'h1);
+            send_epoch_pulse(edge_time);
+            wait_line_in_frame(6 * OTU2_WORDS);
+            expect_register(REG_FRAME_OFFSET, 32'(offsets[i]), 32'h7F, "after a core reset");
+            wait_cycles(3 * FRAME_CYCLES);
+            note($sformatf("offset %0d: %0d buffer words with the last bit held by the aligner", offsets[i], latency_in_held - held_before));
+            // bytes start on lanes offset + 8k, so past 72 no last bit is held
+            if (offsets[i] != 0 && offsets[i] <= 72 && latency_in_held == held_before)
+                fail($sformatf("offset %0d: no buffer word was written, or none with its last bit held", offsets[i]));
+        end
+    endtask
+
+    // ========================================================================
+    // Justification extremes
+    // ========================================================================
+
+    task automatic test_justify();
+        longint start_cycle;
+        longint counts [CLIENTS][4];
+
+        // client 0 and 2 sit at the AMP limits, client 0 and 1 at the Cm limits
+        set_line(1.4, random_range(0, 79), 100.0, -100.0, 60.0, -30.0, -21.5, 5.0, 108.5, 40.0);
+        power_up();
+        configure_all(matching_delay_ns());
+        wait_running(4'hF, "after start");
+        set_strict(4'hF, 1'b1);
+        start_cycle = cycle_now();
+        for (int n = 0; n < client_count; n++)
+            for (int j = 0; j < 4; j++)
+                counts[n][j] = u_far_mapper.jc_count[n][j];
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+        sticky_clear(-1);
+
+        // JC3 error keeps the previous Cm
+        u_far_mapper.jc3_errors[3] = 1;
+        wait_cycles(2 * FRAME_CYCLES);
+        sticky_expect(3, 32'h4, 32'h4, "gmp_crc_error after a JC3 error");
+        sticky_expect(0, 32'h0, 32'h4, "gmp_crc_error on a clean client");
+
+        // one JC byte in the minority, and JC 2'b10 taken as 2'b00
+        u_far_mapper.jc_minority[1] = 3;
+        u_far_mapper.jc_ten[3] = 3;
+        wait_cycles(2 * FRAME_CYCLES);
+
+        // MFAS error takes no justification in two frames
+        u_far_mapper.mfas_errors = 1;
+        wait_cycles(FRAME_CYCLES);
+        sticky_expect(-1, 32'h2, 32'h2, "mfas_error after a bad MFAS");
+        wait_cycles(4 * FRAME_CYCLES);
+
+        for (int n = 0; n < client_count; n++)
+            note($sformatf("client %0d: justification 00 %0d, 01 %0d, 10 %0d, 11 %0d since lock", n,
+                           u_far_mapper.jc_count[n][0] - counts[n][0], u_far_mapper.jc_count[n][1] - counts[n][1],
+                           u_far_mapper.jc_count[n][2] - counts[n][2], u_far_mapper.jc_count[n][3] - counts[n][3]));
+        if (u_far_mapper.jc_count[0][3] * 10 < 9 * (u_far_mapper.jc_count[0][0] + u_far_mapper.jc_count[0][1] + u_far_mapper.jc_count[0][3]))
+            fail("client 0 was not held at the negative AMP limit");
+        if (u_far_mapper.jc_count[2][1] * 10 < 9 * (u_far_mapper.jc_count[2][0] + u_far_mapper.jc_count[2][1] + u_far_mapper.jc_count[2][3]))
+            fail("client 2 was not held at the positive AMP limit");
+        report_registers();
+        for (int n = 0; n < client_count; n++)
+            if (phase_count(n, start_cycle) < 8)
+                fail($sformatf("client %0d: only %0d phase values", n, phase_count(n, start_cycle)));
+    endtask
+
+    // ========================================================================
+    // Holdover
+    // ========================================================================
+
+    task automatic test_holdover();
+        longint loss_cycle;
+        longint back_cycle;
+        bit     alarm_seen;
+        bit     lock_lost_seen;
+
+        set_line(60.0, random_range(0, 79), -40.0, -10.0, 15.0, 35.0, -12.0, 3.0, 18.0, -5.0);
+        power_up();
+        configure_all(matching_delay_ns());
+        wait_running(4'hF, "after start");
+        set_strict(4'hF, 1'b1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+
+        // one absent and one errored timestamp, and a lost ODU1 frame
+        u_far_mapper.stamp_absent[0] = 1;
+        u_far_mapper.stamp_crc[1] = 1;
+        set_gap(4'h8, 1'b1);
+        set_loose(4'h8, 1.0e9);
+        u_far_mapper.odu1_fas_errors[3] = 7;
+        loss_cycle = cycle_now();
+        alarm_seen = 1'b0;
+        lock_lost_seen = 1'b0;
+        while (cycle_now() < loss_cycle + 8 * FRAME_CYCLES) begin
+            bit [31:0] status;
+            read_register(client_address(3, REG_STATUS), status);
+            if (status[3])
+                alarm_seen = 1'b1;
+            if (!status[0])
+                lock_lost_seen = 1'b1;
+            wait_cycles(400);
+        end
+        for (int n = 0; n < 2; n++)
+            sticky_expect(n, 32'h42, 32'h46, "after one missing timestamp");
+        sticky_expect(2, 32'h00, 32'h42, "on a clean client");
+        sticky_expect(3, 32'h49, 32'h49, "after the ODU1 frame was lost");
+        if (!alarm_seen)
+            fail("client 3: fill_alarm never seen while its ODU1 frame was lost");
+        if (!lock_lost_seen)
+            fail("client 3: frame_lock never dropped");
+        for (int n = 0; n < 3; n++)
+            if (discontinuities[n] != 0 || data_errors[n] != 0)
+                fail($sformatf("client %0d: a missing timestamp cost client data", n));
+
+        // recentering after the frame comes back
+        back_cycle = cycle_now();
+        wait_status(4'h8, 2, 1'b0, 8 * FRAME_CYCLES, "(holdover) after the frame came back");
+        if (replacement_words[3] == 0)
+            fail("client 3: no replacement word while the buffer was empty");
+        set_gap(4'h8, 1'b0);
+        set_loose(4'h8, 100.0);
+        wait_aligned(4'h8, 2 * FRAME_CYCLES, "after recentering");
+        expect_phase_after(4'h8, cycle_now(), 2, 4 * FRAME_CYCLES, "after recentering");
+        if (phase_worst(3, cycle_now() - 2 * FRAME_CYCLES, cycle_now()) > 8.0)
+            fail($sformatf("client 3: phase error %0.3f ns after recentering", phase_worst(3, cycle_now() - 2 * FRAME_CYCLES, cycle_now())));
+        wait_status(4'h8, 1, 1'b1, 6 * FRAME_CYCLES, "(loop_locked) after recentering");
+        note($sformatf("client 3: %0d replacement words, %0d discontinuities", replacement_words[3], discontinuities[3]));
+    endtask
+
+    // ========================================================================
+    // Time reference
+    // ========================================================================
+
+    task automatic test_tref();
+        longint mark;
+        bit [31:0] value;
+
+        set_line(1.4, random_range(0, 79), 25.0, -35.0, 10.0, -20.0, 7.0, -7.0, 0.0, 15.0);
+        power_up();
+        configure_all(matching_delay_ns());
+        wait_time_valid(2000);
+        check_network_time("after the first epoch");
+        wait_running(4'hF, "after start");
+        set_strict(4'hF, 1'b1);
+
+        // reference reset alone, at its minimum length
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+        set_loose(4'hF, 40.0);
+        for (int n = 0; n < client_count; n++)
+            phase_strict[n] = 1'b0;
+        pulse_tref_reset(8);
+        wait_cycles(30);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid after a reference reset");
+        expect_register(REG_NETWORK_TIME, 32'h0, 32'h8000_0000, "after a reference reset");
+        sticky_expect(-1, 32'h4, 32'h4, "time_lost after a reference reset");
+        wait_cycles(FRAME_CYCLES);
+        for (int n = 0; n < client_count; n++)
+            expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover while time is invalid");
+        recover_time("after the reference reset");
+
+        // stopped reference
+        sticky_clear(-1);
+        tref_running = 1'b0;
+        wait_cycles(60);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid with the reference stopped");
+        sticky_expect(-1, 32'h4, 32'h4, "time_lost with the reference stopped");
+        tref_running = 1'b1;
+        wait_cycles(FRAME_CYCLES / 2);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid after the reference restarted");
+        for (int n = 0; n < client_count; n++)
+            expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover after the reference stopped");
+        recover_time("after the stopped reference");
+
+        // epoch while time is valid
+        sticky_clear(-1);
+        new_epoch();
+        wait_cycles(20);
+        sticky_expect(-1, 32'h8, 32'hC, "epoch_seen, and no time_lost, after an epoch in valid time");
+        check_network_time("after an epoch in valid time");
+        mark = cycle_now();
+        wait_status(4'hF, 2, 1'b0, 6 * FRAME_CYCLES, "(holdover) after the epoch");
+        set_strict(4'hF, 1'b1);
+        expect_phase_after(4'hF, mark, 3, 6 * FRAME_CYCLES, "after the epoch");
+        for (int n = 0; n < client_count; n++)
+            if (discontinuities[n] != 0)
+                fail($sformatf("client %0d: client data lost over the time faults", n));
+        read_register(REG_NETWORK_TIME, value);
+    endtask
+
+    task automatic recover_time(string what);
+        longint mark;
+        new_epoch();
+        wait_time_valid(2000);
+        check_network_time(what);
+        mark = cycle_now();
+        wait_status(4'hF, 2, 1'b0, 6 * FRAME_CYCLES, $sformatf("(holdover) %s", what));
+        expect_phase_after(4'hF, mark, 2, 6 * FRAME_CYCLES, what);
+        set_strict(4'hF, 1'b1);
+        wait_cycles(FRAME_CYCLES);
+        for (int n = 0; n < client_count; n++)
+            phase_strict[n] = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Triplicated loop state
+    // ========================================================================
+
+    task automatic inject_once(int client, int target, int copy, int bit_index, bit [3:0] strobe, bit go, bit expect_flag);
+        bit [31:0] flag;
+        flag = target == 0 ? 32'h10 : 32'h20;
+        write_register(client_address(client, REG_INJECT), {go, 18'b0, 5'(bit_index), 5'b0, 2'(copy), 1'(target)}, strobe);
+        wait_cycles(8);
+        sticky_expect(client, expect_flag ? flag : 32'h0, 32'h30,
+                      $sformatf("after INJECT target %0d copy %0d bit %0d strobe %0h go %0d", target, copy, bit_index, strobe, go));
+        write_register(client_address(client, REG_STICKY), 32'h30);
+        sticky_expect(client, 32'h0, 32'h30, "after clearing the disagreement bits");
+    endtask
+
+    task automatic test_tmr();
+        int width_seen [CLIENTS];
+        int integrator_bits [$];
+        int frequency_bits [$];
+
+        set_line(1.4, random_range(0, 79), -20.0, 30.0, 5.0, 12.0, -6.0, 2.0, 11.0, -9.0);
+        power_up();
+        for (int n = 0; n < 3; n++)
+            configure_client(n, matching_delay_ns());
+        configure_client(3, matching_delay_ns(), 1'b0);
+        wait_running(4'hF, "after start");
+        set_strict(4'h7, 1'b1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+
+        integrator_bits = '{0, 7, 13, 19};
+        frequency_bits = '{0, 9, 22, 31};
+        for (int n = 0; n < client_count; n++) begin
+            for (int copy = 0; copy < copy_count; copy++) begin
+                foreach (integrator_bits[i])
+                    inject_once(n, 0, copy, integrator_bits[i], 4'hF, 1'b1, 1'b1);
+                foreach (frequency_bits[i])
+                    inject_once(n, 1, copy, frequency_bits[i], 4'hF, 1'b1, 1'b1);
+            end
+
+            // only a go bit written through byte lane 3 acts
+            inject_once(n, 1, 1, 5, 4'h7, 1'b1, 1'b0);
+            inject_once(n, 0, 2, 3, 4'hF, 1'b0, 1'b0);
+
+            // integrator bits past LOOP_WIDTH - 1 do nothing
+            width_seen[n] = -1;
+            for (int bit_index = 20; bit_index < 32; bit_index++) begin
+                bit [31:0] flags;
+                write_register(client_address(n, REG_INJECT), {1'b1, 18'b0, 5'(bit_index), 5'b0, 2'(bit_index % 3), 1'b0});
+                wait_cycles(8);
+                read_register(client_address(n, REG_STICKY), flags);
+                write_register(client_address(n, REG_STICKY), 32'h30);
+                if (flags[4] && width_seen[n] >= 0)
+                    fail($sformatf("client %0d: integrator bit %0d acts, bit %0d did not", n, bit_index, width_seen[n]));
+                if (!flags[4] && width_seen[n] < 0)
+                    width_seen[n] = bit_index;
+                if (flags[5])
+                    fail($sformatf("client %0d: integrator INJECT set frequency_disagree", n));
+            end
+            if (width_seen[n] < 0)
+                width_seen[n] = 32;
+            if (width_seen[n] < 20 || width_seen[n] > 28)
+                fail($sformatf("client %0d: integrator has %0d bits, 20 to 28 expected", n, width_seen[n]));
+            note($sformatf("client %0d: integrator width %0d from INJECT", n, width_seen[n]));
+        end
+        for (int n = 0; n < client_count; n++)
+            if (discontinuities[n] != 0 || data_errors[n] != 0)
+                fail($sformatf("client %0d: injected upsets changed the client data", n));
+        wait_cycles(2 * FRAME_CYCLES);
+    endtask
+
+    // ========================================================================
+    // Recorded line from the reference model
+    // ========================================================================
+
+    localparam string CASE_FOLDER = "tests/cases";
+
+    real    case_period_ns = 0.0;
+    real    case_epoch_cycle = 0.0;
+    longint case_cycles = 0;
+    int     case_offset = 0;
+    real    case_ppm [CLIENTS] = '{default: 0};
+    longint case_bits_base [CLIENTS] = '{default: 0};
+    longint case_bits_before [CLIENTS] = '{default: 0};
+
+    function automatic int find_text(string line, string key);
+        for (int i = 0; i + key.len() <= line.len(); i++)
+            if (line.substr(i, i + key.len() - 1) == key)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic bit json_number(string line, string key, output real value);
+        int at;
+        at = find_text(line, {"\"", key, "\":"});
+        if (at < 0)
+            return 1'b0;
+        return $sscanf(line.substr(at + key.len() + 3, line.len() - 1), "%f", value) == 1;
+    endfunction
+
+    function automatic int open_case(string name);
+        int file;
+        file = $fopen({CASE_FOLDER, "/", name}, "r");
+        if (file == 0)
+            fail($sformatf("cannot read %s/%s", CASE_FOLDER, name));
+        return file;
+    endfunction
+
+    // The header of case.json gives the timing, and each client block its
+    // rates and the index of its first listed bit.
+    function automatic void read_case_header();
+        int    file;
+        int    client;
+        string line;
+        real   value;
+        client = -1;
+        file = open_case("case.json");
+        if (file == 0)
+            return;
+        while ($fgets(line, file) > 0) begin
+            if (json_number(line, "core_period_ns", value))
+                case_period_ns = value;
+            if (json_number(line, "epoch_cycle", value))
+                case_epoch_cycle = value;
+            if (json_number(line, "cycles", value))
+                case_cycles = longint'(value);
+            if (json_number(line, "frame_offset", value))
+                case_offset = int'(value);
+            if (json_number(line, "client_ppm", value)) begin
+                client++;
+                if (client < CLIENTS)
+                    case_ppm[client] = value;
+            end
+            if (client >= 0 && client < CLIENTS && json_number(line, "bits_base", value))
+                case_bits_base[client] = longint'(value);
+            if (client >= 0 && client < CLIENTS && json_number(line, "bits_before_first_word", value))
+                case_bits_before[client] = longint'(value);
+        end
+        $fclose(file);
+        if (client != CLIENTS - 1 || case_cycles == 0 || case_period_ns == 0.0)
+            fail("case.json lacks fields");
+    endfunction
+
+    function automatic void read_case_data();
+        int    file;
+        string line;
+        longint arrived [CLIENTS];
+
+        // line words
+        file = open_case("otu2_stream.hex");
+        if (file != 0) begin
+            while ($fgets(line, file) > 0) begin
+                bit [79:0] word;
+                if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%h", word) == 1)
+                    replay_words.push_back(word);
+            end
+            $fclose(file);
+        end
+        if (replay_words.size() != case_cycles)
+            fail($sformatf("otu2_stream.hex holds %0d words, case.json says %0d", replay_words.size(), case_cycles));
+
+        // expected client bits, from bits_base on
+        for (int n = 0; n < CLIENTS; n++) begin
+            file = open_case($sformatf("client%0d_bits.hex", n));
+            source_count[n] = 0;
+            if (file == 0)
+                continue;
+            while ($fgets(line, file) > 0) begin
+                bit [39:0] word;
+                if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%h", word) == 1)
+                    for (int i = 4; i >= 0; i--) begin
+                        source_byte[n][int'(source_count[n] % HISTORY_BYTES)] = word[8 * i +: 8];
+                        source_count[n]++;
+                    end
+            end
+            $fclose(file);
+            if (source_count[n] >= HISTORY_BYTES)
+                fail($sformatf("client %0d: case longer than the bench's history", n));
+            replay_bytes[n] = source_count[n];
+        end
+
+        // cycle of each client bit on otu_data, from the bit counts per cycle
+        for (int n = 0; n < CLIENTS; n++)
+            arrived[n] = case_bits_before[n] - case_bits_base[n];
+        file = open_case("arrivals.hex");
+        if (file != 0) begin
+            longint cycle;
+            cycle = 0;
+            while ($fgets(line, file) > 0) begin
+                int count [CLIENTS];
+                if (line.len() == 0 || line[0] == "#")
+                    continue;
+                if ($sscanf(line, "%h %h %h %h", count[0], count[1], count[2], count[3]) != 4)
+                    continue;
+                for (int n = 0; n < CLIENTS; n++) begin
+                    longint first;
+                    first = (arrived[n] + 7) >>> 3;
+                    for (longint m = first; 8 * m < arrived[n] + count[n]; m++) begin
+                        longint here;
+                        here = arrived[n] + count[n] - 8 * m;
+                        if (m >= 0 && m < source_count[n])
+                            source_position[n][int'(m % HISTORY_BYTES)] = cycle * 80 + (here < 8 ? 80 - here : 0);
+                    end
+                    arrived[n] += count[n];
+                end
+                cycle++;
+            end
+            $fclose(file);
+        end
+        for (int n = 0; n < CLIENTS; n++)
+            source_count[n] = 0;
+
+        // timestamps of the frames on the line
+        for (int n = 0; n < CLIENTS; n++) begin
+            file = open_case($sformatf("client%0d_frames.txt", n));
+            if (file == 0)
+                continue;
+            while ($fgets(line, file) > 0) begin
+                longint    fields [7];
+                bit [31:0] value;
+                stamp_t    stamp;
+                if (line.len() == 0 || line[0] == "#")
+                    continue;
+                if ($sscanf(line, "%d %d %d %d %d %d %d %h", fields[0], fields[1], fields[2], fields[3], fields[4],
+                            fields[5], fields[6], value) != 8)
+                    continue;
+                stamp.frame = fields[0];
+                stamp.bit_index = fields[2] - case_bits_base[n];
+                stamp.value = value;
+                stamp.good = value[31];
+                stamp.entry_ps = 0.0;
+                stamp_queue[n].push_back(stamp);
+            end
+            $fclose(file);
+        end
+    endfunction
+
+    // The epoch falls on a reference edge at the recorded cycle.
+    function automatic void prepare_vectors();
+        read_case_header();
+        read_case_data();
+        replay_mode = 1'b1;
+        epoch_ps = core_origin_ps + longint'(case_epoch_cycle * real'(core_period_ps));
+        if ((epoch_ps - core_origin_ps) % 10 == 0)
+            epoch_ps++;
+        planned_epoch_edge = (epoch_ps - EPOCH_EDGE * TREF_PERIOD_PS - 20000) / TREF_PERIOD_PS;
+        tref_origin_ps = epoch_ps - EPOCH_EDGE * TREF_PERIOD_PS - planned_epoch_edge * TREF_PERIOD_PS;
+        planned_epoch_edge++;
+        watchdog_cycles = case_cycles + 2000;
+    endfunction
+
+    task automatic test_vectors();
+        real words_per_cycle;
+        power_up();
+        for (int n = 0; n < client_count; n++) begin
+            words_per_cycle = CLIENT_RATE * (1.0 + case_ppm[n] * 1.0e-6) / 40.0 * case_period_ns * 1.0e-9;
+            delay_ns[n] = longint'(DELAY_RESET);
+            write_nominal(n, 32'(longint'(words_per_cycle * 4294967296.0)));
+            write_client_control(n, 32'h3);
+        end
+        set_loose(4'hF, 40.0);
+        wait_until_cycle(case_cycles - 2);
+        for (int n = 0; n < client_count; n++) begin
+            if (data_words[n] < 500)
+                fail($sformatf("client %0d: only %0d client words from the recorded line", n, data_words[n]));
+            note($sformatf("client %0d: %0d recorded bits checked, worst phase error %0.3f ns over %0d frames", n,
+                           40 * data_words[n], phase_worst(n, 0, cycle_now()), phase_log[n].size()));
+        end
+        expect_register(REG_FRAME_OFFSET, 32'(case_offset), 32'h7F, "on the recorded line");
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        real period_ns;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 7.47;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        progress = $test$plusargs("progress");
+        print_phases = $test$plusargs("phases");
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1234_5678;
+        if (random_state == 0)
+            random_state = 1;
+        core_period_ps = longint'(period_ns * 1000.0);
+        core_origin_ps = CORE_ORIGIN_PS;
+        planned_epoch_edge = 60;
+        epoch_ps = tref_origin_ps + (planned_epoch_edge - 1) * TREF_PERIOD_PS + EPOCH_EDGE * TREF_PERIOD_PS;
+        stamp_valid_from_ps = -64'sd1 <<< 62;
+        for (int n = 0; n < client_count; n++) begin
+            nominal_freq[n] = NOMINAL_RESET;
+            delay_ns[n] = longint'(DELAY_RESET);
+            phase_loose_ns[n] = 1.0e9;
+        end
+        case (test_name)
+            "workload": watchdog_cycles = 260000;
+            "resets":   watchdog_cycles = 260000;
+            "axi":      watchdog_cycles = 200000;
+            "align":    watchdog_cycles = 300000;
+            "justify":  watchdog_cycles = 260000;
+            "holdover": watchdog_cycles = 300000;
+            "tref":     watchdog_cycles = 320000;
+            "tmr":      watchdog_cycles = 240000;
+            default:    watchdog_cycles = 1000;
+        endcase
+        period_ps = core_period_ps;
+        if (test_name == "vectors")
+            prepare_vectors();
+        fork
+            run_core_clock();
+            run_tref_clock();
+        join_none
+        note($sformatf("test %s, seed %0d, core period %0d ps", test_name, seed, period_ps));
+        #1;
+        -> test_begin;
+        if (!(test_name inside {"workload", "resets", "axi", "align", "justify", "holdover", "tref", "tmr", "vectors"})) begin
+            fail($sformatf("unknown test %s", test_name));
+            finish();
+        end
+    end
+
+    // Each run has its own process, which keeps every one of them small
+    // enough for the compiler.
+    event test_begin;
+
+    function automatic void end_of_test();
+        if (u_far_mapper.worst_client_margin_ps < 0.0 || u_far_mapper.worst_odu1_margin_ps < 0.0)
+            fail("far mapper sent data before it existed");
+        finish();
+    endfunction
+
+    initial begin
+        @(test_begin);
+        if (test_name == "workload") begin
+            test_workload();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "resets") begin
+            test_resets();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "axi") begin
+            test_axi();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "align") begin
+            test_align();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "justify") begin
+            test_justify();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "holdover") begin
+            test_holdover();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "tref") begin
+            test_tref();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "tmr") begin
+            test_tmr();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "vectors") begin
+            test_vectors();
+            end_of_test();
+        end
+    end
+
+endmodule
