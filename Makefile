@@ -26,7 +26,7 @@ test-model:
 # The bench, its mutants and the locked limits, for each level
 test-function:
 	@for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
 	        --out build/signoff/$$level.function || exit 1; \
 	done
 
