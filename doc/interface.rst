@@ -354,7 +354,7 @@ the offset.
      - ``FREQ``
      - RO
      - ``NOMINAL_FREQ``
-     - [31:0] frequency word in use (as on ``client<n>_freq``)
+     - [31:0] frequency word in use (as on ``client<n>_freq``, which it may trail by one core cycle)
    * - 0x2C
      - ``PHASE_ERROR``
      - RO
@@ -455,8 +455,14 @@ run.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 ready outputs are low from the first ``clk_axi`` edge that sees either the
-AXI or the core reset until the second edge after both have ended. The
-first access may be presented in the cycle after that.
+AXI or the core reset until at least the second edge after both have
+ended. An access may be presented from the cycle after that edge, and it
+waits until the readies rise, which is the fourth ``clk_axi`` edge after a
+core reset ends and the fifth after an AXI reset ends. A write counts as
+accepted when its second half is accepted. A half taken before a core
+reset is held through it, and the write then completes normally. An
+access cut off by a core reset answers SLVERR while the core is still in
+reset, 5 to 8 cycles after it was accepted.
 
 5 Partition ports
 =================

@@ -110,16 +110,25 @@ module axi_slave (
     logic       read_ack;
     logic [1:0] write_age;
     logic [1:0] read_age;
+    logic       write_cut;
+    logic       read_cut;
     logic       write_fail_answer;
     logic       read_fail_answer;
 
     assign write_ack = core_up && (write_ack_toggle != write_ack_seen);
     assign read_ack = core_up && (read_ack_toggle != read_ack_seen);
 
-    // An access cut off by a core reset answers SLVERR, but not before the
-    // fourth cycle, to keep every response inside its stated window.
-    assign write_fail_answer = write_held && write_failed && (write_age == 2'd3) && !s_axi_bvalid;
-    assign read_fail_answer = ar_full && read_failed && (read_age == 2'd3) && !s_axi_rvalid;
+    // A core reset cuts only a write whose two halves are both in. A half
+    // taken before the reset is kept, and the write completes normally once
+    // the other half is accepted after it.
+    assign write_cut = write_held && !s_axi_bvalid && (write_failed || !core_up);
+    assign read_cut = ar_full && !s_axi_rvalid && (read_failed || !core_up);
+
+    // A cut access answers SLVERR while the core may still be in reset, but
+    // not before the fourth cycle, to keep every response inside its stated
+    // window.
+    assign write_fail_answer = write_cut && (write_age == 2'd3);
+    assign read_fail_answer = read_cut && (read_age == 2'd3);
 
     always_ff @(posedge clk_axi or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,14 +207,14 @@ module axi_slave (
                 s_axi_bvalid <= 1'b0;
                 write_issued <= 1'b0;
                 write_failed <= 1'b0;
-            end else if (!core_up && (aw_full || w_full) && !s_axi_bvalid) begin
-                write_failed <= 1'b1;
             end else if (write_ack && write_issued) begin
                 s_axi_bvalid <= 1'b1;
                 s_axi_bresp <= write_ack_hit ? OKAY : SLVERR;
             end else if (write_fail_answer) begin
                 s_axi_bvalid <= 1'b1;
                 s_axi_bresp <= SLVERR;
+            end else if (write_cut) begin
+                write_failed <= 1'b1;
             end else if (issue_write) begin
                 write_issued <= 1'b1;
             end
@@ -235,8 +244,6 @@ module axi_slave (
                 s_axi_rvalid <= 1'b0;
                 read_issued <= 1'b0;
                 read_failed <= 1'b0;
-            end else if (!core_up && ar_full && !s_axi_rvalid) begin
-                read_failed <= 1'b1;
             end else if (read_ack && read_issued) begin
                 s_axi_rvalid <= 1'b1;
                 s_axi_rresp <= read_ack_hit ? OKAY : SLVERR;
@@ -245,6 +252,8 @@ module axi_slave (
                 s_axi_rvalid <= 1'b1;
                 s_axi_rresp <= SLVERR;
                 s_axi_rdata <= 32'd0;
+            end else if (read_cut) begin
+                read_failed <= 1'b1;
             end else if (issue_read) begin
                 read_issued <= 1'b1;
             end

@@ -59,9 +59,9 @@ module client_bank #(
     input  logic [13:0] sts_cm,
     input  logic [4:0]  sts_cnd,
     input  logic [8:0]  sts_fill,
+    input  logic [31:0] sts_freq,
     input  logic [15:0] sts_phase_error,
-    input  logic [22:0] sts_transit,
-    input  logic [31:0] client_freq
+    input  logic [22:0] sts_transit
 );
 
     localparam logic [3:0] PAGE      = 4'(CLIENT + 1);
@@ -171,7 +171,7 @@ module client_bank #(
             6'd7:    read_value = {25'd0, sticky};
             6'd8:    read_value = {11'd0, sts_cnd, 2'd0, sts_cm};
             6'd9:    read_value = {23'd0, sts_fill};
-            6'd10:   read_value = client_freq;
+            6'd10:   read_value = sts_freq;
             6'd11:   read_value = {16'd0, sts_phase_error};
             6'd12:   read_value = {9'd0, sts_transit};
             default: read_value = 32'd0;

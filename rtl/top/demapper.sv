@@ -23,7 +23,9 @@ module demapper (
 
     input  logic        clk_axi,
     input  logic        rst_axi_n,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0] s_axi_awaddr,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
     input  logic [31:0] s_axi_wdata,
@@ -33,7 +35,9 @@ module demapper (
     output logic [1:0]  s_axi_bresp,
     output logic        s_axi_bvalid,
     input  logic        s_axi_bready,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0] s_axi_araddr,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        s_axi_arvalid,
     output logic        s_axi_arready,
     output logic [31:0] s_axi_rdata,
@@ -47,7 +51,9 @@ module demapper (
 
     input  logic        scan_mode,
     input  logic        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [19:0] scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [19:0] scan_out
 );
 
@@ -55,9 +61,12 @@ module demapper (
     // Resets
     // ========================================================================
 
+    // Each synchronized reset is also sampled as data by another domain.
+    /* verilator lint_off SYNCASYNCNET */
     logic core_rst_n;
     logic axi_rst_n;
     logic tref_rst_n;
+    /* verilator lint_on SYNCASYNCNET */
 
     reset_sync u_reset_core (
         .clk       (clk_core),
@@ -392,14 +401,9 @@ module demapper (
     logic [13:0] sts_cm                  [4];
     logic [4:0]  sts_cnd                 [4];
     logic [8:0]  sts_fill                [4];
+    logic [31:0] sts_freq                [4];
     logic [15:0] sts_phase_error         [4];
     logic [22:0] sts_transit             [4];
-    logic [31:0] client_freq             [4];
-
-    assign client_freq[0] = client0_freq;
-    assign client_freq[1] = client1_freq;
-    assign client_freq[2] = client2_freq;
-    assign client_freq[3] = client3_freq;
 
     for (genvar n = 0; n < 4; n++) begin : g_bank
         client_bank #(
@@ -454,9 +458,9 @@ module demapper (
             .sts_cm                  (sts_cm[n]),
             .sts_cnd                 (sts_cnd[n]),
             .sts_fill                (sts_fill[n]),
+            .sts_freq                (sts_freq[n]),
             .sts_phase_error         (sts_phase_error[n]),
-            .sts_transit             (sts_transit[n]),
-            .client_freq             (client_freq[n])
+            .sts_transit             (sts_transit[n])
         );
     end
 
@@ -496,6 +500,7 @@ module demapper (
         .sts_cm                  (sts_cm[0]),
         .sts_cnd                 (sts_cnd[0]),
         .sts_fill                (sts_fill[0]),
+        .sts_freq                (sts_freq[0]),
         .sts_phase_error         (sts_phase_error[0]),
         .sts_transit             (sts_transit[0]),
         .client_data             (client0_data),
@@ -539,6 +544,7 @@ module demapper (
         .sts_cm                  (sts_cm[1]),
         .sts_cnd                 (sts_cnd[1]),
         .sts_fill                (sts_fill[1]),
+        .sts_freq                (sts_freq[1]),
         .sts_phase_error         (sts_phase_error[1]),
         .sts_transit             (sts_transit[1]),
         .client_data             (client1_data),
@@ -582,6 +588,7 @@ module demapper (
         .sts_cm                  (sts_cm[2]),
         .sts_cnd                 (sts_cnd[2]),
         .sts_fill                (sts_fill[2]),
+        .sts_freq                (sts_freq[2]),
         .sts_phase_error         (sts_phase_error[2]),
         .sts_transit             (sts_transit[2]),
         .client_data             (client2_data),
@@ -625,6 +632,7 @@ module demapper (
         .sts_cm                  (sts_cm[3]),
         .sts_cnd                 (sts_cnd[3]),
         .sts_fill                (sts_fill[3]),
+        .sts_freq                (sts_freq[3]),
         .sts_phase_error         (sts_phase_error[3]),
         .sts_transit             (sts_transit[3]),
         .client_data             (client3_data),
