@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 LEVELS := client_partition demapper
 
 .PHONY: all test test-model test-function test-early test-flow cases \
-        partition top flow signoff handoff clean
+        partition top flow signoff checks handoff clean
 
 all: flow
 
@@ -66,9 +66,17 @@ flow: partition top
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
+# The own checks read the sign-off runs' netlists and parasitics, so they
+# come last, and every one of them runs before the target fails.
 signoff: flow
-	$(SIGNOFF) run signoff/client_partition.toml
-	$(SIGNOFF) run signoff/demapper.toml
+	status=0; \
+	$(SIGNOFF) run signoff/client_partition.toml || status=1; \
+	$(SIGNOFF) run signoff/demapper.toml || status=1; \
+	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+checks:
+	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS)
 
 handoff: flow
 	$(MAKE) -C flow handoff THREADS=$(THREADS)
