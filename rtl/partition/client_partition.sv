@@ -278,8 +278,10 @@ module client_partition #(
     // ------------------------------------------------------------------------
 
     logic [31:0] frequency_ahead;
+    logic [31:0] frequency_paced;
     logic [7:0]  nco_phase;
     logic        nco_wrap;
+    logic        nco_wrap_ahead;
     logic        placed;
     logic        jump;
     logic [19:0] jump_delta;
@@ -291,8 +293,10 @@ module client_partition #(
         .clk             (clk_core),
         .rst_n           (rst_n),
         .frequency_ahead (frequency_ahead),
+        .frequency_paced (frequency_paced),
         .phase           (nco_phase),
-        .wrap            (nco_wrap)
+        .wrap            (nco_wrap),
+        .wrap_ahead      (nco_wrap_ahead)
     );
 
     read_gearbox u_gearbox (
@@ -301,6 +305,7 @@ module client_partition #(
         .enable            (enable_q),
         .placed            (placed),
         .wrap              (nco_wrap),
+        .wrap_ahead        (nco_wrap_ahead),
         .jump              (jump),
         .jump_delta        (jump_delta),
         .jump_delta_plus40 (jump_delta_plus40),
@@ -422,8 +427,8 @@ module client_partition #(
     // Output registers
     // ------------------------------------------------------------------------
 
-    // client_freq takes the word that the NCO adds in the next cycle, so
-    // the pin shows the frequency word of its own cycle.
+    // client_freq takes the word that the pacing accumulator adds in the
+    // next cycle, so the pin shows the frequency word of its own cycle.
     // The south-edge copy follows one cycle later, so that it is a register
     // of its own and not merged with the north-edge one.
     always_ff @(posedge clk_core) begin
@@ -431,7 +436,7 @@ module client_partition #(
             client_freq <= 32'h757EFA3D;
             sts_freq    <= 32'h757EFA3D;
         end else begin
-            client_freq <= frequency_ahead;
+            client_freq <= frequency_paced;
             sts_freq    <= client_freq;
         end
     end

@@ -36,7 +36,7 @@ module phase_detector (
     localparam logic [17:0] TIME_TO_BITS   = 18'd161061;
     localparam logic [17:0] TIME_TO_WORDS  = 18'd2517;
 
-    // Fill kept by a placement, in words, with room for the read-ahead.
+    // Fill range kept by a placement, in words.
     localparam logic signed [12:0] PLACE_FILL_LOW  = 13'sd6;
     localparam logic signed [12:0] PLACE_FILL_HIGH = 13'sd250;
 
@@ -52,18 +52,22 @@ module phase_detector (
     logic [7:0]  probe_phase;
     logic [19:0] probe_read;
     logic [12:0] probe_write;
+    logic [10:0] distance_low;
     logic [19:0] probe_distance;
 
+    // The distance is subtracted in two halves, one in each stage. A new
+    // record can meet an old low half only in the cycles before arming.
     always_ff @(posedge clk) begin
         sample_time    <= time_now;
         sample_phase   <= nco_phase;
         sample_read    <= read_position;
         sample_write   <= write_pointer;
+        distance_low   <= {1'b0, record_position[9:0]} - {1'b0, read_position[9:0]};
         probe_time     <= sample_time;
         probe_phase    <= sample_phase;
         probe_read     <= sample_read;
         probe_write    <= sample_write;
-        probe_distance <= record_position - sample_read;
+        probe_distance <= {record_position[19:10] - sample_read[19:10] - 10'(distance_low[10]), distance_low[9:0]};
     end
 
     // ------------------------------------------------------------------------
@@ -123,15 +127,17 @@ module phase_detector (
     logic [26:0]        held_timestamp;
     logic [22:0]        held_delay;
     logic [19:0]        held_record_time;
-    logic [4:0]         step;
+    logic [5:0]         step;
     logic [26:0]        local_time;
     logic [26:0]        due_time;
     logic [26:0]        arrival_time;
     logic [19:0]        distance_ahead;
     logic [10:0]        phase_fraction;
     logic [23:0]        arrival;
+    logic [14:0]        lead_low;
     logic signed [26:0] lead;
     logic signed [25:0] bits;
+    logic [12:0]        headroom_low;
     logic signed [23:0] headroom;
 
     always_ff @(posedge clk) begin
@@ -144,6 +150,9 @@ module phase_detector (
 
     // Bits between the NCO phase and the timestamped bit are counted in
     // 1/32 bit, and the accumulator fraction 40 * A / 2^32 bits is 5 * A[31:24].
+    // The lead and the headroom are subtracted in two halves with the
+    // borrow registered between them, because a full subtract of their
+    // width misses the period.
     always_ff @(posedge clk) begin
         if (step[0]) begin
             local_time     <= {snap_time, 7'd0} + TIME_LAG;
@@ -153,15 +162,19 @@ module phase_detector (
             phase_fraction <= {1'b0, snap_phase, 2'd0} + {3'd0, snap_phase};
         end
         if (step[1]) begin
-            lead    <= $signed(due_time - local_time);
-            arrival <= 24'((arrival_time - held_timestamp) >> 3);
-            bits    <= $signed({distance_ahead[19], distance_ahead, 5'd0}) - $signed({15'd0, phase_fraction});
+            lead_low <= {1'b0, due_time[13:0]} - {1'b0, local_time[13:0]};
+            arrival  <= 24'((arrival_time - held_timestamp) >> 3);
+            bits     <= $signed({distance_ahead[19], distance_ahead, 5'd0}) - $signed({15'd0, phase_fraction});
         end
         if (step[2]) begin
+            lead    <= $signed({due_time[26:14] - local_time[26:14] - 13'(lead_low[14]), lead_low[13:0]});
             transit <= arrival[23:1] + 23'(arrival[0]);
         end
         if (step[3]) begin
-            headroom <= $signed({1'b0, held_delay}) - $signed({1'b0, transit});
+            headroom_low <= {1'b0, held_delay[11:0]} - {1'b0, transit[11:0]};
+        end
+        if (step[4]) begin
+            headroom <= $signed({{1'b0, held_delay[22:12]} - {1'b0, transit[22:12]} - 12'(headroom_low[12]), headroom_low[11:0]});
         end
     end
 
@@ -186,7 +199,7 @@ module phase_detector (
     ) u_bits_to_time (
         .clk     (clk),
         .rst_n   (rst_n),
-        .start   (step[4]),
+        .start   (step[5]),
         .operand (bits),
         .product (bits_time),
         .done    (scaled)
@@ -199,7 +212,7 @@ module phase_detector (
     ) u_time_to_bits (
         .clk     (clk),
         .rst_n   (rst_n),
-        .start   (step[4]),
+        .start   (step[5]),
         .operand (lead),
         .product (lead_bits),
         .done    (lead_scaled)
@@ -212,7 +225,7 @@ module phase_detector (
     ) u_time_to_words (
         .clk     (clk),
         .rst_n   (rst_n),
-        .start   (step[4]),
+        .start   (step[5]),
         .operand (headroom_positive),
         .product (headroom_words),
         .done    (headroom_scaled)
@@ -296,11 +309,11 @@ module phase_detector (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            step   <= 5'd0;
+            step   <= 6'd0;
             finish <= 7'd0;
             done   <= 1'b0;
         end else begin
-            step   <= {step[3:0], start};
+            step   <= {step[4:0], start};
             finish <= {finish[5:0], results_ready};
             done   <= finish[6];
         end

@@ -40,8 +40,8 @@ module pll_control (
     // neither a timestamp nor an errored FAS.
     localparam logic [12:0] OVERDUE = 13'h1FFF;
 
-    // Lock thresholds in 1/16 ns: 4 ns and 16 ns.
-    localparam logic [15:0] LOCK_ENTER = 16'd64;
+    // Lock thresholds in 1/16 ns: 8 ns and 16 ns.
+    localparam logic [15:0] LOCK_ENTER = 16'd128;
     localparam logic [15:0] LOCK_LEAVE = 16'd256;
 
     typedef enum logic [2:0] {

@@ -1,6 +1,6 @@
 // ============================================================================
 // read_gearbox.sv
-// Buffer read-ahead and 128-to-40 bit gearbox
+// Just-in-time buffer reads and 128-to-40 bit gearbox
 // ============================================================================
 
 module read_gearbox (
@@ -9,6 +9,7 @@ module read_gearbox (
     input  logic               enable,
     input  logic               placed,
     input  logic               wrap,
+    input  logic               wrap_ahead,
     input  logic               jump,
     input  logic [19:0]        jump_delta,
     input  logic [19:0]        jump_delta_plus40,
@@ -24,183 +25,217 @@ module read_gearbox (
 );
 
     localparam logic [39:0] REPLACEMENT = 40'hAAAAAAAAAA;
-
-    logic [127:0] slot [3];
-    logic [2:0]   slot_valid;
-    logic [12:0]  window_base;
-    logic [6:0]   offset;
-    logic [12:0]  read_pointer;
-    logic         refill;
-
-    assign read_position = {window_base, offset};
+    localparam int          LOOKAHEAD   = 4;
 
     // ------------------------------------------------------------------------
-    // Read position on the wrap
+    // Schedule on the lookahead wraps
     // ------------------------------------------------------------------------
 
-    logic       data_ready;
-    logic       send;
-    logic       advance;
-    logic       crossing;
-    logic       shift;
-    logic [6:0] offset_plus40;
+    // Every decision is taken four cycles before the pacing wrap that carries
+    // it out, and a read is issued only by the wrap whose word first needs
+    // the buffer word, so the word lands in its slot just in time.
+    logic [12:0] ahead_base;
+    logic [6:0]  ahead_offset;
+    logic [12:0] read_pointer;
+    logic        refill;
+    logic [1:0]  lead;
 
-    // Outside refill a missing word stalls the position, so no client bit
-    // is skipped. After a jump the position runs on while the window fills,
-    // because the jump was computed for the NCO schedule.
-    assign data_ready    = slot_valid[0] && slot_valid[1] && fill >= 13'sd2;
-    assign send          = wrap && placed && data_ready && !jump;
-    assign advance       = wrap && (data_ready || refill || !placed);
-    assign crossing      = offset >= 7'd88;
-    assign shift         = advance && crossing;
-    assign offset_plus40 = offset + 7'd40;
+    logic        spans;
+    logic        leaves;
+    logic        room;
+    logic        missing;
+    logic        blocked;
+    logic        decide;
+    logic        send_ahead;
+    logic        skip;
+    logic        advance_ahead;
+    logic        issue;
 
-    // The wrap of the jump cycle is taken by the second sum.
-    logic [19:0] jump_position;
+    logic [LOOKAHEAD-1:0] scheduled_send;
+    logic                 jumped;
+
+    assign spans   = ahead_offset > 7'd88;
+    assign leaves  = ahead_offset >= 7'd88;
+    assign missing = spans ? lead == 2'd1 : lead == 2'd0;
+    assign blocked = spans && lead == 2'd0;
+
+    // The fill register lags a jump of the read pointer by one cycle, so
+    // nothing is read in the cycle after a jump.
+    assign room = fill >= 13'sd2 && !jumped;
+
+    // After a jump the position runs on with the NCO while the first words
+    // come in, and the words that it passes are never read. Outside refill a
+    // lack of words stalls the position, so no client bit is skipped.
+    assign decide        = wrap_ahead && placed && !jump;
+    assign send_ahead    = decide && room && !blocked;
+    assign skip          = decide && refill && !send_ahead;
+    assign advance_ahead = wrap_ahead && (send_ahead || refill || !placed || jump);
+    assign issue         = send_ahead && missing;
+    assign read_enable   = issue;
+    assign read_address  = read_pointer[7:0];
+
+    // Both jump sums are formed from registers, and the wrap of the jump
+    // cycle only selects the one with the added 40 bits, so it does not run
+    // through a carry chain.
+    logic [19:0] ahead_position;
     logic [19:0] jump_stay;
     logic [19:0] jump_advance;
+    logic [19:0] ahead_jump;
 
-    assign jump_stay     = read_position + jump_delta;
-    assign jump_advance  = read_position + jump_delta_plus40;
-    assign jump_position = wrap ? jump_advance : jump_stay;
+    assign ahead_position = {ahead_base, ahead_offset};
+
+    prefix_adder #(
+        .WIDTH (20)
+    ) u_jump_stay (
+        .a   (ahead_position),
+        .b   (jump_delta),
+        .sum (jump_stay)
+    );
+
+    prefix_adder #(
+        .WIDTH (20)
+    ) u_jump_advance (
+        .a   (ahead_position),
+        .b   (jump_delta_plus40),
+        .sum (jump_advance)
+    );
+
+    assign ahead_jump = wrap_ahead ? jump_advance : jump_stay;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            window_base <= 13'd0;
-            offset      <= 7'd0;
-            refill      <= 1'b1;
+            ahead_base   <= 13'd0;
+            ahead_offset <= 7'd0;
+            refill       <= 1'b1;
         end else if (jump) begin
-            window_base <= jump_position[19:7];
-            offset      <= jump_position[6:0];
-            refill      <= 1'b1;
+            ahead_base   <= ahead_jump[19:7];
+            ahead_offset <= ahead_jump[6:0];
+            refill       <= 1'b1;
         end else begin
-            window_base <= window_base + 13'(shift);
-            if (advance) begin
-                offset <= offset_plus40;
+            if (advance_ahead) begin
+                ahead_base   <= ahead_base + 13'(leaves);
+                ahead_offset <= ahead_offset + 7'd40;
             end
-            refill <= !placed || (refill && !data_ready);
+            refill <= !placed || (refill && !send_ahead);
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Buffer reads
-    // ------------------------------------------------------------------------
-
-    logic signed [12:0] fill_now;
-    logic signed [12:0] ahead;
-    logic               issue;
-
-    // A word is read only once its write has been issued, and the read
-    // reaches the SRAM at least one edge after the write.
-    assign fill_now     = $signed(write_pointer - read_pointer);
-    assign ahead        = $signed(read_pointer - window_base);
-    assign issue        = placed && !jump && fill_now > 13'sd0 && ahead >= 13'sd0 && ahead < 13'sd3;
-    assign read_enable  = issue;
-    assign read_address = read_pointer[7:0];
+    // The lead is the read pointer less the base word, 0 to 2 once placed.
+    // In refill it stays 0, because nothing has been read since the jump.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lead <= 2'd0;
+        end else if (!placed || jump) begin
+            lead <= 2'd0;
+        end else begin
+            lead <= lead + 2'(issue || (skip && leaves)) - 2'(advance_ahead && leaves);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pointer <= 13'd0;
             fill         <= 13'sd0;
         end else begin
-            fill <= fill_now;
+            fill <= $signed(write_pointer - read_pointer);
             if (!placed) begin
                 read_pointer <= write_pointer;
             end else if (jump) begin
-                read_pointer <= jump_position[19:7];
-            end else if (ahead < 13'sd0) begin
-                read_pointer <= window_base;
-            end else if (issue) begin
+                read_pointer <= ahead_jump[19:7];
+            end else if (issue || (skip && leaves)) begin
                 read_pointer <= read_pointer + 13'd1;
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Words in flight: pin register, SRAM, read register, transport
-    // ------------------------------------------------------------------------
-
-    logic [3:0]   tag_valid;
-    logic [2:0]   tag_address [4];
-    logic [127:0] transport;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tag_valid <= 4'd0;
-        end else if (jump || !placed) begin
-            tag_valid <= 4'd0;
+            scheduled_send <= '0;
+            jumped         <= 1'b0;
         end else begin
-            tag_valid <= {tag_valid[2:0], issue};
+            scheduled_send <= {scheduled_send[LOOKAHEAD-2:0], send_ahead};
+            jumped         <= jump;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        tag_address[0] <= read_pointer[2:0];
-        for (int stage = 1; stage < 4; stage++) begin
-            tag_address[stage] <= tag_address[stage-1];
-        end
-        transport <= read_data;
     end
 
     // ------------------------------------------------------------------------
-    // Window slots
+    // Read position on the pacing wraps
     // ------------------------------------------------------------------------
 
-    // An arriving word lands in the slot of its own address, so a window
-    // that moved on while the word was in flight still gets it right.
-    logic [2:0]   land_stay;
-    logic [2:0]   land_shift;
-    logic         land;
-    logic [127:0] stay_word [3];
-    logic [127:0] shift_word [3];
-    logic [2:0]   stay_valid;
-    logic [2:0]   shift_valid;
-
-    assign land       = tag_valid[3];
-    assign land_stay  = tag_address[3] - window_base[2:0];
-    assign land_shift = land_stay - 3'd1;
-
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            if (land && land_stay == 3'(k)) begin
-                stay_word[k]  = transport;
-                stay_valid[k] = 1'b1;
-            end else begin
-                stay_word[k]  = slot[k];
-                stay_valid[k] = slot_valid[k];
-            end
-            if (land && land_shift == 3'(k)) begin
-                shift_word[k]  = transport;
-                shift_valid[k] = 1'b1;
-            end else if (k < 2) begin
-                shift_word[k]  = slot[k+1];
-                shift_valid[k] = slot_valid[k+1];
-            end else begin
-                shift_word[k]  = slot[k];
-                shift_valid[k] = 1'b0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
-            if (shift) begin
-                slot[k] <= shift_word[k];
-            end else begin
-                slot[k] <= stay_word[k];
-            end
-        end
-    end
+    // The pacing wraps work on the schedule position of four cycles before.
+    // It is also the read position that the phase detector compares with
+    // the pacing NCO, and a jump reaches it only after the decisions taken
+    // before the jump.
+    logic [19:0] position_delay [LOOKAHEAD];
+    logic        send;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            slot_valid <= 3'd0;
-        end else if (jump || !placed) begin
-            slot_valid <= 3'd0;
+            for (int stage = 0; stage < LOOKAHEAD; stage++) begin
+                position_delay[stage] <= 20'd0;
+            end
+        end else begin
+            position_delay[0] <= ahead_position;
+            for (int stage = 1; stage < LOOKAHEAD; stage++) begin
+                position_delay[stage] <= position_delay[stage-1];
+            end
+        end
+    end
+
+    assign read_position = position_delay[LOOKAHEAD-1];
+    assign send          = scheduled_send[LOOKAHEAD-1];
+
+    // ------------------------------------------------------------------------
+    // Words in flight: pin register, SRAM, read register
+    // ------------------------------------------------------------------------
+
+    // A word that the schedule reads for a word spanning two buffer words
+    // lands as the next word, any other one as the base word.
+    logic [2:0] landing;
+    logic [2:0] landing_next;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            landing <= 3'd0;
+        end else begin
+            landing <= {landing[1:0], issue};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        landing_next <= {landing_next[1:0], spans};
+    end
+
+    // ------------------------------------------------------------------------
+    // Window of the base word and the word after it
+    // ------------------------------------------------------------------------
+
+    // The window shifts on the pacing wrap that leaves the base word. The
+    // shift only steers the word registers, so its load stays off the byte
+    // select.
+    logic [LOOKAHEAD-1:0] scheduled_shift;
+    logic                 shift;
+    logic [127:0]         base_word;
+    logic [127:0]         next_word;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scheduled_shift <= '0;
+        end else begin
+            scheduled_shift <= {scheduled_shift[LOOKAHEAD-2:0], advance_ahead && leaves};
+        end
+    end
+
+    assign shift = scheduled_shift[LOOKAHEAD-1];
+
+    always_ff @(posedge clk) begin
+        if (landing[2] && !landing_next[2]) begin
+            base_word <= read_data;
         end else if (shift) begin
-            slot_valid <= shift_valid;
-        end else begin
-            slot_valid <= stay_valid;
+            base_word <= next_word;
+        end
+        if (landing[2] && landing_next[2]) begin
+            next_word <= read_data;
         end
     end
 
@@ -214,11 +249,11 @@ module read_gearbox (
     logic         selected_valid;
     logic         selected_replace;
 
-    assign window = {slot[0], slot[1]};
+    assign window = {base_word, next_word};
 
     always_ff @(posedge clk) begin
-        selected       <= window[255 - 8 * offset[6:3] -: 48];
-        selected_shift <= offset[2:0];
+        selected       <= window[255 - 8 * read_position[6:3] -: 48];
+        selected_shift <= read_position[2:0];
     end
 
     always_ff @(posedge clk) begin
