@@ -445,7 +445,9 @@ adds e shifted left by ``ki_shift`` and saturates. The frequency word is
 where e is saturated to 16 bits and the proportional term holds until the
 next update, so F is held between updates. A write of ``NOMINAL_FREQ``
 reaches F at the next update while the loop runs, and in the next cycle
-while ``loop_enable`` is 0 or before the loop has first run. A late phase (e > 0) raises F
+while ``loop_enable`` is 0 or before the loop has first run. The pacing
+accumulator, ``client<n>_freq`` and ``FREQ`` show a new F four cycles
+after it is formed, because the lookahead accumulator takes it first. A late phase (e > 0) raises F
 and so brings the following bits earlier. The NCO adds F to its
 32-bit accumulator in every cycle, and each wrap sends one word. The
 accumulator and the wrap close in one cycle, and the wrap steers the
@@ -477,8 +479,12 @@ that has not arrived 8,192 cycles after the previous one is missing. The
 detector takes its snapshot when the read position comes within 80 bits
 of the timestamped bit, which keeps the extrapolation short. The transit
 is measured at the local time when the frame's first data byte enters the
-packer. The fill window is compared with the SRAM fill, which runs about
-three words below the bit-exact target because of the read-ahead.
+packer. The fill window is compared with the SRAM fill, which runs one to two
+words below the bit-exact fill because of the read schedule. A placement
+reaches the port four cycles after the jump, once the reads already
+scheduled have been carried out. The buffer words that the position
+passes in a jump are never read, and one replacement word is sent if the
+first client word spans two unread words.
 Clearing ``enable`` also clears the integrator.
 
 The client starts when ``enable`` is set. After two good timestamps the
