@@ -521,6 +521,42 @@ The floorplan is sized from the first synthesis at 52% partition
 utilization. Utilization is the placed standard-cell area over the core
 area less the SRAMs and their halos.
 
+7.1 Sizes
+---------
+
+The outlines follow from the first synthesis of each level (runs P1 and
+T1). The partition's synthesized cells take 364,665 um2 after scan
+replacement and with the ABC buffers removed, which at 52% asks for
+701,390 um2 of free core. The four SRAMs take 385,066 um2 more, with
+halos of 4.8 um in x and 3.78 um in y. The top's 4:1 outline and its
+160 um strip fix the partition's height, so the partition is
+1162.08 x 1020.60 um. Its east band is 445 um wide, its south band 181 um
+high and its north band 80 um high. The south band is smaller than the
+plan's 290 um because the outline's ratio binds, and the east band takes
+the difference. The top is 4778.40 x 1213.38 um (3.94:1), which is
+4 x 1162.08 um of partitions, three 30 um gaps and two 20 um edges across,
+and 1020.60 um of partition, a 30 um north channel and a 159 um strip
+down. The strip's cells take 30% of its area. The sizes are summarized
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition outline
+     - 1162.08 x 1020.60 um
+   * - partition utilization at floorplan
+     - 52.0%
+   * - SRAM pin channels
+     - 70 um
+   * - top outline
+     - 4778.40 x 1213.38 um (3.94:1)
+   * - channels between partitions and edges
+     - 30 um apart, 20 um west and east, 30 um north
+   * - strip height
+     - 159 um
+
 The partition's four SRAMs stand in one column against its west edge.
 From south to north, ``SRAM0`` and ``SRAM1`` are in R0 with their pins
 facing south, then ``SRAM2`` and ``SRAM3`` in MX with their pins facing
