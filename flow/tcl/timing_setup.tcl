@@ -9,14 +9,15 @@ set ::SIGNOFF_ROLE   slow
 set ::SIGNOFF_CORNER slow_1p08V_125C
 source $::env(SDC)
 
-# The scan controls are left free while the flow builds, so that repair
-# buffers their nets and later hold repair sees the shift paths. Reports keep
-# the functional case analysis, as sign-off does.
+# The scan enable is left free while the flow builds, so that repair buffers
+# its net and later hold repair sees the shift paths. scan_mode stays at its
+# functional value: it is static in every mode, and left free it opens false
+# paths from a clk_core input through the reset bypass muxes into the
+# clk_axi and clk_tref domains, which repair chases in vain. Reports keep the
+# functional case analysis, as sign-off does.
 if {$::env(SCAN_FREE)} {
-    foreach port {scan_mode scan_en} {
-        unset_case_analysis [get_ports $port]
-        set_input_delay 2.0 -clock clk_core [get_ports $port]
-    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 2.0 -clock clk_core [get_ports scan_en]
 }
 
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
