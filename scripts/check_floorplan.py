@@ -112,8 +112,14 @@ def box_um(box, dbu):
     return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
 
+# Edges that only touch do not overlap. The halo edges are sums of floats,
+# so a cell that abuts one can read a few picometres inside it.
+TOUCH_UM = 0.001
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - TOUCH_UM and b[0] < a[2] - TOUCH_UM
+            and a[1] < b[3] - TOUCH_UM and b[1] < a[3] - TOUCH_UM)
 
 
 def check_legality(block, dbu, core, macros, cells):

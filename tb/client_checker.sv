@@ -126,7 +126,7 @@ module client_checker (
     // One verified client word
     // ========================================================================
 
-    function automatic void word_verified(longint cycle, longint wrap_index);
+    function automatic void word_verified(longint cycle, longint wrap_index, bit in_order);
         longint first;
         longint last;
         first = next_bit[client];
@@ -149,11 +149,15 @@ module client_checker (
         end
 
         // output latency of the buffer words in this client word
+        // A word found by a search may follow skipped words that held the
+        // buffer word's first bit, so its reads are marked and not measured.
         for (int i = read_queue[client].size() - 1; i >= 0; i--) begin
             buffer_read_t entry;
             entry = read_queue[client][i];
             if (entry.first_bit + 127 < first || cycle - entry.cycle > 400) begin
                 read_queue[client].delete(i);
+            end else if (entry.first_bit <= last && !entry.measured && !in_order) begin
+                read_queue[client][i].measured = 1'b1;
             end else if (entry.first_bit <= last && !entry.measured) begin
                 int latency;
                 latency = int'(cycle - entry.cycle);
@@ -281,7 +285,7 @@ module client_checker (
                     fail($sformatf("client %0d: replacement word after bit %0d in steady state", client, next_bit[client]));
             end else if (aligned[client] && source_has(client, next_bit[client], 40)
                          && source_word40(client, next_bit[client]) == client_data) begin
-                word_verified(cycle, wrap_index);
+                word_verified(cycle, wrap_index, 1'b1);
             end else begin
                 longint found;
                 found = find_word(client_data);
@@ -295,7 +299,7 @@ module client_checker (
                     aligned[client] = 1'b1;
                     next_bit[client] = found;
                     start_run(found);
-                    word_verified(cycle, wrap_index);
+                    word_verified(cycle, wrap_index, 1'b0);
                 end else begin
                     if (!allow_gap[client]) begin
                         data_errors[client]++;

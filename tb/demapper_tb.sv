@@ -198,19 +198,48 @@ module demapper_tb;
     endtask
 
     // The reference keeps its grid while stopped, so it never meets a core
-    // edge in the same step.
+    // edge in the same step. Stretch periods are multiples of 10 ps for the
+    // same reason, since every core edge lies on a 10 ps grid.
+    longint tref_stretch [$];
+    localparam longint TREF_FAST_PS = 20;
+    longint tref_fast_edges = 0;
+    longint tref_release_edges = 0;
+
     task automatic run_tref_clock();
         #(tref_origin_ps);
         forever begin
+            longint period;
             if (tref_running) begin
                 clk_tref = 1'b1;
                 tref_edges++;
             end
-            #(TREF_PERIOD_PS / 2);
+            period = TREF_PERIOD_PS;
+            if (tref_stretch.size() > 0)
+                period = tref_stretch.pop_front();
+            else if (tref_fast_edges > 0) begin
+                period = TREF_FAST_PS;
+                tref_fast_edges--;
+            end
+            #(period / 2);
             clk_tref = 1'b0;
-            #(TREF_PERIOD_PS / 2);
+            #(period - period / 2);
         end
     endtask
+
+    // reference edges in each core cycle, the step that the core sees
+    longint tref_edges_before = 0;
+    int     tref_step_max = 0;
+    longint tref_double_steps = 0;
+
+    always @(posedge clk_core) begin
+        int step;
+        step = int'(tref_edges - tref_edges_before);
+        tref_edges_before = tref_edges;
+        if (step > tref_step_max)
+            tref_step_max = step;
+        if (step == 2)
+            tref_double_steps++;
+    end
 
     function automatic longint cycle_now();
         return core_cycle_now();
@@ -456,12 +485,22 @@ module demapper_tb;
 
     longint planned_epoch_edge = 0;
 
+    // The pulse changes 1 ps after its launch edge, as the AXI master's
+    // signals do. Verilator lets the design sample a bench's nonblocking
+    // write made after @(posedge) at that same edge, which would move the
+    // epoch one reference edge earlier than a real launching flop does.
+    task automatic drive_epoch_pulse();
+        #1;
+        tref_sync = 1'b1;
+        @(posedge clk_tref);
+        #1;
+        tref_sync = 1'b0;
+    endtask
+
     task automatic send_epoch_pulse(output longint edge_time);
         @(posedge clk_tref);
         edge_time = $time;
-        tref_sync <= 1'b1;
-        @(posedge clk_tref);
-        tref_sync <= 1'b0;
+        drive_epoch_pulse();
     endtask
 
     // the first epoch is known ahead, so stamps made before it agree with it
@@ -469,9 +508,7 @@ module demapper_tb;
         while (tref_edges < planned_epoch_edge - 1)
             @(posedge clk_tref);
         @(posedge clk_tref);
-        tref_sync <= 1'b1;
-        @(posedge clk_tref);
-        tref_sync <= 1'b0;
+        drive_epoch_pulse();
     endtask
 
     // Timestamps are blanked around a new epoch, since a stamp taken before
@@ -557,7 +594,16 @@ module demapper_tb;
         rst_tref_n = 1'b0;
         repeat (cycles) @(negedge clk_tref);
         rst_tref_n = 1'b1;
+        tref_release_edges = tref_edges;
     endtask
+
+    // The domain leaves reset two edges after the release, and the count
+    // steps from the third.
+    function automatic longint reference_count();
+        longint edges;
+        edges = tref_edges - tref_release_edges;
+        return edges > 2 ? edges - 2 : 0;
+    endfunction
 
     // first access in the cycle after the readies may rise again
     task automatic access_after_reset();
@@ -838,17 +884,38 @@ module demapper_tb;
             configure_client(n, longint'(DELAY_RESET));
         wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
         note($sformatf("client data at cycle %0d", cycle_now()));
+        for (int n = 0; n < client_count; n++)
+            sticky_expect(n, 32'h8, 32'h8, "replacement_sent from the start");
         set_loose(4'hF, 100.0);
         wait_status(4'hF, 1, 1'b1, 14 * FRAME_CYCLES, "(loop_locked) after start");
         note($sformatf("loops locked at cycle %0d", cycle_now()));
+        sticky_expect(-1, 32'h8, 32'hF, "from the start, whose first frame in frame has no MFAS to compare");
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
 
         // twelve frames from the locked start
         set_strict(4'hF, 1'b1);
         window_start = cycle_now();
         window_open = 1'b1;
+        for (int n = 0; n < client_count; n++) begin
+            automatic int client = n;
+            fork
+                check_loop_arithmetic(client, window_start + 12 * FRAME_CYCLES, 8);
+            join_none
+        end
         wait_cycles(12 * FRAME_CYCLES + 20);
         window_open = 1'b0;
         window_end = cycle_now();
+
+        // nothing but steady state in the window
+        expect_register(REG_LINE_STATUS, 32'h3, 32'hFFFF_FFFF, "at the end of the window");
+        expect_register(REG_LINE_STICKY, 32'h0, 32'hFFFF_FFFF, "after the window");
+        expect_register(REG_FAS_ERRORS, 32'h0, 32'hFFFF_FFFF, "after the window");
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_STATUS), 32'h3, 32'hFFFF_FFFF, "at the end of the window");
+            expect_register(client_address(n, REG_STICKY), 32'h0, 32'hFFFF_FFFF, "after the window");
+        end
 
         // every bit of the window's words must come out
         for (int n = 0; n < client_count; n++) begin
@@ -931,6 +998,56 @@ module demapper_tb;
         if (phases_complete)
             $display("FIGURE phase_error_ns %0.3f", worst_phase);
         report_registers();
+    endtask
+
+    function automatic bit [31:0] port_freq(int client);
+        case (client)
+            0:       return client0_freq;
+            1:       return client1_freq;
+            2:       return client2_freq;
+            default: return client3_freq;
+        endcase
+    endfunction
+
+    // Each loop update shows as a new word on client<n>_freq, and its e is
+    // then in PHASE_ERROR until the next timestamp. The integrator found from
+    // F = NOMINAL_FREQ + I + (e << kp_shift) must have grown by e << ki_shift.
+    // The gains are the reset LOOP_GAIN.
+    localparam int KP_RESET = 9;
+    localparam int KI_RESET = 6;
+
+    bit loop_check_stop = 1'b0;
+
+    task automatic check_loop_arithmetic(int client, longint end_cycle, int least_updates);
+        bit [31:0] last_freq;
+        longint    last_integrator;
+        bit        have_last;
+        int        updates;
+        have_last = 1'b0;
+        updates = 0;
+        @(negedge clk_core);
+        last_freq = port_freq(client);
+        while (cycle_now() < end_cycle && !loop_check_stop) begin
+            @(negedge clk_core);
+            if (port_freq(client) != last_freq) begin
+                bit [31:0] phase;
+                longint    error;
+                longint    integrator;
+                last_freq = port_freq(client);
+                read_register(client_address(client, REG_PHASE_ERROR), phase);
+                error = longint'($signed(phase[15:0]));
+                integrator = longint'($signed(last_freq - nominal_freq[client])) - (error <<< KP_RESET);
+                if (have_last && integrator - last_integrator != (error <<< KI_RESET))
+                    fail($sformatf("client %0d: F 0x%08h after e %0d gives an integrator step of %0d, %0d expected",
+                                   client, last_freq, error, integrator - last_integrator, error <<< KI_RESET));
+                last_integrator = integrator;
+                have_last = 1'b1;
+                updates++;
+            end
+        end
+        note($sformatf("client %0d: %0d loop updates checked", client, updates));
+        if (updates < least_updates)
+            fail($sformatf("client %0d: only %0d loop updates checked", client, updates));
     endtask
 
     task automatic report_registers();
@@ -1096,6 +1213,49 @@ module demapper_tb;
         clear_meets_event(1'b0);
         clear_meets_event(1'b1);
         read_write_together();
+        every_frame_offset();
+    endtask
+
+    // Each offset is taken from a core reset that ends just ahead of the
+    // first frame at that offset, which the next frame confirms. At one
+    // offset the confirming FAS is errored, so the search starts again and
+    // the two frames after it give the lock.
+    localparam int UNCONFIRMED_OFFSET = 40;
+
+    task automatic every_frame_offset();
+        int missed;
+        missed = 0;
+        for (int offset = 0; offset < 80; offset++) begin
+            longint fas_cycle;
+            bit [31:0] value;
+            u_far_mapper.insert_bits = (offset - line_offset + 80) % 80;
+            fas_cycle = next_frame_cycle();
+            wait_until_cycle(fas_cycle - 40);
+            pulse_core_reset(16);
+            if (offset == UNCONFIRMED_OFFSET) begin
+                wait_until_cycle(fas_cycle + 20);
+                u_far_mapper.otu_fas_errors = 1;
+                wait_until_cycle(fas_cycle + OTU2_WORDS + 20);
+                expect_register(REG_LINE_STATUS, 32'h0, 32'h1, "after an errored confirming FAS");
+                fas_cycle += 2 * OTU2_WORDS;
+            end
+            wait_until_cycle(fas_cycle + OTU2_WORDS + 20);
+            for (int poll = 0; poll < 8; poll++) begin
+                read_register(REG_LINE_STATUS, value);
+                if (value[0])
+                    break;
+            end
+            read_register(REG_FRAME_OFFSET, value);
+            if (value[6:0] != 7'(offset)) begin
+                missed++;
+                fail($sformatf("frame at offset %0d: FRAME_OFFSET reads %0d after a core reset", offset, value[6:0]));
+            end
+            if (offset == UNCONFIRMED_OFFSET) begin
+                expect_register(REG_FAS_ERRORS, 32'h0, 32'hFFFF, "with an errored FAS only before the lock");
+                expect_register(REG_LINE_STICKY, 32'h0, 32'h1, "frame_lost with an errored FAS only before the lock");
+            end
+        end
+        note($sformatf("%0d of 80 frame offsets found after a core reset", 80 - missed));
     endtask
 
     task automatic wait_line_in_frame(longint timeout);
@@ -1476,6 +1636,11 @@ module demapper_tb;
         sticky_expect(3, 32'h4, 32'h4, "gmp_crc_error after a JC3 error");
         sticky_expect(0, 32'h0, 32'h4, "gmp_crc_error on a clean client");
 
+        // A Cm above the payload size makes every payload byte data. The far
+        // mapper sends fewer bytes in the frames after it to catch up.
+        u_far_mapper.cm_forced[0] = 15300;
+        wait_cycles(3 * FRAME_CYCLES);
+
         // one JC byte in the minority, and JC 2'b10 taken as 2'b00
         u_far_mapper.jc_minority[1] = 3;
         u_far_mapper.jc_ten[3] = 3;
@@ -1515,6 +1680,7 @@ module demapper_tb;
         power_up();
         configure_all(matching_delay_ns());
         wait_running(4'hF, "after start");
+        wait_status(4'h8, 1, 1'b1, 10 * FRAME_CYCLES, "(loop_locked) before the faults");
         set_strict(4'hF, 1'b1);
         for (int n = 0; n < client_count; n++)
             sticky_clear(n);
@@ -1524,7 +1690,9 @@ module demapper_tb;
         u_far_mapper.stamp_crc[1] = 1;
         set_gap(4'h8, 1'b1);
         set_loose(4'h8, 1.0e9);
-        u_far_mapper.odu1_fas_errors[3] = 7;
+        // five errored FAS end the lock, and the first FAS found after them
+        // is not confirmed by the next
+        u_far_mapper.odu1_fas_sequence[3] = '{1, 1, 1, 1, 1, 0, 1, 1};
         loss_cycle = cycle_now();
         alarm_seen = 1'b0;
         lock_lost_seen = 1'b0;
@@ -1552,6 +1720,9 @@ module demapper_tb;
         // recentering after the frame comes back
         back_cycle = cycle_now();
         wait_status(4'h8, 2, 1'b0, 8 * FRAME_CYCLES, "(holdover) after the frame came back");
+
+        // no timestamp measured four errors above 16 ns, so the lock stays
+        expect_register(client_address(3, REG_STATUS), 32'h2, 32'h2, "loop_locked through holdover and recentering");
         if (replacement_words[3] == 0)
             fail("client 3: no replacement word while the buffer was empty");
         set_gap(4'h8, 1'b0);
@@ -1562,6 +1733,70 @@ module demapper_tb;
             fail($sformatf("client 3: phase error %0.3f ns after recentering", phase_worst(3, cycle_now() - 2 * FRAME_CYCLES, cycle_now())));
         wait_status(4'h8, 1, 1'b1, 6 * FRAME_CYCLES, "(loop_locked) after recentering");
         note($sformatf("client 3: %0d replacement words, %0d discontinuities", replacement_words[3], discontinuities[3]));
+
+        // A standing step of 200 ns in client 2's timestamps gives detector
+        // errors above 16 ns for several frames. The lock holds over three of
+        // them and ends at the fourth. Each new value is seen in PHASE_ERROR,
+        // which the detector writes up to half a frame after the bit left.
+        wait_status(4'h4, 1, 1'b1, 4 * FRAME_CYCLES, "(loop_locked) before the timestamp step");
+        set_loose(4'h4, 1.0e9);
+        phase_strict[2] = 1'b0;
+        begin
+            bit [31:0] last_error;
+            int        far_errors;
+            longint    limit;
+            read_register(client_address(2, REG_PHASE_ERROR), last_error);
+            u_far_mapper.stamp_step_units[2] = 3200;
+            far_errors = 0;
+            limit = cycle_now() + 10 * FRAME_CYCLES;
+            while (far_errors < 4 && cycle_now() < limit) begin
+                bit [31:0] value;
+                wait_cycles(400);
+                read_register(client_address(2, REG_PHASE_ERROR), value);
+                if (value == last_error)
+                    continue;
+                last_error = value;
+                if ($signed(value[15:0]) > 16'sd256 || $signed(value[15:0]) < -16'sd256)
+                    far_errors++;
+                else
+                    far_errors = 0;
+                if (far_errors >= 3) begin
+                    wait_cycles(50);
+                    expect_register(client_address(2, REG_STATUS), far_errors < 4 ? 32'h2 : 32'h0, 32'h2,
+                                    $sformatf("loop_locked after %0d detector errors above 16 ns", far_errors));
+                end
+            end
+            if (far_errors < 4)
+                fail($sformatf("client 2: %0d detector errors above 16 ns after a timestamp step of 200 ns", far_errors));
+        end
+        sticky_expect(2, 32'h0, 32'h4F, "after a timestamp step");
+
+        // With ki_shift at 15 every error overflows the integrator, which
+        // must then hold the limit of its LOOP_WIDTH bits on the error's side.
+        set_gap(4'h4, 1'b1);
+        write_register(client_address(2, REG_LOOP_GAIN), 32'hF9);
+        for (int update = 0; update < 2; update++) begin
+            bit [31:0] freq;
+            bit [31:0] phase;
+            longint    integrator;
+            bit        at_limit;
+            freq = port_freq(2);
+            for (int wait_count = 0; wait_count < 3 * FRAME_CYCLES && port_freq(2) == freq; wait_count++)
+                @(negedge clk_core);
+            freq = port_freq(2);
+            read_register(client_address(2, REG_PHASE_ERROR), phase);
+            integrator = longint'($signed(freq - nominal_freq[2])) - (longint'($signed(phase[15:0])) <<< KP_RESET);
+            at_limit = 1'b0;
+            for (int width = 20; width <= 28; width++) begin
+                if ($signed(phase[15:0]) < 0 && integrator == -(64'sd1 <<< (width - 1)))
+                    at_limit = 1'b1;
+                if ($signed(phase[15:0]) > 0 && integrator == (64'sd1 <<< (width - 1)) - 1)
+                    at_limit = 1'b1;
+            end
+            if (!at_limit)
+                fail($sformatf("client 2: integrator %0d after e %0d with ki_shift 15, not at a limit",
+                               integrator, $signed(phase[15:0])));
+        end
     endtask
 
     // ========================================================================
@@ -1587,15 +1822,37 @@ module demapper_tb;
         set_loose(4'hF, 40.0);
         for (int n = 0; n < client_count; n++)
             phase_strict[n] = 1'b0;
+
+        // A pulse sampled by the synchronizer's second edge after the release
+        // meets a domain still in reset and is no epoch. Stamps are blanked
+        // from here up to the epoch after the second reset.
+        stamp_blank = 1'b1;
         pulse_tref_reset(8);
+        @(posedge clk_tref);
+        drive_epoch_pulse();
         wait_cycles(30);
         expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid after a reference reset");
         expect_register(REG_NETWORK_TIME, 32'h0, 32'h8000_0000, "after a reference reset");
-        sticky_expect(-1, 32'h4, 32'h4, "time_lost after a reference reset");
+        sticky_expect(-1, 32'h4, 32'hC, "time_lost, and no epoch_seen from a pulse sampled in reset");
         wait_cycles(FRAME_CYCLES);
         for (int n = 0; n < client_count; n++)
             expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover while time is invalid");
-        recover_time("after the reference reset");
+        wait_cycles(FRAME_CYCLES / 4);
+
+        // the first pulse sampled out of reset is an epoch
+        begin
+            longint edge_time;
+            pulse_tref_reset(8);
+            repeat (2) @(posedge clk_tref);
+            edge_time = $time;
+            drive_epoch_pulse();
+            epoch_ps = edge_time + EPOCH_EDGE * TREF_PERIOD_PS;
+            stamp_valid_from_ps = edge_time;
+            stamp_blank = 1'b0;
+        end
+        wait_time_valid(2000);
+        sticky_expect(-1, 32'h8, 32'h8, "epoch_seen from the first pulse sampled out of reset");
+        settle_time("after the reference reset");
 
         // stopped reference
         sticky_clear(-1);
@@ -1609,6 +1866,58 @@ module demapper_tb;
         for (int n = 0; n < client_count; n++)
             expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover after the reference stopped");
         recover_time("after the stopped reference");
+
+        // steps of two in one core cycle keep time valid
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++) begin
+            sticky_clear(n);
+            phase_strict[n] = 1'b0;
+        end
+        reference_stretch(4000, 8);
+        note($sformatf("reference stretch of 4 ns: largest step %0d, %0d steps of two", tref_step_max, tref_double_steps));
+        if (tref_step_max != 2 || tref_double_steps == 0)
+            fail($sformatf("reference stretch of 4 ns gave a largest step of %0d and %0d steps of two", tref_step_max, tref_double_steps));
+        expect_register(REG_LINE_STATUS, 32'h2, 32'h2, "time_valid across steps of two");
+        sticky_expect(-1, 32'h0, 32'hC, "no time_lost or epoch_seen across steps of two");
+        check_network_time("after steps of two");
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_STATUS), 32'h0, 32'h4, "no holdover across steps of two");
+            sticky_expect(n, 32'h0, 32'h40, "no holdover_entered across steps of two");
+        end
+        wait_cycles(FRAME_CYCLES);
+        set_strict(4'hF, 1'b1);
+        expect_phase_after(4'hF, cycle_now(), 2, 4 * FRAME_CYCLES, "after steps of two");
+
+        // A 2.6 ns period gives steps of two and three and never four, so the
+        // limit is met exactly at the first illegal step.
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++)
+            phase_strict[n] = 1'b0;
+        reference_stretch(2600, 12);
+        note($sformatf("reference stretch of 2.6 ns: largest step %0d", tref_step_max));
+        if (tref_step_max != 3)
+            fail($sformatf("reference stretch of 2.6 ns gave a largest step of %0d, 3 expected", tref_step_max));
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid after a step of three");
+        sticky_expect(-1, 32'h4, 32'h4, "time_lost after a step of three");
+        for (int n = 0; n < client_count; n++)
+            expect_register(client_address(n, REG_STATUS), 32'h4, 32'h4, "holdover after a step of three");
+        recover_time("after a step of three");
+
+        // The count is run fast to about 20,000 reference cycles short of its
+        // wrap, so that it wraps in valid time after the next epoch.
+        for (int n = 0; n < client_count; n++)
+            phase_strict[n] = 1'b0;
+        tref_fast_edges = (64'd1 << 20) - 20000 - reference_count();
+        while (tref_fast_edges > 0)
+            @(posedge clk_core);
+        wait_cycles(40);
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid with the reference count run fast");
+        sticky_clear(-1);
+        recover_time("before the count wraps");
+        if (reference_count() < (64'd1 << 20))
+            fail($sformatf("reference count at %0d, short of its wrap", reference_count()));
+        sticky_expect(-1, 32'h8, 32'hC, "epoch_seen, and no time_lost, across the reference count's wrap");
+        check_network_time("after the reference count wrapped");
 
         // epoch while time is valid
         sticky_clear(-1);
@@ -1626,9 +1935,28 @@ module demapper_tb;
         read_register(REG_NETWORK_TIME, value);
     endtask
 
+    // A run of short reference periods, then one long period that puts the
+    // next edge back on the 8 ns grid, so the bench's network time holds
+    // again once the stretch is over.
+    task automatic reference_stretch(longint short_ps, int edges);
+        @(posedge clk_tref);
+        tref_step_max = 0;
+        tref_double_steps = 0;
+        repeat (edges)
+            tref_stretch.push_back(short_ps);
+        tref_stretch.push_back(longint'(edges + 1) * TREF_PERIOD_PS - longint'(edges) * short_ps);
+        while (tref_stretch.size() > 0)
+            @(posedge clk_tref);
+        wait_cycles(40);
+    endtask
+
     task automatic recover_time(string what);
-        longint mark;
         new_epoch();
+        settle_time(what);
+    endtask
+
+    task automatic settle_time(string what);
+        longint mark;
         wait_time_valid(2000);
         check_network_time(what);
         mark = cycle_now();
@@ -1655,10 +1983,24 @@ module demapper_tb;
         sticky_expect(client, 32'h0, 32'h30, "after clearing the disagreement bits");
     endtask
 
+    // One upset through INJECT, then the disagreement bits are read and
+    // cleared. A frequency flip that passed the vote would show on
+    // client<n>_freq as a change of exactly the injected bit.
+    task automatic inject_and_read(int client, int target, int copy, int bit_index, output bit [1:0] flags_seen);
+        bit [31:0] freq_earlier;
+        bit [31:0] flags;
+        freq_earlier = port_freq(client);
+        write_register(client_address(client, REG_INJECT), {1'b1, 18'b0, 5'(bit_index), 5'b0, 2'(copy), 1'(target)});
+        wait_cycles(8);
+        read_register(client_address(client, REG_STICKY), flags);
+        write_register(client_address(client, REG_STICKY), 32'h30);
+        if (target == 1 && (port_freq(client) ^ freq_earlier) == 32'd1 << bit_index)
+            fail($sformatf("client %0d: INJECT of frequency bit %0d in copy %0d reached client%0d_freq", client, bit_index, copy, client));
+        flags_seen = flags[5:4];
+    endtask
+
     task automatic test_tmr();
-        int width_seen [CLIENTS];
-        int integrator_bits [$];
-        int frequency_bits [$];
+        int width_seen [CLIENTS][3];
 
         set_line(1.4, random_range(0, 79), -20.0, 30.0, 5.0, 12.0, -6.0, 2.0, 11.0, -9.0);
         power_up();
@@ -1670,41 +2012,50 @@ module demapper_tb;
         for (int n = 0; n < client_count; n++)
             sticky_clear(n);
 
-        integrator_bits = '{0, 7, 13, 19};
-        frequency_bits = '{0, 9, 22, 31};
+        // An integrator flip that passed the vote would break the step of the
+        // next loop update, so the running loops are checked meanwhile.
+        loop_check_stop = 1'b0;
+        for (int n = 0; n < 3; n++) begin
+            automatic int client = n;
+            fork
+                check_loop_arithmetic(client, 64'h7FFF_FFFF_FFFF, 4);
+            join_none
+        end
+
+        // every bit of every copy
         for (int n = 0; n < client_count; n++) begin
             for (int copy = 0; copy < copy_count; copy++) begin
-                foreach (integrator_bits[i])
-                    inject_once(n, 0, copy, integrator_bits[i], 4'hF, 1'b1, 1'b1);
-                foreach (frequency_bits[i])
-                    inject_once(n, 1, copy, frequency_bits[i], 4'hF, 1'b1, 1'b1);
+                width_seen[n][copy] = -1;
+                for (int bit_index = 0; bit_index < 32; bit_index++) begin
+                    bit [1:0] flags;
+                    inject_and_read(n, 0, copy, bit_index, flags);
+                    if (flags[1])
+                        fail($sformatf("client %0d: integrator INJECT set frequency_disagree", n));
+                    if (flags[0] && width_seen[n][copy] >= 0)
+                        fail($sformatf("client %0d: integrator bit %0d of copy %0d acts, bit %0d did not", n, bit_index, copy, width_seen[n][copy]));
+                    if (!flags[0] && width_seen[n][copy] < 0)
+                        width_seen[n][copy] = bit_index;
+                end
+                if (width_seen[n][copy] < 0)
+                    width_seen[n][copy] = 32;
+                if (width_seen[n][copy] < 20 || width_seen[n][copy] > 28)
+                    fail($sformatf("client %0d: integrator copy %0d has %0d bits, 20 to 28 expected", n, copy, width_seen[n][copy]));
+                if (width_seen[n][copy] != width_seen[0][0])
+                    fail($sformatf("client %0d: integrator copy %0d has %0d bits, client 0 copy 0 %0d", n, copy, width_seen[n][copy], width_seen[0][0]));
+                for (int bit_index = 0; bit_index < 32; bit_index++) begin
+                    bit [1:0] flags;
+                    inject_and_read(n, 1, copy, bit_index, flags);
+                    if (flags != 2'b10)
+                        fail($sformatf("client %0d: frequency INJECT of bit %0d in copy %0d gave disagreement bits %02b", n, bit_index, copy, flags));
+                end
             end
 
             // only a go bit written through byte lane 3 acts
             inject_once(n, 1, 1, 5, 4'h7, 1'b1, 1'b0);
             inject_once(n, 0, 2, 3, 4'hF, 1'b0, 1'b0);
-
-            // integrator bits past LOOP_WIDTH - 1 do nothing
-            width_seen[n] = -1;
-            for (int bit_index = 20; bit_index < 32; bit_index++) begin
-                bit [31:0] flags;
-                write_register(client_address(n, REG_INJECT), {1'b1, 18'b0, 5'(bit_index), 5'b0, 2'(bit_index % 3), 1'b0});
-                wait_cycles(8);
-                read_register(client_address(n, REG_STICKY), flags);
-                write_register(client_address(n, REG_STICKY), 32'h30);
-                if (flags[4] && width_seen[n] >= 0)
-                    fail($sformatf("client %0d: integrator bit %0d acts, bit %0d did not", n, bit_index, width_seen[n]));
-                if (!flags[4] && width_seen[n] < 0)
-                    width_seen[n] = bit_index;
-                if (flags[5])
-                    fail($sformatf("client %0d: integrator INJECT set frequency_disagree", n));
-            end
-            if (width_seen[n] < 0)
-                width_seen[n] = 32;
-            if (width_seen[n] < 20 || width_seen[n] > 28)
-                fail($sformatf("client %0d: integrator has %0d bits, 20 to 28 expected", n, width_seen[n]));
-            note($sformatf("client %0d: integrator width %0d from INJECT", n, width_seen[n]));
         end
+        note($sformatf("integrator width %0d from INJECT", width_seen[0][0]));
+        loop_check_stop = 1'b1;
         for (int n = 0; n < client_count; n++)
             if (discontinuities[n] != 0 || data_errors[n] != 0)
                 fail($sformatf("client %0d: injected upsets changed the client data", n));
@@ -1941,7 +2292,7 @@ module demapper_tb;
         case (test_name)
             "workload": watchdog_cycles = 260000;
             "resets":   watchdog_cycles = 260000;
-            "axi":      watchdog_cycles = 200000;
+            "axi":      watchdog_cycles = 450000;
             "align":    watchdog_cycles = 300000;
             "justify":  watchdog_cycles = 260000;
             "holdover": watchdog_cycles = 300000;

@@ -36,6 +36,12 @@ module far_mapper (
     int     jc_minority     [CLIENTS] = '{default: 0};
     int     jc_ten          [CLIENTS] = '{default: 0};
 
+    // per-frame ODU1 FAS errors, a standing timestamp offset in 1/16 ns,
+    // and a Cm sent once in place of the computed one
+    bit     odu1_fas_sequence [CLIENTS][$];
+    longint stamp_step_units  [CLIENTS] = '{default: 0};
+    int     cm_forced         [CLIENTS] = '{default: 0};
+
     // ========================================================================
     // Records for the tests
     // ========================================================================
@@ -221,9 +227,13 @@ module far_mapper (
         odu1_frames[client]++;
         frame = odu1_frame[client];
         odu1_mfas[client] = odu1_mfas[client] + 8'd1;
-        odu1_fas_bad[client] = odu1_fas_errors[client] > 0;
-        if (odu1_fas_errors[client] > 0)
-            odu1_fas_errors[client]--;
+        if (odu1_fas_sequence[client].size() > 0) begin
+            odu1_fas_bad[client] = odu1_fas_sequence[client].pop_front();
+        end else begin
+            odu1_fas_bad[client] = odu1_fas_errors[client] > 0;
+            if (odu1_fas_errors[client] > 0)
+                odu1_fas_errors[client]--;
+        end
 
         // justification counts of the next frame
         due = real'(frame + 2) * bits_per_frame[client];
@@ -231,6 +241,10 @@ module far_mapper (
         cm_next = int'($floor((due - after) / 8.0));
         if (jc3_errors[client] > 0)
             cm_next = cm_now[client];
+        if (cm_forced[client] > 0) begin
+            cm_next = cm_forced[client];
+            cm_forced[client] = 0;
+        end
         cnd_next = int'($floor(due - after - 8.0 * real'(cm_next)));
         if (cnd_next < 0)
             cnd_next = 0;
@@ -256,7 +270,7 @@ module far_mapper (
         // timestamp of the first client bit of this frame
         entry_ps = client_origin_ps[client] + real'(client_bits[client]) * client_bit_ps[client];
         units = longint'($floor(network_ps(entry_ps) / 62.5)) % (64'd1 << 27);
-        value = {1'b1, 4'b0000, 27'(units)};
+        value = {1'b1, 4'b0000, 27'(units + stamp_step_units[client])};
         if (stamp_blank || entry_ps < real'(stamp_valid_from_ps) || stamp_absent[client] > 0)
             value = 32'h0;
         check = 8'h00;
@@ -312,7 +326,7 @@ module far_mapper (
             value = jc_byte[client][3 + row];
         end else if (column >= 16) begin
             payload_sum[client] += cm_now[client];
-            if (payload_sum[client] >= OPU1_PAYLOAD)
+            while (payload_sum[client] >= OPU1_PAYLOAD)
                 payload_sum[client] -= OPU1_PAYLOAD;
             if (payload_sum[client] < cm_now[client])
                 value = client_next(client, client_byte);

@@ -265,8 +265,12 @@ module odu1_framer (
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
-            if (is_timestamp[k]) begin
-                timestamp[31-8*timestamp_byte[k] -: 8] <= in_data[23-8*k -: 8];
+            // Constant part-selects only, because a variable base is read
+            // back as zero by a simulator from the Yosys netlist.
+            for (int position = 0; position < 4; position++) begin
+                if (is_timestamp[k] && timestamp_byte[k] == 2'(position)) begin
+                    timestamp[31-8*position -: 8] <= in_data[23-8*k -: 8];
+                end
             end
             if (is_timestamp_check[k]) begin
                 timestamp_check <= in_data[23-8*k -: 8];

@@ -33,8 +33,8 @@ module network_time_reference (
     assign flip = {lowest_one[18:0], 1'b0} | {lowest_one[19], 19'd0};
     assign gray_next = parity ? (gray_count ^ flip) : (gray_count ^ 20'd1);
 
-    // The epoch is the edge that samples tref_sync, so the captured value is
-    // the count that this edge loads and time reads 0 right after it.
+    // Time 0 is the edge that launches the tref_sync pulse, so the captured
+    // value is the count held while the pulse is high.
     always_ff @(posedge clk_tref or negedge rst_n) begin
         if (!rst_n) begin
             gray_count <= 20'd0;
@@ -43,7 +43,7 @@ module network_time_reference (
         end else begin
             gray_count <= gray_next;
             if (tref_sync) begin
-                captured_count <= gray_next;
+                captured_count <= gray_count;
                 epoch_toggle <= !epoch_toggle;
             end
         end
