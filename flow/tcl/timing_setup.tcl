@@ -18,6 +18,14 @@ source $::env(SDC)
 if {$::env(SCAN_FREE)} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 2.0 -clock clk_core [get_ports scan_en]
+
+    # The tester drives scan_en in phase with every clock, and the shift mode
+    # times those paths at 40 ns. Timed from clk_core here, the enables of the
+    # clk_axi and clk_tref flops would read as crossings of about -4 ns.
+    set other_clocks [get_clocks -quiet {clk_axi clk_tref}]
+    if {[llength $other_clocks] > 0} {
+        set_false_path -from [get_ports scan_en] -to $other_clocks
+    }
 }
 
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
