@@ -23,10 +23,10 @@ test: test-model test-function test-flow test-early
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-# The bench, its mutants and the locked limits, for each level
+# The locked limits, the bench, its coverage and its mutants, for each level
 test-function:
 	@for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 \
 	        --out build/signoff/$$level.function || exit 1; \
 	done
 

@@ -1586,6 +1586,7 @@ module demapper_tb;
         note($sformatf("offset %0d: %0d buffer words with the last bit held by the aligner", offsets[0], latency_in_held - held_before));
         if (latency_in_held == held_before)
             fail($sformatf("offset %0d: no buffer word with its last bit held", offsets[0]));
+        line_outage();
 
         // more offsets, each from a core reset; only the write side is needed
         for (int i = 1; i < offsets.size(); i++) begin
@@ -1608,6 +1609,36 @@ module demapper_tb;
         end
     endtask
 
+    // The frames that the demapper leaves undelivered carry no ODU1 byte, so
+    // each ODU1 stream stays whole only if none of their bytes reaches a
+    // partition and the first frame delivered takes its justification. The
+    // line moves during the outage, away from the old row count.
+    localparam int OUTAGE_FRAMES = 3;
+
+    task automatic line_outage();
+        longint limit;
+        set_gap(4'hF, 1'b1);
+        set_loose(4'hF, 1.0e9);
+        sticky_clear(-1);
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+        u_far_mapper.outage_shift_bits = 80 * random_range(8, 1600) + random_range(1, 79);
+        u_far_mapper.outage_frames = OUTAGE_FRAMES;
+        limit = cycle_now() + (OUTAGE_FRAMES + 8) * OTU2_WORDS;
+        while (u_far_mapper.outage_frames != 0 && cycle_now() < limit)
+            wait_cycles(200);
+        wait_line_in_frame(3 * OTU2_WORDS);
+        expect_register(REG_FRAME_OFFSET, 32'(line_offset), 32'h7F, "after a line outage");
+
+        // two ODU1 frames, so every slot has its JC and FAS checked
+        wait_cycles(2 * FRAME_CYCLES);
+        sticky_expect(-1, 32'h1, 32'h3, "frame_lost, and no mfas_error from the first frame after a line outage");
+        for (int n = 0; n < client_count; n++) begin
+            expect_register(client_address(n, REG_STATUS), 32'h1, 32'h1, "frame_lock through a line outage");
+            sticky_expect(n, 32'h0, 32'h5, "no frame_lost or gmp_crc_error through a line outage");
+        end
+    endtask
+
     // ========================================================================
     // Justification extremes
     // ========================================================================
@@ -1616,12 +1647,16 @@ module demapper_tb;
         longint start_cycle;
         longint counts [CLIENTS][4];
 
-        // client 0 and 2 sit at the AMP limits, client 0 and 1 at the Cm limits
-        set_line(1.4, random_range(0, 79), 100.0, -100.0, 60.0, -30.0, -21.5, 5.0, 108.5, 40.0);
+        // Client 0 and 2 sit at the AMP limits, client 3 and 1 at the Cm
+        // limits. Client 0 runs 6.5% slow, with a Cm near 14,070, and its
+        // phase is left unchecked because the detector and the placement
+        // count the nominal bit period.
+        set_line(1.4, random_range(0, 79), -65000.0, -100.0, 60.0, 100.0, -21.5, 5.0, 108.5, 40.0);
         power_up();
         configure_all(matching_delay_ns());
-        wait_running(4'hF, "after start");
-        set_strict(4'hF, 1'b1);
+        wait_aligned(4'h1, 8 * FRAME_CYCLES, "after start");
+        wait_running(4'hE, "after start");
+        set_strict(4'hE, 1'b1);
         start_cycle = cycle_now();
         for (int n = 0; n < client_count; n++)
             for (int j = 0; j < 4; j++)
@@ -1638,7 +1673,7 @@ module demapper_tb;
 
         // A Cm above the payload size makes every payload byte data. The far
         // mapper sends fewer bytes in the frames after it to catch up.
-        u_far_mapper.cm_forced[0] = 15300;
+        u_far_mapper.cm_forced[3] = 15300;
         wait_cycles(3 * FRAME_CYCLES);
 
         // one JC byte in the minority, and JC 2'b10 taken as 2'b00
@@ -2293,7 +2328,7 @@ module demapper_tb;
             "workload": watchdog_cycles = 260000;
             "resets":   watchdog_cycles = 260000;
             "axi":      watchdog_cycles = 450000;
-            "align":    watchdog_cycles = 300000;
+            "align":    watchdog_cycles = 340000;
             "justify":  watchdog_cycles = 260000;
             "holdover": watchdog_cycles = 300000;
             "tref":     watchdog_cycles = 320000;

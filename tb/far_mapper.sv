@@ -42,6 +42,13 @@ module far_mapper (
     longint stamp_step_units  [CLIENTS] = '{default: 0};
     int     cm_forced         [CLIENTS] = '{default: 0};
 
+    // A line outage of K frames (K at least 2). The next K + 3 frames carry an
+    // errored FAS, so the demapper delivers none of frames 5 to K + 4, and
+    // those carry no ODU1 byte. Before frame 6 the line moves by the given
+    // bits, and frame K + 5, the first delivered, justifies with a data NJO.
+    int     outage_frames = 0;
+    int     outage_shift_bits = 0;
+
     // ========================================================================
     // Records for the tests
     // ========================================================================
@@ -75,6 +82,8 @@ module far_mapper (
     int         plain_frames = 0;
     int         minority_row = 0;
     bit         otu_fas_bad = 0;
+    int         outage_index = 0;
+    bit         slots_idle = 0;
 
     int         odu1_byte   [CLIENTS] = '{default: 0};
     longint     odu1_frame  [CLIENTS] = '{default: 0};
@@ -344,6 +353,32 @@ module far_mapper (
 
     function automatic void otu_frame_start();
         bit [1:0] decision;
+        bit       outage_fas_bad;
+        bit       resume;
+
+        // outage
+        outage_fas_bad = 1'b0;
+        resume = 1'b0;
+        slots_idle = 1'b0;
+        if (outage_frames > 0) begin
+            outage_index++;
+            if (outage_index == 6) begin
+                while (outage_shift_bits > 0) begin
+                    int take;
+                    take = outage_shift_bits > 32 ? 32 : outage_shift_bits;
+                    append_bits(64'(random32()), take);
+                    outage_shift_bits -= take;
+                end
+            end
+            outage_fas_bad = outage_index <= outage_frames + 3;
+            slots_idle = outage_index >= 5 && outage_index <= outage_frames + 4;
+            resume = outage_index == outage_frames + 5;
+            if (resume) begin
+                outage_frames = 0;
+                outage_index = 0;
+            end
+        end
+
         if (insert_bits > 0) begin
             append_bits(64'(random32()) << 32 | 64'(random32()), insert_bits > 64 ? 64 : insert_bits);
             if (insert_bits > 64)
@@ -352,7 +387,7 @@ module far_mapper (
         end
         line_offset = int'(stream_bits % 80);
         otu_frames++;
-        otu_fas_bad = otu_fas_errors > 0;
+        otu_fas_bad = otu_fas_errors > 0 || outage_fas_bad;
         if (otu_fas_errors > 0)
             otu_fas_errors--;
         mfas = mfas + 8'd1;
@@ -363,16 +398,21 @@ module far_mapper (
             plain_frames = 2;
         end
         justified_slot = int'(mfas % 4);
-        amp_phase[justified_slot] += amp_per_multiframe[justified_slot] - real'(OPU1_PAYLOAD);
         decision = 2'b00;
-        if (plain_frames > 0) begin
-            plain_frames--;
-        end else if (amp_phase[justified_slot] > 0.5) begin
-            decision = 2'b01;
-            amp_phase[justified_slot] -= 1.0;
-        end else if (amp_phase[justified_slot] < -0.5) begin
-            decision = 2'b11;
-            amp_phase[justified_slot] += 1.0;
+        if (!slots_idle) begin
+            amp_phase[justified_slot] += amp_per_multiframe[justified_slot] - real'(OPU1_PAYLOAD);
+            if (resume) begin
+                decision = 2'b01;
+                amp_phase[justified_slot] -= 1.0;
+            end else if (plain_frames > 0) begin
+                plain_frames--;
+            end else if (amp_phase[justified_slot] > 0.5) begin
+                decision = 2'b01;
+                amp_phase[justified_slot] -= 1.0;
+            end else if (amp_phase[justified_slot] < -0.5) begin
+                decision = 2'b11;
+                amp_phase[justified_slot] += 1.0;
+            end
         end
         justification = decision;
         jc_sent = '{decision, decision, decision};
@@ -422,6 +462,8 @@ module far_mapper (
                 fault_cycle = stream_origin_cycle + stream_bits / 80;
         end else if (column == 15 && row < 3) begin
             value = {value[7:2], jc_sent[row]};
+        end else if (slots_idle && column >= 15 && column < 3824) begin
+            // filler in place of the tributary slots
         end else if (column == 15 && row == 3) begin
             if (justification == 2'b01) begin
                 client = justified_slot;
