@@ -54,6 +54,36 @@ without fill. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - P2
+     - ``client_partition``
+     - 324f480
+     - detailed placement
+     - -0.051
+     - -0.390
+     - -0.654 (ideal)
+     - -
+     - -
+     - 429,209
+   * - T2
+     - ``demapper``
+     - 324f480
+     - detailed placement
+     - +0.110
+     - 0
+     - +0.291 (ideal)
+     - -
+     - -
+     - 254,047
+   * - B2
+     - bench, coverage, mutants
+     - 55e737d
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The records are ``p1_partition_place.rst``, ``t1_top_place.rst`` and
-``b1_bench.rst``.
+The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
+``b1_bench.rst``, ``p2_t2_place.rst`` and ``b2_bench.rst``.
