@@ -12,32 +12,49 @@ long-life grade (cells derated 4% late for aging on top of 5% OCV).
 
 ![Placed top level](doc/images/demapper_placed.png)
 
-The picture shows the placed top (run T1): the four partitions in a row
+The picture shows the placed top (run T2): the four partitions in a row
 along the north edge and the top's logic in the strip along the south
-edge.
+edge. `doc/images/client_partition_placed.png` shows the placed partition
+(run P2) with its SRAM column on the west edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size;
-clock trees, routing, GDS and the full sign-off run are not done yet.
-The table below compares the specification's targets with the latest
-measured figures. Each figure names the run in `runs/` that gave it.
+The design is **not signed off**. Both levels are placed at full size on
+the current RTL, the testbench passes every run at both levels, and
+coverage passes. The partition's clock tree has been built in a trial
+run, but routing, GDS and the full `signoff run` are not done yet, so
+every layout, power and parasitic target below is still open. The table
+compares the specification's targets with the latest measured figures,
+each with the run in `runs/` that gave it and its commit.
 
-| target | specification | measured | run |
+| target | specification | measured | run (commit) |
 |---|---|---|---|
-| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition WNS -0.312 ns, top +0.160 ns (placed, ideal clocks) | P1, T1 |
-| hold, slow and fast corners | >= 0 | not measured (no clock tree) | |
-| clock insertion delay | 5.1 ns at most | not measured | |
-| core skew | 0.6 ns at most | not measured | |
-| partition utilization | 52% | 52.0% at floorplan, 55.5% placed | P1 |
-| top channels | 40 um at most | 30 um between partitions, 20 um west and east, 30 um north | T1 |
-| top outline | about 4:1 | 4778.40 x 1213.38 um (3.94:1) | T1 |
-| hold buffers | under 10% of cell area | not measured | |
+| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition WNS -0.051 ns, top +0.110 ns (placed, ideal clocks) | P2, T2 (324f480) |
+| hold, slow and fast corners | >= 0 | not measured on a built tree | |
+| clock insertion delay | 5.1 ns at most | not measured flat | |
+| core skew | 0.6 ns at most | not measured flat | |
+| partition utilization | 52% | 52.0% at floorplan, 55.4% placed | P2 (324f480) |
+| top channels | 40 um at most | 30 um between partitions, 20 um west and east, 30 um north | T2 (324f480) |
+| top outline | about 4:1 | 4826.40 x 1224.72 um (3.94:1) | T2 (324f480) |
+| hold buffers | under 10% of cell area | not measured on the final tree | |
 | static IR drop | 2% (1.5% partition, 0.5% top) | not measured | |
-| input latency | 14 cycles at most | 13 | B1 |
-| output latency | 6 cycles at most | 15 (miss) | B1 |
-| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 | B1 |
-| phase error over 12 frames | 8.0 ns at most | 2.105 ns | B1 |
+| trunk layers and widths | Metal4 and above, twice minimum | not measured (no routed trunk) | |
+| input latency | 14 cycles at most | 13 | B2 (55e737d) |
+| output latency | 6 cycles at most | 4 | B2 (55e737d) |
+| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 | B2 (55e737d) |
+| phase error over 12 frames | 8.0 ns at most | 2.37 ns | B2 (55e737d) |
+| mutants, all modules | 26 of 30 | top 27, partition 23 (open) | B2 (55e737d) |
+
+The open items of `signoff` stand in `signoff/pending`. The weaknesses
+known so far are listed below.
+
+- A clearing write that meets an event in the same core cycle cannot be
+  seen at the ports, so set-over-clear is checked only as a clean step.
+- The partition's mutant draw catches 23 of 30, below the bar of 26.
+- The TMR copies are 13.5 um apart centre to centre after placement, but
+  their cell outlines touch, which the own TMR check counts as a miss.
+- The partition does not yet route globally without overflow (the SRAM
+  column leaves little horizontal capacity on Metal5).
 
 ## Layout of the repository
 
