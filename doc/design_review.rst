@@ -16,8 +16,9 @@ more cases, and every fix is now part of the specification.
 A finding is serious when the design, left as planned, would miss a
 target, lose or corrupt client data, or be signed off under conditions
 that the chip does not meet. A minor finding is a wrong budget or
-measure that leaves the design working. None of the covering runs has
-been made yet, so each is marked as planned. Later work that changes the
+measure that leaves the design working. Each row names the run that covers
+it and its result, and a run that has not been made is marked as
+planned. Later work that changes the
 architecture is reviewed in the same way and added here.
 
 2 Findings of the first reading
@@ -38,42 +39,42 @@ The findings of the first reading are listed below.
      - The core clock was divided inside the block and the AXI master was given no clock or phase. After about half of all resets the master's divider rises on the other core edge, so a 6.0 ns external AXI budget leaves 1.47 ns inside the block instead of 8.94 ns.
      - serious
      - ``clk_axi`` is a port driven by the chip's clock generator, which also clocks the master. The SDC makes it a generated clock of ``clk_core`` at its port, and its tree is built to the core tree's insertion delay.
-     - planned: ``+test=axi``, flat timing, clock-tree report
+     - ``+test=axi`` passes (B2). Planned: flat timing, clock-tree report
    * - DR-02
      - ``rst_tref_n`` asserted alone clears a multi-bit count asynchronously, so the core side can sample a mix of old and cleared bits, and the integrator takes the jump as phase error. A count loaded by ``tref_sync`` or a stopped reference tears the time in the same way.
      - serious
      - The ``clk_tref`` domain keeps only a free-running Gray count, the count captured at ``tref_sync`` and a toggle. Time is formed on ``clk_core``, and a step other than 0, 1 or 2, a reference reset or a stalled count makes time invalid and puts the PLL in holdover.
-     - planned: ``+test=tref``, ``+test=resets``
+     - ``+test=tref`` and ``+test=resets`` pass (B2)
    * - DR-03
      - Every flop is on a chain, so a 0 shifted into the second stage of a reset synchronizer resets the partition halfway through the shift and clears its chains.
      - serious
      - Each reset synchronizer passes its input through while ``scan_mode`` is high, and the tester holds the three resets high.
-     - planned: scan shift simulation with zeros at every synchronizer position
+     - scan shift simulation passes through all 24 chains with zeros at the synchronizer positions (placed databases of P1 and T1)
    * - DR-04
      - The three copies of the integrator and of the frequency word shared one reset synchronizer and net. One upset there cleared all three, and the loop relocked from the start.
      - serious
      - Each copy has its own synchronizer and reset net, placed at least 10 um from the other copies.
-     - planned: TMR count script, ``+test=tmr``
+     - TMR count passes, 58 bits in three copies with their own synchronizers (P2); ``+test=tmr`` passes (B2); the outline gap of the copies is still a miss
    * - DR-05
      - On loss of frame the writes stop and the reads go on. A fill of 128 words (16,384 bits) drains in about 890 cycles at 18.36 bits a cycle, the fill term winds up the integrator, and the reader reaches the word being written, which the macro does not resolve.
      - serious
      - In holdover the integrator and frequency word are frozen. Below 2 words of fill the replacement word is sent, outside the window ``fill_alarm`` is raised, and two good timestamps end the holdover.
-     - planned: ``+test=holdover``
+     - ``+test=holdover`` passes (B2)
    * - DR-06
      - A one-cycle core event such as a voter disagreement is seen by a ``clk_axi`` register on only one of the two core edges of its period. An AXI strobe two core cycles long clears or counts twice on the core side.
      - minor
      - Sticky bits and counters live on ``clk_core`` with set over clear, and each AXI write reaches the core as one pulse of one core cycle.
-     - planned: ``+test=axi``, ``+test=tmr``
+     - ``+test=axi`` and ``+test=tmr`` pass (B2)
    * - DR-07
      - The 170 um south band of the partition held 44% of its cells in 26% of its free area, about 89% dense, while the north band ran near 20%.
      - serious
      - The SRAM column moves north. The south band becomes about 290 um and the north band about 80 um, and the read gearbox moves to the east band.
-     - planned: ``scripts/check_floorplan.py``, placement of the first ``client_partition`` run (``runs/``)
+     - ``scripts/check_floorplan.py`` passes on P2 (south band 227 um, placed utilization 55.4%)
    * - DR-08
      - Two SRAMs faced one 60 um channel closed on three sides. It needed about 170 wires, 170 scan flops and about 500 ties and hold cells against about 190 usable tracks.
      - serious
      - ``SRAM0`` and ``SRAM1`` face south and ``SRAM2`` and ``SRAM3`` face north, so each 70 um channel serves one macro.
-     - planned: ``scripts/check_floorplan.py``, global route of ``client_partition`` (``runs/``)
+     - ``scripts/check_floorplan.py`` passes on P2 (70.93 um channels). Planned: global route of ``client_partition``
    * - DR-09
      - Parallel configuration, status and time buses of about 200 wires per partition put 400 to 600 wires across the cut between partitions 0 and 1, against about 380 Metal5 tracks.
      - serious
@@ -88,32 +89,32 @@ The findings of the first reading are listed below.
      - With the clock slew at the SRAM, the derates, the scan-flop setup and the clock path that the SRAM does not share with its register, the 5.55 ns read leaves about 1.0 ns of the 7.470 ns period, not 1.3 ns.
      - minor
      - The budget is restated. Each ``B_DOUT`` register sits at its pin with no logic between and is clocked from its SRAM's leaf buffer.
-     - planned: flat timing, clock-tree report
+     - SRAM read path +1.030 ns placed with ideal clocks (P2). Planned: flat timing, clock-tree report
    * - DR-12
      - The time count reaches the detector through two synchronizer stages and two link registers, so local time is about 26 ns late and every frame shows that error against a bound of 8 ns.
      - serious
      - The lag is the same in every partition and is added back with fraction bits as ``TIME_LAG``. Counted with the decode and input registers it is 41.35 ns (specification, section 4.3).
-     - planned: ``+test=workload`` (``phase_error_ns``)
+     - ``+test=workload`` passes, phase error 2.37 ns (B2)
    * - DR-13
      - Fill and timestamps were both setpoints for one phase. A 1 us error in the transit then left about 500 ns of phase error, and a fill counted in 128-bit words moves in 52 ns steps.
      - serious
      - The programmed delay D is the only steady-state setpoint. The fill enters the detector as the bits ahead of the timestamped bit, and the fill target serves start-up, recentering and the alarm only.
-     - planned: ``+test=workload``, ``+test=holdover``
+     - ``+test=workload`` and ``+test=holdover`` pass (B2)
    * - DR-14
      - At any frame offset other than 0 the aligner holds part of each word for a cycle, so a buffer word whose last bit falls in the held part reads 8 + 6 + 1 = 15 cycles against 14.
      - serious
      - Input latency runs from the word's last client bit, and the top's 8 stages are counted from the oldest bit of an aligned word.
-     - planned: ``+test=align`` at random offsets, ``+test=workload`` (``latency_in_cycles``)
+     - ``+test=align`` at all 80 offsets passes, latency 13 cycles (B2)
    * - DR-15
      - Every pin of a macro is on one edge, so about 100 read bits and 100 write bits travel about 1.5 mm through the east band.
      - minor
      - The transport stage is inside the 6-cycle output budget and hidden by the gearbox read-ahead. The east band keeps Metal2 and Metal4 tracks for it.
-     - planned: ``+test=workload`` (``latency_out_cycles``), route of ``client_partition`` (``runs/``)
+     - ``+test=workload`` passes, output latency 4 cycles (B2). Planned: route of ``client_partition``
    * - DR-16
      - ``otu_data`` has no valid, so a design that drops or repeats words still reports 1.0 input words per cycle.
      - minor
      - Only words whose client bits all reach their client ports in order are counted.
-     - planned: ``+test=workload`` (``input_words_per_cycle``)
+     - ``+test=workload`` counts only words delivered in order, 1.000 (B2)
    * - DR-17
      - The partition's Metal5 straps over the logic ran parallel to the Metal1 rails and crossed nothing they could feed.
      - minor
@@ -139,29 +140,29 @@ each, are listed below.
      - A short holdover ended with the read pointer set back to the fill for D. The 272 columns of an OTU2 row that carry no client bits last 27.2 cycles, in which 18.36 bits a cycle are drained, so the fill swings by about 500 bits and the jump skipped or repeated up to 4 buffer words.
      - serious
      - The read position is placed only at start and after a holdover in which the fill left its window. Otherwise the loop resumes from the present position (section 6.6).
-     - planned: ``+test=holdover``
+     - ``+test=holdover`` passes (B2)
    * - R2-2
      - D is end to end and includes the link delay, so the fill cannot come from D alone. On 10 km of fibre (50 us) with D of 55 us it would ask for 1056 words of a 256-word buffer.
      - serious
      - The fill target is (D - T) x 2.4576 / 128 words, where T is the measured transit of the good timestamps (section 6.6).
-     - planned: ``+test=holdover`` with a link delay above 13 us
+     - ``+test=holdover`` and ``+test=vectors`` (42.2 us link delay) pass (B2)
    * - R2-3
      - Paths between ``clk_axi`` and ``clk_core`` are timed, not synchronized. An asynchronous assertion of one domain's reset has no relation to the other clock, so it could corrupt registers of the other domain.
      - serious
      - Assertion and release both pass a two-stage synchronizer in ``clk_core`` and in ``clk_axi``, so the reset paths are timed (interface, section 4.1).
-     - planned: ``+test=resets``, flat timing
+     - ``+test=resets`` passes (B2), and ``signoff --early`` passes constrained at both levels. Planned: flat timing
    * - R2-4
      - The epoch toggle and the reference count were synchronized separately. When they resolve on different core edges, the epoch is applied to a count one reference cycle off, an 8 ns time error.
      - serious
      - The count is captured in ``clk_tref`` at ``tref_sync`` and held, and the core reads it only after the synchronized toggle has changed (section 4.1).
-     - planned: ``+test=tref``
+     - ``+test=tref`` passes (B2), with time checked at each epoch
    * - R2-5
      - The core period is 0.53 ns shorter than the reference period and 0.6 ns of skew is permitted, so the synchronized Gray count can legally step by 2. Taken as a fault, such a step made time invalid for up to 8.39 ms, until the next epoch.
      - serious
      - Steps of 0, 1 and 2 are accepted, and the arrival skew of the Gray bits is bounded by a ``set_max_delay`` in the SDC (section 4.2).
-     - planned: ``+test=tref``, flat timing
+     - ``+test=tref`` passes (B2), with a stretch of two-count steps that keeps time valid and one of three-count steps that does not. Planned: flat timing
    * - R2-6
      - Timing between ``clk_core`` and ``clk_axi`` was signed off with no allowance for skew between the two pins, which the chip cannot deliver as zero.
      - serious
      - The integration notes allow at most 0.15 ns of skew of either sign, and the SDC adds it to the uncertainty between the two clocks (section 2.2).
-     - planned: flat timing, ``make signoff`` of ``demapper``
+     - ``signoff --early`` passes sdc at the top. Planned: flat timing, ``make signoff`` of ``demapper``
