@@ -454,7 +454,7 @@ accumulator and the wrap close in one cycle, and the wrap steers the
 gearbox in the same cycle.
 
 The loop is locked (``loop_locked``) after four timestamps in a row with
-|e| below 8 ns, and leaves lock after four in a row above 16 ns. The
+``|e|`` below 8 ns, and leaves lock after four in a row above 16 ns. The
 detector's own e scatters by about 4 ns either way, because network time
 reaches it in 8 ns steps, so a tighter rule would hold only by chance. With
 ``loop_enable`` at 0 the frequency word stays at ``NOMINAL_FREQ``.

@@ -1,6 +1,6 @@
-==========================
+===========================
 B1: first testbench results
-==========================
+===========================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 P1: first placement of the client partition
-==========================================
+===========================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-===================================
+====================================
 T1: first placement of the top level
-===================================
+====================================
 
 1 Run
 =====
