@@ -2095,6 +2095,80 @@ module demapper_tb;
             if (discontinuities[n] != 0 || data_errors[n] != 0)
                 fail($sformatf("client %0d: injected upsets changed the client data", n));
         wait_cycles(2 * FRAME_CYCLES);
+        window_below_clamp();
+        placement_above_clamp();
+    endtask
+
+    // ========================================================================
+    // Fill window and placement clamp
+    // ========================================================================
+
+    // A DELAY just above the measured transit asks for an almost empty
+    // buffer, so the placement clamps the fill to 6 words. The fill then runs
+    // at least 3 words above the target, so a window of 2 words raises fill_alarm.
+    task automatic window_below_clamp();
+        bit [31:0] transit;
+        bit        alarm_seen;
+        longint    limit;
+
+        set_gap(4'h1, 1'b1);
+        set_loose(4'h1, 1.0e9);
+        read_register(client_address(0, REG_TRANSIT), transit);
+        write_client_control(0, 32'h0);
+        write_delay(0, longint'(transit) + 30);
+        write_register(client_address(0, REG_FILL_WINDOW), 32'h2);
+        write_client_control(0, 32'h3);
+
+        alarm_seen = 1'b0;
+        limit = cycle_now() + 6 * FRAME_CYCLES;
+        while (!alarm_seen && cycle_now() < limit) begin
+            bit [31:0] status;
+            read_register(client_address(0, REG_STATUS), status);
+            alarm_seen = status[3];
+            wait_cycles(1000);
+        end
+        if (!alarm_seen)
+            fail("client 0: no fill_alarm with a window of 2 words around an empty target");
+    endtask
+
+    // DELAY is set 376 ns above the transit, which places the fill at about
+    // 7 words, just above the clamp, and has bit 2 set. The first phase values
+    // show the placement, and the settled ones must match DELAY to better
+    // than its 4 ns bit.
+    task automatic placement_above_clamp();
+        bit [31:0] transit;
+        longint    start_cycle;
+        real       settled;
+        int        count;
+
+        read_register(client_address(0, REG_TRANSIT), transit);
+        write_client_control(0, 32'h0);
+        write_delay(0, ((longint'(transit) + 376) & ~64'd7) | 64'd4);
+        write_register(client_address(0, REG_FILL_WINDOW), 32'h30);
+        write_client_control(0, 32'h3);
+        start_cycle = cycle_now();
+        wait_cycles(10 * FRAME_CYCLES);
+
+        settled = 0.0;
+        count = 0;
+        foreach (phase_log[0][i]) begin
+            real value;
+            if (phase_log[0][i].cycle < start_cycle)
+                continue;
+            value = phase_log[0][i].error_ns;
+            if (count < 3 && (value > 8.0 || value < -8.0))
+                fail($sformatf("client 0: phase error %0.3f ns after a placement at 7 words", value));
+            if (count >= 4) begin
+                settled += value;
+                if (value > 3.0 || value < -3.0)
+                    fail($sformatf("client 0: settled phase error %0.3f ns with DELAY %0d ns", value, delay_ns[0]));
+            end
+            count++;
+        end
+        if (count < 8)
+            fail($sformatf("client 0: only %0d phase values after the placement at 7 words", count));
+        else if (settled / real'(count - 4) > 2.0 || settled / real'(count - 4) < -2.0)
+            fail($sformatf("client 0: mean settled phase error %0.3f ns with DELAY %0d ns", settled / real'(count - 4), delay_ns[0]));
     endtask
 
     // ========================================================================
