@@ -524,20 +524,23 @@ area less the SRAMs and their halos.
 7.1 Sizes
 ---------
 
-The outlines follow from the first synthesis of each level (runs P1 and
-T1). The partition's synthesized cells take 364,665 um2 after scan
-replacement and with the ABC buffers removed, which at 52% asks for
-701,390 um2 of free core. The four SRAMs take 385,066 um2 more, with
+The outlines follow from the synthesis of each level (runs P2 and T2). The partition's synthesized cells take about 362,000 um2 after scan
+replacement and with the ABC buffers removed, which at 52% asks for about
+700,000 um2 of free core (runs P1 and P2). The four SRAMs take 385,066 um2 more, with
 halos of 4.8 um in x and 3.78 um in y. The top's 4:1 outline and its
 160 um strip fix the partition's height, so the partition is
-1162.08 x 1020.60 um. Its east band is 445 um wide, its south band 181 um
-high and its north band 80 um high. The south band is smaller than the
-plan's 290 um because the outline's ratio binds, and the east band takes
-the difference. The top is 4778.40 x 1213.38 um (3.94:1), which is
-4 x 1162.08 um of partitions, three 30 um gaps and two 20 um edges across,
-and 1020.60 um of partition, a 30 um north channel and a 159 um strip
-down. The strip's cells take 30% of its area. The sizes are summarized
-below.
+1174.08 x 1031.94 um in run P2. Its east band is 457 um wide, its south
+band 227 um high and its north band 80 um high. The south band is smaller
+than the plan's 290 um because the outline's ratio binds, and the east
+band takes the difference. The top is 4826.40 x 1224.72 um (3.94:1),
+which is 4 x 1174.08 um of partitions, three 30 um gaps and two 20 um
+edges across, and 1031.94 um of partition, a 30 um north channel and a
+159 um strip down. The strip's cells take 30% of its area. The first synthesis gives 25,569 cells a
+partition (ties and buffers included) and 11,242 at the top, against the
+planned 17,000 and 14,000, so the planned sizes are corrected to these
+figures. ``LOOP_WIDTH`` stays at 24 bits. The integrator and its vote take
+about 2% of the partition, so 20 bits would not bring it near 17,000.
+The sizes are summarized below.
 
 .. list-table::
    :header-rows: 1
@@ -545,13 +548,13 @@ below.
    * - item
      - value
    * - partition outline
-     - 1162.08 x 1020.60 um
+     - 1174.08 x 1031.94 um
    * - partition utilization at floorplan
      - 52.0%
    * - SRAM pin channels
      - 70 um
    * - top outline
-     - 4778.40 x 1213.38 um (3.94:1)
+     - 4826.40 x 1224.72 um (3.94:1)
    * - channels between partitions and edges
      - 30 um apart, 20 um west and east, 30 um north
    * - strip height
