@@ -9,7 +9,8 @@ THREADS ?= 4
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: all grade partition top top-synth ci check clean clean-partition clean-top FORCE
+.PHONY: all grade partition top top-synth handoff handoff-partition handoff-top ci check clean clean-partition \
+        clean-top FORCE
 
 all: partition top
 
@@ -26,6 +27,8 @@ CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF   := $(SRAM_VIEWS)/lef/$(SRAM).lef
 CELLS_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW  := $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+CELLS_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST  := $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # Sign-off reads the platform's copies of the kit's cell views, so the flow
 # reads them too. The SRAM views come from the kit.
@@ -82,7 +85,8 @@ TMR_MIN_BITS := 52
 # 52% utilization, which leaves room for repair and the tree.
 PLACE_DENSITY := 0.60
 
-partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $(P)/client_partition.lef \
+partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $(P)/final.odb $(P)/final.gds \
+           $(P)/layout.png $(P)/client_partition.lef \
            $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
 
 # Synthesis
@@ -150,13 +154,114 @@ $(P)/spread.stamp: $(P)/stitch.odb FORCE
 $(P)/spread.odb: $(P)/spread.stamp
 	$(call run,env IN=$(call rel,$(P))/stitch.odb OUT=$(call rel,$@) $(PYROAD) flow/py/spread_copies.py,$(P)/spread.log)
 
+# SRAM pin registers and ties under their pins
+$(P)/pin_cells.stamp: $(P)/spread.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/place_pin_cells.py $(P)/spread.odb
+
+$(P)/pin_cells.odb: $(P)/pin_cells.stamp
+	$(call run,env IN=$(call rel,$(P))/spread.odb OUT=$(call rel,$@) \
+	    $(PYROAD) flow/py/place_pin_cells.py,$(P)/pin_cells.log)
+
+# Nets around the SRAM column, before repair and again before routing for
+# the nets that repair adds
+$(P)/detour_place.stamp: $(P)/pin_cells.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/column_detours.py $(P)/pin_cells.odb
+
+$(P)/detour_place.odb: $(P)/detour_place.stamp
+	$(call run,env IN=$(call rel,$(P))/pin_cells.odb OUT=$(call rel,$@) \
+	    $(PYROAD) flow/py/column_detours.py,$(P)/detour_place.log)
+
+$(P)/detour_route.stamp: $(P)/cts.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/column_detours.py $(P)/cts.odb
+
+$(P)/detour_route.odb: $(P)/detour_route.stamp
+	$(call run,env IN=$(call rel,$(P))/cts.odb OUT=$(call rel,$@) \
+	    $(PYROAD) flow/py/column_detours.py,$(P)/detour_route.log)
+
 # Repair and detailed placement
-$(P)/detail_place.stamp: $(P)/spread.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_place.tcl $(TIMING_INPUTS) $(PARTITION_SDC) $(P)/spread.odb
+$(P)/detail_place.stamp: $(P)/detour_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_place.tcl $(TIMING_INPUTS) $(PARTITION_SDC) $(P)/detour_place.odb
 
 $(P)/detail_place.odb: $(P)/detail_place.stamp
-	$(call run,env $(PARTITION_TIMING) SCAN_FREE=1 IN=$(call rel,$(P))/spread.odb OUT=$(call rel,$@) \
+	$(call run,env $(PARTITION_TIMING) SCAN_FREE=1 IN=$(call rel,$(P))/detour_place.odb OUT=$(call rel,$@) \
 	    $(OPENROAD) flow/tcl/detail_place.tcl,$(P)/detail_place.log)
+
+# Clock trunk and taps
+$(P)/trunk.stamp: $(P)/detail_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/clock_trunk.py $(P)/detail_place.odb
+
+$(P)/trunk.odb: $(P)/trunk.stamp
+	$(call run,env IN=$(call rel,$(P))/detail_place.odb OUT=$(call rel,$@) REPORT=$(call rel,$(P))/trunk.json \
+	    $(PYROAD) flow/py/clock_trunk.py,$(P)/trunk.log)
+
+# Timing sessions of the later stages, with the fast corner loaded too
+PARTITION_CORNERS = $(PARTITION_TIMING) FAST_LIBS="$(CELLS_FAST) $(SRAM_FAST)"
+CORNER_INPUTS := $(TIMING_INPUTS) $(ROOT)/flow/tcl/open_corners.tcl $(ROOT)/flow/tcl/stage_report.tcl
+
+# Leaves, propagated clocks and repair
+$(P)/cts.stamp: $(P)/trunk.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/cts_partition.tcl $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/trunk.odb
+
+$(P)/cts.odb: $(P)/cts.stamp
+	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=1 IN=$(call rel,$(P))/trunk.odb OUT=$(call rel,$@) \
+	    REPORT=$(call rel,$(P))/cts.rpt $(OPENROAD) flow/tcl/cts_partition.tcl,$(P)/cts.log)
+	@cat $(P)/cts.rpt | head -20
+
+# Global route and antennas
+PARTITION_ADJUSTMENTS := Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.10
+PARTITION_ROUTE = ROUTING_LAYERS=$(PARTITION_LAYERS) CLOCK_LAYERS=Metal4-Metal5 LAYER_ADJUSTMENTS="$(PARTITION_ADJUSTMENTS)"
+
+$(P)/global_route.stamp: $(P)/detour_route.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/global_route.tcl $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detour_route.odb \
+	    --value "layers $(PARTITION_LAYERS) clock Metal4-Metal5 adjustments $(PARTITION_ADJUSTMENTS)"
+
+$(P)/global_route.odb: $(P)/global_route.stamp
+	$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) SCAN_FREE=1 IN=$(call rel,$(P))/detour_route.odb OUT=$(call rel,$@) \
+	    REPORT=$(call rel,$(P))/global_route.rpt GUIDES=$(call rel,$(P))/route.guide \
+	    CONGESTION=$(call rel,$(P))/congestion.rpt $(OPENROAD) flow/tcl/global_route.tcl,$(P)/global_route.log)
+	@head -20 $(P)/global_route.rpt
+
+# Detailed route and antennas, on eight threads
+OPENROAD_ROUTE := openroad -exit -no_init -threads 8
+
+$(P)/detail_route.stamp: $(P)/global_route.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_route.tcl $(ROOT)/flow/tcl/open.tcl $(P)/global_route.odb $(P)/route.guide \
+	    --value "layers $(PARTITION_LAYERS) clock Metal4-Metal5"
+
+$(P)/detail_route.odb: $(P)/detail_route.stamp
+	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" $(PARTITION_ROUTE) \
+	    IN=$(call rel,$(P))/global_route.odb OUT=$(call rel,$@) GUIDES=$(call rel,$(P))/route.guide \
+	    DRC=$(call rel,$(P))/route_drc.rpt ANTENNA=$(call rel,$(P))/antenna.rpt \
+	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(P)/detail_route.log)
+
+# Fill, final views and extracted timing
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+
+$(P)/final.stamp: $(P)/detail_route.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detail_route.odb $(RCX_RULES)
+
+$(P)/final.odb: $(P)/final.stamp
+	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/detail_route.odb \
+	    OUT=$(call rel,$@) DEF=$(call rel,$(P))/final.def NETLIST=$(call rel,$(P))/final.v \
+	    SPEF=$(call rel,$(P))/final.spef REPORT=$(call rel,$(P))/final.rpt \
+	    $(OPENROAD) flow/tcl/final.tcl,$(P)/final.log)
+	@head -20 $(P)/final.rpt
+
+# GDS from the kit's cell and SRAM layouts, and a picture of it
+KIT_MAP     := $(KIT)/../libs.tech/klayout/tech/sg13g2.map
+KIT_LAYERS  := $(KIT)/../libs.tech/klayout/tech/sg13g2.lyp
+CELL_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS    := $(SRAM_VIEWS)/gds/$(SRAM).gds
+KLAYOUT     := klayout -zz -r
+
+$(P)/final.gds: $(P)/final.odb $(ROOT)/flow/py/stream_gds.py
+	$(call run,$(KLAYOUT) flow/py/stream_gds.py -rd def=$(call rel,$(P))/final.def -rd top=client_partition \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd map=$(KIT_MAP) -rd out=$(call rel,$@),$(P)/gds.log)
+
+$(P)/layout.png: $(P)/final.gds $(ROOT)/flow/py/layout_image.py
+	$(call run,$(KLAYOUT) flow/py/layout_image.py -rd gds=$(call rel,$<) -rd layers=$(KIT_LAYERS) \
+	    -rd out=$(call rel,$@),$(P)/layout_image.log)
 
 # Placed timing
 $(P)/place_timing.stamp: $(P)/detail_place.odb FORCE
@@ -194,13 +299,14 @@ $(P)/check_floorplan.rpt: $(P)/check_floorplan.stamp
 	    --floorplan $(call rel,$(P))/floorplan.json --limits signoff/client_partition.limits.toml \
 	    --layers $(PARTITION_LAYERS) --chains "$(PARTITION_CHAINS)" --stitched --report $(call rel,$@),$(P)/check_floorplan.log)
 
-# Abstract for the top: the LEF, and one timing view a corner
-$(P)/abstract.stamp: $(P)/detail_place.odb FORCE
+# Abstract for the top: the LEF of the routed partition, and one timing view
+# a corner from its extracted parasitics
+$(P)/abstract.stamp: $(P)/final.odb FORCE
 	@$(STAMP) $@ $(ROOT)/flow/tcl/abstract_lef.tcl $(ROOT)/flow/tcl/timing_model.tcl $(TIMING_INPUTS) $(PARTITION_SDC) \
-	    $(P)/detail_place.odb
+	    $(P)/final.odb $(P)/final.spef
 
 $(P)/client_partition.lef: $(P)/abstract.stamp
-	$(call run,env IN=$(call rel,$(P))/detail_place.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(P)/abstract_lef.log)
+	$(call run,env IN=$(call rel,$(P))/final.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(P)/abstract_lef.log)
 
 CORNER_slow := slow_1p08V_125C
 CORNER_typ  := typ_1p20V_25C
@@ -214,7 +320,7 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 
 $(P)/client_partition_%.lib: $(P)/abstract.stamp
 	$(call run,env LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$*).lib $(SRAM_VIEWS)/lib/$(SRAM)_$(SRAM_CORNER_$*).lib" \
-	    IN=$(call rel,$(P))/detail_place.odb OUT=$(call rel,$@) SDC=$(call rel,$(PARTITION_SDC)) \
+	    IN=$(call rel,$(P))/final.odb SPEF=$(call rel,$(P))/final.spef OUT=$(call rel,$@) SDC=$(call rel,$(PARTITION_SDC)) \
 	    ROLE=$(ROLE_$*) CORNER=$(CORNER_$*) $(OPENROAD) flow/tcl/timing_model.tcl,$(P)/timing_model_$*.log)
 
 # ----------------------------------------------------------------------------
@@ -352,6 +458,38 @@ $(D)/check_floorplan.rpt: $(D)/check_floorplan.stamp
 	$(call run,$(PYROAD) scripts/check_floorplan.py --level demapper --db $(call rel,$(D))/detail_place.odb \
 	    --floorplan $(call rel,$(D))/floorplan.json --limits signoff/demapper.limits.toml \
 	    --layers $(TOP_LAYERS) --chains "$(TOP_CHAINS)" --stitched --report $(call rel,$@),$(D)/check_floorplan.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The views of each level, as the next level and chip integration read them.
+H := $(ROOT)/build/handoff
+
+PARTITION_VIEWS := $(P)/final.gds $(P)/client_partition.lef $(P)/final.v $(P)/final.spef \
+    $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
+TOP_VIEWS       := $(D)/final.gds $(D)/final.v $(D)/final.spef
+
+handoff: handoff-partition handoff-top
+
+handoff-partition: $(PARTITION_VIEWS)
+	rm -rf $(H)/client_partition
+	mkdir -p $(H)/client_partition
+	cp $(P)/final.gds $(H)/client_partition/client_partition.gds
+	cp $(P)/final.v $(H)/client_partition/client_partition.v
+	cp $(P)/final.spef $(H)/client_partition/client_partition.spef
+	cp $(P)/client_partition.lef $(P)/client_partition_*.lib $(H)/client_partition/
+	cp $(ROOT)/constraints/client_partition_func.sdc $(ROOT)/constraints/client_partition_shift.sdc \
+	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/client_partition/
+
+handoff-top: $(TOP_VIEWS)
+	rm -rf $(H)/demapper
+	mkdir -p $(H)/demapper
+	cp $(D)/final.gds $(H)/demapper/demapper.gds
+	cp $(D)/final.v $(H)/demapper/demapper.v
+	cp $(D)/final.spef $(H)/demapper/demapper.spef
+	cp $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc \
+	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/demapper/
 
 # ----------------------------------------------------------------------------
 # Checks and cleaning

@@ -19,7 +19,6 @@ set ::SIGNOFF_CORNER $::env(CORNER)
 set ::timing_view 1
 source $::env(SDC)
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 write_timing_model -library_name client_partition_$::env(CORNER) -cell_name client_partition $::env(OUT)

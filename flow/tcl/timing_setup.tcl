@@ -31,4 +31,10 @@ if {$::env(SCAN_FREE)} {
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The platform estimates clock wires at 2.5 ohm and 0.14 fF a micron, about
+# three times what extraction gives on the trunk, which runs on Metal4 and
+# Metal5 at twice the width. The tap balance would take long trunk branches
+# for slow ones, so clock wires are estimated as Metal5.
+set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
