@@ -628,6 +628,7 @@ module demapper_tb;
         wait_cycles(4);
         @(negedge clk_core);
         rst_core_n = 1'b1;
+        sram_collisions_fail = 1'b1;
         clients_leave_reset();
         for (int n = 0; n < client_count; n++)
             client_settle[n] = cycle_now() + 10;
@@ -1018,15 +1019,23 @@ module demapper_tb;
 
     bit loop_check_stop = 1'b0;
 
-    task automatic check_loop_arithmetic(int client, longint end_cycle, int least_updates);
+    // With from_clear set, the check starts on a client just enabled again,
+    // whose integrator must be 0 and whose word must still be NOMINAL_FREQ.
+    // An update with e = 0 leaves F unchanged and is missed, which is
+    // harmless here because it leaves the integrator at 0 as well.
+    task automatic check_loop_arithmetic(int client, longint end_cycle, int least_updates, bit from_clear = 1'b0);
         bit [31:0] last_freq;
         longint    last_integrator;
         bit        have_last;
         int        updates;
-        have_last = 1'b0;
+        have_last = from_clear;
+        last_integrator = 0;
         updates = 0;
         @(negedge clk_core);
         last_freq = port_freq(client);
+        if (from_clear && last_freq != nominal_freq[client])
+            fail($sformatf("client %0d: F 0x%08h after enable was set again, NOMINAL_FREQ 0x%08h expected",
+                           client, last_freq, nominal_freq[client]));
         while (cycle_now() < end_cycle && !loop_check_stop) begin
             @(negedge clk_core);
             if (port_freq(client) != last_freq) begin
@@ -2147,7 +2156,13 @@ module demapper_tb;
         write_register(client_address(0, REG_FILL_WINDOW), 32'h30);
         write_client_control(0, 32'h3);
         start_cycle = cycle_now();
-        wait_cycles(10 * FRAME_CYCLES);
+
+        // the integrator restarts from 0 after enable was cleared
+        loop_check_stop = 1'b0;
+        fork
+            check_loop_arithmetic(0, start_cycle + 10 * FRAME_CYCLES, 4, 1'b1);
+            wait_cycles(10 * FRAME_CYCLES);
+        join
 
         settled = 0.0;
         count = 0;

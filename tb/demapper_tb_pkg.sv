@@ -297,6 +297,7 @@ package demapper_tb_pkg;
     sram_access_t sram_log[$];
     string        sram_names[$];
     int           sram_collisions = 0;
+    bit           sram_collisions_fail = 1'b0;
 
     function automatic int sram_register(string name);
         sram_names.push_back(name);
@@ -314,9 +315,14 @@ package demapper_tb_pkg;
         sram_log.push_back(entry);
     endfunction
 
+    // The SRAM pin registers have no reset, so from an arbitrary power-up
+    // state both ports can address one word until the core reset reaches
+    // them. A collision fails only once the core reset has first ended,
+    // since the buffer holds no data before that.
     function automatic void sram_collision(int sram, int address);
         sram_collisions++;
-        fail($sformatf("%s: read and write of word %0d in one cycle", sram_names[sram], address));
+        if (sram_collisions_fail)
+            fail($sformatf("%s: read and write of word %0d in one cycle", sram_names[sram], address));
     endfunction
 
     // words read from the buffer, matched to client bits
