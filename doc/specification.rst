@@ -583,9 +583,14 @@ the north channel.
 The core clock enters at the southwest corner. A trunk runs east on
 Metal5 to the strip's midpoint, and a balanced H-tree carries it to the
 four partition clock pins at the middle of each partition's south edge.
-Inside the partition a trunk on Metal4 and Metal5 runs to the leaf
-buffers, which drive at most 8 loads each. The trunks are routed on
-Metal4, Metal5 or TopMetal1 only, at twice the minimum width and spacing.
+Inside the partition a trunk on Metal4 and Metal5 runs from the clock pin
+through two levels of trunk buffers to tap buffers spread over the rows,
+each tap serving 23 to 48 nearby sinks. Below each tap the tree builder
+adds a local tree of two buffer levels, whose last buffers are the leaf
+buffers and drive at most 8 loads each. The trunks, from the clock pin
+to the tap inputs, are routed on Metal4, Metal5 or TopMetal1 only, at
+twice the minimum width and spacing. The local trees are routed as
+ordinary clock nets.
 Insertion delay is at most 5.1 ns at the slow corner aged, and the skew
 over every sink of ``clk_core``, the SRAM clock pins and the ``clk_axi``
 registers included, is at most 0.6 ns.
