@@ -445,7 +445,8 @@ adds e shifted left by ``ki_shift`` and saturates. The frequency word is
 where e is saturated to 16 bits and the proportional term holds until the
 next update, so F is held between updates. A write of ``NOMINAL_FREQ``
 reaches F at the next update while the loop runs, and in the next cycle
-while ``loop_enable`` is 0 or before the loop has first run. The pacing
+while ``loop_enable`` is 0 or before the loop has first run since
+``enable`` was last set. The pacing
 accumulator, ``client<n>_freq`` and ``FREQ`` show a new F four cycles
 after it is formed, because the lookahead accumulator takes it first. A late phase (e > 0) raises F
 and so brings the following bits earlier. The NCO adds F to its
@@ -485,13 +486,17 @@ reaches the port four cycles after the jump, once the reads already
 scheduled have been carried out. The buffer words that the position
 passes in a jump are never read, and one replacement word is sent if the
 first client word spans two unread words.
-Clearing ``enable`` also clears the integrator.
+Clearing ``enable`` also clears the integrator, which also stays cleared
+while ``loop_enable`` is 0.
 
 The client starts when ``enable`` is set. After two good timestamps the
 read position is placed, to one bit, where the timestamped bit leaves at
 ts + D, and only then does the loop run. The placement uses the second
 good timestamp, latches ``DELAY``, the fill target and the window, and
-is clamped so that the fill stays within 6 to 250 words. The loop holds over on loss of
+is clamped so that the fill stays within 6 to 250 words. The phase
+target holds from a placed fill of 8 words up. With ``DELAY`` set for 6 or 7
+words the bench measured 10 to 20 ns of phase error (60 ns at 6 words)
+and extra replacement words, so ``DELAY`` should leave at least 8 words. The loop holds over on loss of
 the ODU1 frame, on a missing timestamp and while time is invalid. In
 holdover the integrator and the frequency word are frozen and reads go
 on. When the fill leaves its window, ``fill_alarm`` is raised. Holdover
