@@ -10,6 +10,7 @@ import json
 import re
 import sys
 import tomllib
+from pathlib import Path
 
 from openroad import Design, Tech
 
@@ -70,6 +71,12 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
 
+    missing = [path for path in (args.db, args.floorplan, args.limits) if not Path(path).is_file()]
+    if missing:
+        print(f"FAIL  missing {', '.join(missing)}")
+        print("FLOORPLAN FAIL")
+        sys.exit(1)
+
     tech = Tech()
     design = Design(tech)
     design.readDb(args.db)
@@ -98,8 +105,8 @@ def main():
     lines.append(f"FLOORPLAN {'PASS' if not failures else 'FAIL'} ({len(failures)} failed)")
     text = "\n".join(lines) + "\n"
     if args.report:
-        with open(args.report, "w") as file:
-            file.write(text)
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text(text)
     print(text, end="")
     sys.exit(1 if failures else 0)
 

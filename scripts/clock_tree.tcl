@@ -42,7 +42,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set file [open $report w]
-puts $file "Clock tree of the flat demapper, $mode mode, $::SIGNOFF_CORNER"
+puts $file "Clock tree of $level, $mode mode, $::SIGNOFF_CORNER"
 puts $file ""
 puts $file [format "%-10s %7s %10s %10s %10s %10s" clock sinks "late min" "late max" "mid min" "mid max"]
 dict for {clock rows} $sinks {
@@ -78,8 +78,10 @@ if {$judge_insertion} {
 # The clk_axi registers must lie inside the clk_core window.
 if {$judge_skew} {
     set window [dict get $sinks clk_core]
+    set window_clocks clk_core
     if {[dict exists $sinks clk_axi]} {
         set window [concat $window [dict get $sinks clk_axi]]
+        lappend window_clocks clk_axi
     }
     set ordered [lsort -real -index 2 $window]
     lassign [lindex $ordered 0] early_pin - earliest
@@ -87,8 +89,8 @@ if {$judge_skew} {
     set skew [expr {$latest - $earliest}]
     lappend summary [format "skew %.3f ns (limit %.1f)" $skew $skew_limit]
     set file [open $report a]
-    puts $file [format "skew over %d clk_core and clk_axi sinks: %.3f ns, from %s (%.3f) to %s (%.3f)" \
-                    [llength $window] $skew $early_pin $earliest $late_pin $latest]
+    puts $file [format "skew over %d sinks of %s: %.3f ns, from %s (%.3f) to %s (%.3f)" \
+                    [llength $window] [join $window_clocks " and "] $skew $early_pin $earliest $late_pin $latest]
     close $file
     if {$skew > $skew_limit} {
         lappend failures "skew"

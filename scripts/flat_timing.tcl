@@ -34,8 +34,8 @@ close $file
 
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 
 set line [format "FLAT TIMING %s %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
               $verdict $mode $::SIGNOFF_CORNER $wns $tns $hold $hold_tns]

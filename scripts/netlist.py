@@ -8,6 +8,7 @@ from collections import defaultdict
 
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
 RANGE = re.compile(r"^\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*")
+CLASH_SUFFIX = "_cell"
 
 
 class Module:
@@ -75,6 +76,23 @@ def statements(text):
         statement = statement.strip()
         if statement:
             yield statement
+
+
+def rename_clashes(text):
+    """Renames instances that share a net's name, which Verilog forbids.
+
+    Returns the new text and the old names."""
+    wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", text, re.M))
+    declaration = re.compile(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
+    renamed = set()
+
+    def rename(match):
+        if match.group(2) not in wires:
+            return match.group(0)
+        renamed.add(match.group(2))
+        return f"{match.group(1)}{match.group(2)}{CLASH_SUFFIX}{match.group(3)}"
+
+    return declaration.sub(rename, text), renamed
 
 
 def read(paths):

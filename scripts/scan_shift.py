@@ -72,17 +72,7 @@ def write_netlist(database, out):
 
 
 def rename_clashes(path):
-    """Renames instances that share a net's name, which Verilog forbids."""
-    text = Path(path).read_text()
-    wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", text, re.M))
-    declaration = re.compile(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
-
-    def rename(match):
-        if match.group(2) not in wires:
-            return match.group(0)
-        return f"{match.group(1)}{match.group(2)}_cell{match.group(3)}"
-
-    text = declaration.sub(rename, text)
+    text, _ = netlist.rename_clashes(Path(path).read_text())
     Path(path).write_text(text)
 
 
