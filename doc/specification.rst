@@ -516,8 +516,9 @@ upset in a reset path clears at most one copy. Any disagreement between
 the copies in a cycle gives a one-cycle pulse on
 ``sts_integrator_disagree`` or ``sts_frequency_disagree``. ``INJECT``
 inverts one bit of one copy for test. The copies are kept through
-synthesis and counted in the final netlist, and the three copies of each
-bit are placed at least 10 um apart.
+synthesis and counted in the final netlist. The three copies of each
+bit, and the three reset synchronizers, are placed at least 10 um apart,
+measured between cell outlines.
 
 7 Floorplan
 ===========
@@ -598,7 +599,12 @@ twice the minimum width and spacing. The local trees are routed as
 ordinary clock nets.
 Insertion delay is at most 5.1 ns at the slow corner aged, and the skew
 over every sink of ``clk_core``, the SRAM clock pins and the ``clk_axi``
-registers included, is at most 0.6 ns.
+registers included, is at most 0.6 ns. Insertion delay is the latest
+arrival at a sink in the functional mode, and skew is the spread of the
+sinks' arrivals (the mean of early and late) in every mode and corner.
+The ``clk_tref`` registers are not counted. The leaf limit of 8 loads
+includes the tree builder's dummy loads. The trunk rule excepts vias
+and a wire run of less than 1.5 um in all that lands on a pin.
 
 9 Long-life grade
 =================
