@@ -81,9 +81,10 @@ PARTITION_PATHS  := {SRAM read} {*sram*/B_DOUT*} {NCO} {u_nco.*/D}
 # The smallest accepted loop width (20 bits) and the frequency word (32 bits).
 TMR_MIN_BITS := 52
 
-# Global placement spreads the cells over the free area at a little above the
-# 52% utilization, which leaves room for repair and the tree.
-PLACE_DENSITY := 0.60
+# The SRAM pin channels and the north band west of the column are closed to
+# global placement, so the cells take 69% of the free area that is left. The
+# density leaves a little room above that for repair and the tree.
+PLACE_DENSITY := 0.72
 
 partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $(P)/final.odb $(P)/final.gds \
            $(P)/layout.png $(P)/client_partition.lef \
@@ -139,20 +140,12 @@ $(P)/global_place.odb: $(P)/global_place.stamp
 	$(call run,env $(PARTITION_TIMING) SCAN_FREE=1 PLACE_DENSITY=$(PLACE_DENSITY) IN=$(call rel,$(P))/pdn.odb \
 	    OUT=$(call rel,$@) $(OPENROAD) flow/tcl/global_place.tcl,$(P)/global_place.log)
 
-# Scan stitching
-$(P)/stitch.stamp: $(P)/global_place.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/scan_stitch.py $(P)/global_place.odb --value "chains $(PARTITION_CHAINS)"
-
-$(P)/stitch.odb: $(P)/stitch.stamp
-	$(call run,env IN=$(call rel,$(P))/global_place.odb OUT=$(call rel,$@) REPORT=$(call rel,$(P))/scan_chains.json \
-	    CHAINS="$(PARTITION_CHAINS)" $(PYROAD) flow/py/scan_stitch.py,$(P)/stitch.log)
-
 # Copies of the triplicated state moved apart
-$(P)/spread.stamp: $(P)/stitch.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/spread_copies.py $(P)/stitch.odb
+$(P)/spread.stamp: $(P)/global_place.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/spread_copies.py $(P)/global_place.odb
 
 $(P)/spread.odb: $(P)/spread.stamp
-	$(call run,env IN=$(call rel,$(P))/stitch.odb OUT=$(call rel,$@) $(PYROAD) flow/py/spread_copies.py,$(P)/spread.log)
+	$(call run,env IN=$(call rel,$(P))/global_place.odb OUT=$(call rel,$@) $(PYROAD) flow/py/spread_copies.py,$(P)/spread.log)
 
 # SRAM pin registers and ties under their pins
 $(P)/pin_cells.stamp: $(P)/spread.odb FORCE
@@ -162,13 +155,23 @@ $(P)/pin_cells.odb: $(P)/pin_cells.stamp
 	$(call run,env IN=$(call rel,$(P))/spread.odb OUT=$(call rel,$@) \
 	    $(PYROAD) flow/py/place_pin_cells.py,$(P)/pin_cells.log)
 
-# Nets around the SRAM column, before repair and again before routing for
-# the nets that repair adds
-$(P)/detour_place.stamp: $(P)/pin_cells.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/column_detours.py $(P)/pin_cells.odb
+# Scan stitching, once the pin registers stand in their channels, so that
+# the chains enter and leave each channel from the east band and no chain
+# net joins two bands or channels west of the column
+$(P)/stitch.stamp: $(P)/pin_cells.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_stitch.py $(P)/pin_cells.odb --value "chains $(PARTITION_CHAINS)"
+
+$(P)/stitch.odb: $(P)/stitch.stamp
+	$(call run,env IN=$(call rel,$(P))/pin_cells.odb OUT=$(call rel,$@) REPORT=$(call rel,$(P))/scan_chains.json \
+	    CHAINS="$(PARTITION_CHAINS)" $(PYROAD) flow/py/scan_stitch.py,$(P)/stitch.log)
+
+# Nets around the SRAM column, before repair and again after the tree for the
+# nets that its repair adds
+$(P)/detour_place.stamp: $(P)/stitch.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/column_detours.py $(P)/stitch.odb
 
 $(P)/detour_place.odb: $(P)/detour_place.stamp
-	$(call run,env IN=$(call rel,$(P))/pin_cells.odb OUT=$(call rel,$@) \
+	$(call run,env IN=$(call rel,$(P))/stitch.odb OUT=$(call rel,$@) \
 	    $(PYROAD) flow/py/column_detours.py,$(P)/detour_place.log)
 
 $(P)/detour_route.stamp: $(P)/cts.odb FORCE
@@ -207,16 +210,36 @@ $(P)/cts.odb: $(P)/cts.stamp
 	    REPORT=$(call rel,$(P))/cts.rpt $(OPENROAD) flow/tcl/cts_partition.tcl,$(P)/cts.log)
 	@cat $(P)/cts.rpt | head -20
 
-# Global route and antennas
-PARTITION_ADJUSTMENTS := Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.10
-PARTITION_ROUTE = ROUTING_LAYERS=$(PARTITION_LAYERS) CLOCK_LAYERS=Metal4-Metal5 LAYER_ADJUSTMENTS="$(PARTITION_ADJUSTMENTS)"
+# Repair of the nets that the detours changed. Buffers of the repair that
+# make a net cross the column are then moved east of it.
+$(P)/repair.stamp: $(P)/detour_route.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/repair_detours.tcl $(ROOT)/flow/py/column_detours.py $(CORNER_INPUTS) \
+	    $(PARTITION_SDC) $(P)/detour_route.odb
 
-$(P)/global_route.stamp: $(P)/detour_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/global_route.tcl $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detour_route.odb \
-	    --value "layers $(PARTITION_LAYERS) clock Metal4-Metal5 adjustments $(PARTITION_ADJUSTMENTS)"
+$(P)/repair.odb: $(P)/repair.stamp
+	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=1 IN=$(call rel,$(P))/detour_route.odb OUT=$(call rel,$@) \
+	    REPORT=$(call rel,$(P))/repair.rpt $(OPENROAD) flow/tcl/repair_detours.tcl,$(P)/repair.log)
+	$(call run,env IN=$(call rel,$@) OUT=$(call rel,$@) SETTLE=1 $(PYROAD) flow/py/column_detours.py,$(P)/repair_settle.log)
+	@head -20 $(P)/repair.rpt
+
+# Global route and antennas. Every net of a channel's pin registers leaves
+# it through its east mouth, so the horizontal layers keep small reserves.
+# The extracted hold at the fast corner reads a few tens of picoseconds worse
+# than the routed estimates, so hold is repaired with a larger margin than
+# the default.
+PARTITION_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.05
+PARTITION_ROUTE = ROUTING_LAYERS=$(PARTITION_LAYERS) CLOCK_LAYERS=Metal4-Metal5 LAYER_ADJUSTMENTS="$(PARTITION_ADJUSTMENTS)"
+PARTITION_HOLD_MARGIN := 0.08
+
+$(P)/global_route.stamp: $(P)/repair.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/global_route.tcl $(ROOT)/flow/tcl/column_settle.tcl $(CORNER_INPUTS) \
+	    $(PARTITION_SDC) $(P)/repair.odb \
+	    --value "layers $(PARTITION_LAYERS) clock Metal4-Metal5 adjustments $(PARTITION_ADJUSTMENTS)" \
+	    --value "hold margin $(PARTITION_HOLD_MARGIN)"
 
 $(P)/global_route.odb: $(P)/global_route.stamp
-	$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) SCAN_FREE=1 IN=$(call rel,$(P))/detour_route.odb OUT=$(call rel,$@) \
+	$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) ROUTED_REPAIR=1 SCAN_FREE=1 \
+	    IN=$(call rel,$(P))/repair.odb OUT=$(call rel,$@) \
 	    REPORT=$(call rel,$(P))/global_route.rpt GUIDES=$(call rel,$(P))/route.guide \
 	    CONGESTION=$(call rel,$(P))/congestion.rpt $(OPENROAD) flow/tcl/global_route.tcl,$(P)/global_route.log)
 	@head -20 $(P)/global_route.rpt
@@ -234,14 +257,36 @@ $(P)/detail_route.odb: $(P)/detail_route.stamp
 	    DRC=$(call rel,$(P))/route_drc.rpt ANTENNA=$(call rel,$(P))/antenna.rpt \
 	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(P)/detail_route.log)
 
-# Fill, final views and extracted timing
+# Timing repair on the routed database from extracted parasitics, with the
+# changed nets routed again, on eight threads
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+PARTITION_ECO_HOLD_MARGIN  := 0.03
+PARTITION_ECO_SETUP_MARGIN := 0.15
 
-$(P)/final.stamp: $(P)/detail_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detail_route.odb $(RCX_RULES)
+$(P)/route_eco.stamp: $(P)/detail_route.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/route_eco.tcl $(ROOT)/flow/tcl/extract.tcl $(ROOT)/flow/tcl/corner_spef.tcl \
+	    $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detail_route.odb $(RCX_RULES) \
+	    $(ROOT)/flow/tcl/column_settle.tcl \
+	    --value "margins $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN)"
+
+$(P)/route_eco.odb: $(P)/route_eco.stamp
+	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/detail_route.odb \
+	    SPEF=$(call rel,$(P))/route_eco.spef $(OPENROAD) flow/tcl/extract.tcl,$(P)/route_eco_extract.log)
+	$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) SCAN_FREE=1 \
+	    SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
+	    IN=$(call rel,$(P))/detail_route.odb OUT=$(call rel,$@) \
+	    SPEF=$(call rel,$(P))/route_eco.spef REPORT=$(call rel,$(P))/route_eco.rpt \
+	    CONGESTION=$(call rel,$(P))/route_eco_congestion.rpt DRC=$(call rel,$(P))/route_eco_drc.rpt \
+	    ANTENNA=$(call rel,$(P))/route_eco_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(P)/route_eco.log)
+	@head -20 $(P)/route_eco.rpt
+
+# Fill, final views and extracted timing
+$(P)/final.stamp: $(P)/route_eco.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(ROOT)/flow/tcl/corner_spef.tcl $(CORNER_INPUTS) $(PARTITION_SDC) \
+	    $(P)/route_eco.odb $(RCX_RULES)
 
 $(P)/final.odb: $(P)/final.stamp
-	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/detail_route.odb \
+	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/route_eco.odb \
 	    OUT=$(call rel,$@) DEF=$(call rel,$(P))/final.def NETLIST=$(call rel,$(P))/final.v \
 	    SPEF=$(call rel,$(P))/final.spef REPORT=$(call rel,$(P))/final.rpt \
 	    $(OPENROAD) flow/tcl/final.tcl,$(P)/final.log)
@@ -318,9 +363,15 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ  := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 
+# The slow and fast views take the scaled parasitics that the final stage
+# writes for its own timing, and the typical view the extracted ones.
+SPEF_slow := final_slow.spef
+SPEF_typ  := final.spef
+SPEF_fast := final_fast.spef
+
 $(P)/client_partition_%.lib: $(P)/abstract.stamp
 	$(call run,env LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$*).lib $(SRAM_VIEWS)/lib/$(SRAM)_$(SRAM_CORNER_$*).lib" \
-	    IN=$(call rel,$(P))/final.odb SPEF=$(call rel,$(P))/final.spef OUT=$(call rel,$@) SDC=$(call rel,$(PARTITION_SDC)) \
+	    IN=$(call rel,$(P))/final.odb SPEF=$(call rel,$(P))/$(SPEF_$*) OUT=$(call rel,$@) SDC=$(call rel,$(PARTITION_SDC)) \
 	    ROLE=$(ROLE_$*) CORNER=$(CORNER_$*) $(OPENROAD) flow/tcl/timing_model.tcl,$(P)/timing_model_$*.log)
 
 # ----------------------------------------------------------------------------
@@ -346,118 +397,7 @@ $(P)/ci_floorplan.rpt: $(P)/ci_floorplan.stamp
 # Demapper top
 # ----------------------------------------------------------------------------
 
-D := $(ROOT)/build/demapper
-
-TOP_RTL     ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/partition/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
-TOP_SDC     := $(ROOT)/constraints/demapper_func.sdc
-TOP_CHAINS  := clk_core:16,17 clk_axi:18 clk_tref:19
-TOP_LAYERS  := Metal2-TopMetal2
-TOP_PATHS   := {Line input} {u_aligner.*/D} {AXI slave} {u_axi.*/D}
-TOP_DENSITY := 0.45
-
-# The partition enters as its abstract and its slow timing view.
-ABSTRACT := $(P)/client_partition.lef
-TOP_LIBS := $(CELLS_SLOW) $(P)/client_partition_slow.lib
-
-top: $(D)/place_timing.rpt $(D)/check_floorplan.rpt $(D)/constraints.rpt
-
-top-synth: $(D)/synth.v
-
-# Synthesis, with the partition as a black box
-$(D)/synth.stamp: FORCE
-	@mkdir -p $(D)
-	@$(STAMP) $@ $(ROOT)/flow/tcl/synth.tcl $(TOP_RTL) $(CELLS_SLOW) --value "top demapper"
-
-$(D)/synth.v: $(D)/synth.stamp
-	$(call run,env DESIGN=demapper OUT=$(call rel,$(D)) LIB_SLOW=$(CELLS_SLOW) LIB_MACROS=$(SRAM_SLOW) \
-	    BLACKBOXES=client_partition RTL="$(call rel,$(TOP_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(D)/synth.log)
-
-# Scan replacement
-$(D)/scan.stamp: $(D)/synth.v $(ABSTRACT) $(P)/client_partition_slow.lib FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(D)/synth.v $(ABSTRACT) $(P)/client_partition_slow.lib
-
-$(D)/scan.odb: $(D)/scan.stamp
-	$(call run,env LEFS="$(TECH_LEF) $(CELL_LEF) $(call rel,$(ABSTRACT))" LIBS="$(call rel,$(TOP_LIBS))" \
-	    NETLIST=$(call rel,$(D))/synth.v DESIGN=demapper OUT=$(call rel,$@) \
-	    $(PYROAD) flow/py/scan_replace.py,$(D)/scan.log)
-
-# Floorplan
-$(D)/floorplan.stamp: $(D)/scan.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/floorplan_top.py $(D)/scan.odb
-
-$(D)/floorplan.odb: $(D)/floorplan.stamp
-	$(call run,env IN=$(call rel,$(D))/scan.odb OUT=$(call rel,$@) SUMMARY=$(call rel,$(D))/floorplan.json \
-	    $(PYROAD) flow/py/floorplan_top.py,$(D)/floorplan.log)
-
-# Power grid
-$(D)/pdn.stamp: $(D)/floorplan.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/pdn_top.tcl $(ROOT)/flow/tcl/open.tcl $(D)/floorplan.odb
-
-$(D)/pdn.odb: $(D)/pdn.stamp
-	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" IN=$(call rel,$(D))/floorplan.odb OUT=$(call rel,$@) \
-	    $(OPENROAD) flow/tcl/pdn_top.tcl,$(D)/pdn.log)
-
-TOP_TIMING = LIBS="$(call rel,$(TOP_LIBS))" SDC=$(call rel,$(TOP_SDC)) ROUTING_LAYERS=$(TOP_LAYERS) DESIGN=demapper
-
-# Global placement
-$(D)/global_place.stamp: $(D)/pdn.odb $(GRADE) FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/global_place.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/pdn.odb --value "density $(TOP_DENSITY)"
-
-$(D)/global_place.odb: $(D)/global_place.stamp
-	$(call run,env $(TOP_TIMING) SCAN_FREE=1 PLACE_DENSITY=$(TOP_DENSITY) IN=$(call rel,$(D))/pdn.odb \
-	    OUT=$(call rel,$@) $(OPENROAD) flow/tcl/global_place.tcl,$(D)/global_place.log)
-
-# Scan stitching
-$(D)/stitch.stamp: $(D)/global_place.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/scan_stitch.py $(D)/global_place.odb --value "chains $(TOP_CHAINS)"
-
-$(D)/stitch.odb: $(D)/stitch.stamp
-	$(call run,env IN=$(call rel,$(D))/global_place.odb OUT=$(call rel,$@) REPORT=$(call rel,$(D))/scan_chains.json \
-	    CHAINS="$(TOP_CHAINS)" $(PYROAD) flow/py/scan_stitch.py,$(D)/stitch.log)
-
-# Repair and detailed placement
-$(D)/detail_place.stamp: $(D)/stitch.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_place.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/stitch.odb
-
-$(D)/detail_place.odb: $(D)/detail_place.stamp
-	$(call run,env $(TOP_TIMING) SCAN_FREE=1 IN=$(call rel,$(D))/stitch.odb OUT=$(call rel,$@) \
-	    $(OPENROAD) flow/tcl/detail_place.tcl,$(D)/detail_place.log)
-
-# Placed timing
-$(D)/place_timing.stamp: $(D)/detail_place.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/report_placed.tcl $(TIMING_INPUTS) $(TOP_SDC) $(D)/detail_place.odb \
-	    --value "paths $(TOP_PATHS)"
-
-$(D)/place_timing.rpt: $(D)/place_timing.stamp
-	$(call run,env $(TOP_TIMING) SCAN_FREE=0 IN=$(call rel,$(D))/detail_place.odb REPORT=$(call rel,$@) \
-	    SUMMARY=$(call rel,$(D))/place_timing.json NAMED_PATHS="$(TOP_PATHS)" \
-	    $(OPENROAD) flow/tcl/report_placed.tcl,$(D)/place_timing.log)
-	@grep -A5 "worst setup" $@
-
-# Constraint checks
-$(D)/constraints.stamp: $(D)/stitch.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/check_constraints.tcl $(ROOT)/flow/tcl/open.tcl $(ROOT)/constraints/long_life.sdc \
-	    $(GRADE) $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc $(D)/stitch.odb
-
-$(D)/constraints.rpt: $(D)/constraints.stamp
-	@rm -f $@
-	for mode in func shift; do \
-	    ( cd $(ROOT) && env LIBS="$(call rel,$(TOP_LIBS))" IN=$(call rel,$(D))/stitch.odb MODE=$$mode \
-	        SDC=constraints/demapper_$$mode.sdc $(OPENROAD) flow/tcl/check_constraints.tcl ) > $@.$$mode 2>&1 \
-	        || { tail -30 $@.$$mode; exit 1; }; \
-	    if grep -E "WARNING STA-[0-9]+.*not found" $@.$$mode; then exit 1; fi; \
-	done
-	cat $@.func $@.shift | grep check_constraints > $@
-
-# Floorplan and scan targets
-$(D)/check_floorplan.stamp: $(D)/detail_place.odb FORCE
-	@$(STAMP) $@ $(ROOT)/scripts/check_floorplan.py $(D)/detail_place.odb $(D)/floorplan.json \
-	    $(ROOT)/signoff/demapper.limits.toml --value "$(TOP_LAYERS) $(TOP_CHAINS)"
-
-$(D)/check_floorplan.rpt: $(D)/check_floorplan.stamp
-	$(call run,$(PYROAD) scripts/check_floorplan.py --level demapper --db $(call rel,$(D))/detail_place.odb \
-	    --floorplan $(call rel,$(D))/floorplan.json --limits signoff/demapper.limits.toml \
-	    --layers $(TOP_LAYERS) --chains "$(TOP_CHAINS)" --stitched --report $(call rel,$@),$(D)/check_floorplan.log)
+include top.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -482,12 +422,14 @@ handoff-partition: $(PARTITION_VIEWS)
 	cp $(ROOT)/constraints/client_partition_func.sdc $(ROOT)/constraints/client_partition_shift.sdc \
 	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/client_partition/
 
-handoff-top: $(TOP_VIEWS)
+handoff-top: $(TOP_VIEWS) $(D)/final_slow.spef $(D)/final_fast.spef
 	rm -rf $(H)/demapper
 	mkdir -p $(H)/demapper
 	cp $(D)/final.gds $(H)/demapper/demapper.gds
 	cp $(D)/final.v $(H)/demapper/demapper.v
 	cp $(D)/final.spef $(H)/demapper/demapper.spef
+	cp $(D)/final_slow.spef $(H)/demapper/demapper_slow.spef
+	cp $(D)/final_fast.spef $(H)/demapper/demapper_fast.spef
 	cp $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc \
 	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/demapper/
 

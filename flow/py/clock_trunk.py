@@ -178,8 +178,10 @@ def main():
 
     def place_buffer(name, cell, x, y, loads):
         master = db.findMaster(cell)
+        # The net needs a name of its own, because sign-off's readers take an
+        # instance and a net of one name for each other.
         inst = odb.dbInst_create(block, master, name)
-        net = odb.dbNet_create(block, name)
+        net = odb.dbNet_create(block, f"{name}_net")
         net.setSigType("CLOCK")
         inst.findITerm("X").connect(net)
         for load in loads:

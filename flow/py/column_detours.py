@@ -56,7 +56,7 @@ def main():
             taken.setdefault(y, []).append((x, x + widest))
 
     def site_at(x, y, low, high):
-        """The free site nearest (x, y) on a row between low and high, at x or east of it."""
+        """The free site nearest (x, y) on a row between low and high, at x or east of it, and the row."""
         candidates = [row for row in rows if row.getBBox().xMin() <= x < row.getBBox().xMax()]
         # A cell that global placement left over an SRAM has no rows in its
         # slot, and its buffer takes the nearest row instead.
@@ -72,7 +72,7 @@ def main():
                 used = taken.setdefault(box.yMin(), [])
                 if span[1] <= box.xMax() and all(span[1] <= start or end <= span[0] for start, end in used):
                     used.append(span)
-                    return site, box.yMin()
+                    return site, row
         sys.exit(f"column_detours: no free site near ({x / dbu:.2f}, {y / dbu:.2f})")
 
     def slot_of(pin):
@@ -107,12 +107,44 @@ def main():
     def nets():
         return [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()]
 
-    # The density limits over the SRAM pin channels steer global placement
-    # only. The legalizer takes every blockage as hard and would empty the
-    # channels, so they are removed first.
+    def clock_input(net):
+        return any(pin.getMTerm().getSigType() == "CLOCK" for pin in net.getITerms())
+
+    # The clock is checked once its tree stands, whose nets are marked CLOCK.
+    def crossing_nets():
+        return [net.getName() for net in nets() if crossing(net) is not None
+                and (net.getSigType() == "CLOCK" or not clock_input(net))]
+
+    # The blockages over the SRAM pin channels steer global placement only.
     for blockage in list(block.getBlockages()):
-        if blockage.getMaxDensity() > 0.0:
+        if blockage.isSoft() or blockage.getMaxDensity() > 0.0:
             odb.dbBlockage_destroy(blockage)
+
+    # After the last repair no buffer is added, since it would drive an
+    # unrepaired net. Repair puts some of its buffers on Steiner points over
+    # an SRAM or in a channel, from where the legalizer can move them into
+    # another band than their net's. Each buffer on a crossing net is moved
+    # just east of the column instead, which never makes a net cross, and
+    # the stage fails on any net that still crosses.
+    if os.environ.get("SETTLE") == "1":
+        moved = set()
+        for name in crossing_nets():
+            for pin in block.findNet(name).getITerms():
+                inst = pin.getInst()
+                if (inst.getName() in moved or inst.getPlacementStatus() == "FIRM"
+                        or not inst.getMaster().getName().startswith("sg13g2_buf_") or slot_of(pin) is None):
+                    continue
+                inst.setLocation(column_right + int(HALO_X * dbu), inst.getLocation()[1])
+                moved.add(inst.getName())
+        if moved:
+            design.evalTclString("detailed_placement")
+        left = crossing_nets()
+        print(f"column_detours: {len(moved)} repair buffers moved east of the column, {len(left)} nets cross it")
+        if left:
+            sys.exit(f"column_detours: nets cross the column after repair: {' '.join(left[:20])}")
+        design.evalTclString("check_placement")
+        design.writeDb(os.environ["OUT"])
+        return
 
     # A second run numbers its buffers after those of the first.
     count = sum(1 for inst in block.getInsts() if inst.getName().startswith("detour_"))
@@ -124,7 +156,7 @@ def main():
         added = 0
         for net in nets():
             # Clock nets are the trunk script's and the tree builder's.
-            if net.getSigType() == "CLOCK" or any(pin.getMTerm().getSigType() == "CLOCK" for pin in net.getITerms()):
+            if net.getSigType() == "CLOCK" or clock_input(net):
                 continue
             slots = crossing(net)
             if slots is None:
@@ -144,11 +176,12 @@ def main():
                     continue
                 low, high = slot_range(slot)
                 middle = sum((pin.getBBox().yMin() + pin.getBBox().yMax()) // 2 for pin in pins) // len(pins)
-                x, y = site_at(column_right + int(DETOUR_OFFSET * dbu), middle, low, high)
+                x, row = site_at(column_right + int(DETOUR_OFFSET * dbu), middle, low, high)
 
-                name = f"detour_{count}"
-                buffer = odb.dbInst_create(block, master, name)
-                output = odb.dbNet_create(block, name)
+                # An instance and a net of one name make the written Verilog
+                # illegal, so the output net has a name of its own.
+                buffer = odb.dbInst_create(block, master, f"detour_{count}")
+                output = odb.dbNet_create(block, f"detour_net_{count}")
                 buffer.findITerm("A").connect(net)
                 buffer.findITerm("X").connect(output)
                 for pin in pins:
@@ -158,8 +191,10 @@ def main():
                     pin.connect(output)
 
                 # The buffers are fixed, so that later legalization keeps
-                # them east of the column.
-                buffer.setLocation(x, y)
+                # them east of the column. A fixed cell keeps its orientation,
+                # which must be the row's, or its rails short VDD to VSS.
+                buffer.setOrient(row.getOrient())
+                buffer.setLocation(x, row.getBBox().yMin())
                 buffer.setPlacementStatus("FIRM")
                 count += 1
                 added += 1
@@ -168,9 +203,7 @@ def main():
             break
         design.evalTclString("detailed_placement")
 
-    # The clock is checked once its tree stands, whose nets are marked CLOCK.
-    left = [net.getName() for net in nets() if crossing(net) is not None
-            and (net.getSigType() == "CLOCK" or not any(pin.getMTerm().getSigType() == "CLOCK" for pin in net.getITerms()))]
+    left = crossing_nets()
     print(f"column_detours: {count - first} nets buffered around the SRAM column, {len(left)} left")
     if left:
         sys.exit(f"column_detours: nets still cross the column: {' '.join(left[:20])}")

@@ -32,7 +32,6 @@ HALO_X = 4.80
 HALO_Y = 3.78
 MARGIN_X = 4.80
 MARGIN_Y = 7.56
-CHANNEL_DENSITY = 60.0
 
 # Pins
 PIN_LAYER = "Metal4"
@@ -165,8 +164,13 @@ def main():
                               box.xMax() + to_dbu(HALO_X), box.yMax() + to_dbu(HALO_Y))
     design.evalTclString(f"cut_rows -halo_width_x {HALO_X} -halo_width_y {HALO_Y}")
 
-    # Each channel holds only its SRAM's pin registers and ties, so the placer
-    # may fill it only partly with other logic.
+    # Each channel holds only its SRAM's pin registers and ties, and so does
+    # the north band west of the column's edge. Other logic there makes nets
+    # whose pins all lie west of the column, which must run round it through
+    # the east band, so these areas are kept empty during global placement
+    # and the pin cells are moved in afterwards. The blockages are soft,
+    # because the legalizer and repair must still use the areas for the pin
+    # cells and their buffers.
     channels = []
     for lower, upper in [(0, 1), (2, 3)]:
         bottom = column[lower][0].getBBox().yMax() + to_dbu(HALO_Y)
@@ -174,8 +178,11 @@ def main():
         left = to_dbu(core_x)
         right = column[lower][0].getBBox().xMax() + to_dbu(HALO_X)
         channel = odb.dbBlockage_create(block, left, bottom, right, top)
-        channel.setMaxDensity(CHANNEL_DENSITY)
+        channel.setSoft()
         channels.append([left / dbu, bottom / dbu, right / dbu, top / dbu])
+    north_west = odb.dbBlockage_create(block, to_dbu(core_x), column[3][0].getBBox().yMax() + to_dbu(HALO_Y),
+                                       column[3][0].getBBox().xMax() + to_dbu(HALO_X), to_dbu(core_y + core_height))
+    north_west.setSoft()
 
     # ------------------------------------------------------------------------
     # Pins

@@ -10,10 +10,10 @@ from collections import defaultdict
 
 from openroad import Design, Tech
 
-# The copies must end at least 10 um apart. They are set 16 um apart in x
-# about their common center, which leaves 6 um for repair and the legalizer
-# (12 um left one pair 9.4 um apart).
-SPACING = 16.0
+# The copies must end at least 10 um apart, outline to outline. They are set
+# 16 um apart in x about their common center, measured between outlines,
+# which leaves 6 um for repair and the legalizer.
+GAP = 16.0
 COPY = re.compile(r"copy([012])")
 
 
@@ -41,7 +41,7 @@ def main():
         x = sum(inst.getLocation()[0] for inst in copies.values()) / 3
         y = sum(inst.getLocation()[1] for inst in copies.values()) / 3
         width = max(inst.getMaster().getWidth() for inst in copies.values())
-        step = int(SPACING * dbu)
+        step = width + int(GAP * dbu)
 
         # The center stays inside the core, so the outer copies do too.
         x = min(max(x, core.xMin() + step), core.xMax() - step - width)

@@ -16,7 +16,7 @@ source build/grade/grade.tcl
 # Stock CTS builds only the tree under each of the other taps, at most eight
 # loads a buffer (the Liberty fanout limit). Its own rule is left off,
 # because the trunk rule is assigned below.
-set taps [lmap net [get_nets clock_tap_*] {get_full_name $net}]
+set taps [lmap net [get_nets clock_tap_*_net] {get_full_name $net}]
 if {[llength $taps] == 0} {
     error "no tap nets: the trunk script has not run"
 }
@@ -103,7 +103,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign [[[ord::get_db_block] findInst $tap] getLocation] x y
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $tap/A] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_delay_ -net_name clock_delay_
+            -buffer_name clock_delay_ -net_name clock_delay_net_
         incr delays
         incr added
     }

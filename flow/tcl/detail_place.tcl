@@ -14,11 +14,11 @@ repair_design
 # that repair_design builds from small buffers.
 repair_timing -setup -skip_last_gasp
 
-# The density limits over the SRAM pin channels steer global placement only.
-# The legalizer takes every blockage as hard and would empty the channels, so
-# they are removed first.
+# Soft blockages and density limits steer global placement only. The
+# legalizer takes a density limit as a hard blockage and would empty the area
+# under it, so both kinds are removed first.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0.0} {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0} {
         odb::dbBlockage_destroy $blockage
     }
 }

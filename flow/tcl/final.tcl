@@ -7,6 +7,7 @@ source flow/tcl/open_corners.tcl
 set ::clock_tree_built 1
 source flow/tcl/timing_setup.tcl
 source flow/tcl/stage_report.tcl
+source flow/tcl/corner_spef.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -32,11 +33,9 @@ write_verilog $::env(NETLIST)
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF)
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+extract_spef $::env(RCX_RULES) $::env(SPEF)
+read_spef -corner slow [write_corner_spef $::env(SPEF) slow 1.12]
+read_spef -corner fast [write_corner_spef $::env(SPEF) fast 0.88]
 
 stage_report final
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \

@@ -31,15 +31,44 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -congestion_iterations 50 -congestion_report_file $::env(CONGESTION) -verbose
 
 # ----------------------------------------------------------------------------
-# Hold repair on routed wires
+# Repair on routed wires
 # ----------------------------------------------------------------------------
 
-# Setup reads pessimistic at global route, so only hold is repaired here.
-# The new buffers are routed incrementally.
+# The new buffers are routed incrementally. A level can ask for a larger hold
+# margin where its extracted hold reads worse than these estimates.
+set hold_margin 0.03
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
+
+# Around the SRAM column some routes run far longer than their Steiner
+# trees, which only the routed estimates show. The partition repairs slew
+# there and sizes the drivers. Setup reads pessimistic at global route, so
+# no buffer is added for setup. Repair buffers that would make a net cross
+# the column are moved east of it.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
+    source flow/tcl/column_settle.tcl
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_mode]
+    repair_timing -setup -skip_last_gasp -skip_buffering
+    puts "global_route: [settle_column_buffers] repair buffers moved east of the SRAM column"
+}
+
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
+    if {[settle_column_buffers] > 0} {
+        detailed_placement
+    }
+    set crossings [column_crossings]
+    if {[llength $crossings] > 0} {
+        error "[llength $crossings] nets cross the SRAM column after repair: [lmap net [lrange $crossings 0 9] {$net getName}]"
+    }
+}
 global_route -end_incremental -congestion_report_file $::env(CONGESTION)
 
 # ----------------------------------------------------------------------------
