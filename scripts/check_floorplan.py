@@ -311,16 +311,23 @@ def check_partition(block, dbu, die, core, macros, cells, floorplan, unlegalized
         if len(found) == 1 and inst.getMaster().getName().startswith("sg13g2_sdf"):
             key = re.sub(r"copy[012]", "copy#", inst.getName()).split("$")[0]
             box = inst.getBBox()
-            copies.setdefault(key, []).append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
-    closest = min((((a[0] - b[0]) ** 2 + (a[1] - b[1]) ** 2) ** 0.5
-                   for places in copies.values() for i, a in enumerate(places) for b in places[i + 1:]), default=0.0)
+            copies.setdefault(key, []).append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
+
+    # The spacing is the gap between cell outlines.
+    def gap(a, b):
+        dx = max(0.0, max(a[0], b[0]) - min(a[2], b[2]))
+        dy = max(0.0, max(a[1], b[1]) - min(a[3], b[3]))
+        return (dx ** 2 + dy ** 2) ** 0.5
+
+    closest = min((gap(a, b) for places in copies.values() for i, a in enumerate(places) for b in places[i + 1:]),
+                  default=0.0)
     complete = [key for key, places in copies.items() if len(places) == 3]
     check(len(complete) == len(copies) and len(complete) >= target["triplicated_bits_min"],
           f"{len(complete)} triplicated bits have all three copies, at least {target['triplicated_bits_min']}")
     if unlegalized:
         skip(f"copies of a bit are at least {target['copy_spacing_um']:.0f} um apart")
     else:
-        check(closest >= target["copy_spacing_um"], f"copies of a bit are at least {target['copy_spacing_um']:.0f} um apart (closest {closest:.1f})")
+        check(closest >= target["copy_spacing_um"], f"copies of a bit are at least {target['copy_spacing_um']:.0f} um apart, outline to outline (closest {closest:.1f})")
 
     clock = block.findBTerm("clk_core")
     if clock is not None and clock.getBPins():
