@@ -32,6 +32,10 @@ HALO = 3.78
 
 # Ports
 EDGE_LAYER = {"west": "Metal3", "south": "Metal4", "north": "Metal4"}
+
+# The core clock's trunk leaves its pin eastwards on Metal5, so the pin is
+# on Metal5 too, and no clock trunk wire runs below Metal4.
+PORT_LAYER = {"clk_core": "Metal5"}
 PIN_PITCH = {"west": 1.26, "south": 1.44, "north": 1.44}
 PIN_WIDTH = 0.20
 PIN_LENGTH = 0.80
@@ -134,7 +138,7 @@ def main():
     placed = set()
 
     def make_pin(name, edge, position):
-        layer = block.getTech().findLayer(EDGE_LAYER[edge])
+        layer = block.getTech().findLayer(PORT_LAYER.get(name, EDGE_LAYER[edge]))
         pin = odb.dbBPin_create(terms[name])
         half = to_dbu(PIN_WIDTH / 2)
         depth = to_dbu(PIN_LENGTH)
