@@ -49,8 +49,30 @@ lib  = { slow = "build/client_partition/client_partition_slow.lib", typical = "b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["tref_sync", "rst_core_n", "rst_axi_n", "rst_tref_n"]
-reason = "outside pins asynchronous to the clocks that take them"
+from   = ["rst_core_n", "rst_axi_n"]
+reason = "outside resets, asynchronous to the clocks that take them"
+
+# The reference reset asserts at once and is released on clk_tref
+# (interface, section 4).
+[[crossing]]
+scheme = "reset"
+from   = ["rst_tref_n"]
+to     = ["u_reset_tref.stage1_n", "u_reset_tref.stage2_n"]
+reason = "outside reset, asserted asynchronously and released through two clk_tref stages"
+
+# Network time crosses from clk_tref as a Gray count, a toggle and the
+# reference reset, each through two clk_core stages (specification,
+# section 4.1).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reference_toggle", "u_time.g_gray[*].u_sync.d", "u_reset_tref.stage2_n"]
+reason = "Gray count changes one bit a clk_tref edge; the toggle and the reset are single bits"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reference_captured"]
+to     = ["u_time.captured"]
+reason = "count held from one tref_sync pulse to the next, read after the synchronized toggle has changed"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
@@ -102,3 +124,17 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 is always 0 (interface, section 2.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1 and 0 are ignored (interface, section 2.3)"
