@@ -258,35 +258,56 @@ $(P)/detail_route.odb: $(P)/detail_route.stamp
 	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(P)/detail_route.log)
 
 # Timing repair on the routed database from extracted parasitics, with the
-# changed nets routed again, on eight threads
+# changed nets routed again, on eight threads. Each later round extracts the
+# routes of the round before and mends what they moved. A round whose input
+# already meets timing passes it on unchanged.
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 PARTITION_ECO_HOLD_MARGIN  := 0.03
 PARTITION_ECO_SETUP_MARGIN := 0.15
+ECO_INPUTS := $(ROOT)/flow/tcl/route_eco.tcl $(ROOT)/flow/tcl/extract.tcl $(ROOT)/flow/tcl/corner_spef.tcl \
+    $(CORNER_INPUTS) $(PARTITION_SDC) $(RCX_RULES) $(ROOT)/flow/tcl/column_settle.tcl
 
-$(P)/route_eco.stamp: $(P)/detail_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/route_eco.tcl $(ROOT)/flow/tcl/extract.tcl $(ROOT)/flow/tcl/corner_spef.tcl \
-	    $(CORNER_INPUTS) $(PARTITION_SDC) $(P)/detail_route.odb $(RCX_RULES) \
-	    $(ROOT)/flow/tcl/column_settle.tcl \
+# A round from the database $(1) to route_eco_$(2).odb
+define route_eco
+$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/$(1).odb \
+    SPEF=$(call rel,$(P))/route_eco_$(2).spef $(OPENROAD) flow/tcl/extract.tcl,$(P)/route_eco_$(2)_extract.log)
+$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) SCAN_FREE=1 \
+    SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
+    IN=$(call rel,$(P))/$(1).odb OUT=$(call rel,$(P))/route_eco_$(2).odb \
+    SPEF=$(call rel,$(P))/route_eco_$(2).spef REPORT=$(call rel,$(P))/route_eco_$(2).rpt \
+    CONGESTION=$(call rel,$(P))/route_eco_$(2)_congestion.rpt DRC=$(call rel,$(P))/route_eco_$(2)_drc.rpt \
+    ANTENNA=$(call rel,$(P))/route_eco_$(2)_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(P)/route_eco_$(2).log)
+@grep "route_eco:" $(P)/route_eco_$(2).log
+endef
+
+$(P)/route_eco_1.stamp: $(P)/detail_route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) $(P)/detail_route.odb \
 	    --value "margins $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN)"
 
-$(P)/route_eco.odb: $(P)/route_eco.stamp
-	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/detail_route.odb \
-	    SPEF=$(call rel,$(P))/route_eco.spef $(OPENROAD) flow/tcl/extract.tcl,$(P)/route_eco_extract.log)
-	$(call run,env $(PARTITION_CORNERS) $(PARTITION_ROUTE) SCAN_FREE=1 \
-	    SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
-	    IN=$(call rel,$(P))/detail_route.odb OUT=$(call rel,$@) \
-	    SPEF=$(call rel,$(P))/route_eco.spef REPORT=$(call rel,$(P))/route_eco.rpt \
-	    CONGESTION=$(call rel,$(P))/route_eco_congestion.rpt DRC=$(call rel,$(P))/route_eco_drc.rpt \
-	    ANTENNA=$(call rel,$(P))/route_eco_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(P)/route_eco.log)
-	@head -20 $(P)/route_eco.rpt
+$(P)/route_eco_1.odb: $(P)/route_eco_1.stamp
+	$(call route_eco,detail_route,1)
+
+$(P)/route_eco_2.stamp: $(P)/route_eco_1.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) $(P)/route_eco_1.odb \
+	    --value "margins $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN)"
+
+$(P)/route_eco_2.odb: $(P)/route_eco_2.stamp
+	$(call route_eco,route_eco_1,2)
+
+$(P)/route_eco_3.stamp: $(P)/route_eco_2.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) $(P)/route_eco_2.odb \
+	    --value "margins $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN)"
+
+$(P)/route_eco_3.odb: $(P)/route_eco_3.stamp
+	$(call route_eco,route_eco_2,3)
 
 # Fill, final views and extracted timing
-$(P)/final.stamp: $(P)/route_eco.odb FORCE
+$(P)/final.stamp: $(P)/route_eco_3.odb FORCE
 	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(ROOT)/flow/tcl/corner_spef.tcl $(CORNER_INPUTS) $(PARTITION_SDC) \
-	    $(P)/route_eco.odb $(RCX_RULES)
+	    $(P)/route_eco_3.odb $(RCX_RULES)
 
 $(P)/final.odb: $(P)/final.stamp
-	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/route_eco.odb \
+	$(call run,env $(PARTITION_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(P))/route_eco_3.odb \
 	    OUT=$(call rel,$@) DEF=$(call rel,$(P))/final.def NETLIST=$(call rel,$(P))/final.v \
 	    SPEF=$(call rel,$(P))/final.spef REPORT=$(call rel,$(P))/final.rpt \
 	    $(OPENROAD) flow/tcl/final.tcl,$(P)/final.log)

@@ -88,6 +88,42 @@ proc tap_arrivals {} {
 # The target is the latest tap before any change. One buffer adds about
 # 0.1 ns, so a tap less than 0.07 ns early is left, which keeps taps from
 # overshooting the target and moving it up.
+#
+# A delay buffer beside its tap would share one routing cell with it, and
+# the global router leaves such a net on Metal2, off the trunk layers. Each
+# delay buffer is therefore placed a step further along the row from its tap
+# than the one before it, toward the tap's driver. Moving along the row keeps
+# it in its tap's band or channel.
+set delay_step 20.0
+
+proc input_driver {inst} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc delay_location {tap} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $tap]
+    lassign [$inst getLocation] x y
+    set count 1
+    set driver [input_driver $inst]
+    while {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
+        incr count
+        set driver [input_driver $driver]
+    }
+    set direction 1
+    if {$driver ne "" && [lindex [$driver getLocation] 0] < $x} {
+        set direction -1
+    }
+    set x [expr {[ord::dbu_to_microns $x] + $direction * $count * $::delay_step}]
+    set x [expr {min(max($x, 10.0), [ord::dbu_to_microns [[$block getDieArea] xMax]] - 10.0)}]
+    return [list $x [ord::dbu_to_microns $y]]
+}
+
 set delays 0
 set target ""
 for {set round 0} {$round < 4} {incr round} {
@@ -100,9 +136,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {$target - $time < 0.07} {
             continue
         }
-        lassign [[[ord::get_db_block] findInst $tap] getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $tap/A] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $tap/A] -location [delay_location $tap] \
             -buffer_name clock_delay_ -net_name clock_delay_net_
         incr delays
         incr added

@@ -43,6 +43,54 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Round check
+# ----------------------------------------------------------------------------
+
+# A round whose extracted timing already meets setup, hold and the
+# electrical limits passes its database on unchanged.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Antenna diodes count as loads, so a net that detailed routing gave diodes
+# can exceed the Liberty fanout limit.
+proc fanout_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+unset_case_analysis [get_ports scan_mode]
+set violators [expr {[llength [limit_violators]] + [llength [fanout_violators]]}]
+set_case_analysis 0 [get_ports scan_mode]
+set setup_wns [sta::worst_slack -max -scene slow]
+set hold_wns [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+puts [format "route_eco: extracted setup %.3f ns, hold %.3f ns, %d pins over an electrical limit" \
+          $setup_wns $hold_wns $violators]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $violators == 0} {
+    puts "route_eco: nothing to repair"
+    stage_report route_eco
+    write_db $::env(OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -51,18 +99,184 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# The detailed routes of some nets near the SRAM column run longer than
-# their global routes, which breaks the slew limit. Their buffers are kept
-# from crossing the column as at global route. Setup takes sizing and pin
-# swaps only, with a margin for the routes that the changes move, and hold
-# buffers sit beside their loads.
 source flow/tcl/column_settle.tcl
 global_route -start_incremental
+
+# A net that the resizer creates or splits has no wire in this session, so
+# its buffers are sized for no load and the session's slack reads far too
+# good. Slew and capacitance are therefore mended by sizing the drivers,
+# which keeps each net's extracted wire, and setup repair only sizes and
+# swaps pins. A driver with no stronger cell gets a buffer beside it.
+proc stronger_cell {cell} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $size
+            && ($best eq "" || $other < $best_size)} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+proc violating_drivers {} {
+    set drivers {}
+    foreach pin [limit_violators] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+                continue
+            }
+            dict set drivers [get_full_name $inst] [get_full_name $driver]
+        }
+    }
+    return $drivers
+}
+
+# The new net of such a buffer has no parasitics in this session, so it
+# takes the old net's extracted wire as a lumped load.
+proc wire_capacitance {net} {
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp -line {Wire capacitance: (.*)$} $text -> values]} {
+        error "no wire capacitance for [get_full_name $net]"
+    }
+    return [tcl::mathfunc::max {*}[regexp -all -inline {[0-9.]+(?:e-?[0-9]+)?} $values]]
+}
+
+# The limit is tightened by a tenth for the routes that the changes move.
+source build/grade/grade.tcl
+set_max_transition [expr {0.9 * $grade(data_transition)}] [current_design]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+set resized 0
+set buffered {}
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {inst driver} [violating_drivers] {
+        if {$inst in $buffered} {
+            continue
+        }
+        set cell [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+        set next [stronger_cell $cell]
+        if {$next ne ""} {
+            replace_cell $inst $next
+            incr resized
+            incr changed
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $driver]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set wire [wire_capacitance $net]
+        lassign [[sta::sta_to_db_inst [get_cells $inst]] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_slew_ -net_name eco_slew_net_
+        set_load $wire [get_nets -of_objects [lindex $loads 0]]
+        lappend buffered $inst
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+set_max_transition $grade(data_transition) [current_design]
+puts "route_eco: $resized drivers sized up, [llength $buffered] buffered for slew and capacitance"
+
+# A net over the fanout limit keeps its three nearest loads, and a buffer
+# beside the driver takes the rest.
+set split 0
+foreach driver [fanout_violators] {
+    set driver_pin [get_pins -quiet $driver]
+    if {[llength $driver_pin] == 0} {
+        continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getLocation] x y
+    set net [get_nets -of_objects $driver_pin]
+    set distances {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+        lappend distances [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    }
+    set moved [lmap entry [lrange [lsort -integer -index 1 $distances] 3 end] {lindex $entry 0}]
+    set wire [wire_capacitance $net]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $moved \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_fanout_ -net_name eco_fanout_net_
+    set_load $wire [get_nets -of_objects [lindex $moved 0]]
+    incr split
+}
+puts "route_eco: $split nets over the fanout limit split"
+
+# Setup is mended by sizing up the slowest stage of each failing path that
+# has a stronger cell, kept only where the total negative slack improves
+# and the worst slack holds. The resizer's own setup repair drops the wire
+# of every net that it touches here.
+proc stage_delays {path_end} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 1 $stages]
+}
+
+proc size_up_setup {margin passes} {
+    set kept 0
+    set refused {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set pass_kept 0
+        # Paths are read out before any change, which invalidates them.
+        set paths {}
+        foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                              -slack_max $margin] {
+            lappend paths [stage_delays $path_end]
+        }
+        foreach stages $paths {
+            set tries 0
+            foreach stage $stages {
+                set inst [lindex $stage 0]
+                if {$inst in $refused} {
+                    continue
+                }
+                set cell [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+                set next [stronger_cell $cell]
+                if {$next eq "" || $tries == 3} {
+                    continue
+                }
+                incr tries
+                set wns [sta::worst_slack -max -scene slow]
+                set tns [sta::total_negative_slack -max -scene slow]
+                replace_cell $inst $next
+                if {[sta::total_negative_slack -max -scene slow] > $tns + 1e-12
+                    && [sta::worst_slack -max -scene slow] >= $wns - 1e-12} {
+                    incr pass_kept
+                    break
+                }
+                replace_cell $inst $cell
+                lappend refused $inst
+            }
+        }
+        incr kept $pass_kept
+        if {$pass_kept == 0} {
+            break
+        }
+    }
+    return $kept
+}
+
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffering -skip_gate_cloning
+puts "route_eco: [size_up_setup $::env(SETUP_MARGIN) 10] cells sized up for setup"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "route_eco: [settle_column_buffers] repair buffers moved east of the SRAM column"
 
