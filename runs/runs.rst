@@ -84,6 +84,51 @@ without fill. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - P3
+     - ``client_partition``
+     - 8deaee4
+     - routed, GDS, full sign-off
+     - -0.626
+     - -25.63
+     - -0.034
+     - 0
+     - 0
+     - 460,983
+   * - P4
+     - ``client_partition``
+     - 6d5af4c
+     - routed, GDS, full sign-off
+     - -0.655
+     - -6.392
+     - +0.048
+     - 0
+     - 0
+     - 462,960
+   * - T3
+     - ``demapper``
+     - ce9ad2b (P3 views)
+     - routed, GDS, full sign-off
+     - +0.057 (flow)
+     - 0
+     - +0.003 (flow)
+     - 0
+     - 0
+     - 290,355
+   * - P5
+     - ``client_partition``
+     - 7742295
+     - routed, GDS, full sign-off
+     - -0.186
+     - -0.227
+     - +0.062
+     - 0
+     - 0
+     - 463,204
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
-``b1_bench.rst``, ``p2_t2_place.rst`` and ``b2_bench.rst``.
+``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
+``p3_p4_partition_route.rst``, ``t3_top_route.rst`` and
+``p5_partition_eco.rst``. From P3 on, timing is sign-off's, with
+propagated clocks and extracted parasitics, and DRC counts the router's
+violations. ``runs/signoff.csv`` holds the figures of the last full run
+of each level.
