@@ -25,6 +25,9 @@ The ports and registers are given in the interface document. This
 document gives the formats, the function, the timing relations and the
 floorplan.
 
+The RTL is frozen at commit f3cd87e. A later change to ``rtl/`` is made
+only as an ECO, with the frozen RTL and scripts left as they are.
+
 2 Levels, clocks and modes
 ==========================
 
@@ -546,6 +549,17 @@ partition (ties and buffers included) and 11,242 at the top, against the
 planned 17,000 and 14,000, so the planned sizes are corrected to these
 figures. ``LOOP_WIDTH`` stays at 24 bits. The integrator and its vote take
 about 2% of the partition, so 20 bits would not bring it near 17,000.
+
+At RTL freeze the partition's final cells (run P5, with the clock tree,
+repair and hold buffers, without fill) take 463,204 um2. At 52%
+utilization they ask for 890,777 um2 of free core and, with the SRAMs
+and their halos, about 1,275,800 um2 of core. With the present
+27,500 um2 between core and die and the height of 1031.94 um kept, the
+partition becomes about 1263.0 x 1031.94 um (1,303,300 um2), and the
+top about 5182.0 x 1224.72 um (4.23:1) with the same channels and strip.
+The present outline runs at 58.0% by the same measure. These figures
+are given so that the outline can join the limits.
+
 The sizes are summarized below.
 
 .. list-table::
