@@ -34,7 +34,11 @@ set_case_analysis 1 [get_ports rst_tref_n]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The chip drives every input through a buffer. The timing views are
+# written without it, because the view would count the driver into each arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -429,7 +429,8 @@ H := $(ROOT)/build/handoff
 
 PARTITION_VIEWS := $(P)/final.gds $(P)/client_partition.lef $(P)/final.v $(P)/final.spef \
     $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
-TOP_VIEWS       := $(D)/final.gds $(D)/final.v $(D)/final.spef
+TOP_VIEWS       := $(D)/final.gds $(D)/demapper.lef $(D)/final.v $(D)/final.spef \
+    $(D)/demapper_slow.lib $(D)/demapper_typ.lib $(D)/demapper_fast.lib
 
 handoff: handoff-partition handoff-top
 
@@ -451,6 +452,7 @@ handoff-top: $(TOP_VIEWS) $(D)/final_slow.spef $(D)/final_fast.spef
 	cp $(D)/final.spef $(H)/demapper/demapper.spef
 	cp $(D)/final_slow.spef $(H)/demapper/demapper_slow.spef
 	cp $(D)/final_fast.spef $(H)/demapper/demapper_fast.spef
+	cp $(D)/demapper.lef $(D)/demapper_*.lib $(H)/demapper/
 	cp $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc \
 	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/demapper/
 

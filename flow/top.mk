@@ -27,7 +27,7 @@ PARTITION_GDS  := $(PARTITION_BUILD)/final.gds
 TOP_LIBS       := $(CELLS_SLOW) $(PARTITION_SLOW)
 
 top: $(D)/place_timing.rpt $(D)/check_floorplan.rpt $(D)/constraints.rpt $(D)/final.odb $(D)/final.gds \
-     $(D)/layout.png
+     $(D)/layout.png $(D)/demapper.lef $(D)/demapper_slow.lib $(D)/demapper_typ.lib $(D)/demapper_fast.lib
 
 top-synth: $(D)/synth.v
 
@@ -143,8 +143,11 @@ $(D)/global_route.stamp: $(D)/antennas.odb FORCE
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)"
 
 $(D)/global_route.odb: $(D)/global_route.stamp
-	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 IN=$(call rel,$(D))/antennas.odb OUT=$(call rel,$@) \
-	    REPORT=$(call rel,$(D))/global_route.rpt GUIDES=$(call rel,$(D))/route.guide \
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 PHASE=repair IN=$(call rel,$(D))/antennas.odb \
+	    OUT=$(call rel,$(D))/global_repair.odb CONGESTION=$(call rel,$(D))/congestion_repair.rpt \
+	    $(OPENROAD) flow/tcl/global_route_top.tcl,$(D)/global_repair.log)
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 PHASE=route IN=$(call rel,$(D))/global_repair.odb \
+	    OUT=$(call rel,$@) REPORT=$(call rel,$(D))/global_route.rpt GUIDES=$(call rel,$(D))/route.guide \
 	    CONGESTION=$(call rel,$(D))/congestion.rpt $(OPENROAD) flow/tcl/global_route_top.tcl,$(D)/global_route.log)
 	@head -20 $(D)/global_route.rpt
 
@@ -159,12 +162,48 @@ $(D)/detail_route.odb: $(D)/detail_route.stamp
 	    DRC=$(call rel,$(D))/route_drc.rpt ANTENNA=$(call rel,$(D))/antenna.rpt \
 	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(D)/detail_route.log)
 
+# Repair on extracted parasitics, as in the partition. Global-route repair
+# reads the platform's Metal5 capacitance, which is less than half of what
+# the strip's side-by-side bus wires extract, so the long register-bus and
+# read-data nets reach detailed routing with slews over the limit. The rounds
+# size their drivers on the extracted wires and mend hold on them.
+TOP_ECO_SETUP_MARGIN := 0.10
+TOP_ECO_HOLD_MARGIN  := 0.05
+TOP_ECO_INPUTS := $(ECO_INPUTS) $(TOP_SDC) $(PARTITION_SLOW) $(PARTITION_FAST)
+
+# A round from the database $(1) to route_eco_$(2).odb
+define top_route_eco
+$(call run,env LIBS="$(call rel,$(TOP_LIBS))" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(D))/$(1).odb \
+    SPEF=$(call rel,$(D))/route_eco_$(2).spef $(OPENROAD) flow/tcl/extract.tcl,$(D)/route_eco_$(2)_extract.log)
+$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 SRAM_COLUMN=0 \
+    SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+    IN=$(call rel,$(D))/$(1).odb OUT=$(call rel,$(D))/route_eco_$(2).odb \
+    SPEF=$(call rel,$(D))/route_eco_$(2).spef REPORT=$(call rel,$(D))/route_eco_$(2).rpt \
+    CONGESTION=$(call rel,$(D))/route_eco_$(2)_congestion.rpt DRC=$(call rel,$(D))/route_eco_$(2)_drc.rpt \
+    ANTENNA=$(call rel,$(D))/route_eco_$(2)_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(D)/route_eco_$(2).log)
+@grep "route_eco:" $(D)/route_eco_$(2).log
+endef
+
+$(D)/route_eco_1.stamp: $(D)/detail_route.odb FORCE
+	@$(STAMP) $@ $(TOP_ECO_INPUTS) $(D)/detail_route.odb \
+	    --value "margins $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
+
+$(D)/route_eco_1.odb: $(D)/route_eco_1.stamp
+	$(call top_route_eco,detail_route,1)
+
+$(D)/route_eco_2.stamp: $(D)/route_eco_1.odb FORCE
+	@$(STAMP) $@ $(TOP_ECO_INPUTS) $(D)/route_eco_1.odb \
+	    --value "margins $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
+
+$(D)/route_eco_2.odb: $(D)/route_eco_2.stamp
+	$(call top_route_eco,route_eco_1,2)
+
 # Fill, final views and extracted timing
-$(D)/final.stamp: $(D)/detail_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(TOP_SDC) $(D)/detail_route.odb $(RCX_RULES)
+$(D)/final.stamp: $(D)/route_eco_2.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(TOP_SDC) $(D)/route_eco_2.odb $(RCX_RULES)
 
 $(D)/final.odb: $(D)/final.stamp
-	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(D))/detail_route.odb \
+	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(D))/route_eco_2.odb \
 	    OUT=$(call rel,$@) DEF=$(call rel,$(D))/final.def NETLIST=$(call rel,$(D))/final.v \
 	    SPEF=$(call rel,$(D))/final.spef REPORT=$(call rel,$(D))/final.rpt \
 	    $(OPENROAD) flow/tcl/final.tcl,$(D)/final.log)
@@ -182,6 +221,22 @@ $(D)/final.gds: $(D)/final.odb $(PARTITION_GDS) $(ROOT)/flow/py/stream_gds_top.p
 $(D)/layout.png: $(D)/final.gds $(ROOT)/flow/py/layout_image.py
 	$(call run,$(KLAYOUT) flow/py/layout_image.py -rd gds=$(call rel,$<) -rd layers=$(KIT_LAYERS) \
 	    -rd out=$(call rel,$@),$(D)/layout_image.log)
+
+# Hand-off abstract and timing views of the top, as for the partition: the
+# LEF of the routed top, and one timing view a corner from its extracted
+# parasitics, each written in a session of its own with the partition's
+# view of the same corner.
+$(D)/abstract.stamp: $(D)/final.odb $(PARTITION_SLOW) $(PARTITION_FAST) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/abstract_lef.tcl $(ROOT)/flow/tcl/timing_model.tcl $(TIMING_INPUTS) $(TOP_SDC) \
+	    $(D)/final.odb $(D)/final.spef $(PARTITION_BUILD)/client_partition_typ.lib
+
+$(D)/demapper.lef: $(D)/abstract.stamp
+	$(call run,env IN=$(call rel,$(D))/final.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(D)/abstract_lef.log)
+
+$(D)/demapper_%.lib: $(D)/abstract.stamp
+	$(call run,env LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$*).lib $(call rel,$(PARTITION_BUILD))/client_partition_$*.lib" \
+	    IN=$(call rel,$(D))/final.odb SPEF=$(call rel,$(D))/$(SPEF_$*) OUT=$(call rel,$@) SDC=$(call rel,$(TOP_SDC)) \
+	    ROLE=$(ROLE_$*) CORNER=$(CORNER_$*) CELL=demapper $(OPENROAD) flow/tcl/timing_model.tcl,$(D)/timing_model_$*.log)
 
 # Placed timing
 $(D)/place_timing.stamp: $(D)/detail_place.odb FORCE

@@ -41,8 +41,17 @@ foreach partition {u_client0 u_client1 u_client2 u_client3} {
 # Route
 # ----------------------------------------------------------------------------
 
-# The router stops with an error where overflow remains, so no congested
-# database reaches detailed routing.
+# The stage runs in two sessions. The first (PHASE repair) routes, repairs
+# on the routes and legalizes. The second (PHASE route) routes the repaired
+# placement from scratch: the incremental router took 20 minutes on the
+# repaired top and still left overflow among the port buffers, and a second
+# route in the same session kept the first one's usage (2.51 against 1.81 m
+# of wire, and 174 overflowed edges), while a route from scratch takes
+# seconds. The router stops with an error where overflow remains, so no
+# congested database reaches detailed routing.
+if {$::env(PHASE) eq "route"} {
+    global_route -congestion_iterations 50 -congestion_report_file $::env(CONGESTION) -verbose
+} else {
 global_route -congestion_iterations 50 -congestion_report_file $::env(CONGESTION) -verbose
 
 # ----------------------------------------------------------------------------
@@ -53,12 +62,25 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(CONGESTION
 # and the fast corner times 0.88. The estimates from the routes take the
 # same factors on the platform's layer values, so repair here sees the
 # corners that sign-off will.
-proc scale_layer_capacitance {factors} {
+#
+# In the strip, where the bus wires run side by side, Metal5 extracts at
+# about 0.20 fF/um (run T3), against 0.086 fF/um in the platform's table,
+# while Metal2 to Metal4 agree with extraction within 10%. Slew repair takes
+# Metal5 at 0.24 fF/um, because with the platform's value bus nets of
+# 600 um on Metal5 read 0.45 ns here and 1.12 ns extracted. Timing repair
+# keeps the platform's value, with which the clock trunk on Metal5 was
+# balanced.
+set strip_capacitance {Metal5 2.4e-04}
+
+proc scale_layer_capacitance {factors {overrides {}}} {
     set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
     set text [read $file]
     close $file
     set pattern {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)}
     foreach {- layer resistance capacitance} [regexp -all -inline $pattern $text] {
+        if {[dict exists $overrides $layer]} {
+            set capacitance [dict get $overrides $layer]
+        }
         dict for {corner factor} $factors {
             set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}] \
                 -corner $corner
@@ -69,17 +91,55 @@ scale_layer_capacitance {slow 1.12 fast 0.88}
 
 # The buses from the aligner and demultiplexer at the west end and the
 # register bus run up to 3.5 mm along the strip. Slew, setup and hold are
-# repaired here on the routes, and the new buffers are routed incrementally.
-# With margins of 30% on slew and 0.4 ns on setup, the extracted slow corner
-# still read slews of 1.4 ns and 0.15 ns of negative slack, and fast hold
-# 0.05 ns short, so the margins are set wider than usual.
+# repaired here on the routes. With margins of 30% on slew and 0.4 ns on
+# setup, the extracted slow corner still read slews of 1.4 ns and 0.15 ns of
+# negative slack, and fast hold 0.05 ns short, so the margins are set wider
+# than usual. The routed rounds after detailed routing mend what is left on
+# the extracted wires.
+#
+# The client nets, from the partitions' north pins through a hold delay cell
+# and the port buffers to the north edge, are short and meet their slew
+# limit, and the tree stage mended their hold (+0.066 ns at the fast corner
+# on placement estimates). They are kept out of repair here: in the first
+# runs on the P5 views, the hold margin of 0.1 ns put a second delay cell on
+# 204 of them, and with the port buffers pushed up to 90 um along the 30 um
+# north channel, 174 to 232 edges overflowed there. The routed rounds mend
+# their hold on extracted wires if it is short.
+proc client_path_nets {} {
+    set nets {}
+    foreach port [get_ports client*] {
+        set net [get_nets -quiet [get_full_name $port]]
+        while {[llength $net] == 1 && $net ni $nets} {
+            lappend nets $net
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                break
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == input"]]
+        }
+    }
+    return $nets
+}
+set client_nets [client_path_nets]
+puts "global_route: [llength $client_nets] client path nets kept out of repair"
+set_dont_touch $client_nets
+
+scale_layer_capacitance {slow 1.12 fast 0.88} $strip_capacitance
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 50 -cap_margin 30
+scale_layer_capacitance {slow 1.12 fast 0.88}
+estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -setup_margin 0.7
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(CONGESTION)
+unset_dont_touch $client_nets
+write_db $::env(OUT)
+exit
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

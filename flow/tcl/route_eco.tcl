@@ -1,6 +1,6 @@
 # ============================================================================
 # route_eco.tcl
-# Timing repair of the routed partition on extracted parasitics
+# Timing repair of a routed level on extracted parasitics
 # ============================================================================
 
 source flow/tcl/open_corners.tcl
@@ -99,7 +99,18 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source flow/tcl/column_settle.tcl
+# The partition keeps repair buffers on their side of its SRAM column. The
+# top has no SRAM, and its hardened blocks are no column.
+if {![info exists ::env(SRAM_COLUMN)] || $::env(SRAM_COLUMN)} {
+    source flow/tcl/column_settle.tcl
+} else {
+    proc settle_column_buffers {} {
+        return 0
+    }
+    proc column_crossings {} {
+        return {}
+    }
+}
 global_route -start_incremental
 
 # A net that the resizer creates or splits has no wire in this session, so

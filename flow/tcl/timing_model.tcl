@@ -1,6 +1,6 @@
 # ============================================================================
 # timing_model.tcl
-# Partition timing view of one corner
+# Timing view of one corner of a routed level
 # ============================================================================
 
 # One corner a session: with several loaded, every view would take the slow
@@ -21,4 +21,9 @@ source $::env(SDC)
 
 read_spef $::env(SPEF)
 
-write_timing_model -library_name client_partition_$::env(CORNER) -cell_name client_partition $::env(OUT)
+if {[info exists ::env(CELL)]} {
+    set cell $::env(CELL)
+} else {
+    set cell client_partition
+}
+write_timing_model -library_name ${cell}_$::env(CORNER) -cell_name $cell $::env(OUT)
