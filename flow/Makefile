@@ -94,11 +94,11 @@ partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $
 $(P)/synth.stamp: FORCE
 	@mkdir -p $(P)
 	@$(STAMP) $@ $(ROOT)/flow/tcl/synth.tcl $(ROOT)/flow/py/count_tmr.py $(PARTITION_RTL) $(CELLS_SLOW) $(SRAM_SLOW) \
-	    --value "top client_partition" --value "tmr $(TMR_MIN_BITS)"
+	    --value "top client_partition" --value "tmr $(TMR_MIN_BITS)" --value "keep registers, single mapping"
 
 $(P)/synth.v: $(P)/synth.stamp
 	$(call run,env DESIGN=client_partition OUT=$(call rel,$(P)) LIB_SLOW=$(CELLS_SLOW) LIB_MACROS=$(SRAM_SLOW) \
-	    BLACKBOXES= RTL="$(call rel,$(PARTITION_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(P)/synth.log)
+	    KEEP_REGISTERS=1 SINGLE_MAPPING=1 BLACKBOXES= RTL="$(call rel,$(PARTITION_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(P)/synth.log)
 	cd $(ROOT) && python3 flow/py/count_tmr.py $(call rel,$@) --min-bits $(TMR_MIN_BITS) --report $(call rel,$(P))/tmr.rpt
 
 # Scan replacement

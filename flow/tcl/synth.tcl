@@ -48,7 +48,37 @@ select -set copies w:*copy0* w:*copy1* %u w:*copy2* %u %ci1 {t:$*dff*} %i
 setattr -set keep 1 @copies
 tee -o $out/keep.txt select -count @copies {t:$*dff*} a:keep %i %u
 
-synth -flatten -top $design -run coarse:
+# Where KEEP_REGISTERS is set, every register stays as the RTL writes it: no
+# register is merged with an equal one or dropped for a constant value, and
+# state machines keep their encoding. The comparison with the RTL pairs
+# registers by name, and in the partition the merged ones took the names of
+# others (a merged bit of one counter named after the net of another) and
+# left 724 of 3766 next states unproved. The registers that are kept add
+# about 5% to the cell area.
+#
+# Where SINGLE_MAPPING is set, the generic ABC pass of the fine step is left
+# out, so that the Liberty mapping below is the only one. The generic pass
+# maps for area with no delay target, and it turned the adders' logarithmic
+# carry trees into ripple chains (a 35-bit sum through about 30 NAND3 stages
+# in run P6), which the Liberty mapping cannot undo. On the partition's
+# synthesized netlist with ideal clocks, the slack into u_loop.frequency_sum
+# rose from +1.16 to +3.01 ns and into u_gmp.accumulator from +0.23 to
+# +1.21 ns, for 2.6% more cell area.
+set keep_registers [expr {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS)}]
+set fine_args {}
+if {[info exists ::env(SINGLE_MAPPING)] && $::env(SINGLE_MAPPING)} {
+    lappend fine_args -noabc
+}
+if {$keep_registers} {
+    setattr -set keep 1 {t:$*dff*}
+    synth -nofsm -flatten -top $design -run coarse:fine
+    opt -fast -full
+    memory_map
+    setattr -set keep 1 {t:$*dff*}
+    synth -nofsm -flatten -top $design -run fine: {*}$fine_args
+} else {
+    synth -flatten -top $design -run coarse: {*}$fine_args
+}
 chformal -remove
 delete {t:$print}
 opt -purge
