@@ -58,6 +58,18 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
 }
 
 repair_timing -hold -hold_margin $hold_margin
+
+# The copies of the triplicated state and of the reset synchronizer keep the
+# places that spreading gave them, so that legalizing the repair buffers
+# cannot push two copies together. In run P5 it moved one synchronizer copy
+# from 13.92 um to 6.24 um of its neighbour.
+set held_copies {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {copy[012]} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_copies $inst
+    }
+}
 detailed_placement
 
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
@@ -69,6 +81,10 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
         error "[llength $crossings] nets cross the SRAM column after repair: [lmap net [lrange $crossings 0 9] {$net getName}]"
     }
 }
+foreach inst $held_copies {
+    $inst setPlacementStatus PLACED
+}
+puts "global_route: [llength $held_copies] triplicated copies held in place"
 global_route -end_incremental -congestion_report_file $::env(CONGESTION)
 
 # ----------------------------------------------------------------------------
