@@ -134,8 +134,13 @@ $(D)/antennas.odb: $(D)/antennas.stamp
 
 # Global route, hold on routed wires and antennas. Signals stay on Metal2
 # to Metal5, and TopMetal1 and TopMetal2 carry the grid.
+#
+# The horizontal layers keep small reserves: in front of a partition's north
+# pin field the client nets of one partition run along the 30 um north
+# channel, and with 40% of Metal3 and 10% of Metal5 held back, the route in
+# front of the wider P6 partition overflowed by one track there.
 TOP_ROUTE_LAYERS := Metal2-Metal5
-TOP_ADJUSTMENTS  := Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.10
+TOP_ADJUSTMENTS  := Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.05
 TOP_ROUTE = ROUTING_LAYERS=$(TOP_ROUTE_LAYERS) CLOCK_LAYERS=Metal4-Metal5 LAYER_ADJUSTMENTS="$(TOP_ADJUSTMENTS)"
 
 $(D)/global_route.stamp: $(D)/antennas.odb FORCE
