@@ -21,6 +21,13 @@ source $::env(SDC)
 
 read_spef $::env(SPEF)
 
+# The arcs count from the clock pin through the level's own clock tree, so
+# the level above times its boundary paths as the flat design does. Written
+# with ideal clocks, the partition's views left out its insertion delay
+# (0.41 to 0.50 ns at the fast corner), so the top read the client outputs
+# and the partition's input checks that much early.
+set_propagated_clock [all_clocks]
+
 if {[info exists ::env(CELL)]} {
     set cell $::env(CELL)
 } else {
