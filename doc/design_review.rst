@@ -39,7 +39,7 @@ The findings of the first reading are listed below.
      - The core clock was divided inside the block and the AXI master was given no clock or phase. After about half of all resets the master's divider rises on the other core edge, so a 6.0 ns external AXI budget leaves 1.47 ns inside the block instead of 8.94 ns.
      - serious
      - ``clk_axi`` is a port driven by the chip's clock generator, which also clocks the master. The SDC makes it a generated clock of ``clk_core`` at its port, and its tree is built to the core tree's insertion delay.
-     - ``+test=axi`` passes (B2). Flat clock-tree check on T3: skew 0.478 ns slow with the ``clk_axi`` registers, insertion 2.745 ns, passes
+     - ``+test=axi`` passes (B2). Flat clock-tree check on T6: skew 0.247 ns slow with the ``clk_axi`` registers, insertion 2.867 ns, passes
    * - DR-02
      - ``rst_tref_n`` asserted alone clears a multi-bit count asynchronously, so the core side can sample a mix of old and cleared bits, and the integrator takes the jump as phase error. A count loaded by ``tref_sync`` or a stopped reference tears the time in the same way.
      - serious
@@ -49,12 +49,12 @@ The findings of the first reading are listed below.
      - Every flop is on a chain, so a 0 shifted into the second stage of a reset synchronizer resets the partition halfway through the shift and clears its chains.
      - serious
      - Each reset synchronizer passes its input through while ``scan_mode`` is high, and the tester holds the three resets high.
-     - scan shift simulation passes through all 24 chains with zeros at the synchronizer positions (placed P1 and T1, routed P3 and T3)
+     - scan shift simulation passes through all 24 chains with zeros at the synchronizer positions (placed P1 and T1, routed P7 and T6)
    * - DR-04
      - The three copies of the integrator and of the frequency word shared one reset synchronizer and net. One upset there cleared all three, and the loop relocked from the start.
      - serious
      - Each copy has its own synchronizer and reset net, placed at least 10 um from the other copies.
-     - TMR count passes, 58 bits in three copies with their own synchronizers (P2); ``+test=tmr`` passes (B2); outline gap 13.92 um passes on P4, but two reset synchronizers are 6.24 um apart on P5 (open)
+     - TMR count passes, 58 bits in three copies with their own synchronizers (P2); ``+test=tmr`` passes (B2); closest copies 12.48 um apart between outlines, passes (P7)
    * - DR-05
      - On loss of frame the writes stop and the reads go on. A fill of 128 words (16,384 bits) drains in about 890 cycles at 18.36 bits a cycle, the fill term winds up the integrator, and the reader reaches the word being written, which the macro does not resolve.
      - serious
@@ -74,22 +74,22 @@ The findings of the first reading are listed below.
      - Two SRAMs faced one 60 um channel closed on three sides. It needed about 170 wires, 170 scan flops and about 500 ties and hold cells against about 190 usable tracks.
      - serious
      - ``SRAM0`` and ``SRAM1`` face south and ``SRAM2`` and ``SRAM3`` face north, so each 70 um channel serves one macro.
-     - ``scripts/check_floorplan.py`` passes on P2 (70.93 um channels). Global route of ``client_partition`` has no overflow (P3 to P5)
+     - ``scripts/check_floorplan.py`` passes on P2 and P7 (70.93 um channels). Global route of ``client_partition`` has no overflow (P3 to P7)
    * - DR-09
      - Parallel configuration, status and time buses of about 200 wires per partition put 400 to 600 wires across the cut between partitions 0 and 1, against about 380 Metal5 tracks.
      - serious
      - One time bus is shared by the four partitions, and a narrow register bus reaches a client bank under each partition. The busiest cut carries about 220 wires.
-     - global route of ``demapper`` has no overflow, busiest layer Metal3 at 39% (T3)
+     - global route of ``demapper`` has no overflow, busiest layer Metal3 at 40% (T6)
    * - DR-10
      - The 292 client ports (4 x 73) ran from the partition pins to the die edge with no buffer, and sign-off requires a buffer at every switching port.
      - serious
      - Every top port has its own buffer, and the client port buffers are placed in rows in the north channel.
-     - 292 client port buffers placed in the north channel, sign-off placement passes (T3)
+     - 292 client port buffers placed in the north channel, sign-off placement passes (T6)
    * - DR-11
      - With the clock slew at the SRAM, the derates, the scan-flop setup and the clock path that the SRAM does not share with its register, the 5.55 ns read leaves about 1.0 ns of the 7.470 ns period, not 1.3 ns.
      - minor
      - The budget is restated. Each ``B_DOUT`` register sits at its pin with no logic between and is clocked from its SRAM's leaf buffer.
-     - SRAM read path +1.030 ns placed with ideal clocks (P2). At sign-off no SRAM read path is among the two failing endpoints (P5)
+     - SRAM read path +1.030 ns placed with ideal clocks (P2). Sign-off slack of ``client_partition`` passes in every mode and corner (P7)
    * - DR-12
      - The time count reaches the detector through two synchronizer stages and two link registers, so local time is about 26 ns late and every frame shows that error against a bound of 8 ns.
      - serious
@@ -109,7 +109,7 @@ The findings of the first reading are listed below.
      - Every pin of a macro is on one edge, so about 100 read bits and 100 write bits travel about 1.5 mm through the east band.
      - minor
      - The transport stage is inside the 6-cycle output budget and hidden by the gearbox read-ahead. The east band keeps Metal2 and Metal4 tracks for it.
-     - ``+test=workload`` passes, output latency 4 cycles (B2). ``client_partition`` routes with no overflow and no violation (P5)
+     - ``+test=workload`` passes, output latency 4 cycles (B2). ``client_partition`` routes with no overflow and no violation (P7)
    * - DR-16
      - ``otu_data`` has no valid, so a design that drops or repeats words still reports 1.0 input words per cycle.
      - minor
@@ -119,7 +119,7 @@ The findings of the first reading are listed below.
      - The partition's Metal5 straps over the logic ran parallel to the Metal1 rails and crossed nothing they could feed.
      - minor
      - Metal5 straps are placed only over the SRAM strips, across the macros' Metal4 supply pins, and TopMetal1 feeds the rails.
-     - sign-off grid and static IR drop pass, 0.12% (P5)
+     - sign-off grid and static IR drop pass at both levels (P7, T6)
 
 3 Findings of the second reading
 ================================
@@ -150,7 +150,7 @@ each, are listed below.
      - Paths between ``clk_axi`` and ``clk_core`` are timed, not synchronized. An asynchronous assertion of one domain's reset has no relation to the other clock, so it could corrupt registers of the other domain.
      - serious
      - Assertion and release both pass a two-stage synchronizer in ``clk_core`` and in ``clk_axi``, so the reset paths are timed (interface, section 4.1).
-     - ``+test=resets`` passes (B2), and ``signoff --early`` passes constrained at both levels. Sign-off slack of ``demapper`` passes in every mode and corner (T3); flat timing fails at the slow corner only inside the P3 partitions
+     - ``+test=resets`` passes (B2), and ``signoff --early`` passes constrained at both levels. Sign-off slack of ``demapper`` passes in every mode and corner (T6), and so does the own flat timing of the top with its four partitions
    * - R2-4
      - The epoch toggle and the reference count were synchronized separately. When they resolve on different core edges, the epoch is applied to a count one reference cycle off, an 8 ns time error.
      - serious
@@ -160,9 +160,9 @@ each, are listed below.
      - The core period is 0.53 ns shorter than the reference period and 0.6 ns of skew is permitted, so the synchronized Gray count can legally step by 2. Taken as a fault, such a step made time invalid for up to 8.39 ms, until the next epoch.
      - serious
      - Steps of 0, 1 and 2 are accepted, and the arrival skew of the Gray bits is bounded by a ``set_max_delay`` in the SDC (section 4.2).
-     - ``+test=tref`` passes (B2), with a stretch of two-count steps that keeps time valid and one of three-count steps that does not. Sign-off crossings and slack of ``demapper`` pass (T3)
+     - ``+test=tref`` passes (B2), with a stretch of two-count steps that keeps time valid and one of three-count steps that does not. Sign-off crossings and slack of ``demapper`` pass (T6)
    * - R2-6
      - Timing between ``clk_core`` and ``clk_axi`` was signed off with no allowance for skew between the two pins, which the chip cannot deliver as zero.
      - serious
      - The integration notes allow at most 0.15 ns of skew of either sign, and the SDC adds it to the uncertainty between the two clocks (section 2.2).
-     - ``signoff --early`` passes sdc at the top, and sign-off slack of ``demapper`` passes in every mode and corner (T3)
+     - ``signoff --early`` passes sdc at the top, and sign-off slack of ``demapper`` passes in every mode and corner (T6)

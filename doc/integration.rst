@@ -193,14 +193,14 @@ supply pins, so the chip grid's own drop to those pins comes on top.
      - abstract with pins, supply pins and obstructions
      - each level
    * - Liberty
-     - timing model
-     - each level and corner (``slow_1p08V_125C``, ``fast_1p32V_m40C``)
+     - timing model, each written in a session of one corner with the clock propagated, so that its arcs include the level's own clock tree
+     - each level and corner (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
    * - netlist
      - Verilog gate netlist, scan chains stitched
      - each level
    * - SPEF
      - extracted parasitics
-     - each level and corner (maximum RC, minimum RC)
+     - each level, typical and each corner (maximum RC, minimum RC)
    * - SDC
      - constraints
      - each mode (``func``, ``shift``)

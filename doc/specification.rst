@@ -533,32 +533,31 @@ area less the SRAMs and their halos.
 7.1 Sizes
 ---------
 
-The outlines follow from the synthesis of each level (runs P2 and T2). The partition's synthesized cells take about 362,000 um2 after scan
-replacement and with the ABC buffers removed, which at 52% asks for about
-700,000 um2 of free core (runs P1 and P2). The four SRAMs take 385,066 um2 more, with
-halos of 4.8 um in x and 3.78 um in y. The top's 4:1 outline and its
-160 um strip fix the partition's height, so the partition is
-1174.08 x 1031.94 um in run P2. Its east band is 457 um wide, its south
-band 227 um high and its north band 80 um high. The south band is smaller
-than the plan's 290 um because the outline's ratio binds, and the east
-band takes the difference. The top is 4826.40 x 1224.72 um (3.94:1),
-which is 4 x 1174.08 um of partitions, three 30 um gaps and two 20 um
-edges across, and 1031.94 um of partition, a 30 um north channel and a
-159 um strip down. The strip's cells take 30% of its area. The first synthesis gives 25,569 cells a
-partition (ties and buffers included) and 11,242 at the top, against the
-planned 17,000 and 14,000, so the planned sizes are corrected to these
-figures. ``LOOP_WIDTH`` stays at 24 bits. The integrator and its vote take
-about 2% of the partition, so 20 bits would not bring it near 17,000.
+The outlines follow from the synthesis of each level. The partition is
+synthesized with every register kept as written (runs P6 and P7), and its
+synthesized cells take about 391,000 um2 after scan replacement and with
+the ABC buffers removed, which at 52% asks for about 834,000 um2 of free
+core. The four SRAMs take 385,066 um2 more, with halos of 4.8 um in x and
+3.78 um in y. The top's 4:1 outline and its 160 um strip fix the
+partition's height, so the partition is 1196.64 x 1062.18 um in run P7.
+The top is 4916.64 x 1254.96 um (3.92:1), which is 4 x 1196.64 um of
+partitions, three 30 um gaps and two 20 um edges across, and 1062.18 um
+of partition, a 30 um north channel and a 159 um strip down. The first
+synthesis gave 25,569 cells a partition and 11,242 at the top, against
+the planned 17,000 and 14,000, so the planned sizes were corrected to
+these figures. ``LOOP_WIDTH`` stays at 24 bits. The integrator and its
+vote take about 2% of the partition, so 20 bits would not bring it near
+17,000.
 
-At RTL freeze the partition's final cells (run P5, with the clock tree,
-repair and hold buffers, without fill) take 463,204 um2. At 52%
-utilization they ask for 890,777 um2 of free core and, with the SRAMs
-and their halos, about 1,275,800 um2 of core. With the present
-27,500 um2 between core and die and the height of 1031.94 um kept, the
-partition becomes about 1263.0 x 1031.94 um (1,303,300 um2), and the
-top about 5182.0 x 1224.72 um (4.23:1) with the same channels and strip.
-The present outline runs at 58.0% by the same measure. These figures
-are given so that the outline can join the limits.
+At RTL freeze the partition's final cells (run P7, with the clock tree,
+repair and hold buffers, without fill) take 493,700 um2. At 52%
+utilization they ask for 949,400 um2 of free core and, with the SRAMs
+and their halos, about 1,358,500 um2 of core. With the present margins
+between core and die and the height of 1062.18 um kept, the partition
+becomes about 1307.04 x 1062.18 um (1,388,300 um2), and the top about
+5358.24 x 1254.96 um (4.27:1) with the same channels and strip. The
+present outline runs at 59.2% by the same measure. These figures are
+given so that the outline can join the limits.
 
 The sizes are summarized below.
 
@@ -568,13 +567,13 @@ The sizes are summarized below.
    * - item
      - value
    * - partition outline
-     - 1174.08 x 1031.94 um
+     - 1196.64 x 1062.18 um
    * - partition utilization at floorplan
      - 52.0%
    * - SRAM pin channels
      - 70 um
    * - top outline
-     - 4826.40 x 1224.72 um (3.94:1)
+     - 4916.64 x 1254.96 um (3.92:1)
    * - channels between partitions and edges
      - 30 um apart, 20 um west and east, 30 um north
    * - strip height

@@ -124,11 +124,72 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 463,204
+   * - R1
+     - both levels, clean clone
+     - 4a0bb5a
+     - partition to GDS; top stopped at global route
+     - -0.195 (flow)
+     - -0.241 (flow)
+     - +0.052 (flow)
+     - top: GRT-0232
+     - -
+     - -
+   * - T4
+     - ``demapper``
+     - 3860cf3 (P5 views)
+     - routed, GDS, views; slack and electrical signed off
+     - +0.301
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 301,455
+   * - P6
+     - ``client_partition``
+     - 8dfdee7 without the single mapping
+     - routed, GDS, full sign-off
+     - -0.242
+     - -1.729
+     - +0.051
+     - 0
+     - 0
+     - 487,820
+   * - T5
+     - ``demapper``
+     - 43d799f (P6 views)
+     - routed, GDS, views
+     - +0.550 (flow)
+     - 0
+     - +0.025 (flow)
+     - 0
+     - 0
+     - 295,502
+   * - P7
+     - ``client_partition``
+     - 43d799f
+     - routed, GDS, full sign-off, SIGNOFF PASS
+     - +0.061
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 493,704
+   * - T6
+     - ``demapper``
+     - 43d799f (P7 views)
+     - routed, GDS, full sign-off, SIGNOFF PASS
+     - +0.534
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 295,041
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
-``p3_p4_partition_route.rst``, ``t3_top_route.rst`` and
-``p5_partition_eco.rst``. From P3 on, timing is sign-off's, with
+``p3_p4_partition_route.rst``, ``t3_top_route.rst``,
+``p5_partition_eco.rst``, ``p6_p7_partition_synthesis.rst``,
+``t4_t5_top_route.rst`` and ``p7_t6_signoff.rst``. From P3 on, timing is sign-off's, with
 propagated clocks and extracted parasitics, and DRC counts the router's
 violations. ``runs/signoff.csv`` holds the figures of the last full run
 of each level.

@@ -12,54 +12,50 @@ long-life grade (cells derated 4% late for aging on top of 5% OCV).
 
 ![Routed partition](doc/images/client_partition_routed.png)
 
-The picture shows the routed partition of run P5 with its SRAM column on
+The picture shows the routed partition of run P7 with its SRAM column on
 the west edge, each SRAM's pin channel holding only its pin registers.
-`doc/images/demapper_placed.png` shows the placed top (run T2) with the
+`doc/images/demapper_routed.png` shows the routed top (run T6) with the
 four partitions in a row along the north edge and the top's logic in the
 strip along the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS by the
-project's flow and have had a full `signoff run`. The partition's last
-run (P5, commit 7742295) passes 27 of its checks, DRC and LVS among them,
-and misses setup by 0.186 ns on two endpoints and the comparison of the
-final netlist with the RTL. The top's routed run (T3, commit ce9ad2b) was
-built on the partition views of run P3 and passes timing in every mode
-and corner, but misses slew on 41 pins and LVS against the later
-partition layout. The RTL is frozen (see below). The table compares the
-specification's targets with the latest measured figures, each with the
-run in `runs/` that gave it.
+Both levels are signed off by `signoff`. The partition's run P7 and the
+top's run T6, built on P7's views, each pass a full `signoff run` with
+SIGNOFF PASS, from the content of commit 43d799f. One target that
+`signoff` does not measure is still missed: the trunk rule, which the
+project's own trunk report checks. The RTL is frozen (see below). The
+table compares the specification's targets with the measured figures,
+each with the run in `runs/` that gave it.
 
-| target | specification | measured | run (commit) |
+| target | specification | measured | run |
 |---|---|---|---|
-| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition -0.186 ns (2 endpoints); top passes at sign-off; flat -1.142 ns inside the P3 partitions | P5 (7742295), T3 (ce9ad2b) |
-| hold, slow and fast corners | >= 0 | partition +0.062 ns; top passes at sign-off (flow +0.003 ns) | P5, T3 |
-| clock insertion delay, flat | 5.1 ns at most | 2.745 ns | T3 |
-| core skew, flat, clk_axi included | 0.6 ns at most | 0.478 ns slow, 0.401 typical, 0.332 fast | T3 |
-| clock slew | 0.6 ns at most | 0.146 ns | T3 |
-| partition utilization | 52% | 52.0% at floorplan, 55.6% placed | P5 |
-| top channels | 40 um at most | 30 um between partitions, 20 um west and east, 30 um north | T3 |
-| top outline | about 4:1 | 4826.40 x 1224.72 um (3.94:1) | T3 |
-| hold buffers | under 10% of cell area | partition 1.46%, top 3.04% | P5, T3 |
-| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.12%, top 0.12% | P5, T3 |
-| trunk layers and widths | Metal4 to TopMetal1, twice minimum | missed: 72 segments on 26 nets (partition), 139 on 43 (top) on Metal2 or Metal3 | P5, T3 |
-| TMR copy spacing | 10 um between outlines | missed: 6.24 um between two reset synchronizers | P5 |
-| DRC and LVS | clean | partition clean; top LVS differs from the later partition layout | P5, T3 |
-| input latency | 14 cycles at most | 13 | P5 |
-| output latency | 6 cycles at most | 4 | P5 |
-| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 | P5 |
-| phase error over 12 frames | 8.0 ns at most | 2.37 ns | P5 |
-| mutants, all modules | 26 of 30 | partition 26, top 27 | P5, T3 |
-| coverage, lines and branches | 90% | partition 98.3% and 97.3%, top 98.8% and 98.1% | P5, T3 |
-| power, workload, typical corner | | partition 39.3 mW | P5 |
+| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.061 ns, top +0.534 ns, flat +0.057 ns | P7, T6 |
+| hold, slow and fast corners | >= 0 | partition +0.066 ns, top +0.016 ns (shift, fast), flat +0.016 ns | P7, T6 |
+| clock insertion delay, flat | 5.1 ns at most | 2.867 ns | T6 |
+| core skew, flat, clk_axi included | 0.6 ns at most | 0.247 ns slow, 0.246 typical, 0.225 fast | T6 |
+| clock slew | 0.6 ns at most | 0.187 ns | T6 |
+| partition utilization | 52% | 52.0% at floorplan, 59.2% with the final cells | P7 |
+| top channels | 40 um at most | 30 um between partitions, 20 um west and east, 30 um north | T6 |
+| top outline | about 4:1 | 4916.64 x 1254.96 um (3.92:1) | T6 |
+| hold buffers | under 10% of cell area | partition 1.37%, top 1.24% | P7, T6 |
+| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.17%, top 0.46% | P7, T6 |
+| trunk layers and widths | Metal4 to TopMetal1, twice minimum | missed: 61 segments on 20 nets (partition), 251 on 68 (top) | P7, T6 |
+| TMR copy spacing | 10 um between outlines | 12.48 um | P7 |
+| DRC and LVS | clean | clean at both levels | P7, T6 |
+| input latency | 14 cycles at most | 13 | P7 |
+| output latency | 6 cycles at most | 4 | P7 |
+| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 | P7 |
+| phase error over 12 frames | 8.0 ns at most | 2.37 ns | P7 |
+| mutants, all modules | 26 of 30 | partition 26, top 27 | P7, T6 |
+| coverage, lines and branches | 90% | partition 98.3% and 97.3%, top 98.8% and 98.1% | P7, T6 |
+| power, workload, typical corner | | partition 41.2 mW, top 196.0 mW | P7, T6 |
 
-The open items of `signoff` stand in `signoff/pending`, and the rows
-`trunk` and `tmr` there are the project's own checks. Both are run by
-`make checks` and `make signoff`. The comparison with the RTL reports 724
-registers. The causes traced so far are registers it cannot pair and a
-recoded state machine, and an own sequential proof with ABC stayed
-undecided, so equivalence is not shown either way.
+The only open item is the own trunk check, in `signoff/pending`. It runs
+from `make checks` and `make signoff`, which therefore fail on it. The
+detailed router leaves the trunk's Metal4 and Metal5 guides for short
+hops on Metal2 and Metal3 near the tap-balance delay buffers and at the
+0.2 um clock pins, and three attempts at the top to hold it there failed.
 
 The weaknesses known so far are listed below.
 
@@ -74,17 +70,21 @@ The weaknesses known so far are listed below.
   which reload in the first cycle, and the packer's arrival-time valid
   flag, whose behaviour when time becomes valid inside a frame is not
   specified.
-- The partition's remaining setup path (the GMP accumulator, about 40
-  levels) needs restructuring or useful skew, which sizing cannot give.
-- The detailed router leaves the trunk's Metal4 and Metal5 guides for
-  short hops, and three attempts at the top to hold it there failed.
-- Rounds 1 and 2 of the P5 ECO were made with the ECO script before its
-  last change, so a clean rebuild reruns them and can differ slightly.
+- The partition keeps every register as the RTL writes it, so that the
+  comparison with the RTL can pair them, which costs about 5% of its
+  synthesized area.
+- The top's static drop (0.46%) is close to its share of 0.5%, since its
+  TopMetal1 supply pairs stand 175 um apart to keep clear of the
+  partitions' north pin fields.
+- Hold in shift mode at the fast corner has 0.016 ns to spare at the top.
+- The comparison with the RTL rests on random cycles for 2 of 13,147
+  points of the partition.
 
 ### RTL freeze
 
 The RTL is frozen at commit f3cd87e, the last change under `rtl/`. The
-runs of this pass call for no change to the design itself. The outline
+runs after the freeze changed synthesis, the flow and the timing views,
+never the design itself. The outline
 that the final cell area asks for at 52% partition utilization is given
 in the specification, section 7.1, so that it can join the limits.
 
