@@ -145,3 +145,19 @@ The top's static drop rose from 0.12% to 0.46%, against its share of
 0.5%, because the TopMetal1 pairs now stand 175 um apart where the
 stripes stood 37.8 um apart. The worst point is a hold buffer at the
 strip's west end.
+
+5 Release rebuild
+=================
+
+R2 is a clean clone of commit f13e635, whose build inputs equal those of
+43d799f, built and judged by ``make signoff`` on eight threads from an
+empty build folder in 99 minutes. Both levels reached SIGNOFF PASS, and
+the record check of each found its figures within 2% of
+``runs/signoff.csv``. The own checks gave the figures above, and
+``make signoff`` failed on the trunk report alone::
+
+   SIGNOFF PASS client_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS demapper: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   CHECKS FAIL: trunk,client_partition trunk,demapper
+
+The lock check had no locked limits to compare in that clone's folder.

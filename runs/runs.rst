@@ -184,6 +184,16 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 295,041
+   * - R2
+     - both levels, clean clone
+     - f13e635
+     - full ``make signoff``, SIGNOFF PASS at both levels
+     - +0.534 (top)
+     - 0
+     - +0.016 (top)
+     - 0
+     - 0
+     - 295,041 (top)
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
