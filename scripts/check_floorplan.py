@@ -20,7 +20,10 @@ from openroad import Design, Tech
 
 PARTITION = {
     "utilization": 0.52,
+    # The floorplan is sized from the synthesized cells, and the routed
+    # database is judged on its own cells.
     "utilization_tolerance": 0.015,
+    "final_tolerance": 0.01,
     # Repair and port buffers may add up to 8 points before the clock tree.
     "placed_utilization_max": 0.60,
     "pin_channel_um": 70.0,
@@ -68,6 +71,8 @@ def main():
     parser.add_argument("--stitched", action="store_true", help="trace the chains in the database")
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so keep-outs and copy spacing are left to a later run")
+    parser.add_argument("--final", action="store_true",
+                        help="the database is the routed level, whose utilization is judged against the target")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -93,10 +98,12 @@ def main():
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
     check_legality(block, dbu, core, macros, cells)
+    if args.final:
+        check_routed(block)
     check_layers(block, args, limits)
     check_chain_setting(args.chains, PARTITION["chains"] if args.level == "client_partition" else TOP["chains"])
     if args.level == "client_partition":
-        check_partition(block, dbu, die, core, macros, cells, floorplan, args.global_placement)
+        check_partition(block, dbu, die, core, macros, cells, floorplan, args.global_placement, args.final)
     else:
         check_top(block, dbu, die, macros)
     if args.stitched:
@@ -158,6 +165,21 @@ def check_legality(block, dbu, core, macros, cells):
     check(not open_supply, f"every supply pin is on its supply net ({len(open_supply)} open{', e.g. ' + open_supply[0] if open_supply else ''})")
 
 
+# A net of one pin, such as an unused output, needs no wire.
+def check_routed(block):
+    connected = 0
+    open_nets = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
+        connected += 1
+        if net.getWire() is None:
+            open_nets.append(net.getName())
+    check(connected > 0 and not open_nets,
+          f"the database is routed ({len(open_nets)} of {connected} signal nets have no wire"
+          f"{', e.g. ' + open_nets[0] if open_nets else ''})")
+
+
 def layer_number(tech, name):
     layer = tech.findLayer(name)
     if layer is None:
@@ -216,7 +238,30 @@ def skip(message):
     lines.append(f"skip  {message} (judged after detailed placement)")
 
 
-def check_partition(block, dbu, die, core, macros, cells, floorplan, unlegalized):
+def is_filler(master):
+    return master.getName().startswith(("sg13g2_fill_", "sg13g2_decap_"))
+
+
+def union_area(boxes):
+    """Area covered by boxes that may overlap."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and right <= box[2])
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += (right - left) * covered
+    return area
+
+
+def check_partition(block, dbu, die, core, macros, cells, floorplan, unlegalized, final):
     target = PARTITION
     halo_x, halo_y = floorplan["halo_um"]
     core_um = box_um(core, dbu)
@@ -226,17 +271,30 @@ def check_partition(block, dbu, die, core, macros, cells, floorplan, unlegalized
     blocked = []
     for inst in macros:
         box = box_um(inst.getBBox(), dbu)
-        blocked.append([box[0], box[1] - halo_y, min(box[2] + halo_x, core_um[2]), box[3] + halo_y])
-    blocked_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in blocked)
-    free_area = (core_um[2] - core_um[0]) * (core_um[3] - core_um[1]) - blocked_area
-    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells
-                    if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))) / dbu ** 2
-    planned = floorplan["utilization"]
+        blocked.append([max(box[0] - halo_x, core_um[0]), max(box[1] - halo_y, core_um[1]),
+                        min(box[2] + halo_x, core_um[2]), min(box[3] + halo_y, core_um[3])])
+    core_area = (core_um[2] - core_um[0]) * (core_um[3] - core_um[1])
+    free_area = core_area - union_area(blocked)
+    counted = [inst for inst in cells if inst.isPlaced() and not is_filler(inst.getMaster())]
+    fillers = [inst for inst in cells if is_filler(inst.getMaster())]
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in counted) / dbu ** 2
+    filler_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in fillers) / dbu ** 2
     placed = cell_area / free_area
-    check(abs(planned - target["utilization"]) <= target["utilization_tolerance"],
-          f"floorplan utilization {100 * planned:.1f}% is {100 * target['utilization']:.0f}% within {100 * target['utilization_tolerance']:.1f} points")
-    check(placed <= target["placed_utilization_max"],
-          f"placed utilization {100 * placed:.1f}% is at most {100 * target['placed_utilization_max']:.0f}%")
+    planned = floorplan["utilization"]
+    lines.append(f"note  {len(counted)} placed cells take {cell_area:.1f} um2, ties, buffers and antenna diodes included; "
+                 f"{len(fillers)} fill and decap cells ({filler_area:.1f} um2) are left out")
+    lines.append(f"note  free core {free_area:.1f} um2 is the core ({core_area:.1f} um2) less the SRAMs and their halos "
+                 f"({halo_x:.2f} um in x, {halo_y:.2f} um in y)")
+    if final:
+        lines.append(f"note  floorplan utilization {100 * planned:.1f}% of the synthesized cells")
+        check(abs(placed - target["utilization"]) <= target["final_tolerance"] + 1e-9,
+              f"utilization {100 * placed:.1f}% of the final database is {100 * target['utilization']:.0f}% "
+              f"within {100 * target['final_tolerance']:.1f} point")
+    else:
+        check(abs(planned - target["utilization"]) <= target["utilization_tolerance"],
+              f"floorplan utilization {100 * planned:.1f}% is {100 * target['utilization']:.0f}% within {100 * target['utilization_tolerance']:.1f} points")
+        check(placed <= target["placed_utilization_max"],
+              f"placed utilization {100 * placed:.1f}% is at most {100 * target['placed_utilization_max']:.0f}%")
 
     # SRAM column
     srams = {}

@@ -90,3 +90,65 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each build plants its fault in the copy's built files, and each command is
+# the check as make signoff runs it, with its reports under build/faults.
+
+[[fault]]
+name    = "trunk_on_metal3"
+build   = "openroad -python -exit -threads 1 tests/faults/trunk_on_metal3.py"
+command = "make -f scripts/Makefile.checks trunk LEVEL=client_partition CHECKS_OUT=build/faults/trunk_on_metal3 THREADS=1"
+says    = "TRUNK FAIL"
+needs   = ["build/client_partition/final.odb"]
+
+[[fault]]
+name    = "utilization_over_target"
+build   = "openroad -python -exit -threads 1 tests/faults/utilization_over_target.py"
+command = "make -f scripts/Makefile.checks floorplan LEVEL=client_partition CHECKS_OUT=build/faults/utilization_over_target THREADS=1"
+says    = "FAIL  utilization"
+needs   = ["build/client_partition/final.odb"]
+
+[[fault]]
+name    = "hold_buffer_flood"
+build   = "openroad -python -exit -threads 1 tests/faults/hold_buffer_flood.py"
+command = "make -f scripts/Makefile.checks hold-buffers LEVEL=client_partition CHECKS_OUT=build/faults/hold_buffer_flood THREADS=1"
+says    = "HOLD BUFFERS FAIL"
+needs   = ["build/client_partition/final.odb"]
+
+[[fault]]
+name    = "tmr_lost_copy"
+build   = "openroad -python -exit -threads 1 tests/faults/tmr_lost_copy.py"
+command = "make -f scripts/Makefile.checks tmr LEVEL=client_partition CHECKS_OUT=build/faults/tmr_lost_copy THREADS=1"
+says    = "copies 02 only"
+needs   = ["build/client_partition/final.odb"]
+
+[[fault]]
+name    = "tmr_copies_touch"
+build   = "openroad -python -exit -threads 1 tests/faults/tmr_copies_touch.py"
+command = "make -f scripts/Makefile.checks tmr LEVEL=client_partition CHECKS_OUT=build/faults/tmr_copies_touch THREADS=1"
+says    = "FAIL  the copies of every bit"
+needs   = ["build/client_partition/final.odb"]
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "openroad -python -exit -threads 1 tests/faults/scan_enable_tied_low.py"
+command = "make -f scripts/Makefile.checks scan-shift LEVEL=client_partition CHECKS_OUT=build/faults/scan_enable_tied_low"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/client_partition/final.odb"]
+
+# The clock tree check reads the netlist and parasitics that sign-off wrote
+# for this level.
+[[fault]]
+name    = "clock_root_weak"
+build   = "python3 tests/faults/clock_root_weak.py"
+command = "make -f scripts/Makefile.checks clock-tree LEVEL=client_partition CHECKS_OUT=build/faults/clock_root_weak THREADS=2"
+says    = "CLOCK TREE FAIL"
+needs   = ["build/signoff/client_partition/layout/final.v",
+           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
+           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef"]
+release = true

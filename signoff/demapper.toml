@@ -138,3 +138,63 @@ reason = "responses are OKAY or SLVERR only, so bit 0 is always 0 (interface, se
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words and address bits 1 and 0 are ignored (interface, section 2.3)"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each build plants its fault in the copy's built files or RTL, and each
+# command is the check as make signoff runs it, with its reports under
+# build/faults.
+
+[[fault]]
+name    = "trunk_rule_dropped"
+build   = "openroad -python -exit -threads 1 tests/faults/trunk_rule_dropped.py"
+command = "make -f scripts/Makefile.checks trunk LEVEL=demapper CHECKS_OUT=build/faults/trunk_rule_dropped THREADS=1"
+says    = "without the trunk rule"
+needs   = ["build/demapper/final.odb"]
+
+[[fault]]
+name    = "partition_moved_east"
+build   = "openroad -python -exit -threads 1 tests/faults/partition_moved_east.py"
+command = "make -f scripts/Makefile.checks floorplan LEVEL=demapper CHECKS_OUT=build/faults/partition_moved_east THREADS=1"
+says    = "FAIL  no channel is wider than 40 um"
+needs   = ["build/demapper/final.odb"]
+
+[[fault]]
+name    = "axi_response_unreset"
+build   = "python3 tests/faults/axi_response_unreset.py"
+command = "make -f scripts/Makefile.checks reset-xcheck LEVEL=demapper CHECKS_OUT=build/faults/axi_response_unreset"
+says    = "RESET XCHECK FAIL"
+
+# The flat checks read the netlists and parasitics that sign-off wrote for
+# both levels.
+[[fault]]
+name    = "hold_fixes_lost"
+build   = "python3 tests/faults/hold_fixes_lost.py"
+command = "make -f scripts/Makefile.checks flat-timing LEVEL=demapper CHECKS_OUT=build/faults/hold_fixes_lost THREADS=2"
+says    = "FLAT TIMING FAIL"
+needs   = ["build/signoff/client_partition/layout/final.v",
+           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
+           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef",
+           "build/signoff/demapper/layout/final.v",
+           "build/signoff/demapper/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/demapper/parasitics/typ_1p20V_25C.spef",
+           "build/signoff/demapper/parasitics/fast_1p32V_m40C.spef"]
+release = true
+
+[[fault]]
+name    = "clock_center_weak"
+build   = "python3 tests/faults/clock_center_weak.py"
+command = "make -f scripts/Makefile.checks clock-tree LEVEL=demapper CHECKS_OUT=build/faults/clock_center_weak THREADS=2"
+says    = "CLOCK TREE FAIL"
+needs   = ["build/signoff/client_partition/layout/final.v",
+           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
+           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef",
+           "build/signoff/demapper/layout/final.v",
+           "build/signoff/demapper/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/demapper/parasitics/typ_1p20V_25C.spef",
+           "build/signoff/demapper/parasitics/fast_1p32V_m40C.spef"]
+release = true
