@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 LEVELS := client_partition demapper
 
 .PHONY: all test test-model test-function test-early test-flow cases \
-        partition top flow signoff checks handoff clean
+        partition top flow signoff checks handoff views reports clean
 
 all: flow
 
@@ -66,20 +66,33 @@ flow: partition top
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
-# The own checks read the sign-off runs' netlists and parasitics, so they
-# come last, and every one of them runs before the target fails.
-signoff: flow
+# The hand-off comes first, because each sign-off compares the committed
+# views with it. The own checks read the sign-off runs' netlists and
+# parasitics, so they come last, and every one of them and the timing
+# reports run before the target fails.
+signoff: flow handoff
 	status=0; \
 	$(SIGNOFF) run signoff/client_partition.toml || status=1; \
 	$(SIGNOFF) run signoff/demapper.toml || status=1; \
 	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS) || status=1; \
+	$(MAKE) reports || status=1; \
 	exit $$status
 
 checks:
 	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS)
 
+# Timing sessions are single-threaded, and this many run at once.
+SESSIONS ?= 3
+
 handoff: flow
-	$(MAKE) -C flow handoff THREADS=$(THREADS)
+	$(MAKE) -C flow -j$(SESSIONS) handoff
+
+# Copies of the hand-off's LEF and Liberty views, to be committed
+views: handoff
+	$(MAKE) -C flow views
+
+reports: handoff
+	$(MAKE) -C flow -j$(SESSIONS) reports
 
 clean:
 	rm -rf build/client_partition build/demapper build/signoff build/grade

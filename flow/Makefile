@@ -421,40 +421,10 @@ $(P)/ci_floorplan.rpt: $(P)/ci_floorplan.stamp
 include top.mk
 
 # ----------------------------------------------------------------------------
-# Hand-off
+# Hand-off, committed abstracts and timing reports
 # ----------------------------------------------------------------------------
 
-# The views of each level, as the next level and chip integration read them.
-H := $(ROOT)/build/handoff
-
-PARTITION_VIEWS := $(P)/final.gds $(P)/client_partition.lef $(P)/final.v $(P)/final.spef \
-    $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
-TOP_VIEWS       := $(D)/final.gds $(D)/demapper.lef $(D)/final.v $(D)/final.spef \
-    $(D)/demapper_slow.lib $(D)/demapper_typ.lib $(D)/demapper_fast.lib
-
-handoff: handoff-partition handoff-top
-
-handoff-partition: $(PARTITION_VIEWS)
-	rm -rf $(H)/client_partition
-	mkdir -p $(H)/client_partition
-	cp $(P)/final.gds $(H)/client_partition/client_partition.gds
-	cp $(P)/final.v $(H)/client_partition/client_partition.v
-	cp $(P)/final.spef $(H)/client_partition/client_partition.spef
-	cp $(P)/client_partition.lef $(P)/client_partition_*.lib $(H)/client_partition/
-	cp $(ROOT)/constraints/client_partition_func.sdc $(ROOT)/constraints/client_partition_shift.sdc \
-	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/client_partition/
-
-handoff-top: $(TOP_VIEWS) $(D)/final_slow.spef $(D)/final_fast.spef
-	rm -rf $(H)/demapper
-	mkdir -p $(H)/demapper
-	cp $(D)/final.gds $(H)/demapper/demapper.gds
-	cp $(D)/final.v $(H)/demapper/demapper.v
-	cp $(D)/final.spef $(H)/demapper/demapper.spef
-	cp $(D)/final_slow.spef $(H)/demapper/demapper_slow.spef
-	cp $(D)/final_fast.spef $(H)/demapper/demapper_fast.spef
-	cp $(D)/demapper.lef $(D)/demapper_*.lib $(H)/demapper/
-	cp $(ROOT)/constraints/demapper_func.sdc $(ROOT)/constraints/demapper_shift.sdc \
-	    $(ROOT)/constraints/long_life.sdc $(ROOT)/build/grade/grade.tcl $(H)/demapper/
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks and cleaning

@@ -20,6 +20,11 @@ CORNERS = {
     "fast": {"name": "fast_1p32V_m40C", "voltage": 1.32, "temperature": -40.0, "aged": False},
 }
 
+# The timing reports also read the slow corner unaged and the fast corner
+# aged. No stage of the flow reads these, so they go to a table of their own
+# and grade.tcl keeps exactly the sign-off's three corners.
+REPORT_CORNERS = {"slow_unaged": ("slow", False), "fast_aged": ("fast", True)}
+
 # The SRAM views are characterized at -55 C for the fast corner.
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -68,6 +73,23 @@ def layer_rules(lef, name):
     return float(width.group(1)), float(spacing.group(1))
 
 
+def derates(aged):
+    aging = AGING if aged else 0.0
+    return {
+        "cell_late": round((1 + OCV) * (1 + aging), 4),
+        "cell_early": round(1 - OCV, 4),
+        "net_late": round(1 + OCV, 4),
+        "net_early": round(1 - OCV, 4),
+    }
+
+
+def tcl_table(title, rows):
+    column = max(len(key) for key, _ in rows) + len("set grade()")
+    lines = [f"# {title}, written by scripts/grade.py from the installed kit", ""]
+    lines.extend(f"{'set grade(' + key + ')':<{column}} {value}" for key, value in rows)
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/grade")
@@ -88,15 +110,7 @@ def main():
         liberty_header(sram)
         if abs(voltage - corner["voltage"]) > 1e-6 or abs(temperature - corner["temperature"]) > 1e-6:
             fail(f"{cells.name} is at {voltage} V and {temperature} C")
-        aging = AGING if corner["aged"] else 0.0
-        corners[role] = {
-            "name": corner["name"],
-            "liberty": [str(cells), str(sram)],
-            "cell_late": round((1 + OCV) * (1 + aging), 4),
-            "cell_early": round(1 - OCV, 4),
-            "net_late": round(1 + OCV, 4),
-            "net_early": round(1 - OCV, 4),
-        }
+        corners[role] = {"name": corner["name"], "liberty": [str(cells), str(sram)], **derates(corner["aged"])}
 
     tech = kit / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
     if not tech.is_file():
@@ -124,7 +138,6 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     (out / "grade.json").write_text(json.dumps(grade, indent=2) + "\n")
 
-    lines = ["# Long-life grade, written by scripts/grade.py from the installed kit", ""]
     rows = [("setup_uncertainty", SETUP_UNCERTAINTY), ("hold_uncertainty", HOLD_UNCERTAINTY),
             ("clock_transition", CLOCK_TRANSITION), ("data_transition", DATA_TRANSITION)]
     for role, corner in corners.items():
@@ -133,9 +146,14 @@ def main():
     for layer, rule in trunk.items():
         rows.append((f"trunk,{layer},width", rule["width"]))
         rows.append((f"trunk,{layer},spacing", rule["spacing"]))
-    column = max(len(key) for key, _ in rows) + len("set grade()")
-    lines.extend(f"{'set grade(' + key + ')':<{column}} {value}" for key, value in rows)
-    (out / "grade.tcl").write_text("\n".join(lines) + "\n")
+    (out / "grade.tcl").write_text(tcl_table("Long-life grade", rows))
+
+    # Aged and unaged report corners
+    rows = []
+    for role, (base, aged) in REPORT_CORNERS.items():
+        rows.append((f"{role},corner", corners[base]["name"]))
+        rows.extend((f"{role},{key}", value) for key, value in derates(aged).items())
+    (out / "aging.tcl").write_text(tcl_table("Report corners of the long-life grade", rows))
 
     print(f"grade: slow cells {corners['slow']['cell_late']}/{corners['slow']['cell_early']}, "
           + ", ".join(f"{layer} {rule['width']}/{rule['spacing']} um" for layer, rule in trunk.items()))

@@ -3,13 +3,20 @@
 # Netlist and corner parasitics of a final database
 # ============================================================================
 
-foreach name {IN OUT RCX_RULES} {
+# The hand-off copies the flow's own corner parasitics, so it sets
+# PARASITICS to 0 and takes the netlists alone.
+set extract [expr {![info exists ::env(PARASITICS)] || $::env(PARASITICS)}]
+set needed {IN OUT}
+if {$extract} {
+    lappend needed RCX_RULES
+}
+foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL  $name is not set"
         exit 1
     }
 }
-foreach file [list $::env(IN) $::env(RCX_RULES)] {
+foreach file [lmap name [lsearch -all -inline -not $needed OUT] {set ::env($name)}] {
     if {![file isfile $file]} {
         puts "FAIL  missing $file"
         exit 1
@@ -18,7 +25,7 @@ foreach file [list $::env(IN) $::env(RCX_RULES)] {
 # The folders follow sign-off's, so that the checks can read either.
 set layout     $::env(OUT)/layout
 set parasitics $::env(OUT)/parasitics
-file mkdir $layout $parasitics
+file mkdir $layout
 
 read_db $::env(IN)
 
@@ -38,6 +45,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 write_verilog -remove_cells $physical $layout/final.v
+write_verilog -include_pwr_gnd -remove_cells $physical $layout/final.pg.v
+if {!$extract} {
+    puts "write_views: $layout/final.v and $layout/final.pg.v"
+    exit 0
+}
+file mkdir $parasitics
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -10,6 +10,12 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(IN)
 
+# A role beyond the sign-off's three (the hand-off's unaged slow view) takes
+# its derates from the grade's table of report corners.
+if {[info exists ::env(AGING)]} {
+    source $::env(AGING)
+}
+
 set ::SIGNOFF_MODE   func
 set ::SIGNOFF_ROLE   $::env(ROLE)
 set ::SIGNOFF_CORNER $::env(CORNER)
