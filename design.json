@@ -92,6 +92,8 @@
       "+test=holdover",
       "+test=tref",
       "+test=tmr",
+      "+test=offset",
+      "+test=lowfill",
       "+test=vectors"
     ]
   },

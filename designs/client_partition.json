@@ -71,6 +71,8 @@
       "+test=holdover",
       "+test=tref",
       "+test=tmr",
+      "+test=offset",
+      "+test=lowfill",
       "+test=vectors"
     ]
   },

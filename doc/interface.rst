@@ -367,15 +367,26 @@ the offset.
      - [22:0] measured transit of the last good timestamp in ns
 
 ``INJECT`` acts only when bit 31 is written as 1 with ``s_axi_wstrb[3]``
-set. It inverts the named bit of one copy once. A bit index beyond
-``LOOP_WIDTH`` - 1 for the integrator does nothing. The next voting cycle
-corrects the copy and sets the matching disagreement bit.
+set. It inverts the named bit of one copy once. The integrator has
+``LOOP_WIDTH`` = 20 bits, so a bit index of 20 or more for the integrator
+does nothing. The next voting cycle corrects the copy and sets the
+matching disagreement bit.
 
 ``CONTROL``, ``DELAY``, ``NOMINAL_FREQ``, ``LOOP_GAIN`` and
 ``FILL_WINDOW`` take effect in the core cycle after the write. A change of
 ``DELAY`` or ``FILL_WINDOW`` while a client runs acts at its next
 recentering. Clearing ``enable`` stops the client at once and empties its
-buffer.
+buffer. ``DELAY`` should leave a fill target of at least 10 words, and a
+smaller one is accepted with the outcome given in the specification,
+section 6.8.
+
+``timestamp_missing`` is set for a timestamp that is absent, fails its
+CRC or has not come 8,192 cycles after the previous one. A timestamp is
+not taken, and does not set it, when the first client byte of its ODU1
+frame arrived while network time was invalid, even if time is valid when
+the timestamp is checked. A client enabled while time is invalid is
+therefore placed on the timestamp of the second frame that begins in
+valid time, and a holdover on invalid time ends on that timestamp too.
 
 3.4 Shared resources
 --------------------
@@ -400,6 +411,8 @@ register or resource.
      - the flip lands after the update, and the next cycle's vote corrects it
    * - buffer write and read of one SRAM word
      - never happens (specification, section 6.6)
+   * - network time becomes valid inside an ODU1 frame, after its first client byte
+     - that frame's timestamp is not taken and ``timestamp_missing`` stays 0, and the next two frames give the placement or end the holdover
 
 4 Resets
 ========

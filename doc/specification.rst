@@ -440,7 +440,7 @@ of the core clock edges.
 -----------------------
 
 The loop filter is proportional and integral. At each phase detector
-output e, the integrator ``I`` (``LOOP_WIDTH`` bits, signed, 24 planned)
+output e, the integrator ``I`` (``LOOP_WIDTH`` bits, signed)
 adds e shifted left by ``ki_shift`` and saturates. The frequency word is
 
    F = NOMINAL_FREQ + I + (e << kp_shift)
@@ -456,6 +456,34 @@ and so brings the following bits earlier. The NCO adds F to its
 32-bit accumulator in every cycle, and each wrap sends one word. The
 accumulator and the wrap close in one cycle, and the wrap steers the
 gearbox in the same cycle.
+
+``LOOP_WIDTH`` is 20 bits. The integrator carries the far mapper's
+offset from ``NOMINAL_FREQ``, and with ``NOMINAL_FREQ`` at the nominal
+rate an offset of 100 ppm (3.4) is 197,120 units of F. Started from 0
+with the reset ``LOOP_GAIN``, the integrator overshoots the offset by
+about 6% as the loop pulls in, and peaks at about 208,400 units some 25
+frames after the placement. The figures that set the width are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - units of F
+     - ppm of F
+   * - far-mapper offset, 3.4
+     - 197,120
+     - 100
+   * - integrator peak after a start at the nominal rate
+     - 208,400
+     - 106
+   * - limit of a 20-bit integrator
+     - 524,287
+     - 266
+
+The 20-bit integrator therefore holds 2.5 times its peak, and it stays
+clear of its limit for a ``NOMINAL_FREQ`` up to 250 ppm from the far
+mapper's rate.
 
 The loop is locked (``loop_locked``) after four timestamps in a row with
 ``|e|`` below 8 ns, and leaves lock after four in a row above 16 ns. The
@@ -483,7 +511,14 @@ that has not arrived 8,192 cycles after the previous one is missing. The
 detector takes its snapshot when the read position comes within 80 bits
 of the timestamped bit, which keeps the extrapolation short. The transit
 is measured at the local time when the frame's first data byte enters the
-packer. The fill window is compared with the SRAM fill, which runs one to two
+packer, and the packer records there whether network time is valid. A
+timestamp is good only when time was valid at that byte and is still
+valid when the timestamp is checked. When time becomes valid inside a
+frame, after its first data byte, that frame's timestamp is therefore
+not taken. It does not set ``timestamp_missing``, but like a missing one
+it ends a run of good timestamps. A client that waits for time, at start
+or in holdover, is placed or leaves holdover on the timestamp of the
+second frame that begins in valid time. The fill window is compared with the SRAM fill, which runs one to two
 words below the bit-exact fill because of the read schedule. A placement
 reaches the port four cycles after the jump, once the reads already
 scheduled have been carried out. The buffer words that the position
@@ -496,10 +531,9 @@ The client starts when ``enable`` is set. After two good timestamps the
 read position is placed, to one bit, where the timestamped bit leaves at
 ts + D, and only then does the loop run. The placement uses the second
 good timestamp, latches ``DELAY``, the fill target and the window, and
-is clamped so that the fill stays within 6 to 250 words. The phase
-target holds from a placed fill of 8 words up. With ``DELAY`` set for 6 or 7
-words the bench measured 10 to 20 ns of phase error (60 ns at 6 words)
-and extra replacement words, so ``DELAY`` should leave at least 8 words. The loop holds over on loss of
+is clamped so that the fill stays within 6 to 250 words. ``DELAY``
+should give a fill target of at least 10 words, and section 6.8 gives
+what the block does below that. The loop holds over on loss of
 the ODU1 frame, on a missing timestamp and while time is invalid. In
 holdover the integrator and the frequency word are frozen and reads go
 on. When the fill leaves its window, ``fill_alarm`` is raised. Holdover
@@ -523,12 +557,71 @@ synthesis and counted in the final netlist. The three copies of each
 bit, and the three reset synchronizers, are placed at least 10 um apart,
 measured between cell outlines.
 
+6.8 Small fill targets
+----------------------
+
+The SRAM fill is not steady within an OTU2 row. The 272 columns of a row
+that carry no tributary bytes last 27.2 cycles, in which the reader takes
+about 500 bits (3.9 words), and the SRAM fill also counts only complete
+words and runs one to two words below the bit-exact fill (6.6). A fill
+target of 8 words therefore leaves about 2 words at the end of a row.
+The placement takes the SRAM fill at its snapshot, which falls at the
+timestamp check of a frame. That fill lies between 4 words below and
+2 words above the fill target, depending on where the snapshot falls in
+the row. The outcome for each range of fill target is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill target
+     - what the block does
+   * - 10 words and more
+     - The snapshot fill is 6 words or more, so the clamp never acts, and the phase target holds.
+   * - 8 to 10 words
+     - The phase target holds, except after a placement whose snapshot falls just after a row's gap. The clamp then adds one or more words, the client starts 52.08 ns late for each word, and the loop needs more than 12 frames to lock again.
+   * - below 8 words
+     - The SRAM fill can fall below 2 words at the end of a row, as described below, and the phase target is not guaranteed.
+
+The clamp compares the snapshot fill with 6 words. Below 6 it places the
+read position later by the missing words, so the client starts 52.08 ns
+late for each word added, and a placement never starts the client early.
+A snapshot fill of 6 or 7 words is left as it is. The fill target latched
+by the placement is not clamped.
+
+When the SRAM fill is below 2 words at a wrap that needs a buffer word,
+the gearbox sends the replacement word, sets ``replacement_sent`` and
+holds the read position for that wrap. The client bits therefore stay in
+order with none lost or repeated, and each replacement word makes the
+client 16.28 ns later. The loop answers a late phase by raising F, which
+drains the buffer again, so while the buffer keeps running short the
+client stays late and does not lock.
+``replacement_sent`` is set for every replacement word, so it is set in
+every frame while this goes on.
+
+``fill_alarm`` compares the SRAM fill with the latched target plus or
+minus ``FILL_WINDOW``. With the reset window of 48 words it is not raised
+by a small fill target. After a clamp the fill runs above the target by
+about the words added, so a window smaller than that raises the alarm,
+for example a window of 2 words after a placement that asked for about
+one word.
+
+The bench run ``+test=lowfill`` places four clients at fill targets of
+2.6, 6.0, 6.5 and 7.0 words and follows each for four frames. The first
+was clamped and started 160 ns late, with 5 replacement words. The second
+was clamped by 3 words, because its snapshot fell just after a row's
+gap, and started 157 ns late, with 2 replacement words. The last two
+held within 3 ns, with no replacement word. The run checks the rules of
+this section, not the phase target.
+
 7 Floorplan
 ===========
 
 The floorplan is sized from the first synthesis at 52% partition
-utilization. Utilization is the placed standard-cell area over the core
-area less the SRAMs and their halos.
+utilization. Utilization is the area of the placed standard cells over
+the core area less the SRAMs and their halos. Tie cells, buffers and
+antenna diodes count, while fill and decap cells (``sg13g2_fill_*`` and
+``sg13g2_decap_*``) are left out. The target of 52% holds within 1 point
+on the final database of the partition.
 
 7.1 Sizes
 ---------
@@ -606,18 +699,35 @@ Inside the partition a trunk on Metal4 and Metal5 runs from the clock pin
 through two levels of trunk buffers to tap buffers spread over the rows,
 each tap serving 23 to 48 nearby sinks. Below each tap the tree builder
 adds a local tree of two buffer levels, whose last buffers are the leaf
-buffers and drive at most 8 loads each. The trunks, from the clock pin
-to the tap inputs, are routed on Metal4, Metal5 or TopMetal1 only, at
-twice the minimum width and spacing. The local trees are routed as
-ordinary clock nets.
+buffers and drive at most 8 loads each.
+
+The trunk is every clock net that drives no sink, at both levels and
+for every clock (``clk_core`` in the partition, ``clk_core``, ``clk_axi``
+and ``clk_tref`` at the top). A sink is a register or SRAM clock pin, and
+the network is traced from the clock port through buffers, inverters,
+clock gates and muxes. At the top, the nets that reach the partitions'
+``clk_core`` pins are trunk as well. Only the nets from the leaf buffers
+to the sinks are free. The trunk is routed on Metal4, Metal5 or
+TopMetal1 only, at twice the minimum width and spacing, and every trunk
+net carries the non-default rule of that width and spacing. A wire, via
+or patch of the trunk that lies on another layer or is narrower is
+excepted only as a pin landing, which must lie wholly inside a pin shape
+of its net grown by 1.5 um on every side. A cell's clock pin is on
+Metal1 and a block pin is 0.2 um wide, so a via stack and a short jog
+are needed there, while a longer run off the rule is routed trunk that
+the rule keeps on the upper layers. The trunk report lists every wire,
+via and patch of the trunk with its layer, width, rule and length. It
+also measures the spacing from each trunk wire outside the pin landings
+to the shapes of other nets on its layer, which must be at least twice
+the minimum.
+
 Insertion delay is at most 5.1 ns at the slow corner aged, and the skew
 over every sink of ``clk_core``, the SRAM clock pins and the ``clk_axi``
 registers included, is at most 0.6 ns. Insertion delay is the latest
 arrival at a sink in the functional mode, and skew is the spread of the
 sinks' arrivals (the mean of early and late) in every mode and corner.
 The ``clk_tref`` registers are not counted. The leaf limit of 8 loads
-includes the tree builder's dummy loads. The trunk rule excepts vias
-and a wire run of less than 1.5 um in all that lands on a pin.
+includes the tree builder's dummy loads.
 
 9 Long-life grade
 =================

@@ -45,10 +45,16 @@ class ClientResult:
     def delivered(self):
         return [frame for frame in self.frames if frame.bit_count]
 
-    def timestamps(self):
-        """(delivered bit index, timestamp) of every good timestamp in lock."""
+    def timestamps(self, valid_from_bit=0):
+        """(delivered bit index, timestamp) of every good timestamp in lock.
+
+        valid_from_bit is the first delivered bit that entered the write
+        packer with network time valid. A frame whose first bit came earlier
+        gives the loop no timestamp, even when time is valid by its check.
+        """
         return [(frame.first_bit, frame.timestamp) for frame in self.frames
-                if frame.in_lock and frame.timestamp is not None and frame.bit_count]
+                if frame.in_lock and frame.timestamp is not None and frame.bit_count
+                and frame.first_bit >= valid_from_bit]
 
 
 @dataclass

@@ -71,6 +71,7 @@ module client_checker (
         entry.cycle = crossing_cycle;
         entry.frame = frame;
         entry.error_ns = error_ns;
+        entry.strict = phase_strict[client];
         phase_log[client].push_back(entry);
         if (print_phases)
             note($sformatf("client %0d: frame %0d phase error %0.3f ns", client, frame, error_ns));

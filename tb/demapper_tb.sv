@@ -280,9 +280,20 @@ module demapper_tb;
         $display("SUMMARY test=%s cycles=%0d failures=%0d latency_in_max=%0d (%0d words, %0d with the last bit held, max %0d) latency_out_max=%0d (%0d words) unmatched_writes=%0d unmatched_reads=%0d searches=%0d",
                  test_name, cycle_now(), failures, latency_in_max, latency_in_count, latency_in_held, latency_in_held_max,
                  latency_out_max, latency_out_count, unmatched_writes, unmatched_reads, source_searches);
-        for (int n = 0; n < client_count; n++)
-            $display("SUMMARY client %0d: %0d data words, %0d replacement words, %0d discontinuities, %0d errors, %0d phase values",
-                     n, data_words[n], replacement_words[n], discontinuities[n], data_errors[n], phase_log[n].size());
+        for (int n = 0; n < client_count; n++) begin
+            int  held;
+            real worst;
+            held = 0;
+            worst = 0.0;
+            foreach (phase_log[n][i])
+                if (phase_log[n][i].strict) begin
+                    held++;
+                    if (phase_log[n][i].error_ns > worst || -phase_log[n][i].error_ns > worst)
+                        worst = phase_log[n][i].error_ns < 0.0 ? -phase_log[n][i].error_ns : phase_log[n][i].error_ns;
+                end
+            $display("SUMMARY client %0d: %0d data words, %0d replacement words, %0d discontinuities, %0d errors, %0d phase values, %0d held to 8 ns with the worst at %0.3f ns",
+                     n, data_words[n], replacement_words[n], discontinuities[n], data_errors[n], phase_log[n].size(), held, worst);
+        end
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -2187,6 +2198,291 @@ module demapper_tb;
     endtask
 
     // ========================================================================
+    // Small fill targets
+    // ========================================================================
+
+    function automatic longint frame_now(int client);
+        return u_far_mapper.odu1_frame[client];
+    endfunction
+
+    task automatic wait_frame_start(int client);
+        longint frame;
+        frame = frame_now(client);
+        while (frame_now(client) == frame)
+            @(posedge clk_core);
+    endtask
+
+    // The transit that the detector measures runs to the write packer, which
+    // takes a client bit ten cycles after it was on otu_data.
+    localparam int PACKER_CYCLES = 10;
+
+    // transit of the first client bit of the frame now on the line, in ns
+    function automatic real frame_transit_ns(int client);
+        foreach (stamp_queue[client][i])
+            if (stamp_queue[client][i].frame == frame_now(client) && source_has(client, stamp_queue[client][i].bit_index, 8))
+                return (real'(core_edge_ps(bit_cycle(client, stamp_queue[client][i].bit_index) + PACKER_CYCLES))
+                        - stamp_queue[client][i].entry_ps) / 1000.0;
+        return -1.0;
+    endfunction
+
+    localparam real WORD_NS = 128.0 / 2.4576;
+
+    // The client is started again so that the second frame after the restart
+    // gives the placement, and DELAY is written once that frame's first client
+    // bit is on the line, for a fill target of the given words.
+    task automatic place_low(int client, real words, int frames);
+        real       transit;
+        real       target;
+        bit [31:0] measured;
+        bit [31:0] sticky;
+        longint    start_cycle;
+        longint    replacements;
+        longint    breaks;
+        bit        alarm_seen;
+        bit        lock_seen;
+        real       first;
+        real       earliest;
+        real       latest;
+        int        count;
+
+        set_gap(4'(1 << client), 1'b1);
+        set_loose(4'(1 << client), 1.0e9);
+        write_client_control(client, 32'h0);
+        wait_frame_start(client);
+        wait_cycles(FRAME_CYCLES / 2);
+        write_client_control(client, 32'h3);
+        wait_frame_start(client);
+        wait_frame_start(client);
+        wait_cycles(60);
+        transit = frame_transit_ns(client);
+        if (transit < 0.0)
+            fail($sformatf("client %0d: first client bit of frame %0d not found", client, frame_now(client)));
+        write_delay(client, longint'(transit + words * WORD_NS + 0.5));
+        start_cycle = cycle_now();
+
+        // the placement's own transit gives the target that it used
+        wait_cycles(FRAME_CYCLES / 2 + 200);
+        read_register(client_address(client, REG_TRANSIT), measured);
+        target = real'(delay_ns[client] - longint'(measured[22:0])) / WORD_NS;
+        if (target < words - 0.5 || target > words + 0.5)
+            fail($sformatf("client %0d: placement for %0.2f words used a fill target of %0.2f", client, words, target));
+
+        // words after the first ones that follow the jump
+        wait_cycles(FRAME_CYCLES / 2);
+        sticky_clear(client);
+        replacements = replacement_words[client];
+        breaks = discontinuities[client] + data_errors[client];
+        alarm_seen = 1'b0;
+        lock_seen = 1'b0;
+        for (int quarter = 0; quarter < 4 * frames; quarter++) begin
+            bit [31:0] status;
+            wait_cycles(FRAME_CYCLES / 4);
+            read_register(client_address(client, REG_STATUS), status);
+            alarm_seen |= status[3];
+            lock_seen |= status[1];
+        end
+        read_register(client_address(client, REG_STICKY), sticky);
+        replacements = replacement_words[client] - replacements;
+        breaks = discontinuities[client] + data_errors[client] - breaks;
+
+        first = 0.0;
+        earliest = 1.0e9;
+        latest = -1.0e9;
+        count = 0;
+        foreach (phase_log[client][i]) begin
+            real value;
+            if (phase_log[client][i].cycle <= start_cycle)
+                continue;
+            value = phase_log[client][i].error_ns;
+            if (count == 0)
+                first = value;
+            if (value < earliest)
+                earliest = value;
+            if (value > latest)
+                latest = value;
+            count++;
+        end
+        note($sformatf("client %0d: fill target %0.2f words, %0d phase values from %0.3f ns (first %0.3f) to %0.3f ns, %0d replacement words, loop_locked %0d",
+                       client, target, count, earliest, first, latest, replacements, lock_seen));
+
+        // The clamp only moves the read position later, and the snapshot fill
+        // is at most 2 words above the target, so a target below 4 words is
+        // always moved by at least the words it lacks.
+        if (count < frames)
+            fail($sformatf("client %0d: only %0d phase values after a placement at %0.2f words", client, count, target));
+        if (first < -8.0)
+            fail($sformatf("client %0d: first phase error %0.3f ns after a placement at %0.2f words, early", client, first, target));
+        if (target < 4.0 && first < (4.0 - target) * WORD_NS - 8.0)
+            fail($sformatf("client %0d: first phase error %0.3f ns after a placement at %0.2f words, not clamped to 6", client, first, target));
+        if (breaks != 0)
+            fail($sformatf("client %0d: %0d client words out of order at a fill target of %0.2f words", client, breaks, target));
+        if (sticky[3] != (replacements != 0))
+            fail($sformatf("client %0d: replacement_sent %0d after %0d replacement words", client, sticky[3], replacements));
+        if (alarm_seen)
+            fail($sformatf("client %0d: fill_alarm at a fill target of %0.2f words with a window of 48", client, target));
+    endtask
+
+    // Time becomes valid in the middle of a frame of client 0, after its
+    // first client byte entered the packer, so that frame's timestamp is not
+    // taken and the placement uses the second frame after it.
+    task automatic epoch_inside_frame();
+        longint frame;
+        longint edge_time;
+        wait_status(4'h1, 0, 1'b1, 6 * FRAME_CYCLES, "(frame_lock) before the first epoch");
+        expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid before the first epoch");
+        wait_frame_start(0);
+        frame = frame_now(0);
+        wait_cycles(FRAME_CYCLES / 4);
+        send_epoch_pulse(edge_time);
+        epoch_ps = edge_time + EPOCH_EDGE * TREF_PERIOD_PS;
+        wait_time_valid(200);
+        note($sformatf("client 0: time valid inside frame %0d", frame));
+        while (frame_now(0) < frame + 2 && !aligned[0])
+            wait_cycles(20);
+        if (aligned[0])
+            fail($sformatf("client 0: placed before frame %0d, on the timestamp of a frame that began while time was invalid", frame + 2));
+        wait_aligned(4'h1, 2 * FRAME_CYCLES, "after the first epoch");
+        if (frame_now(0) > frame + 2)
+            fail($sformatf("client 0: not placed on the timestamp of frame %0d", frame + 2));
+    endtask
+
+    localparam int LOW_FRAMES = 4;
+
+    task automatic test_lowfill();
+        set_line(1.4, random_range(0, 79), -20.0, 30.0, 5.0, 12.0, -6.0, 2.0, 11.0, -9.0);
+        planned_epoch_edge = 64'h7FFF_FFFF;
+        power_up();
+        configure_all(matching_delay_ns());
+        epoch_inside_frame();
+        wait_running(4'hF, "after start");
+
+        // a clamped placement, and programmed fills of 6 and 7 words
+        fork
+            place_low(0, 2.5, LOW_FRAMES);
+            place_low(1, 6.0, LOW_FRAMES);
+            place_low(2, 6.5, LOW_FRAMES);
+            place_low(3, 7.0, LOW_FRAMES);
+        join
+    endtask
+
+    // ========================================================================
+    // Far-mapper offset at the specification's limits
+    // ========================================================================
+
+    // NOMINAL_FREQ of a client at exactly 2457.6 Mbit/s
+    function automatic bit [31:0] nominal_frequency_word();
+        return 32'(longint'(CLIENT_RATE / 40.0 * real'(period_ps) * 1.0e-12 * 4294967296.0));
+    endfunction
+
+    // Integrator found from F = NOMINAL_FREQ + I + (e << kp_shift), read just
+    // after an update so that PHASE_ERROR holds the e that F shows.
+    task automatic read_integrator(int client, output longint integrator, output longint error);
+        bit [31:0] freq;
+        bit [31:0] phase;
+        freq = port_freq(client);
+        for (int wait_count = 0; wait_count < 2 * FRAME_CYCLES && port_freq(client) == freq; wait_count++)
+            @(negedge clk_core);
+        wait_cycles(20);
+        freq = port_freq(client);
+        read_register(client_address(client, REG_PHASE_ERROR), phase);
+        error = longint'($signed(phase[15:0]));
+        integrator = longint'($signed(freq - nominal_freq[client])) - (error <<< KP_RESET);
+    endtask
+
+    localparam real OFFSET_PPM    = 100.0;
+    localparam int  OFFSET_WINDOW = 8;
+
+    // Clients 0 and 2 run 100 ppm fast and clients 1 and 3 100 ppm slow,
+    // each against a NOMINAL_FREQ of the nominal rate, so the integrator
+    // carries the whole offset. From the lock, twelve frames must hold lock,
+    // the phase target and a fill inside a window of 8 words.
+    task automatic test_offset();
+        longint window_start;
+        longint window_end;
+        int     fill_low [CLIENTS];
+        int     fill_high [CLIENTS];
+        bit     lock_dropped [CLIENTS];
+        bit     alarm_seen [CLIENTS];
+
+        set_line(1.4, random_range(0, 79), OFFSET_PPM, -OFFSET_PPM, OFFSET_PPM, -OFFSET_PPM, 7.0, -12.0, -3.0, 15.0);
+        power_up();
+        for (int n = 0; n < client_count; n++) begin
+            write_delay(n, matching_delay_ns());
+            write_register(client_address(n, REG_FILL_WINDOW), OFFSET_WINDOW);
+            write_nominal(n, nominal_frequency_word());
+            write_client_control(n, 32'h3);
+        end
+        wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
+        set_loose(4'hF, 40.0);
+        wait_status(4'hF, 1, 1'b1, 30 * FRAME_CYCLES, "(loop_locked) at 100 ppm");
+        note($sformatf("loops locked at cycle %0d", cycle_now()));
+        for (int n = 0; n < client_count; n++)
+            sticky_clear(n);
+
+        // twelve frames from the locked start
+        set_strict(4'hF, 1'b1);
+        window_start = cycle_now();
+        for (int n = 0; n < client_count; n++) begin
+            automatic int client = n;
+            fill_low[n] = 511;
+            fill_high[n] = 0;
+            lock_dropped[n] = 1'b0;
+            alarm_seen[n] = 1'b0;
+            fork
+                check_loop_arithmetic(client, window_start + 12 * FRAME_CYCLES, 10);
+            join_none
+        end
+        while (cycle_now() < window_start + 12 * FRAME_CYCLES) begin
+            for (int n = 0; n < client_count; n++) begin
+                bit [31:0] status;
+                bit [31:0] fill;
+                read_register(client_address(n, REG_STATUS), status);
+                read_register(client_address(n, REG_FILL), fill);
+                if (status[2:1] != 2'b01)
+                    lock_dropped[n] = 1'b1;
+                if (status[3])
+                    alarm_seen[n] = 1'b1;
+                if (int'(fill[8:0]) < fill_low[n])
+                    fill_low[n] = int'(fill[8:0]);
+                if (int'(fill[8:0]) > fill_high[n])
+                    fill_high[n] = int'(fill[8:0]);
+            end
+            wait_cycles(FRAME_CYCLES / 8);
+        end
+        wait_cycles(20);
+        window_end = cycle_now();
+
+        for (int n = 0; n < client_count; n++) begin
+            bit [31:0] transit;
+            real       target;
+            real       offset_ppm;
+            longint    integrator;
+            longint    error;
+            longint    count;
+            read_register(client_address(n, REG_TRANSIT), transit);
+            target = real'(delay_ns[n] - longint'(transit[22:0])) * 2.4576 / 128.0;
+            read_integrator(n, integrator, error);
+            offset_ppm = real'(integrator) / real'(nominal_freq[n]) * 1.0e6;
+            count = phase_count(n, window_start) - phase_count(n, window_end + 1);
+            note($sformatf("client %0d at %0.0f ppm: worst phase error %0.3f ns over %0d values, fill %0d to %0d words (target %0.1f), integrator %0d (%0.2f ppm)",
+                           n, client_ppm_set[n], phase_worst(n, window_start, window_end), count, fill_low[n], fill_high[n], target,
+                           integrator, offset_ppm));
+            if (count < 12)
+                fail($sformatf("client %0d: only %0d phase values in the window at %0.0f ppm", n, count, client_ppm_set[n]));
+            if (lock_dropped[n])
+                fail($sformatf("client %0d: loop_locked dropped, or holdover, at %0.0f ppm", n, client_ppm_set[n]));
+            if (alarm_seen[n])
+                fail($sformatf("client %0d: fill_alarm with a window of %0d words at %0.0f ppm", n, OFFSET_WINDOW, client_ppm_set[n]));
+            if (real'(fill_low[n]) < target - real'(OFFSET_WINDOW) || real'(fill_high[n]) > target + real'(OFFSET_WINDOW))
+                fail($sformatf("client %0d: fill %0d to %0d words, target %0.1f, at %0.0f ppm", n, fill_low[n], fill_high[n], target, client_ppm_set[n]));
+            if (offset_ppm - client_ppm_set[n] > 5.0 || offset_ppm - client_ppm_set[n] < -5.0)
+                fail($sformatf("client %0d: integrator holds %0.2f ppm at %0.0f ppm", n, offset_ppm, client_ppm_set[n]));
+            expect_register(client_address(n, REG_STICKY), 32'h0, 32'hFFFF_FFFF, "after the window at 100 ppm");
+        end
+        report_registers();
+    endtask
+
+    // ========================================================================
     // Recorded line from the reference model
     // ========================================================================
 
@@ -2422,6 +2718,8 @@ module demapper_tb;
             "holdover": watchdog_cycles = 300000;
             "tref":     watchdog_cycles = 320000;
             "tmr":      watchdog_cycles = 240000;
+            "offset":   watchdog_cycles = 330000;
+            "lowfill":  watchdog_cycles = 200000;
             default:    watchdog_cycles = 1000;
         endcase
         period_ps = core_period_ps;
@@ -2434,7 +2732,7 @@ module demapper_tb;
         note($sformatf("test %s, seed %0d, core period %0d ps", test_name, seed, period_ps));
         #1;
         -> test_begin;
-        if (!(test_name inside {"workload", "resets", "axi", "align", "justify", "holdover", "tref", "tmr", "vectors"})) begin
+        if (!(test_name inside {"workload", "resets", "axi", "align", "justify", "holdover", "tref", "tmr", "offset", "lowfill", "vectors"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish();
         end
@@ -2510,6 +2808,22 @@ module demapper_tb;
         @(test_begin);
         if (test_name == "tmr") begin
             test_tmr();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "offset") begin
+            test_offset();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        @(test_begin);
+        if (test_name == "lowfill") begin
+            test_lowfill();
             end_of_test();
         end
     end

@@ -376,6 +376,7 @@ package demapper_tb_pkg;
         longint cycle;
         longint frame;
         real    error_ns;
+        bit     strict;
     } phase_t;
 
     phase_t phase_log [CLIENTS][$];

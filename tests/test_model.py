@@ -187,6 +187,18 @@ def test_mfas_error_takes_no_justification():
     assert sent != [0b00, 0b00]
 
 
+def test_timestamp_needs_time_valid_at_first_bit():
+    line = make_line((25, -40, 0, 0), (5, -3, 0, 0), frames=22)
+    result = demapper.demap(line.words(80 * 700 + 13, 20 * otn.OTU2_FRAME_WORDS))
+    stamps = result.clients[0].timestamps()
+    assert len(stamps) >= 3
+
+    # time valid from the first bit of a frame, and from one bit after it
+    first_bit = stamps[1][0]
+    assert result.clients[0].timestamps(valid_from_bit=first_bit) == stamps[1:]
+    assert result.clients[0].timestamps(valid_from_bit=first_bit + 1) == stamps[2:]
+
+
 # ----------------------------------------------------------------------------
 # Phase error and latency
 # ----------------------------------------------------------------------------

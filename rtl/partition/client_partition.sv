@@ -4,7 +4,7 @@
 // ============================================================================
 
 module client_partition #(
-    parameter int LOOP_WIDTH = 24
+    parameter int LOOP_WIDTH = 20
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module loop_filter #(
-    parameter int LOOP_WIDTH = 24
+    parameter int LOOP_WIDTH = 20
 ) (
     input  logic               clk,
     input  logic               rst_n,
