@@ -12,6 +12,12 @@ import odb
 from openroad import Design, Tech
 
 UTILIZATION = 0.52
+
+# The clock tree, repair and hold buffers added 13.8% to the synthesized
+# cell area in run P7 (433,587 to 493,613 um2), and fanout trees of buf_2
+# and up add 1.5% more. The core is sized so that the final cells, not the
+# synthesized ones, fill 52% of the free area.
+FINAL_GROWTH = 1.153
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
@@ -37,6 +43,10 @@ MARGIN_Y = 7.56
 PIN_LAYER = "Metal4"
 PIN_PITCH = 1.44
 PIN_WIDTH = 0.20
+# The clock pin is the trunk's first segment, so it takes the trunk rule's
+# twice minimum width.
+CLOCK_PIN = "clk_core"
+CLOCK_PIN_WIDTH = 0.40
 PIN_LENGTH = 0.80
 GROUP_GAP = 4.80
 
@@ -102,7 +112,7 @@ def main():
     column_height = 4 * sram_height + 2 * PIN_CHANNEL + 2 * HALO_Y + 2 * HALO_Y
     column_width = sram_width + HALO_X
     blocked = 4 * column_width * (sram_height + 2 * HALO_Y)
-    free_area = cell_area / UTILIZATION
+    free_area = cell_area * FINAL_GROWTH / UTILIZATION
     # Top width = 4 partition widths + gaps, top height = partition height +
     # strip + gap, so the core width is ratio * (core height + rise) - shift.
     ratio = TOP_ASPECT / 4
@@ -214,7 +224,7 @@ def main():
             for index, name in enumerate(members):
                 x = start + index * PIN_PITCH
                 pin = odb.dbBPin_create(terms[name])
-                half = to_dbu(PIN_WIDTH / 2)
+                half = to_dbu((CLOCK_PIN_WIDTH if name == CLOCK_PIN else PIN_WIDTH) / 2)
                 depth = to_dbu(PIN_LENGTH)
                 y0, y1 = (edge_y - depth, edge_y) if north else (edge_y, edge_y + depth)
                 odb.dbBox_create(pin, layer, to_dbu(x) - half, y0, to_dbu(x) + half, y1)
@@ -246,7 +256,9 @@ def main():
         "channels_um": channels,
         "cell_area_um2": cell_area,
         "free_area_um2": free_area,
-        "utilization": cell_area / free_area,
+        "final_growth": FINAL_GROWTH,
+        "synthesized_utilization": cell_area / free_area,
+        "utilization": cell_area * FINAL_GROWTH / free_area,
         "srams": {inst.getName(): {"orient": orient, "origin_um": [inst.getBBox().xMin() / dbu, inst.getBBox().yMin() / dbu]}
                   for inst, _, orient in column},
         "pin_layer": PIN_LAYER,
@@ -254,7 +266,8 @@ def main():
     with open(os.environ["SUMMARY"], "w") as file:
         json.dump(summary, file, indent=2)
     print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um, east band {summary['east_band_um']:.1f} um, "
-          f"cells {cell_area:.0f} um2, utilization {100 * summary['utilization']:.1f}%")
+          f"cells {cell_area:.0f} um2, utilization {100 * summary['synthesized_utilization']:.1f}% synthesized, "
+          f"{100 * summary['utilization']:.1f}% planned final")
 
     design.writeDb(os.environ["OUT"])
 

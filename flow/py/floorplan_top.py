@@ -38,6 +38,10 @@ EDGE_LAYER = {"west": "Metal3", "south": "Metal4", "north": "Metal4"}
 PORT_LAYER = {"clk_core": "Metal5"}
 PIN_PITCH = {"west": 1.26, "south": 1.44, "north": 1.44}
 PIN_WIDTH = 0.20
+# Each clock port is its trunk's first segment, so it takes the trunk rule's
+# twice minimum width.
+CLOCK_PORTS = {"clk_core", "clk_axi", "clk_tref"}
+CLOCK_PIN_WIDTH = 0.40
 PIN_LENGTH = 0.80
 GROUP_GAP = 4.80
 
@@ -140,7 +144,7 @@ def main():
     def make_pin(name, edge, position):
         layer = block.getTech().findLayer(PORT_LAYER.get(name, EDGE_LAYER[edge]))
         pin = odb.dbBPin_create(terms[name])
-        half = to_dbu(PIN_WIDTH / 2)
+        half = to_dbu((CLOCK_PIN_WIDTH if name in CLOCK_PORTS else PIN_WIDTH) / 2)
         depth = to_dbu(PIN_LENGTH)
         center = to_dbu(position)
         if edge == "west":

@@ -11,9 +11,10 @@ from collections import defaultdict
 from openroad import Design, Tech
 
 # The copies must end at least 10 um apart, outline to outline. They are set
-# 16 um apart in x about their common center, measured between outlines,
-# which leaves 6 um for repair and the legalizer.
-GAP = 16.0
+# 22 um apart in x about their common center, measured between outlines,
+# which leaves 12 um for repair and the legalizer. With 16 um, one copy of
+# the wider P8 outline was legalized 6.9 um towards its neighbour.
+GAP = 22.0
 COPY = re.compile(r"copy([012])")
 
 
