@@ -64,6 +64,7 @@ if {$field_left > $field_right} {
 
 set stripe_width 2.20
 set pair_spacing 8.00
+set pair_width [expr {2 * $stripe_width + $pair_spacing}]
 set clearance 5.00
 set half_pair [expr {$stripe_width + $pair_spacing / 2.0 + $clearance}]
 set channel_center [expr {$partition_width + ($partition_pitch - $partition_width) / 2.0}]
@@ -78,22 +79,56 @@ for {set count [expr {round($partition_pitch / 75.6)}]} {$count >= 4} {incr coun
         }
     }
     if {$clear} {
-        # On the manufacturing grid; the pairs drift by under 0.1 um over
-        # the four partitions.
-        set stripe_pitch [expr {round($pitch * 100.0) / 100.0}]
+        set stripe_pitch $pitch
         break
     }
 }
 if {$stripe_pitch eq ""} {
     error "pdn_top: no stripe pitch keeps the north pin field clear"
 }
+
+# The strip holds further pairs between the channel pairs, because its rails
+# carry nearly all of the top's own current. Each rail crossing takes it
+# through a via stack of about 25 ohm, and the drop along a rail grows with
+# the square of the pair pitch. With the channel pairs alone (175 um) the
+# strip's west end dropped 0.46%, against the top's share of 0.5%. Pairs at
+# most 100 um apart keep it near 0.2% with the fewest added via stacks.
+set strip_pitch_limit 100.0
+set strip_divisor [expr {int(ceil($stripe_pitch / $strip_pitch_limit))}]
+
+# On the manufacturing grid; the pairs drift by under 0.3 um over the four
+# partitions.
+set strip_pitch [expr {round($stripe_pitch / $strip_divisor * 200.0) / 200.0}]
+set stripe_pitch [expr {$strip_pitch * $strip_divisor}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set pair_left [expr {[lindex $partition_x 0] / double($dbu) + $channel_center - $stripe_width - $pair_spacing / 2.0}]
-set stripe_offset [expr {round(fmod($pair_left - $core_x, $stripe_pitch) * 100.0) / 100.0}]
-puts [format "pdn_top: north pin field %.2f to %.2f um, TopMetal1 pairs at a pitch of %.4f um (%d to a partition), offset %.4f um" \
-          $field_left $field_right $stripe_pitch $count $stripe_offset]
+set strip_offset [expr {round(fmod($pair_left - $core_x, $strip_pitch) * 200.0) / 200.0}]
+puts [format "pdn_top: north pin field %.2f to %.2f um, TopMetal1 pairs at a pitch of %.3f um (%d to a partition), %d times as dense in the strip, offset %.3f um" \
+          $field_left $field_right $stripe_pitch $count $strip_divisor $strip_offset]
+
+# Strip pairs stop at the partitions' south edge. Above it pdngen draws them
+# on through the north channel, where their via stacks would block Metal2 to
+# Metal5, so their shapes there are removed after pdngen. TopMetal1
+# obstructions in their place cut the top TopMetal2 straps apart instead.
+set partition_boxes [lmap name {u_client0 u_client1 u_client2 u_client3} {
+    set box [[$block findInst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set strip_top [lindex [lsort -integer [lmap box $partition_boxes {lindex $box 1}]] 0]
+set channel_index [expr {round(($pair_left - $core_x - $strip_offset) / $strip_pitch)}]
+set margin [expr {$pair_spacing / 2.0}]
+set strip_only {}
+for {set index 0} {$core_x + $strip_offset + $index * $strip_pitch < $core_right} {incr index} {
+    if {($index - $channel_index) % $strip_divisor == 0} {
+        continue
+    }
+    set left [expr {$core_x + $strip_offset + $index * $strip_pitch - $margin}]
+    lappend strip_only [expr {round($left * $dbu)}] [expr {round(($left + $pair_width + 2 * $margin) * $dbu)}]
+}
+
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $pair_spacing \
-    -pitch [format %.2f $stripe_pitch] -offset [format %.2f $stripe_offset] -extend_to_boundary
+    -pitch [format %.3f $strip_pitch] -offset [format %.3f $strip_offset] -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 60.00 -offset 20.00 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -108,6 +143,44 @@ define_pdn_grid -macro -name partition -cells client_partition -voltage_domains 
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Strip pairs above the strip. The partition grid's joins into the
+# partitions' own straps lie in the same columns and stay.
+foreach {left right} $strip_only {
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xMin] < $left || [$box xMax] > $right || [$box yMax] <= $strip_top} {
+                    continue
+                }
+                set join 0
+                foreach partition $partition_boxes {
+                    lassign $partition x0 y0 x1 y1
+                    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                        set join 1
+                    }
+                }
+                if {$join} {
+                    continue
+                }
+                if {![$box isVia] && [$box yMin] < $strip_top} {
+                    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $strip_top \
+                        [$box getWireShapeType]
+                }
+                odb::dbSBox_destroy $box
+            }
+        }
+        foreach port [[$block findNet $net] getBTerms] {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $strip_top} {
+                        odb::dbBox_destroy $box
+                    }
+                }
+            }
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Checks
