@@ -7,15 +7,103 @@ Dingo-Laysan demapper: integration notes
 
 ``demapper`` is placed in the chip as one hard block. It contains the
 line side, the register file and network time, and four placements of
-the hardened ``client_partition``. The line input and ``clk_core`` enter
-at the southwest corner, the client ports leave on the north edge above
-their partitions, and the AXI4-Lite, time-reference and scan ports are
-on the south edge. The ports and registers are given in the interface
-document. This document gives the conditions that the chip must provide
-around them.
+the hardened ``client_partition`` (``u_client0`` to ``u_client3`` from
+west to east) in a row along its north edge. The ports and registers are
+given in the interface document, and the function in the specification.
+This document gives what the chip must provide around the block. Its
+figures come from the runs that signed the block off, run P7 for the
+partition and run T6 for the top, which is built on the views of P7.
 
-2 Clocks
+The outlines are listed below. The partition's outline is to grow at the
+next re-outline, and the sizes that the specification, section 7.1,
+derives for it are estimates until that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - ``demapper`` outline
+     - 4916.64 x 1254.96 um
+     - T6
+   * - ``client_partition`` outline
+     - 1196.64 x 1062.18 um
+     - P7
+   * - partition origins in the top (orientation N)
+     - x 20.00, 1246.64, 2473.28 and 3699.92 um, y 162.78 um
+     - T6
+   * - ``demapper`` outline after the re-outline
+     - about 5358.24 x 1254.96 um (estimate)
+     - specification, section 7.1
+   * - ``client_partition`` outline after the re-outline
+     - about 1307.04 x 1062.18 um (estimate)
+     - specification, section 7.1
+
+The top routes its signals no higher than Metal5 and its supply on
+TopMetal1 and TopMetal2. Its abstract obstructs Metal1 to TopMetal2 over
+the whole outline, so no chip wiring can pass over the block. The
+partition routes its signals no higher than Metal5 and its supply on
+Metal5 and TopMetal1, and its abstract obstructs Metal1 to TopMetal1.
+
+2 Pins
+======
+
+The pin groups are listed below by level, edge and layer. Every signal
+pin is 0.20 um wide and 0.80 um deep, and the pins of a bus stand at one
+pitch in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - layer
+     - pins
+   * - ``demapper``
+     - west, south end
+     - Metal5
+     - ``clk_core``
+   * - ``demapper``
+     - west, south end
+     - Metal3
+     - ``rst_core_n``, ``otu_data``
+   * - ``demapper``
+     - south
+     - Metal4
+     - ``clk_axi``, ``rst_axi_n``, ``s_axi_*``, ``clk_tref``, ``rst_tref_n``, ``tref_sync``, ``scan_*``
+   * - ``demapper``
+     - north, above each partition
+     - Metal4
+     - ``client<n>_data``, ``client<n>_freq``, ``client<n>_valid``
+   * - ``client_partition``
+     - south
+     - Metal4
+     - every pin except the client port
+   * - ``client_partition``
+     - north
+     - Metal4
+     - ``client_data``, ``client_freq``, ``client_valid``
+   * - both
+     - see section 7
+     - TopMetal1, TopMetal2
+     - ``VDD``, ``VSS``
+
+The coordinates of every pin and supply pin of both levels are in the
+document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
+generated from the LEF abstracts and is written again after every
+re-outline by::
+
+   python3 scripts/pin_table.py --run demapper=T6 --run client_partition=P7
+
+with the run names of the new abstracts. The present tables are those of
+runs T6 and P7.
+
+3 Clocks
 ========
+
+3.1 Frequencies
+---------------
 
 The clocks at the block's pins are listed below.
 
@@ -23,82 +111,448 @@ The clocks at the block's pins are listed below.
    :header-rows: 1
 
    * - clock
-     - frequency
+     - ``func`` period
+     - ``shift`` period
      - source
-     - condition at the pins
+     - relation
    * - ``clk_core``
-     - 133.865 MHz (7.470 ns)
+     - 7.470 ns (133.865 MHz)
+     - 40.000 ns
      - chip, OTU2 line rate divided by 80
-     - reference for ``clk_axi``
+     - reference of ``clk_axi``
    * - ``clk_axi``
-     - 66.93 MHz (14.940 ns)
+     - 14.940 ns (66.93 MHz)
+     - 40.000 ns
      - chip's clock generator, ``clk_core`` divided by 2
-     - rising edges on ``clk_core`` rising edges, at most 0.15 ns of skew to ``clk_core`` of either sign
+     - synchronous to ``clk_core``, rising edges on ``clk_core`` rising edges
    * - ``clk_tref``
-     - 125 MHz (8.000 ns)
+     - 8.000 ns (125 MHz)
+     - 40.000 ns
      - time reference
      - asynchronous to both other clocks
 
 The AXI master must be clocked by the same ``clk_axi``, so the divided
-clock has the same phase on both sides of the interface. The block then
-times its paths between ``clk_core`` and ``clk_axi`` as synchronous. The
-0.15 ns of pin-to-pin skew is added to the uncertainty between the two
-clocks, which gives 0.37 ns for setup and 0.20 ns for hold. A larger
-skew, or a divider that can start on the other ``clk_core`` edge, is not
-covered by the block's timing.
+clock has the same phase on both sides of the interface. The block times
+the paths between ``clk_core`` and ``clk_axi`` as synchronous paths. The
+chip must deliver the two clocks to the block's pins with at most
+0.15 ns of skew of either sign. The functional SDC adds that skew to the
+uncertainty between the two clocks, which gives 0.37 ns for setup and
+0.20 ns for hold. A larger skew, or a divider that can start on the
+other ``clk_core`` edge, is not covered by the block's timing.
 
-The target insertion delay from the ``clk_core`` pin is 5.1 ns at most
-(slow corner, aged), with at most 0.6 ns of skew over every sink. The
-figures of the built block are measured on the flat design by the
-clock-tree report.
+In ``shift`` mode all three clock pins run at 25 MHz from the tester.
+The shift SDC times them as three clocks of one 40 ns source, with no
+allowance for skew between the pins, and each scan chain runs on one
+clock.
 
 ``tref_sync`` is high for one ``clk_tref`` cycle, once every
 2\ :sup:`20` cycles (8.39 ms), and marks network time 0. The block takes
 any pulse as an epoch, so a pulse at another spacing restarts network
 time from that pulse.
 
-3 Resets
+3.2 Clock pins
+--------------
+
+The clock pins are drawn at the minimum width, as listed below, so a
+wider chip clock route must narrow to 0.20 um at the block's edge. Every
+input, the clock pins included, was timed driven by an ``sg13g2_buf_4``,
+and the grade limits the transition on clock nets to 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pin
+     - edge
+     - layer
+     - width
+   * - ``demapper``
+     - ``clk_core``
+     - west
+     - Metal5
+     - 0.20 um
+   * - ``demapper``
+     - ``clk_axi``, ``clk_tref``
+     - south
+     - Metal4
+     - 0.20 um
+   * - ``client_partition``
+     - ``clk_core``
+     - south
+     - Metal4
+     - 0.20 um
+
+3.3 Insertion delay
+-------------------
+
+The insertion delay of the block, from each clock pin to the register
+and SRAM clock pins, is listed below for balancing at chip level. The
+flat figures come from the own clock-tree check on the flat design of
+run T6 with the parasitics of both levels. The mean arrival is the
+average of the early and late arrival at a sink, the range is that of
+the sinks, and the latest arrival is the late arrival of the last sink.
+The sign-off figure is the mean arrival over the registers that the
+sign-off of run T6 times, with the partitions read as their Liberty
+views. The slow corner is aged, and the typical and fast corners are
+unaged. The ``shift`` mode gives the same figures. The ``clk_tref``
+registers are outside the skew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - mean arrival, flat (ns)
+     - latest arrival, flat (ns)
+     - mean arrival, sign-off (ns)
+     - run
+   * - slow, aged
+     - ``clk_core``
+     - 18,029
+     - 2.442 to 2.688
+     - 2.867
+     - 2.559
+     - T6
+   * - slow, aged
+     - ``clk_axi``
+     - 159
+     - 2.466 to 2.568
+     - 2.745
+     - 2.501
+     - T6
+   * - slow, aged
+     - ``clk_tref``
+     - 43
+     - 2.489 to 2.496
+     - 2.669
+     - 2.492
+     - T6
+   * - typical
+     - ``clk_core``
+     - 18,029
+     - 1.536 to 1.751
+     - 1.838
+     - 1.616
+     - T6
+   * - typical
+     - ``clk_axi``
+     - 159
+     - 1.504 to 1.581
+     - 1.660
+     - 1.536
+     - T6
+   * - typical
+     - ``clk_tref``
+     - 43
+     - 1.521 to 1.525
+     - 1.601
+     - 1.523
+     - T6
+   * - fast
+     - ``clk_core``
+     - 18,029
+     - 1.062 to 1.244
+     - 1.306
+     - 1.118
+     - T6
+   * - fast
+     - ``clk_axi``
+     - 159
+     - 1.019 to 1.083
+     - 1.137
+     - 1.047
+     - T6
+   * - fast
+     - ``clk_tref``
+     - 43
+     - 1.033 to 1.038
+     - 1.089
+     - 1.035
+     - T6
+
+The same figures for the partition alone, from its own clock-tree check
+and its sign-off, are listed below for a reuse of its abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - mean arrival, own check (ns)
+     - latest arrival, own check (ns)
+     - mean arrival, sign-off (ns)
+     - run
+   * - slow, aged
+     - ``clk_core``
+     - 3,974
+     - 1.041 to 1.240
+     - 1.322
+     - 1.093
+     - P7
+   * - typical
+     - ``clk_core``
+     - 3,974
+     - 0.650 to 0.811
+     - 0.852
+     - 0.701
+     - P7
+   * - fast
+     - ``clk_core``
+     - 3,974
+     - 0.440 to 0.577
+     - 0.606
+     - 0.489
+     - P7
+
+The skew and the worst clock transition are listed below. Skew is the
+spread of the mean arrivals over the ``clk_core`` sinks and, at the top,
+the ``clk_axi`` registers. The specification allows 5.1 ns of insertion
+delay and 0.6 ns of skew and of clock transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew, top (ns)
+     - skew, partition (ns)
+     - worst clock transition (ns)
+     - run
+   * - slow, aged
+     - 0.247
+     - 0.198
+     - 0.187
+     - T6, P7
+   * - typical
+     - 0.246
+     - 0.161
+     - 0.153
+     - T6, P7
+   * - fast
+     - 0.225
+     - 0.137
+     - 0.131
+     - T6, P7
+
+The slow corner unaged was not measured by the clock-tree check.
+
+4 Port timing budgets
+=====================
+
+4.1 Top level
+-------------
+
+The budgets below are the time that the chip's paths outside the block
+may use, as the block was signed off with them (run T6). They count from
+the mean clock arrival at the block's port registers. Every minimum
+(hold) budget is 0 ns. Every input was timed driven by an
+``sg13g2_buf_4`` and every output with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - ``func`` budget outside
+     - left to the block
+     - ``shift`` budget outside
+   * - ``otu_data``
+     - in
+     - ``clk_core``
+     - 3.4 ns
+     - 4.07 ns
+     - 3.4 ns
+   * - ``client<n>_data``, ``client<n>_valid``, ``client<n>_freq``
+     - out
+     - ``clk_core``
+     - 3.7 ns
+     - 3.77 ns
+     - 3.7 ns
+   * - ``s_axi_*`` inputs
+     - in
+     - ``clk_axi``
+     - 6.0 ns
+     - 8.94 ns
+     - 6.0 ns
+   * - ``s_axi_*`` outputs
+     - out
+     - ``clk_axi``
+     - 6.0 ns
+     - 8.94 ns
+     - 6.0 ns
+   * - ``tref_sync``
+     - in
+     - ``clk_tref``
+     - 3.2 ns
+     - 4.80 ns
+     - 3.2 ns
+   * - ``scan_in``, ``scan_out`` 0 to 17
+     - in, out
+     - ``clk_core``
+     - 2.0 ns
+     - 5.47 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out`` 18
+     - in, out
+     - ``clk_axi``
+     - 2.0 ns
+     - 12.94 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out`` 19
+     - in, out
+     - ``clk_tref``
+     - 2.0 ns
+     - 6.00 ns
+     - 16.0 ns
+
+The resets carry no budget. Each is asynchronous to every clock and
+meets a two-stage synchronizer first, and the block bounds its own wire
+from each reset pin to 5.0 ns, with no hold check. ``scan_mode`` and
+``scan_en`` are held constant in each mode and are not timed.
+
+4.2 Partition
+-------------
+
+The partition's pins meet registers of the top's strip through buffers
+only, and its client outputs leave the block through one buffer of the
+top in the north channel. Its budgets, as run P7 was signed off with
+them, are listed below. The 3.0 ns on the strip side rests on an
+estimate of about 1.2 ns of clock-to-output and wire and 0.6 ns of skew
+in the top. Every input was timed driven by an ``sg13g2_buf_4`` and
+every output with a load of 10 fF, and every minimum budget is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - ``func`` budget outside
+     - ``shift`` budget outside
+   * - ``trib_*``, ``time_*``, ``cfg_*``
+     - in
+     - 3.0 ns
+     - 3.0 ns
+   * - ``rst_core_n``
+     - in
+     - 3.0 ns
+     - held 1
+   * - ``sts_*``
+     - out
+     - 3.0 ns
+     - 3.0 ns
+   * - ``client_data``, ``client_valid``, ``client_freq``
+     - out
+     - 4.2 ns (the top's 3.7 ns and 0.5 ns for its north-channel buffer)
+     - 4.2 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3.0 ns
+     - 16.0 ns
+
+5 Resets
 ========
 
 ``rst_core_n``, ``rst_axi_n`` and ``rst_tref_n`` are active low and can
 be asserted at any time, alone or together, from any source. Each is
 synchronized inside the block. Every clock must run throughout its
-reset. The minimum lengths are listed below.
+reset. A shorter pulse than the minimum may be ignored or act in full,
+never in part. The resets are listed below with their minimum lengths
+(interface, section 4.1) and the effect of each alone while the other
+domains run (interface, section 4.2).
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum length
-     - at the nominal frequency
+     - at the ``func`` frequency
+     - effect alone
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - 119.5 ns
+     - Every core register returns to its reset value, the registers of the register map included. The clients stop, network time is invalid until the next ``tref_sync`` pulse, and the AXI slave accepts nothing. An access accepted before the reset answers SLVERR with read data 0.
    * - ``rst_axi_n``
      - 8 ``clk_axi`` cycles
      - 119.5 ns
+     - The AXI slave returns to idle and drops any response it holds. The register contents are kept. A write that had reached the core side completes, and one that had not is lost whole.
    * - ``rst_tref_n``
      - 8 ``clk_tref`` cycles
      - 64 ns
+     - The reference count restarts. Network time is invalid, and every client holds over until the next ``tref_sync`` pulse after the release.
 
-A reset of one domain alone leaves the other domains running, with the
-effects given in the interface, section 4.2. The AXI ready outputs stay
-low while the AXI or the core domain is in reset and for two ``clk_axi``
-edges after both have ended. After a core or reference reset, network
-time stays invalid until the next ``tref_sync`` pulse, which can be up
-to 8.39 ms later, and no client loop runs before it.
+The AXI ready outputs are low from the first ``clk_axi`` edge that sees
+the AXI or the core reset until at least the second edge after both have
+ended. After a core or reference reset the client loops wait for the
+next ``tref_sync`` pulse, which can come up to 8.39 ms later.
 
-4 Scan
+6 Scan
 ======
 
 Every flip-flop of the block is on one of 20 chains, four in each
-partition and four in the top (two on ``clk_core``, one on ``clk_axi``
-and one on ``clk_tref``). The chains are assigned to ``scan_in[19:0]``
-and ``scan_out[19:0]`` as given in the interface, section 2.4. The SRAMs
-are not reached by scan. Their enables are held off while ``scan_mode``
-is high, and their BIST ports are tied inactive.
+partition and four in the top. The SRAMs are not reached by scan. Their
+enables are held off while ``scan_mode`` is high, and their BIST ports
+are tied inactive. The chains are stitched after placement, so they
+exist only in the netlists of the hand-off, and the RTL ties
+``scan_out`` low.
 
-The pin conditions in the two modes are listed below.
+The chains are listed below with their lengths. The four chains of each
+partition are those of its own ``scan_in[3:0]`` and ``scan_out[3:0]``
+pins, which the top joins to ``scan_in[4n+3:4n]`` and
+``scan_out[4n+3:4n]`` of ``u_client<n>`` through buffers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - chain
+     - clock
+     - flip-flops
+     - run
+   * - ``scan_in[4n]``, ``scan_out[4n]``
+     - chain 0 of ``u_client<n>``
+     - ``clk_core``
+     - 992
+     - P7
+   * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
+     - chain 1 of ``u_client<n>``
+     - ``clk_core``
+     - 992
+     - P7
+   * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
+     - chain 2 of ``u_client<n>``
+     - ``clk_core``
+     - 992
+     - P7
+   * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
+     - chain 3 of ``u_client<n>``
+     - ``clk_core``
+     - 990
+     - P7
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - top
+     - ``clk_core``
+     - 1067
+     - T6
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - top
+     - ``clk_core``
+     - 1066
+     - T6
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - top
+     - ``clk_axi``
+     - 159
+     - T6
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - top
+     - ``clk_tref``
+     - 43
+     - T6
+
+The longest chain takes 1067 shift cycles, 42.68 us at 25 MHz. The pin
+conditions in the two modes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -116,20 +570,120 @@ The pin conditions in the two modes are listed below.
      - driven by the chip
      - held 1
    * - ``clk_core``, ``clk_axi``, ``clk_tref``
-     - as in section 2
+     - as in section 3.1
      - 25 MHz from the tester
    * - ``scan_in``
      - ignored
      - chain data
 
-While ``scan_mode`` is high every reset synchronizer passes its input
-straight through, so a reset pin that falls during shift clears its
-domain and the chains with it. Only ``func`` and ``shift`` are timed.
-Before the block returns to ``func``, ``scan_mode`` and ``scan_en`` are
-set low and all three resets are applied for their minimum lengths,
-because the shifted state is arbitrary.
+A capture cycle has ``scan_mode`` at 1 and ``scan_en`` at 0 and is timed
+as ``shift``. While ``scan_mode`` is high every reset synchronizer passes
+its input straight through, so a reset pin that falls during shift
+clears its domain and the chains with it. Before the block returns to
+``func``, ``scan_mode`` and ``scan_en`` are set low and all three resets
+are applied for their minimum lengths, because the shifted state is
+arbitrary.
 
-5 Client synthesizer interface
+7 Supply
+========
+
+7.1 Grid
+--------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAM array supply ``VDDARRAY!`` is tied to ``VDD`` inside the partition.
+The block's supply pins are the top's TopMetal2 straps, which run east
+to west over the whole block, the partitions included. Every strap but
+the northmost of each net reaches the west and east edges. The TopMetal1
+stripes of the top also have pin shapes on the north and south edges.
+The grid is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - shapes
+     - width
+     - pitch
+     - run
+   * - ``demapper``
+     - TopMetal2
+     - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
+     - 4.00 um
+     - 60.00 um for each net
+     - T6
+   * - ``demapper``
+     - TopMetal1
+     - vertical pairs of ``VDD`` and ``VSS`` 8 um apart, one pair centred in each channel between partitions, none over the partitions' north pin fields
+     - 2.20 um
+     - 175.23 um between pairs
+     - T6
+   * - ``demapper``
+     - Metal1
+     - standard-cell rails in the strip and the channels
+     - 0.44 um
+     - row pitch
+     - T6
+   * - ``client_partition``
+     - TopMetal1
+     - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
+     - 2.20 um
+     - 75.60 um for each net
+     - P7
+   * - ``client_partition``
+     - Metal5
+     - straps across each SRAM, joining its Metal4 supply straps
+     - 2.00 um
+     - 12.00 um
+     - P7
+   * - ``client_partition``
+     - Metal1
+     - standard-cell rails
+     - 0.44 um
+     - row pitch
+     - P7
+
+The positions and counts of the supply pins are in the pin tables
+(``doc/pins.rst``).
+
+7.2 IR drop
+-----------
+
+The specification limits the static IR drop to 2% of the supply on
+``VDD`` and on ``VSS``. The limit is counted from the block's TopMetal2
+pins, and the chip must leave it to the block whole, shared between the
+levels as listed below. The chip grid's own drop to those pins comes on
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 2%
+     - static drop, ``VDD``
+     - static drop, ``VSS``
+     - run
+   * - ``client_partition``
+     - 1.5%
+     - 0.092%
+     - 0.171%
+     - P7
+   * - ``demapper`` (from its pins to the partition pins)
+     - 0.5%
+     - 0.459%
+     - 0.420%
+     - T6
+
+Both figures rest on estimates. They are static drops at the power of
+the testbench's workload at the typical corner (196.0 mW for the whole
+block in run T6, 41.2 mW for each partition in run P7), from an
+activity without cell delays, so glitch power is left out. Each level's
+supply pins were held ideal over their whole length, so the drop along
+the TopMetal2 straps from the edges where the chip feeds them is part of
+the chip's drop and not of the block's.
+
+8 Client synthesizer interface
 ==============================
 
 ``client<n>_freq`` is the frequency word of client n, in units of
@@ -140,115 +694,106 @@ client words (interface, section 2.2). The client line rate is
 
    f = F x 2\ :sup:`-32` x 40 x f\ :sub:`core`
 
-and the reset value of ``NOMINAL_FREQ`` (0x757EFA3D) gives 2457.6 Mbit/s
-at the nominal 133.865 MHz.
+and the reset value of ``NOMINAL_FREQ`` (0x757EFA3D) gives
+2457.6 Mbit/s at the nominal 133.865 MHz.
 
-The word is held between loop updates, which come once per good
-timestamp (one ODU1 frame, 48.97 us). It is frozen in holdover and is
-``NOMINAL_FREQ`` while the client is disabled, in reset or has
-``loop_enable`` low, and until the loop first updates it. All 32 bits change on one ``clk_core`` edge, so a
-synthesizer that samples the word on its own clock must not use a
-sample taken across that edge, for example by taking a value only when
-two successive samples agree.
-
-6 Power
-=======
-
-The block's supply pins are the top's TopMetal2 straps, for ``VDD`` and
-``VSS``. These straps cross every partition and join its TopMetal1
-supply pins, and the SRAM array supply ``VDDARRAY!`` is tied to ``VDD``
-inside. The block routes up to TopMetal2, so no chip wiring can pass
-over it.
-
-The static IR-drop limit of 2% on ``VDD`` and on ``VSS`` is shared
-between the levels as listed below. It is counted from the block's
-supply pins, so the chip grid's own drop to those pins comes on top.
+The word's behaviour is listed below.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - share of the 2% limit
-   * - ``client_partition``
-     - 1.5%
-   * - ``demapper`` (top grid, from its pins to the partition pins)
-     - 0.5%
+   * - condition
+     - ``client<n>_freq``
+   * - client disabled or in reset, ``loop_enable`` low, or loop not yet updated since ``enable`` was set
+     - ``NOMINAL_FREQ``, and a write of ``NOMINAL_FREQ`` takes effect in the next cycle
+   * - loop running
+     - updated once per good timestamp (one ODU1 frame, 48.97 us) and held between updates, and a write of ``NOMINAL_FREQ`` takes effect at the next update
+   * - holdover
+     - frozen at its last value
 
-7 Hand-off views
-================
+A new word reaches the port four core cycles after it is formed,
+because the NCO's lookahead accumulator takes it first. The word leaves
+a register through buffers only, timed with the 3.7 ns output budget of
+section 4.1. All 32 bits change on one ``clk_core`` edge, so a
+synthesizer that samples the word on its own clock must not use a sample
+taken across that edge, for example by taking a value only when two
+successive samples agree.
 
-``make handoff`` writes the views below for ``demapper`` and for
-``client_partition`` from each level's final routed database.
+9 Minimum programmed delay
+==========================
+
+The programmed delay ``D`` of each client should leave a fill target of
+at least 10 words, (D - T) x 2.4576 / 128 >= 10, that is D >= T + 521 ns,
+where T is the transit that ``TRANSIT`` reports. The transit follows the
+far mapper's justification and moved by up to about 200 ns from frame to
+frame on the bench, so ``D`` should be set from the largest ``TRANSIT``
+read over several frames while the client runs.
+
+A smaller ``D`` is accepted. From 8 to 10 words the phase target holds
+once the loop is locked, but a placement can be clamped and start the
+client up to about 156 ns late, and the loop then needs more than 12
+frames to lock. Below 8 words the buffer can run short at the end of each
+OTU2 row, and the client then sends replacement words, sets
+``replacement_sent`` and runs late, so the phase target is not met. Below
+4 words every placement is clamped. ``fill_alarm`` is not raised in any of
+these cases with the reset ``FILL_WINDOW``. Section 6.8 of the
+specification gives the rules, and ``+test=lowfill`` checks them.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of each level into
+``build/handoff/demapper/`` and ``build/handoff/client_partition/`` from
+the level's final routed database. Each file is named after its level,
+and after its corner or mode where the view has more than one. The views
+are listed below with what each is read for.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - made for
+     - corners or forms
+     - read for
    * - GDS
-     - layout, the partitions included in the top
-     - each level
-   * - LEF
-     - abstract with pins, supply pins and obstructions
-     - each level
+     - one, the partitions included in the top's
+     - chip assembly, DRC and LVS
+   * - LEF abstract
+     - one
+     - floorplan, placement and routing around the block (pins, supply pins, obstructions, section 2)
    * - Liberty
-     - timing model, each written in a session of one corner with the clock propagated, so that its arcs include the level's own clock tree
-     - each level and corner (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
-   * - netlist
-     - Verilog gate netlist, scan chains stitched
-     - each level
+     - slow aged
+     - chip setup and hold at the slow corner at end of life, the long-life grade's sign-off corner
+   * - Liberty
+     - slow unaged
+     - chip timing at the slow corner at the start of life
+   * - Liberty
+     - typical
+     - power and typical timing
+   * - Liberty
+     - fast unaged
+     - chip hold at the fast corner
+   * - Verilog netlist
+     - without supply pins
+     - flat timing through the block, gate-level simulation and scan hook-up (section 6)
+   * - Verilog netlist
+     - with supply pins
+     - chip LVS and supply connection
    * - SPEF
-     - extracted parasitics
-     - each level, typical and each corner (maximum RC, minimum RC)
+     - slow (maximum RC), typical, fast (minimum RC)
+     - flat timing through the block, with the netlist without supply pins
    * - SDC
-     - constraints
-     - each mode (``func``, ``shift``)
+     - ``func``, ``shift``
+     - the clocks, exceptions and port budgets as signed off (sections 3 and 4), and flat timing of the block
+   * - grade
+     - one (``grade.tcl`` and ``long_life.sdc``)
+     - the long-life grade's derates, uncertainties and transition limits, which the SDCs read
 
-Chip timing with these views must use the long-life grade of the
-specification, section 9, aged at the slow corner and unaged at the
-fast corner.
-
-8 Port timing budgets
-=====================
-
-The budgets below are the time that the chip's paths outside the block
-may use. They are measured from the mean clock arrival at the block's
-port registers, and every minimum (hold) budget is 0 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - direction
-     - clock
-     - budget outside the block
-     - left to the block
-   * - ``otu_data``
-     - in
-     - ``clk_core``
-     - 3.4 ns
-     - 4.07 ns
-   * - ``client<n>_data``, ``client<n>_valid``, ``client<n>_freq``
-     - out
-     - ``clk_core``
-     - 3.7 ns
-     - 3.77 ns
-   * - ``s_axi_*`` inputs
-     - in
-     - ``clk_axi``
-     - 6.0 ns
-     - 8.94 ns
-   * - ``s_axi_*`` outputs
-     - out
-     - ``clk_axi``
-     - 6.0 ns
-     - 8.94 ns
-   * - ``tref_sync``
-     - in
-     - ``clk_tref``
-     - 3.2 ns
-     - 4.80 ns
-
-The resets are synchronized inside the block and carry no budget, and
-``scan_mode`` and ``scan_en`` are static in each mode.
+Each Liberty view was written from one corner's session with the clocks
+propagated, so its arcs include the level's own clock tree and the
+grade's derates of that corner. The kit's SRAM views of the fast corner
+are at -55 C, so the partition's fast-corner timing rests on a view 15 C
+colder than that of its cells. The SDCs read the grade through
+``long_life.sdc`` and need the Tcl variable ``SIGNOFF_ROLE`` (``slow``,
+``typical`` or ``fast`` for the sign-off corners) to be set before they
+are read. The sign-off DRC of both levels (runs P7 and T6) did not check
+metal density, so the chip's density check is the first on the block.
