@@ -13,10 +13,6 @@ from openroad import Design, Tech
 
 FANOUT = 8
 
-# A trunk buffer drives one load less than the fanout limit, so that an
-# antenna diode on its net keeps it within the limit.
-TRUNK_FANOUT = FANOUT - 1
-
 # Stock CTS builds the tree under each tap, as in the partition.
 TAP_SINKS = 48
 TAP_SPAN = 150.0
@@ -147,9 +143,9 @@ def main():
             groups.append(place_buffer(f"clock_tap_{first + len(groups)}", TAP_CELL, x, y, [sink.pin for sink in group]))
         nodes = groups
         depth = 0
-        while len(nodes) > TRUNK_FANOUT:
+        while len(nodes) > FANOUT:
             upper = []
-            for group in split(nodes, math.ceil(len(nodes) / TRUNK_FANOUT)):
+            for group in split(nodes, math.ceil(len(nodes) / FANOUT)):
                 x, y = center(group)
                 upper.append(place_buffer(f"{prefix}_{depth}_{len(upper)}", TRUNK_CELL, x, y,
                                           [node.pin for node in group]))

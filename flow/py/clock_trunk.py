@@ -14,12 +14,6 @@ from openroad import Design, Tech
 CLOCK = "clk_core"
 FANOUT = 8
 
-# A trunk buffer drives one load less than the fanout limit, because the
-# router's antenna repair may hang a diode on its long net. In run P8 a
-# diode made a ninth load on clock_trunk_0_1, and the routed repair split
-# that net with a buffer in front of six taps, which added 0.26 ns of skew.
-TRUNK_FANOUT = FANOUT - 1
-
 # Stock CTS builds the tree under each tap, a root buffer and the leaf
 # buffers under it. With at most 48 sinks in at most 150 um, it needs no
 # more levels than that, so every sink sits the same number of buffers
@@ -235,13 +229,13 @@ def main():
     nodes = taps
     depth = 0
     trunk = []
-    while len(nodes) > TRUNK_FANOUT:
+    while len(nodes) > FANOUT:
         upper = []
         slots = {}
         for node in nodes:
             slots.setdefault(slot(node), []).append(node)
         for key in sorted(slots, key=lambda key: -1 if key is None else key):
-            for group in split(slots[key], math.ceil(len(slots[key]) / TRUNK_FANOUT)):
+            for group in split(slots[key], math.ceil(len(slots[key]) / FANOUT)):
                 x, y = center(group)
                 if key not in (None, 0):
                     x = column_right + COLUMN_OFFSET

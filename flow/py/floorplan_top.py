@@ -94,7 +94,14 @@ def main():
     # Outline
     # ------------------------------------------------------------------------
 
-    die_width = snap(4 * partition_width + 3 * PARTITION_GAP + 2 * SIDE_GAP, SITE_WIDTH, up=True)
+    # The partitions' pins lie on the 0.48 um Metal4 grid of their own
+    # origin, so each origin sits on the top's grid too: the first at the
+    # side gap and the pitch rounded up to 0.48 um, the row on a row edge.
+    # Off the grid, the top reached two partition clock pins by minimum-width
+    # Metal4 jogs (run T7).
+    first_x = snap(SIDE_GAP, SITE_WIDTH, up=True)
+    pitch = snap(partition_width + PARTITION_GAP, SITE_WIDTH, up=True)
+    die_width = snap(first_x + 3 * pitch + partition_width + SIDE_GAP, SITE_WIDTH, up=True)
     strip = max(STRIP_MIN, cell_area / STRIP_UTILIZATION / (die_width - 2 * MARGIN))
     strip = snap(strip, ROW_HEIGHT, up=True)
     die_height = snap(strip + partition_height + NORTH_GAP, ROW_HEIGHT, up=True)
@@ -113,10 +120,10 @@ def main():
 
     # The row hangs 30 um below the north edge, so the strip takes whatever
     # the rounding of the outline adds.
-    row_y = die_height - NORTH_GAP - partition_height
+    row_y = math.floor((die_height - NORTH_GAP - partition_height) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
     origins = {}
     for index, inst in enumerate(partitions):
-        x = SIDE_GAP + index * (partition_width + PARTITION_GAP)
+        x = first_x + index * pitch
         inst.setOrient("R0")
         inst.setLocation(to_dbu(x), to_dbu(row_y))
         inst.setPlacementStatus("FIRM")

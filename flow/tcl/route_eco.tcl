@@ -61,16 +61,32 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 
-# Antenna diodes count as loads, so a net that detailed routing gave diodes
-# can exceed the Liberty fanout limit.
+# The timer counts antenna diodes as loads, but the fanout limit, as
+# sign-off applies it, leaves them aside. Counted, one diode on a trunk net
+# of eight loads had that net split, with 0.26 ns of skew added (run P8).
+proc fanout_loads {net} {
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_name [get_lib_cells -of_objects [get_cells -of_objects $load]]] ne "sg13g2_antennanp"} {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
 proc fanout_violators {} {
     sta::redirect_string_begin
     report_check_types -max_fanout -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text \n] {
-        if {[string match *VIOLATED* $line]} {
-            lappend pins [lindex $line 0]
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        lassign $line pin limit
+        set net [get_nets -of_objects [get_pins $pin]]
+        if {[llength [fanout_loads $net]] > $limit} {
+            lappend pins $pin
         }
     }
     return [lsort -unique $pins]
@@ -207,10 +223,10 @@ foreach driver [fanout_violators] {
     if {[llength $driver_pin] == 0} {
         continue
     }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getLocation] x y
     set net [get_nets -of_objects $driver_pin]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getLocation] x y
     set distances {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    foreach load [fanout_loads $net] {
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
         lappend distances [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}]]
     }
