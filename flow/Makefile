@@ -248,12 +248,19 @@ $(P)/global_route.odb: $(P)/global_route.stamp
 OPENROAD_ROUTE := openroad -exit -no_init -threads 8
 
 $(P)/detail_route.stamp: $(P)/global_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_route.tcl $(ROOT)/flow/tcl/open.tcl $(P)/global_route.odb $(P)/route.guide \
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_route.tcl $(ROOT)/flow/tcl/trunk_hold.tcl $(ROOT)/flow/tcl/open.tcl \
+	    $(P)/global_route.odb $(P)/route.guide \
 	    --value "layers $(PARTITION_LAYERS) clock Metal4-Metal5"
 
+# The trunk is routed alone in a session of its own, and the signal nets
+# then route around it in a second session.
 $(P)/detail_route.odb: $(P)/detail_route.stamp
-	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" $(PARTITION_ROUTE) \
-	    IN=$(call rel,$(P))/global_route.odb OUT=$(call rel,$@) GUIDES=$(call rel,$(P))/route.guide \
+	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" $(PARTITION_ROUTE) PHASE=trunk \
+	    IN=$(call rel,$(P))/global_route.odb OUT=$(call rel,$(P))/detail_route_trunk.odb GUIDES=$(call rel,$(P))/route.guide \
+	    DRC=$(call rel,$(P))/route_drc_trunk.rpt \
+	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(P)/detail_route_trunk.log)
+	$(call run,env LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" $(PARTITION_ROUTE) PHASE=route \
+	    IN=$(call rel,$(P))/detail_route_trunk.odb OUT=$(call rel,$@) GUIDES=$(call rel,$(P))/route.guide \
 	    DRC=$(call rel,$(P))/route_drc.rpt ANTENNA=$(call rel,$(P))/antenna.rpt \
 	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(P)/detail_route.log)
 
@@ -264,7 +271,7 @@ $(P)/detail_route.odb: $(P)/detail_route.stamp
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 PARTITION_ECO_HOLD_MARGIN  := 0.03
 PARTITION_ECO_SETUP_MARGIN := 0.15
-ECO_INPUTS := $(ROOT)/flow/tcl/route_eco.tcl $(ROOT)/flow/tcl/extract.tcl $(ROOT)/flow/tcl/corner_spef.tcl \
+ECO_INPUTS := $(ROOT)/flow/tcl/route_eco.tcl $(ROOT)/flow/tcl/trunk_hold.tcl $(ROOT)/flow/tcl/extract.tcl $(ROOT)/flow/tcl/corner_spef.tcl \
     $(CORNER_INPUTS) $(PARTITION_SDC) $(RCX_RULES) $(ROOT)/flow/tcl/column_settle.tcl
 
 # A round from the database $(1) to route_eco_$(2).odb

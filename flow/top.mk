@@ -158,12 +158,19 @@ $(D)/global_route.odb: $(D)/global_route.stamp
 
 # Detailed route and antennas, on eight threads
 $(D)/detail_route.stamp: $(D)/global_route.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_route.tcl $(ROOT)/flow/tcl/open.tcl $(D)/global_route.odb $(D)/route.guide \
+	@$(STAMP) $@ $(ROOT)/flow/tcl/detail_route.tcl $(ROOT)/flow/tcl/trunk_hold.tcl $(ROOT)/flow/tcl/open.tcl \
+	    $(D)/global_route.odb $(D)/route.guide \
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5"
 
+# The trunk is routed alone in a session of its own, and the signal nets
+# then route around it in a second session.
 $(D)/detail_route.odb: $(D)/detail_route.stamp
-	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" $(TOP_ROUTE) \
-	    IN=$(call rel,$(D))/global_route.odb OUT=$(call rel,$@) GUIDES=$(call rel,$(D))/route.guide \
+	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" $(TOP_ROUTE) PHASE=trunk \
+	    IN=$(call rel,$(D))/global_route.odb OUT=$(call rel,$(D))/detail_route_trunk.odb GUIDES=$(call rel,$(D))/route.guide \
+	    DRC=$(call rel,$(D))/route_drc_trunk.rpt \
+	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(D)/detail_route_trunk.log)
+	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" $(TOP_ROUTE) PHASE=route \
+	    IN=$(call rel,$(D))/detail_route_trunk.odb OUT=$(call rel,$@) GUIDES=$(call rel,$(D))/route.guide \
 	    DRC=$(call rel,$(D))/route_drc.rpt ANTENNA=$(call rel,$(D))/antenna.rpt \
 	    $(OPENROAD_ROUTE) flow/tcl/detail_route.tcl,$(D)/detail_route.log)
 

@@ -14,10 +14,10 @@ from openroad import Design, Tech
 CLOCK = "clk_core"
 FANOUT = 8
 
-# Stock CTS builds the tree under each tap, a root buffer and the leaf
-# buffers under it. With at most 48 sinks in at most 150 um, it needs no
-# more levels than that, so every sink sits the same number of buffers
-# below the pin.
+# Stock CTS builds the leaf buffers under each tap, and the tree stage
+# takes out the root buffer that it puts beside the tap. With at most 48
+# sinks in at most 150 um, the tap drives the leaf buffers directly, so
+# every sink sits the same number of buffers below the pin.
 TAP_SINKS = 48
 TAP_SPAN = 150.0
 
@@ -200,8 +200,8 @@ def main():
         levels.append({"buffer": taps[-1].name, "group": name, "sinks": len(group),
                        "x_um": round(taps[-1].x, 2), "y_um": round(taps[-1].y, 2)})
 
-    # The SRAM taps repeat the tree that CTS builds under the others: a root
-    # buffer at the tap and the leaf buffers under it.
+    # The SRAM taps repeat the tree that the tree stage leaves under the
+    # others: the tap drives its leaf buffers directly.
     for index, (name, leaves) in enumerate(sram_groups):
         buffers = []
         for number, group in enumerate(leaves):
@@ -209,8 +209,7 @@ def main():
             buffers.append(place_buffer(f"clock_sram_{index}_leaf_{number}", LEAF_CELL, x, y,
                                         [sink.members for sink in group]))
         x, y = center(buffers)
-        root = place_buffer(f"clock_sram_{index}_root", LEAF_CELL, x, y, [node.members for node in buffers])
-        taps.append(place_buffer(f"clock_sram_{index}_tap", TAP_CELL, x, y, [root.members]))
+        taps.append(place_buffer(f"clock_sram_{index}_tap", TAP_CELL, x, y, [node.members for node in buffers]))
         levels.append({"buffer": taps[-1].name, "group": name, "sinks": sum(len(group) for group in leaves),
                        "leaves": [len(group) for group in leaves],
                        "x_um": round(taps[-1].x, 2), "y_um": round(taps[-1].y, 2)})

@@ -30,6 +30,19 @@ clock_tree_synthesis -clk_nets $taps \
     -apply_ndr none \
     -repair_clock_nets
 
+# CTS puts a root buffer beside each tap, and the short net between the two
+# took Metal2 and Metal3 hops off the trunk layers in run P7. The tap can
+# drive its six leaf buffers itself, so the root buffers are removed.
+set roots [lmap inst [get_cells clkbuf_0_*] {get_full_name $inst}]
+if {[llength $roots] == 0} {
+    error "no root buffer under the taps"
+}
+remove_buffers {*}$roots
+if {[llength [get_cells -quiet clkbuf_0_*]] > 0} {
+    error "root buffers under the taps were left in place"
+}
+puts "cts_partition: [llength $roots] root buffers removed under the taps"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

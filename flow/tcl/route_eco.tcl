@@ -7,6 +7,7 @@ source flow/tcl/open_corners.tcl
 set ::clock_tree_built 1
 source flow/tcl/timing_setup.tcl
 source flow/tcl/stage_report.tcl
+source flow/tcl/trunk_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -346,23 +347,29 @@ dict for {name members} $after {
 }
 puts "route_eco: $rerouted nets to route again"
 
-# The router, when it keeps the wire of a net with a non-default rule,
-# writes it back with segments missing (opens on the trunk and a clock input
-# cut off from its pin), so the trunk nets are routed afresh.
-set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr trunk_nets
+# The trunk keeps its wires and is held while the changed nets route, so
+# that the router neither moves it nor writes it back. The router, when it
+# keeps the wire of a net with a non-default rule, writes it back with
+# segments missing (opens on the trunk and a clock input cut off from its
+# pin). A trunk net that the repair changed has lost its wire above, and
+# no signal net may take its place, so the round stops.
+set trunk [trunk_nets]
+set lost {}
+foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
+        lappend lost [$net getName]
     }
 }
-puts "route_eco: $trunk_nets trunk nets routed afresh"
+if {[llength $lost] > 0} {
+    error "[llength $lost] trunk nets changed in repair: [lrange $lost 0 9]"
+}
 global_route -end_incremental -congestion_report_file $::env(CONGESTION)
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
+hold_trunk $trunk
 set route_args [list -droute_end_iter 64 -output_drc $::env(DRC) -verbose 1]
 detailed_route {*}$route_args
 
@@ -374,6 +381,7 @@ for {set round 0} {$round < 3} {incr round} {
     global_connect
     detailed_route {*}$route_args
 }
+release_trunk
 check_antennas -report_file $::env(ANTENNA)
 
 # The report reads the parasitics that the repair estimated, so the final
