@@ -55,7 +55,23 @@ proc route_trunk {nets guides layers report} {
     }
     read_guides $guides
     set_routing_layers -signal $layers -clock $layers
-    detailed_route -droute_end_iter 64 -output_drc $report -verbose 1
+    set route_args [list -droute_end_iter 64 -output_drc $report -verbose 1]
+    detailed_route {*}$route_args
+
+    # The signal pass sees the trunk only as special wiring, which the
+    # antenna check leaves out, so the trunk's own antennas are repaired
+    # here. Run R3 left one trunk net at a ratio of 221 on Metal4.
+    for {set round 0} {$round < 3} {incr round} {
+        if {[check_antennas] == 0} {
+            break
+        }
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        global_connect
+        detailed_route {*}$route_args
+    }
+    if {[check_antennas] > 0} {
+        error "the trunk pass left antenna violations"
+    }
     foreach net $hidden {
         $net clearSpecial
     }
@@ -69,6 +85,65 @@ proc route_trunk {nets guides layers report} {
 # ----------------------------------------------------------------------------
 # Hold and release
 # ----------------------------------------------------------------------------
+
+# The router's patches (small rectangles that it adds at via landings for
+# the minimum area) are not shapes of the wire's paths. The decoder gives a
+# patch's layer and place in the wire but not its offsets, which are read
+# from the wire's own codes: the patch code carries the first offset and
+# the three codes after it the rest. Held without them, run R3 had 19
+# shorts between signal wires and trunk patches.
+proc wire_patches {wire} {
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1F) == 14} {
+            lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+            incr index 3
+        }
+    }
+    set patches {}
+    set points {}
+    set point {}
+    set next 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            break
+        }
+        switch -- $opcode {
+            0 {
+                set point {}
+            }
+            1 - 2 - 3 {
+                set point [dict get $points [$decoder getJunctionValue]]
+            }
+            4 {
+                set point [lrange [$decoder getPoint] 0 1]
+                dict set points [$decoder getJunctionId] $point
+            }
+            5 {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+                dict set points [$decoder getJunctionId] $point
+            }
+            6 - 7 {
+                dict set points [$decoder getJunctionId] $point
+            }
+            8 {
+                lassign $point x y
+                lassign [lindex $offsets $next] dx1 dy1 dx2 dy2
+                incr next
+                lappend patches [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                     [expr {$x + $dx2}] [expr {$y + $dy2}]]
+            }
+        }
+    }
+    if {$next != [llength $offsets]} {
+        error "[llength $offsets] patches in the wire, $next decoded"
+    }
+    return $patches
+}
 
 # Each trunk net becomes special, with its wire copied into special wires
 # and the wire itself set aside, so that the router neither moves it nor
@@ -116,6 +191,20 @@ proc hold_trunk {nets} {
                             [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
                         incr shapes
                     }
+                }
+            }
+        }
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            incr shapes
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL"} {
+                set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+                if {$extra > 0} {
+                    odb::dbSBox_create $swire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+                        [expr {$x2 + $extra}] [expr {$y2 + $extra}] NONE
+                    incr shapes
                 }
             }
         }
