@@ -66,14 +66,18 @@ flow: partition top
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 # The hand-off comes first, because each sign-off compares the committed
 # views with it. The own checks read the sign-off runs' netlists and
 # parasitics, so they come last, and every one of them and the timing
 # reports run before the target fails.
 signoff: flow handoff
 	status=0; \
-	$(SIGNOFF) run signoff/client_partition.toml || status=1; \
-	$(SIGNOFF) run signoff/demapper.toml || status=1; \
+	$(SIGNOFF) run signoff/client_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/demapper.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS) || status=1; \
 	$(MAKE) reports || status=1; \
 	exit $$status

@@ -10,13 +10,16 @@ line side, the register file and network time, and four placements of
 the hardened ``client_partition`` (``u_client0`` to ``u_client3`` from
 west to east) in a row along its north edge. The ports and registers are
 given in the interface document, and the function in the specification.
-This document gives what the chip must provide around the block. Its
-figures come from the runs that signed the block off, run P7 for the
-partition and run T6 for the top, which is built on the views of P7.
+This document gives what the chip must provide around the block. The
+outlines, pins, supply grid and scan chains are those of run R3, which
+built both levels from one checkout, the partition with ``LOOP_WIDTH`` at
+20 bits and the top on the partition's views of the same run. No
+sign-off of run R3 completed, so the figures of sign-off and of the own
+checks (insertion delay, skew, IR drop and power) are still those of the
+runs that signed the block off, run P7 for the partition and run T6 for
+the top. Each table or paragraph names the run of its figures.
 
-The outlines are listed below. The partition's outline is to grow at the
-next re-outline, and the sizes that the specification, section 7.1,
-derives for it are estimates until that run.
+The outlines are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -25,20 +28,18 @@ derives for it are estimates until that run.
      - value
      - run
    * - ``demapper`` outline
-     - 4916.64 x 1254.96 um
-     - T6
+     - 5136.48 x 1307.88 um
+     - R3
    * - ``client_partition`` outline
-     - 1196.64 x 1062.18 um
-     - P7
+     - 1251.36 x 1115.10 um
+     - R3
    * - partition origins in the top (orientation N)
-     - x 20.00, 1246.64, 2473.28 and 3699.92 um, y 162.78 um
-     - T6
-   * - ``demapper`` outline after the re-outline
-     - about 5358.24 x 1254.96 um (estimate)
-     - specification, section 7.1
-   * - ``client_partition`` outline after the re-outline
-     - about 1307.04 x 1062.18 um (estimate)
-     - specification, section 7.1
+     - x 20.16, 1301.76, 2583.36 and 3864.96 um, y 162.54 um
+     - R3
+
+The partition origins lie on the top's 0.48 um routing grid, at
+x = 20.16 + k x 1281.60 um for ``u_client<k>``, so every partition pin
+does as well.
 
 The top routes its signals no higher than Metal5 and its supply on
 TopMetal1 and TopMetal2. Its abstract obstructs Metal1 to TopMetal2 over
@@ -50,8 +51,9 @@ Metal5 and TopMetal1, and its abstract obstructs Metal1 to TopMetal1.
 ======
 
 The pin groups are listed below by level, edge and layer. Every signal
-pin is 0.20 um wide and 0.80 um deep, and the pins of a bus stand at one
-pitch in bit order.
+pin is 0.80 um deep and 0.20 um wide, except the clock pins, which are
+0.40 um wide (section 3.2). The pins of a bus stand at one pitch in bit
+order.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +94,12 @@ pitch in bit order.
 The coordinates of every pin and supply pin of both levels are in the
 document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
 generated from the LEF abstracts and is written again after every
-re-outline by::
+change of an outline or a pin by::
 
-   python3 scripts/pin_table.py --run demapper=T6 --run client_partition=P7
+   python3 scripts/pin_table.py --run demapper=R3 --run client_partition=R3
 
 with the run names of the new abstracts. The present tables are those of
-runs T6 and P7.
+run R3.
 
 3 Clocks
 ========
@@ -153,10 +155,11 @@ time from that pulse.
 3.2 Clock pins
 --------------
 
-The clock pins are drawn at the minimum width, as listed below, so a
-wider chip clock route must narrow to 0.20 um at the block's edge. Every
-input, the clock pins included, was timed driven by an ``sg13g2_buf_4``,
-and the grade limits the transition on clock nets to 0.6 ns.
+The clock pins are drawn at twice the minimum width on the layers of the
+block's clock trunk, as listed below, so a chip clock route of the
+trunk rule's width lands on them without narrowing. Every input, the
+clock pins included, was timed driven by an ``sg13g2_buf_4``, and the
+grade limits the transition on clock nets to 0.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -170,32 +173,36 @@ and the grade limits the transition on clock nets to 0.6 ns.
      - ``clk_core``
      - west
      - Metal5
-     - 0.20 um
+     - 0.40 um
    * - ``demapper``
      - ``clk_axi``, ``clk_tref``
      - south
      - Metal4
-     - 0.20 um
+     - 0.40 um
    * - ``client_partition``
      - ``clk_core``
      - south
      - Metal4
-     - 0.20 um
+     - 0.40 um
 
 3.3 Insertion delay
 -------------------
 
 The insertion delay of the block, from each clock pin to the register
 and SRAM clock pins, is listed below for balancing at chip level. The
-flat figures come from the own clock-tree check on the flat design of
-run T6 with the parasitics of both levels. The mean arrival is the
-average of the early and late arrival at a sink, the range is that of
-the sinks, and the latest arrival is the late arrival of the last sink.
-The sign-off figure is the mean arrival over the registers that the
-sign-off of run T6 times, with the partitions read as their Liberty
-views. The slow corner is aged, and the typical and fast corners are
-unaged. The ``shift`` mode gives the same figures. The ``clk_tref``
-registers are outside the skew limit.
+figures are those of the tree of runs P7 and T6. In run R3 each tap
+drives its leaf buffers without the tree builder's root buffer between
+them, and the trunk is routed alone before the signal nets and held. The
+insertion delay of that tree is not yet measured. The flat figures come
+from the own clock-tree check on the flat design of run T6 with the
+parasitics of both levels. The mean arrival is the average of the early
+and late arrival at a sink, the range is that of the sinks, and the
+latest arrival is the late arrival of the last sink. The sign-off figure
+is the mean arrival over the registers that the sign-off of run T6
+times, with the partitions read as their Liberty views. The slow corner
+is aged, and the typical and fast corners are unaged. The ``shift`` mode
+gives the same figures. The ``clk_tref`` registers are outside the skew
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -513,43 +520,43 @@ pins, which the top joins to ``scan_in[4n+3:4n]`` and
    * - ``scan_in[4n]``, ``scan_out[4n]``
      - chain 0 of ``u_client<n>``
      - ``clk_core``
-     - 992
-     - P7
+     - 988
+     - R3
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - chain 1 of ``u_client<n>``
      - ``clk_core``
-     - 992
-     - P7
+     - 988
+     - R3
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - chain 2 of ``u_client<n>``
      - ``clk_core``
-     - 992
-     - P7
+     - 988
+     - R3
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - chain 3 of ``u_client<n>``
      - ``clk_core``
-     - 990
-     - P7
+     - 986
+     - R3
    * - ``scan_in[16]``, ``scan_out[16]``
      - top
      - ``clk_core``
      - 1067
-     - T6
+     - R3
    * - ``scan_in[17]``, ``scan_out[17]``
      - top
      - ``clk_core``
      - 1066
-     - T6
+     - R3
    * - ``scan_in[18]``, ``scan_out[18]``
      - top
      - ``clk_axi``
      - 159
-     - T6
+     - R3
    * - ``scan_in[19]``, ``scan_out[19]``
      - top
      - ``clk_tref``
      - 43
-     - T6
+     - R3
 
 The longest chain takes 1067 shift cycles, 42.68 us at 25 MHz. The pin
 conditions in the two modes are listed below.
@@ -594,9 +601,10 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. The
 SRAM array supply ``VDDARRAY!`` is tied to ``VDD`` inside the partition.
 The block's supply pins are the top's TopMetal2 straps, which run east
 to west over the whole block, the partitions included. Every strap but
-the northmost of each net reaches the west and east edges. The TopMetal1
-stripes of the top also have pin shapes on the north and south edges.
-The grid is listed below.
+the northmost ``VDD`` strap reaches the west and east edges. The TopMetal1
+pairs of the top also have pin shapes on the south edge, and those that
+run the full height have them on the north edge as well. The grid is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -612,37 +620,43 @@ The grid is listed below.
      - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
      - 4.00 um
      - 60.00 um for each net
-     - T6
+     - R3
    * - ``demapper``
      - TopMetal1
-     - vertical pairs of ``VDD`` and ``VSS`` 8 um apart, one pair centred in each channel between partitions, none over the partitions' north pin fields
+     - vertical pairs of ``VDD`` and ``VSS`` 8 um apart over the full height, seven to each partition pitch with one centred in each channel between partitions, none over the partitions' north pin fields
      - 2.20 um
-     - 175.23 um between pairs
-     - T6
+     - 183.09 um between pairs
+     - R3
+   * - ``demapper``
+     - TopMetal1
+     - further pairs in the strip only, one halfway between each two full-height pairs, ending at the partitions' south edge
+     - 2.20 um
+     - 91.545 um between pairs in the strip
+     - R3
    * - ``demapper``
      - Metal1
      - standard-cell rails in the strip and the channels
      - 0.44 um
      - row pitch
-     - T6
+     - R3
    * - ``client_partition``
      - TopMetal1
      - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
      - 2.20 um
      - 75.60 um for each net
-     - P7
+     - R3
    * - ``client_partition``
      - Metal5
      - straps across each SRAM, joining its Metal4 supply straps
      - 2.00 um
      - 12.00 um
-     - P7
+     - R3
    * - ``client_partition``
      - Metal1
      - standard-cell rails
      - 0.44 um
      - row pitch
-     - P7
+     - R3
 
 The positions and counts of the supply pins are in the pin tables
 (``doc/pins.rst``).
@@ -677,11 +691,45 @@ top.
 
 Both figures rest on estimates. They are static drops at the power of
 the testbench's workload at the typical corner (196.0 mW for the whole
-block in run T6, 41.2 mW for each partition in run P7), from an
+block in run T6, 41.25 mW for each partition in run P7), from an
 activity without cell delays, so glitch power is left out. Each level's
-supply pins were held ideal over their whole length, so the drop along
-the TopMetal2 straps from the edges where the chip feeds them is part of
-the chip's drop and not of the block's.
+supply pins were held ideal over their whole length.
+
+7.3 Strap feed
+--------------
+
+Sign-off takes the top's TopMetal2 straps as ideal supplies over their
+whole length, so the drop along a strap belongs to the chip and not to
+the block. No metal lies above TopMetal2 in the kit, so the block cannot
+spread the current along its straps, and the chip must feed every strap
+along its length. Fed only at the east and west edges, the straps would
+add the drop listed below at mid-die. The partitions' current is taken
+from the power of run P7 (41.25 mW for each partition, 137.5 mA for the
+four at 1.2 V), spread evenly over the straps that cross the partitions.
+A 4.00 um strap has about 18.6 ohm over the 5136.48 um of the block, at
+the kit's 14.5 mohm per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps over the partitions
+     - current per strap
+     - drop at mid-die, fed at the edges only
+     - run
+   * - ``VDD``
+     - 19
+     - 7.2 mA
+     - about 17 mV (1.4%)
+     - P7 power, R3 grid
+   * - ``VSS``
+     - 18
+     - 7.6 mA
+     - about 18 mV (1.5%)
+     - P7 power, R3 grid
+
+Either drop exceeds the chip's share of the static drop, so edge feeds
+alone are not enough.
 
 8 Client synthesizer interface
 ==============================
@@ -745,8 +793,9 @@ specification gives the rules, and ``+test=lowfill`` checks them.
 ``make handoff`` writes the views of each level into
 ``build/handoff/demapper/`` and ``build/handoff/client_partition/`` from
 the level's final routed database. Each file is named after its level,
-and after its corner or mode where the view has more than one. The views
-are listed below with what each is read for.
+and after its mode and corner where the view has more than one (for
+example ``demapper_func_slow.sdc``). The views are listed below with
+what each is read for.
 
 .. list-table::
    :header-rows: 1
@@ -782,18 +831,23 @@ are listed below with what each is read for.
      - slow (maximum RC), typical, fast (minimum RC)
      - flat timing through the block, with the netlist without supply pins
    * - SDC
-     - ``func``, ``shift``
-     - the clocks, exceptions and port budgets as signed off (sections 3 and 4), and flat timing of the block
-   * - grade
-     - one (``grade.tcl`` and ``long_life.sdc``)
-     - the long-life grade's derates, uncertainties and transition limits, which the SDCs read
+     - ``func`` and ``shift``, each at slow aged, slow unaged, typical and fast unaged
+     - the clocks, exceptions, derates and port budgets as signed off (sections 3 and 4), for chip timing and flat timing of the block
 
 Each Liberty view was written from one corner's session with the clocks
 propagated, so its arcs include the level's own clock tree and the
 grade's derates of that corner. The kit's SRAM views of the fast corner
 are at -55 C, so the partition's fast-corner timing rests on a view 15 C
-colder than that of its cells. The SDCs read the grade through
-``long_life.sdc`` and need the Tcl variable ``SIGNOFF_ROLE`` (``slow``,
-``typical`` or ``fast`` for the sign-off corners) to be set before they
-are read. The sign-off DRC of both levels (runs P7 and T6) did not check
+colder than that of its cells.
+
+Each hand-off SDC holds one mode at one corner and is self-contained. It
+sources nothing and carries that corner's derates and uncertainties, the
+transition limits and the port budgets, each budget with its reference
+pin resolved. Its values are in ns and pF. The SDCs under
+``constraints/`` are the sources that the flow and sign-off read, and
+they are not self-contained. They need the grade that make writes into
+``build/grade``, the ``sdc.tcl`` of the sign-off installation, which
+refers the port budgets to the mean clock arrival, and the Tcl variable
+``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
+read. The sign-off DRC of both levels (runs P7 and T6) did not check
 metal density, so the chip's density check is the first on the block.

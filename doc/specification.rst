@@ -627,30 +627,26 @@ on the final database of the partition.
 ---------
 
 The outlines follow from the synthesis of each level. The partition is
-synthesized with every register kept as written (runs P6 and P7), and its
-synthesized cells take about 391,000 um2 after scan replacement and with
-the ABC buffers removed, which at 52% asks for about 834,000 um2 of free
-core. The four SRAMs take 385,066 um2 more, with halos of 4.8 um in x and
-3.78 um in y. The top's 4:1 outline and its 160 um strip fix the
-partition's height, so the partition is 1196.64 x 1062.18 um in run P7.
-The top is 4916.64 x 1254.96 um (3.92:1), which is 4 x 1196.64 um of
-partitions, three 30 um gaps and two 20 um edges across, and 1062.18 um
-of partition, a 30 um north channel and a 159 um strip down. The first
-synthesis gave 25,569 cells a partition and 11,242 at the top, against
-the planned 17,000 and 14,000, so the planned sizes were corrected to
-these figures. ``LOOP_WIDTH`` stays at 24 bits. The integrator and its
-vote take about 2% of the partition, so 20 bits would not bring it near
-17,000.
+synthesized with every register kept as written and ``LOOP_WIDTH`` at 20
+bits, and its synthesized cells take 431,500 um2 after scan replacement
+and with the ABC buffers removed (run P8). The clock tree, repair and
+hold buffers then add about 15% (13.8% in run P7, and 1.5% more once
+fanout trees start at ``sg13g2_buf_2``), so the core is sized for the
+synthesized area times 1.153 at 52%. That asks for 956,800 um2 of free
+core. The four SRAMs take 385,066 um2 more, with halos of 4.8 um in x
+and 3.78 um in y. The top's 4:1 outline and its 160 um strip then fix
+the partition at 1251.36 x 1115.10 um (1,395,400 um2), whose final cells
+take 498,000 um2, 52.0% of the free core (run P8).
 
-At RTL freeze the partition's final cells (run P7, with the clock tree,
-repair and hold buffers, without fill) take 493,700 um2. At 52%
-utilization they ask for 949,400 um2 of free core and, with the SRAMs
-and their halos, about 1,358,500 um2 of core. With the present margins
-between core and die and the height of 1062.18 um kept, the partition
-becomes about 1307.04 x 1062.18 um (1,388,300 um2), and the top about
-5358.24 x 1254.96 um (4.27:1) with the same channels and strip. The
-present outline runs at 59.2% by the same measure. These figures are
-given so that the outline can join the limits.
+The top holds the four partitions 30.24 um apart and 20.16 um from the
+west edge, so that every partition origin, and with it every partition
+pin, lies on the top's 0.48 um Metal4 grid, and the row sits on a row
+edge 30.24 um below the north edge. The top is 5136.48 x 1307.64 um
+(3.93:1). The first synthesis gave 25,569 cells a partition and 11,242 at
+the top, against the planned 17,000 and 14,000, so the planned sizes
+were corrected to these figures. The integrator and its vote take about
+2% of the partition, so a loop width of 20 bits leaves the partition far
+above 17,000 cells as well.
 
 The sizes are summarized below.
 
@@ -697,9 +693,21 @@ Metal5 to the strip's midpoint, and a balanced H-tree carries it to the
 four partition clock pins at the middle of each partition's south edge.
 Inside the partition a trunk on Metal4 and Metal5 runs from the clock pin
 through two levels of trunk buffers to tap buffers spread over the rows,
-each tap serving 23 to 48 nearby sinks. Below each tap the tree builder
-adds a local tree of two buffer levels, whose last buffers are the leaf
-buffers and drive at most 8 loads each.
+each tap serving 6 to 48 nearby sinks. Below each tap the tree builder
+adds the leaf buffers, which drive at most 8 loads each. The root buffer
+that it puts beside each tap is removed, because the one-load net between
+the two could not leave the tap's routing cell on the trunk layers, so
+the tap drives its leaf buffers. Taps whose sinks are early at the slow
+corner get delay buffers in front of them. The clock pins and ports are
+0.40 um wide, twice the minimum, on Metal4 (the partition's ``clk_core``,
+the top's ``clk_axi`` and ``clk_tref``) or Metal5 (the top's
+``clk_core``).
+
+The trunk is routed before the signal nets, alone on Metal4 and Metal5,
+with each pin reached by a via stack from Metal1. It is then held as
+fixed wiring, grown by the rule's extra spacing, while the signal nets
+route and while the routed repair rounds reroute the nets that they
+change.
 
 The trunk is every clock net that drives no sink, at both levels and
 for every clock (``clk_core`` in the partition, ``clk_core``, ``clk_axi``
@@ -713,9 +721,9 @@ net carries the non-default rule of that width and spacing. A wire, via
 or patch of the trunk that lies on another layer or is narrower is
 excepted only as a pin landing, which must lie wholly inside a pin shape
 of its net grown by 1.5 um on every side. A cell's clock pin is on
-Metal1 and a block pin is 0.2 um wide, so a via stack and a short jog
-are needed there, while a longer run off the rule is routed trunk that
-the rule keeps on the upper layers. The trunk report lists every wire,
+Metal1, so a via stack and a short jog are needed there, while a longer
+run off the rule is routed trunk that the rule keeps on the upper
+layers. The trunk report lists every wire,
 via and patch of the trunk with its layer, width, rule and length. It
 also measures the spacing from each trunk wire outside the pin landings
 to the shapes of other nets on its layer, which must be at least twice

@@ -194,12 +194,53 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 295,041 (top)
+   * - P8
+     - ``client_partition``
+     - a3cad4c without seven-load trunk buffers
+     - routed, GDS, full sign-off (record and a stale pending row fail)
+     - +0.072
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 498,013
+   * - T7
+     - ``demapper``
+     - 860aebd (P8 views)
+     - routed, GDS, sign-off beside P8's (lvs stopped on the unproven partition)
+     - +0.548
+     - 0
+     - +0.042 (flow)
+     - 0
+     - 0
+     - 314,887
+   * - P9
+     - ``client_partition``
+     - a3cad4c
+     - routed, GDS
+     - +0.071 (flow)
+     - 0
+     - +0.038 (flow)
+     - 0
+     - 0
+     - 497,839
+   * - R3
+     - both levels, clean clone
+     - 3315643
+     - partition routed with the trunk held, trunk report passes; sign-off found 19 shorts and one trunk antenna, run stopped
+     - +0.026 (flow)
+     - 0
+     - +0.033 (flow)
+     - 0
+     - 88 (sign-off)
+     - 495,123
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
 ``p3_p4_partition_route.rst``, ``t3_top_route.rst``,
 ``p5_partition_eco.rst``, ``p6_p7_partition_synthesis.rst``,
-``t4_t5_top_route.rst`` and ``p7_t6_signoff.rst``. From P3 on, timing is sign-off's, with
+``t4_t5_top_route.rst``, ``p7_t6_signoff.rst``, ``p8_p9_outline.rst``,
+``trunk_attempts.rst`` and ``own_check_faults.rst``. From P3 on, timing is sign-off's, with
 propagated clocks and extracted parasitics, and DRC counts the router's
 violations. ``runs/signoff.csv`` holds the figures of the last full run
 of each level.
