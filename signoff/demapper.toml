@@ -198,3 +198,13 @@ needs   = ["build/signoff/client_partition/layout/final.v",
            "build/signoff/demapper/parasitics/typ_1p20V_25C.spef",
            "build/signoff/demapper/parasitics/fast_1p32V_m40C.spef"]
 release = true
+
+# ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views in views/ are copies of the hand-off's, which
+# make signoff builds before it runs this configuration.
+[[rebuilt]]
+committed = "views/demapper*.l*"
+built     = "build/handoff/demapper/demapper*.l*"
