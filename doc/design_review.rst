@@ -191,12 +191,12 @@ Each row names the run or test that covers it.
      - The three attempts to keep the trunk off Metal2 and Metal3 all asked the detailed router to route it again. The global router gives every pin's routing cell (7.2 x 7.2 um) Metal1 to Metal3 guides, and the router follows them, so 469 of 645 failed wires of run P8 lie inside those guides.
      - serious
      - Three changes of different kind: clock pins at twice the minimum width, the tap driving its leaf buffers without the tree builder's root buffer, and the trunk routed alone on Metal4 and Metal5 before the signal nets and held while they route (runs/trunk_attempts.rst).
-     - trunk report at both levels (release run)
+     - trunk report passes at both levels, no segment off the rule (R4)
    * - RV-3
      - 52% was applied to the synthesized cells, so with the tree, repair and hold buffers the partition ran at 59.2% (P7), and the check judged only the floorplan.
      - serious
      - The core is sized for the synthesized area times the growth to the final cells (1.153), and the check measures the final database without fill and decap against 52% +/- 1 point (section 7).
-     - floorplan check on the final database, 52.0% (P8); fault ``utilization_over_target``
+     - floorplan check on the final database, 51.7% (R4); fault ``utilization_over_target``
    * - RV-4
      - At 20 bits the integrator must hold the far mapper's 100 ppm from a nominal ``NOMINAL_FREQ``, 197,120 units with a peak near 208,400 in pull-in, and no run set ``NOMINAL_FREQ`` more than 1.5 ppm off.
      - minor
@@ -206,17 +206,17 @@ Each row names the run or test that covers it.
      - The enable tree into ``u_buffer.write_data`` was built by placement repair from chains of ten ``sg13g2_buf_1`` stages. It met timing when placed (+0.326 ns) and missed by 0.403 ns once routed, and three routed ECO rounds sized 50 drivers.
      - minor
      - Fanout repair at placement may not use ``sg13g2_buf_1``. On P7's placement the same path then reads +1.112 ns.
-     - placed timing (runs/p8_p9_outline.rst)
+     - placed timing (runs/p8_p9_outline.rst); in R4 the same enable tree is the partition's worst path, at +0.077 ns
    * - RV-6
      - The top's drop of 0.46% (T6) left almost none of its 0.5% share. The strip's rails reached TopMetal1 only at the channel pairs 175 um apart.
      - serious
      - A TopMetal1 pair halfway between each two channel pairs in the strip only, which leaves the partitions and their north pin fields as they were.
-     - sign-off ``ir`` at the top (release run)
+     - sign-off ``ir`` at the top: 0.215% VDD and 0.182% VSS against 0.5% (R4)
    * - RV-7
      - Seven mutants survived. What the packer does when time becomes valid inside a frame was unspecified, no run placed at a snapshot fill of exactly 7 words, and five change no port.
      - minor
      - The rule is in section 6.6, interface 3.3 and 3.4, and the model. New runs kill mutants 6 and 30. The other five change no port: mutants 8 and 16 set reset values that the first cycle after release overwrites with the same value, 23 and 28 touch state that the partition's own reset clears two cycles later, and 31 differs only at an error of 0, where -0 equals 0.
-     - mutants: partition 28 of 30, top 27 of 30
+     - mutants: partition 28 of 30, top 27 of 30 (R4)
    * - RV-8
      - The clamp accepts fills of 6 and 7 words, but the SRAM fill dips about 4 words at each row end, which gives replacement words and a client up to 79 ns late. A snapshot up to 4 words low can clamp a placement for 8 to 10 words.
      - serious
@@ -248,32 +248,32 @@ reviewer who had no part in them, with the requirements, sections 2, 7,
      - The global router's guides below Metal4 are a whole 7.2 x 7.2 um routing cell at every pin, on Metal1 to Metal3, while a landing box of an ``sg13g2_buf_8`` input is 3.94 x 3.37 um. 469 of the 645 failed wires of P8 and 435 of 567 of T7 lie inside those guides.
      - serious
      - The trunk is routed alone on Metal4 and Metal5, with each pin reached by a via stack, and held while the signal nets route.
-     - trunk report (release run)
+     - trunk report passes at both levels (R4)
    * - RF-2
      - Each tap fed the tree builder's own root buffer beside it: 66 of 95 tap nets had the two pins within 3 um, and 46 of them failed the rule. The extra ``sg13g2_buf_8`` also added about 0.14 ns of insertion.
      - serious
      - The root buffers are removed after the tree is built, and the tap drives its leaf buffers.
-     - trunk report, tap class
+     - trunk report, tap class: 99 nets, none failing (R4)
    * - RF-3
      - At the top the router left Metal5 in the middle of a net, 13.44 um of Metal3 on ``clock_h1_0_net`` 280 um from any pin, where its guide is Metal5 only.
      - serious
      - The top's trunk is routed alone and held, as in the partition.
-     - top trunk report (release run)
+     - top trunk report passes (R4)
    * - RF-4
      - The partitions sat off the top's routing grid (``u_client0`` at x = 20.00 um, 0.32 um off the 0.48 um pitch), so the top reached two partition clock pins by 0.20 um Metal4 jogs, the top's four width failures.
      - serious
      - The origins lie on the grid, 20.16 um from the west edge at a pitch of 1281.60 um, the row on a row edge.
-     - top trunk report, partition pin class
+     - top trunk report, partition pin class: 4 nets, none failing (R4)
    * - RF-5
      - The top's TopMetal2 straps are taken as ideal supplies over their whole length, but no metal lies above TopMetal2, so a chip that feeds them only at the east and west edges adds about 17 mV (1.42%) at mid-die.
      - serious
      - The integration notes state that the straps must be fed along their length within the chip's share of the drop. A top run whose partitions had not yet been signed off read them at 0 W, so ``make signoff`` signs the partition off first.
-     - integration notes section 7; sign-off ``ir`` of the release run, partitions at their own run's power
+     - integration notes section 7; sign-off ``ir`` of R4 with each partition at its own run's 40.33 mW
    * - RF-6
      - The routed repair counted antenna diodes as loads, so a trunk net of eight loads and one diode was split (P8), which added 0.26 ns of skew.
      - minor
      - The repair leaves diodes out of the fanout count, as sign-off does.
-     - route ECO logs, no clock net split (release run)
+     - route ECO logs of R4, no net split at either level
    * - RF-7
      - Sections 7.1 and 8 still gave the P7 outline, 0.2 um clock pins and taps of 23 to 48 sinks.
      - minor

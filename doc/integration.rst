@@ -11,13 +11,11 @@ the hardened ``client_partition`` (``u_client0`` to ``u_client3`` from
 west to east) in a row along its north edge. The ports and registers are
 given in the interface document, and the function in the specification.
 This document gives what the chip must provide around the block. The
-outlines, pins, supply grid and scan chains are those of run R3, which
-built both levels from one checkout, the partition with ``LOOP_WIDTH`` at
-20 bits and the top on the partition's views of the same run. No
-sign-off of run R3 completed, so the figures of sign-off and of the own
-checks (insertion delay, skew, IR drop and power) are still those of the
-runs that signed the block off, run P7 for the partition and run T6 for
-the top. Each table or paragraph names the run of its figures.
+outlines, pins, supply grid, scan chains and measured figures are those
+of run R4, which built both levels from one checkout, the partition with
+``LOOP_WIDTH`` at 20 bits and the top on the partition's views of the
+same run. Sign-off passed at both levels in run R4. Each table or
+paragraph names the run of its figures.
 
 The outlines are listed below.
 
@@ -29,13 +27,13 @@ The outlines are listed below.
      - run
    * - ``demapper`` outline
      - 5136.48 x 1307.88 um
-     - R3
+     - R4
    * - ``client_partition`` outline
      - 1251.36 x 1115.10 um
-     - R3
+     - R4
    * - partition origins in the top (orientation N)
      - x 20.16, 1301.76, 2583.36 and 3864.96 um, y 162.54 um
-     - R3
+     - R4
 
 The partition origins lie on the top's 0.48 um routing grid, at
 x = 20.16 + k x 1281.60 um for ``u_client<k>``, so every partition pin
@@ -96,10 +94,10 @@ document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
 generated from the LEF abstracts and is written again after every
 change of an outline or a pin by::
 
-   python3 scripts/pin_table.py --run demapper=R3 --run client_partition=R3
+   python3 scripts/pin_table.py --run demapper=R4 --run client_partition=R4
 
 with the run names of the new abstracts. The present tables are those of
-run R3.
+run R4.
 
 3 Clocks
 ========
@@ -189,20 +187,18 @@ grade limits the transition on clock nets to 0.6 ns.
 -------------------
 
 The insertion delay of the block, from each clock pin to the register
-and SRAM clock pins, is listed below for balancing at chip level. The
-figures are those of the tree of runs P7 and T6. In run R3 each tap
-drives its leaf buffers without the tree builder's root buffer between
-them, and the trunk is routed alone before the signal nets and held. The
-insertion delay of that tree is not yet measured. The flat figures come
-from the own clock-tree check on the flat design of run T6 with the
-parasitics of both levels. The mean arrival is the average of the early
-and late arrival at a sink, the range is that of the sinks, and the
-latest arrival is the late arrival of the last sink. The sign-off figure
-is the mean arrival over the registers that the sign-off of run T6
-times, with the partitions read as their Liberty views. The slow corner
-is aged, and the typical and fast corners are unaged. The ``shift`` mode
-gives the same figures. The ``clk_tref`` registers are outside the skew
-limit.
+and SRAM clock pins, is listed below for balancing at chip level. In run
+R4 each tap drives its leaf buffers without the tree builder's root
+buffer between them, and the trunk is routed alone before the signal
+nets and held. The flat figures come from the own clock-tree check on
+the flat design of run R4 with the parasitics of both levels. The mean
+arrival is the average of the early and late arrival at a sink, the
+range is that of the sinks, and the latest arrival is the late arrival
+of the last sink. The sign-off figure is the mean arrival over the
+registers that the sign-off of run R4 times, with the partitions read as
+their Liberty views. The slow corner is aged, and the typical and fast
+corners are unaged. The ``shift`` mode gives the same figures. The
+``clk_tref`` registers are outside the skew limit.
 
 .. list-table::
    :header-rows: 1
@@ -216,67 +212,67 @@ limit.
      - run
    * - slow, aged
      - ``clk_core``
-     - 18,029
-     - 2.442 to 2.688
-     - 2.867
-     - 2.559
-     - T6
+     - 17,965
+     - 2.284 to 2.549
+     - 2.720
+     - 2.346
+     - R4
    * - slow, aged
      - ``clk_axi``
      - 159
-     - 2.466 to 2.568
-     - 2.745
-     - 2.501
-     - T6
+     - 2.357 to 2.574
+     - 2.751
+     - 2.420
+     - R4
    * - slow, aged
      - ``clk_tref``
      - 43
-     - 2.489 to 2.496
-     - 2.669
-     - 2.492
-     - T6
+     - 2.429 to 2.446
+     - 2.615
+     - 2.437
+     - R4
    * - typical
      - ``clk_core``
-     - 18,029
-     - 1.536 to 1.751
-     - 1.838
-     - 1.616
-     - T6
+     - 17,965
+     - 1.446 to 1.652
+     - 1.735
+     - 1.494
+     - R4
    * - typical
      - ``clk_axi``
      - 159
-     - 1.504 to 1.581
-     - 1.660
-     - 1.536
-     - T6
+     - 1.438 to 1.578
+     - 1.657
+     - 1.482
+     - R4
    * - typical
      - ``clk_tref``
      - 43
-     - 1.521 to 1.525
-     - 1.601
-     - 1.523
-     - T6
+     - 1.482 to 1.493
+     - 1.568
+     - 1.487
+     - R4
    * - fast
      - ``clk_core``
-     - 18,029
-     - 1.062 to 1.244
-     - 1.306
-     - 1.118
-     - T6
+     - 17,965
+     - 1.002 to 1.165
+     - 1.224
+     - 1.041
+     - R4
    * - fast
      - ``clk_axi``
      - 159
-     - 1.019 to 1.083
-     - 1.137
-     - 1.047
-     - T6
+     - 0.972 to 1.070
+     - 1.124
+     - 1.004
+     - R4
    * - fast
      - ``clk_tref``
      - 43
-     - 1.033 to 1.038
-     - 1.089
-     - 1.035
-     - T6
+     - 1.005 to 1.013
+     - 1.064
+     - 1.009
+     - R4
 
 The same figures for the partition alone, from its own clock-tree check
 and its sign-off, are listed below for a reuse of its abstract.
@@ -293,30 +289,32 @@ and its sign-off, are listed below for a reuse of its abstract.
      - run
    * - slow, aged
      - ``clk_core``
-     - 3,974
-     - 1.041 to 1.240
-     - 1.322
-     - 1.093
-     - P7
+     - 3,958
+     - 0.935 to 1.096
+     - 1.170
+     - 1.024
+     - R4
    * - typical
      - ``clk_core``
-     - 3,974
-     - 0.650 to 0.811
-     - 0.852
-     - 0.701
-     - P7
+     - 3,958
+     - 0.584 to 0.703
+     - 0.738
+     - 0.652
+     - R4
    * - fast
      - ``clk_core``
-     - 3,974
-     - 0.440 to 0.577
-     - 0.606
-     - 0.489
-     - P7
+     - 3,958
+     - 0.398 to 0.488
+     - 0.512
+     - 0.451
+     - R4
 
 The skew and the worst clock transition are listed below. Skew is the
 spread of the mean arrivals over the ``clk_core`` sinks and, at the top,
-the ``clk_axi`` registers. The specification allows 5.1 ns of insertion
-delay and 0.6 ns of skew and of clock transition.
+the ``clk_axi`` registers. The top's transition is taken over every pin
+of the flat tree, the partitions' trees included. The specification
+allows 5.1 ns of insertion delay and 0.6 ns of skew and of clock
+transition.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +322,27 @@ delay and 0.6 ns of skew and of clock transition.
    * - corner
      - skew, top (ns)
      - skew, partition (ns)
-     - worst clock transition (ns)
+     - worst clock transition, top (ns)
+     - worst clock transition, partition (ns)
      - run
    * - slow, aged
-     - 0.247
-     - 0.198
-     - 0.187
-     - T6, P7
-   * - typical
-     - 0.246
+     - 0.290
      - 0.161
-     - 0.153
-     - T6, P7
+     - 0.160
+     - 0.160
+     - R4
+   * - typical
+     - 0.214
+     - 0.119
+     - 0.128
+     - 0.129
+     - R4
    * - fast
-     - 0.225
-     - 0.137
-     - 0.131
-     - T6, P7
+     - 0.194
+     - 0.090
+     - 0.109
+     - 0.109
+     - R4
 
 The slow corner unaged was not measured by the clock-tree check.
 
@@ -351,7 +353,7 @@ The slow corner unaged was not measured by the clock-tree check.
 -------------
 
 The budgets below are the time that the chip's paths outside the block
-may use, as the block was signed off with them (run T6). They count from
+may use, as the block was signed off with them (run R4). They count from
 the mean clock arrival at the block's port registers. Every minimum
 (hold) budget is 0 ns. Every input was timed driven by an
 ``sg13g2_buf_4`` and every output with a load of 10 fF.
@@ -424,7 +426,7 @@ from each reset pin to 5.0 ns, with no hold check. ``scan_mode`` and
 
 The partition's pins meet registers of the top's strip through buffers
 only, and its client outputs leave the block through one buffer of the
-top in the north channel. Its budgets, as run P7 was signed off with
+top in the north channel. Its budgets, as run R4 was signed off with
 them, are listed below. The 3.0 ns on the strip side rests on an
 estimate of about 1.2 ns of clock-to-output and wire and 0.6 ns of skew
 in the top. Every input was timed driven by an ``sg13g2_buf_4`` and
@@ -521,45 +523,45 @@ pins, which the top joins to ``scan_in[4n+3:4n]`` and
      - chain 0 of ``u_client<n>``
      - ``clk_core``
      - 988
-     - R3
+     - R4
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - chain 1 of ``u_client<n>``
      - ``clk_core``
      - 988
-     - R3
+     - R4
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - chain 2 of ``u_client<n>``
      - ``clk_core``
      - 988
-     - R3
+     - R4
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - chain 3 of ``u_client<n>``
      - ``clk_core``
      - 986
-     - R3
+     - R4
    * - ``scan_in[16]``, ``scan_out[16]``
      - top
      - ``clk_core``
      - 1067
-     - R3
+     - R4
    * - ``scan_in[17]``, ``scan_out[17]``
      - top
      - ``clk_core``
      - 1066
-     - R3
+     - R4
    * - ``scan_in[18]``, ``scan_out[18]``
      - top
      - ``clk_axi``
      - 159
-     - R3
+     - R4
    * - ``scan_in[19]``, ``scan_out[19]``
      - top
      - ``clk_tref``
      - 43
-     - R3
+     - R4
 
-The longest chain takes 1067 shift cycles, 42.68 us at 25 MHz. The pin
-conditions in the two modes are listed below.
+The longest chain of run R4 takes 1067 shift cycles, 42.68 us at 25 MHz.
+The pin conditions in the two modes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -620,43 +622,43 @@ listed below.
      - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
      - 4.00 um
      - 60.00 um for each net
-     - R3
+     - R4
    * - ``demapper``
      - TopMetal1
      - vertical pairs of ``VDD`` and ``VSS`` 8 um apart over the full height, seven to each partition pitch with one centred in each channel between partitions, none over the partitions' north pin fields
      - 2.20 um
      - 183.09 um between pairs
-     - R3
+     - R4
    * - ``demapper``
      - TopMetal1
      - further pairs in the strip only, one halfway between each two full-height pairs, ending at the partitions' south edge
      - 2.20 um
      - 91.545 um between pairs in the strip
-     - R3
+     - R4
    * - ``demapper``
      - Metal1
      - standard-cell rails in the strip and the channels
      - 0.44 um
      - row pitch
-     - R3
+     - R4
    * - ``client_partition``
      - TopMetal1
      - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
      - 2.20 um
      - 75.60 um for each net
-     - R3
+     - R4
    * - ``client_partition``
      - Metal5
      - straps across each SRAM, joining its Metal4 supply straps
      - 2.00 um
      - 12.00 um
-     - R3
+     - R4
    * - ``client_partition``
      - Metal1
      - standard-cell rails
      - 0.44 um
      - row pitch
-     - R3
+     - R4
 
 The positions and counts of the supply pins are in the pin tables
 (``doc/pins.rst``).
@@ -680,20 +682,20 @@ top.
      - run
    * - ``client_partition``
      - 1.5%
-     - 0.092%
-     - 0.171%
-     - P7
+     - 0.108%
+     - 0.096%
+     - R4
    * - ``demapper`` (from its pins to the partition pins)
      - 0.5%
-     - 0.459%
-     - 0.420%
-     - T6
+     - 0.215%
+     - 0.182%
+     - R4
 
 Both figures rest on estimates. They are static drops at the power of
-the testbench's workload at the typical corner (196.0 mW for the whole
-block in run T6, 41.25 mW for each partition in run P7), from an
-activity without cell delays, so glitch power is left out. Each level's
-supply pins were held ideal over their whole length.
+the testbench's workload at the typical corner (193.5 mW for the whole
+block and 40.33 mW for each partition in run R4), from an activity
+without cell delays, so glitch power is left out. Each level's supply
+pins were held ideal over their whole length.
 
 7.3 Strap feed
 --------------
@@ -704,10 +706,11 @@ the block. No metal lies above TopMetal2 in the kit, so the block cannot
 spread the current along its straps, and the chip must feed every strap
 along its length. Fed only at the east and west edges, the straps would
 add the drop listed below at mid-die. The partitions' current is taken
-from the power of run P7 (41.25 mW for each partition, 137.5 mA for the
+from the power of run R4 (40.33 mW for each partition, 134.4 mA for the
 four at 1.2 V), spread evenly over the straps that cross the partitions.
-A 4.00 um strap has about 18.6 ohm over the 5136.48 um of the block, at
-the kit's 14.5 mohm per square.
+That power is the estimate of section 7.2, so the drops are estimates as
+well. A 4.00 um strap has about 18.6 ohm over the 5136.48 um of the
+block, at the kit's 14.5 mohm per square.
 
 .. list-table::
    :header-rows: 1
@@ -719,14 +722,14 @@ the kit's 14.5 mohm per square.
      - run
    * - ``VDD``
      - 19
-     - 7.2 mA
-     - about 17 mV (1.4%)
-     - P7 power, R3 grid
+     - 7.1 mA
+     - about 16 mV (1.4%)
+     - R4
    * - ``VSS``
      - 18
-     - 7.6 mA
-     - about 18 mV (1.5%)
-     - P7 power, R3 grid
+     - 7.5 mA
+     - about 17 mV (1.4%)
+     - R4
 
 Either drop exceeds the chip's share of the static drop, so edge feeds
 alone are not enough.
@@ -849,5 +852,5 @@ they are not self-contained. They need the grade that make writes into
 ``build/grade``, the ``sdc.tcl`` of the sign-off installation, which
 refers the port budgets to the mean clock arrival, and the Tcl variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
-read. The sign-off DRC of both levels (runs P7 and T6) did not check
-metal density, so the chip's density check is the first on the block.
+read. The sign-off DRC of both levels (run R4) did not check metal
+density, so the chip's density check is the first on the block.

@@ -25,8 +25,12 @@ The ports and registers are given in the interface document. This
 document gives the formats, the function, the timing relations and the
 floorplan.
 
-The RTL is frozen at commit f3cd87e. A later change to ``rtl/`` is made
-only as an ECO, with the frozen RTL and scripts left as they are.
+The RTL is frozen at commit d42e20d. It was first frozen at f3cd87e,
+and the loop filter's width then went from 24 to 20 bits, the end of the
+accepted range nearest the planned size (section 6.5), with the whole
+bench run again at 20 bits before the layout was rebuilt. A later change
+to ``rtl/`` is made only as an ECO, with the frozen RTL and scripts left
+as they are.
 
 2 Levels, clocks and modes
 ==========================
@@ -636,7 +640,7 @@ synthesized area times 1.153 at 52%. That asks for 956,800 um2 of free
 core. The four SRAMs take 385,066 um2 more, with halos of 4.8 um in x
 and 3.78 um in y. The top's 4:1 outline and its 160 um strip then fix
 the partition at 1251.36 x 1115.10 um (1,395,400 um2), whose final cells
-take 498,000 um2, 52.0% of the free core (run P8).
+take 495,100 um2, 51.7% of the free core (run R4).
 
 The top holds the four partitions 30.24 um apart and 20.16 um from the
 west edge, so that every partition origin, and with it every partition
@@ -648,7 +652,7 @@ were corrected to these figures. The integrator and its vote take about
 2% of the partition, so a loop width of 20 bits leaves the partition far
 above 17,000 cells as well.
 
-The sizes are summarized below.
+The sizes are summarized below (run R4).
 
 .. list-table::
    :header-rows: 1
@@ -656,17 +660,19 @@ The sizes are summarized below.
    * - item
      - value
    * - partition outline
-     - 1196.64 x 1062.18 um
-   * - partition utilization at floorplan
-     - 52.0%
+     - 1251.36 x 1115.10 um
+   * - partition utilization, final database
+     - 51.7% (planned 52.0%)
    * - SRAM pin channels
      - 70 um
    * - top outline
-     - 4916.64 x 1254.96 um (3.92:1)
+     - 5136.48 x 1307.88 um (3.93:1)
+   * - partition origins
+     - x = 20.16 + k x 1281.60 um, y = 162.54 um
    * - channels between partitions and edges
-     - 30 um apart, 20 um west and east, 30 um north
+     - 30.24 um apart, 20.16 um west and east, 30.24 um north
    * - strip height
-     - 159 um
+     - 158.76 um
 
 The partition's four SRAMs stand in one column against its west edge.
 From south to north, ``SRAM0`` and ``SRAM1`` are in R0 with their pins
@@ -677,9 +683,9 @@ framer, the GMP decoder and the write packer next to the input pins. The
 north band holds the output registers next to the client pins. The east
 band holds the PLL, the NCO and the read gearbox.
 
-The four partitions sit in a row along the top's north edge, 30 um apart,
-20 um from the west and east edges and 30 um from the north edge, in an
-outline of about 4:1. The top's logic sits in a strip along the south
+The four partitions sit in a row along the top's north edge, 30.24 um
+apart, 20.16 um from the west and east edges and 30.24 um from the north
+edge, in an outline of about 4:1. The top's logic sits in a strip along the south
 edge. The aligner, descrambler, overhead and demultiplexer sit at the
 strip's west end beside the line input. The AXI slave and network time
 sit near their south-edge pins. The client port buffers sit in rows in

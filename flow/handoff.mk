@@ -258,7 +258,7 @@ reports: $(ROOT)/$(TIMING_SUMMARY)
 
 $(ROOT)/$(TIMING_SUMMARY): $(REPORT_FILES) $(ROOT)/scripts/timing_summary.py
 	@mkdir -p $(@D)
-	cd $(ROOT) && python3 scripts/timing_summary.py --reports $(REPORTS) --out $(TIMING_SUMMARY)
+	cd $(ROOT) && python3 scripts/timing_summary.py --reports $(REPORTS) --out $(TIMING_SUMMARY) $(if $(RUN),--run $(RUN))
 
 # A session's report, its figures for the summary and its log beside it.
 # The session fails where sta could not place a node of the parasitics.

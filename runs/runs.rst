@@ -234,13 +234,24 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 88 (sign-off)
      - 495,123
+   * - R4
+     - both levels, clean clone
+     - b6bfada, signed off at 15e0c66
+     - full ``make signoff``, SIGNOFF PASS at both levels, every own check passes
+     - +0.077 (partition), +0.567 (top)
+     - 0
+     - +0.024 (partition), +0.087 (top)
+     - 0
+     - 0
+     - 495,130 and 313,732
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
 ``p3_p4_partition_route.rst``, ``t3_top_route.rst``,
 ``p5_partition_eco.rst``, ``p6_p7_partition_synthesis.rst``,
 ``t4_t5_top_route.rst``, ``p7_t6_signoff.rst``, ``p8_p9_outline.rst``,
-``trunk_attempts.rst`` and ``own_check_faults.rst``. From P3 on, timing is sign-off's, with
+``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst`` and
+``trunk_report_excerpt.rst``. From P3 on, timing is sign-off's, with
 propagated clocks and extracted parasitics, and DRC counts the router's
 violations. ``runs/signoff.csv`` holds the figures of the last full run
 of each level.

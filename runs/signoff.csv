@@ -4,33 +4,33 @@ client_partition,bench_input_words_per_cycle,1
 client_partition,bench_latency_in_cycles,13
 client_partition,bench_latency_out_cycles,4
 client_partition,bench_phase_error_ns,2.37
-client_partition,cell_area_um2,493704
-client_partition,core_area_um2,1.2429e+06
-client_partition,die_area_um2,1.27105e+06
+client_partition,cell_area_um2,495130
+client_partition,core_area_um2,1.36591e+06
+client_partition,die_area_um2,1.39539e+06
 client_partition,excepted_endpoints,0
 client_partition,exceptions,5
-client_partition,hold_slack_ns,0.065971
+client_partition,hold_slack_ns,0.02352
 client_partition,period_ns,7.47
-client_partition,power_mw,41.2479
-client_partition,setup_slack_ns,0.060679
-client_partition,synth_cells,27736
-client_partition,timed_endpoints,16442
-client_partition,wire_length_um,1.64042e+06
+client_partition,power_mw,40.3257
+client_partition,setup_slack_ns,0.076986
+client_partition,synth_cells,27527
+client_partition,timed_endpoints,16378
+client_partition,wire_length_um,1.61694e+06
 demapper,bench_client_cycles_per_word,2.17885
 demapper,bench_input_words_per_cycle,1
 demapper,bench_latency_in_cycles,13
 demapper,bench_latency_out_cycles,4
 demapper,bench_phase_error_ns,2.37
-demapper,cell_area_um2,295041
-demapper,core_area_um2,6.12344e+06
-demapper,die_area_um2,6.17019e+06
+demapper,cell_area_um2,313732
+demapper,core_area_um2,6.66908e+06
+demapper,die_area_um2,6.7179e+06
 demapper,excepted_endpoints,98
 demapper,exceptions,13
-demapper,hold_slack_ns,0.01586
+demapper,hold_slack_ns,0.086975
 demapper,max_delays_ns,15
 demapper,period_ns,7.47
-demapper,power_mw,196.027
-demapper,setup_slack_ns,0.534021
+demapper,power_mw,193.485
+demapper,setup_slack_ns,0.56745
 demapper,synth_cells,11238
 demapper,timed_endpoints,12748
-demapper,wire_length_um,1.46575e+06
+demapper,wire_length_um,1.52816e+06

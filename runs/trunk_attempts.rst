@@ -130,4 +130,31 @@ The three markers that remain lie inside single trunk nets, each where a
 Metal4 patch of the router meets the trunk wire between a Metal3-Metal4
 and a Metal4-Metal5 via 0.42 um apart. They are present on the trunk pass's
 own output, whose router reported no violation, so the router's checker
-and the standalone check disagree there. No fix was tried.
+and the standalone check disagree there. A rerun of the trunk pass that
+checked its own result in the session, before writing it, found none.
+
+4 Release build
+===============
+
+The release build R4 (a clean clone of b6bfada) routed both levels this
+way. Its partition showed the same three markers after detailed routing,
+but sign-off's routing check passed on the final database after the three
+routed repair rounds, and so did its antenna and LVS checks. The cause of
+the markers' disappearance was not traced. The trunk report passes at
+both levels, as ``runs/trunk_report_excerpt.rst`` shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk nets
+     - segments excepted as pin landings
+     - segments off the rule
+   * - ``client_partition``
+     - 203
+     - 5435
+     - 0
+   * - ``demapper``
+     - 209 (``clk_core`` 144, ``clk_axi`` 39, ``clk_tref`` 26)
+     - 4152
+     - 0

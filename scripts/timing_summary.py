@@ -6,6 +6,7 @@
 
 import argparse
 import json
+import subprocess
 import sys
 from pathlib import Path
 
@@ -52,7 +53,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/reports")
     parser.add_argument("--out", default="runs/timing_summary.rst")
+    parser.add_argument("--run", default="", help="name of the run, given with the commit in the text")
     args = parser.parse_args()
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    if not commit:
+        sys.exit("timing_summary: no git commit to name")
     reports = Path(args.reports)
 
     header = ["Level", "Mode", "Corner", "Check", "Aged WNS", "Aged TNS", "Violating",
@@ -84,6 +89,8 @@ def main():
         "The aged corners add the grade's late cell derate for end-of-life aging to the OCV derates, and",
         "the last column gives the aged WNS less the unaged WNS. Sign-off judges the slow corner aged and",
         "the fast corner unaged.",
+        "",
+        f"Every row comes from {'run ' + args.run + ' at ' if args.run else ''}commit {commit}.",
         "",
     ]
     lines.extend(table(header, rows))

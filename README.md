@@ -12,82 +12,83 @@ long-life grade (cells derated 4% late for aging on top of 5% OCV).
 
 ![Routed partition](doc/images/client_partition_routed.png)
 
-The picture shows the routed partition of run P7 with its SRAM column on
+The picture shows the routed partition of run R4 with its SRAM column on
 the west edge, each SRAM's pin channel holding only its pin registers.
-`doc/images/demapper_routed.png` shows the routed top (run T6) with the
-four partitions in a row along the north edge and the top's logic in the
-strip along the south edge.
+`doc/images/demapper_routed.png` shows the routed top of the same run with
+the four partitions in a row along the north edge and the top's logic in
+the strip along the south edge.
 
 ## Status
 
-Both levels are signed off by `signoff`. The partition's run P7 and the
-top's run T6, built on P7's views, each pass a full `signoff run` with
-SIGNOFF PASS, from the content of commit 43d799f. One target that
-`signoff` does not measure is still missed: the trunk rule, which the
-project's own trunk report checks. The RTL is frozen (see below). The
-table compares the specification's targets with the measured figures,
-each with the run in `runs/` that gave it.
+Release 1.0 is built from commit 15e0c66, and the commits after it add
+only documents and run records. Its figures come from the release run R4:
+a clean clone of b6bfada with an empty build folder, built with
+`make flow handoff THREADS=8`, then brought to 15e0c66 (which adds only
+the committed abstracts, the `[[rebuilt]]` entries and the cleared
+pending list) and signed off there with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record`. Both levels are signed
+off by `signoff`: SIGNOFF PASS at `client_partition` and at `demapper`,
+levels included, and every own check passes, the trunk report included
+(runs/r4_release.rst). `signoff/pending` is empty. The table compares the
+specification's targets with R4's figures.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.061 ns, top +0.534 ns, flat +0.057 ns | P7, T6 |
-| hold, slow and fast corners | >= 0 | partition +0.066 ns, top +0.016 ns (shift, fast), flat +0.016 ns | P7, T6 |
-| clock insertion delay, flat | 5.1 ns at most | 2.867 ns | T6 |
-| core skew, flat, clk_axi included | 0.6 ns at most | 0.247 ns slow, 0.246 typical, 0.225 fast | T6 |
-| clock slew | 0.6 ns at most | 0.187 ns | T6 |
-| partition utilization | 52% | 52.0% at floorplan, 59.2% with the final cells | P7 |
-| top channels | 40 um at most | 30 um between partitions, 20 um west and east, 30 um north | T6 |
-| top outline | about 4:1 | 4916.64 x 1254.96 um (3.92:1) | T6 |
-| hold buffers | under 10% of cell area | partition 1.37%, top 1.24% | P7, T6 |
-| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.17%, top 0.46% | P7, T6 |
-| trunk layers and widths | Metal4 to TopMetal1, twice minimum | missed: 61 segments on 20 nets (partition), 251 on 68 (top) | P7, T6 |
-| TMR copy spacing | 10 um between outlines | 12.48 um | P7 |
-| DRC and LVS | clean | clean at both levels | P7, T6 |
-| input latency | 14 cycles at most | 13 | P7 |
-| output latency | 6 cycles at most | 4 | P7 |
-| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 | P7 |
-| phase error over 12 frames | 8.0 ns at most | 2.37 ns | P7 |
-| mutants, all modules | 26 of 30 | partition 26, top 27 | P7, T6 |
-| coverage, lines and branches | 90% | partition 98.3% and 97.3%, top 98.8% and 98.1% | P7, T6 |
-| power, workload, typical corner | | partition 41.2 mW, top 196.0 mW | P7, T6 |
+| target | specification | measured (R4) |
+|---|---|---|
+| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.077 ns, top +0.567 ns, flat +0.077 ns |
+| hold, slow and fast corners | >= 0 | partition +0.024 ns, top +0.087 ns (shift, fast), flat +0.024 ns (func, fast) |
+| clock insertion delay, flat | 5.1 ns at most | 2.720 ns |
+| core skew, flat, clk_axi included | 0.6 ns at most | 0.290 ns slow, 0.214 typical, 0.194 fast |
+| clock slew | 0.6 ns at most | 0.160 ns over 27,776 pins |
+| partition utilization | 52% | 51.7% of the final database |
+| top channels | 40 um at most | 30.24 um between partitions, 20.16 um west and east, 30.24 um north |
+| top outline | about 4:1 | 5136.48 x 1307.88 um (3.93:1) |
+| die area goals (locked) | partition 1,374,000 to 1,402,000 um2, top at most 6,800,000 um2 | 1,395,400 um2 and 6,717,900 um2 |
+| hold buffers | under 10% of cell area | partition 1.38%, top 1.18% |
+| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.11%, top 0.22% |
+| trunk layers and widths | Metal4 to TopMetal1, twice minimum | no segment off the rule at either level (203 and 209 trunk nets) |
+| TMR copy spacing | 10 um between outlines | 15.36 um |
+| DRC and LVS | clean | clean at both levels |
+| input latency | 14 cycles at most | 13 |
+| output latency | 6 cycles at most | 4 |
+| throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 |
+| phase error over 12 frames | 8.0 ns at most | 2.37 ns (1.83 ns at +-100 ppm) |
+| mutants, all modules | 26 of 30 | partition 28, top 27 |
+| coverage, lines and branches | 90% | partition 98.3% and 97.3%, top 98.8% and 98.1% |
+| power, workload, typical corner | | partition 40.3 mW, top 193.5 mW |
 
-The only open item is the own trunk check, in `signoff/pending`. It runs
-from `make checks` and `make signoff`, which therefore fail on it. The
-detailed router leaves the trunk's Metal4 and Metal5 guides for short
-hops on Metal2 and Metal3 near the tap-balance delay buffers and at the
-0.2 um clock pins, and three attempts at the top to hold it there failed.
+The timing reports at both corners, aged and unaged, are summarized in
+`runs/timing_summary.rst`, and the trunk report in
+`runs/trunk_report_excerpt.rst`. The hand-off package is built by
+`make handoff` into `build/handoff/` and described in
+`doc/integration.rst`.
 
 The weaknesses known so far are listed below.
 
 - A clearing write that meets an event in the same core cycle cannot be
   seen at the ports, so set-over-clear is checked only as a clean step.
-- A placed fill of 6 or 7 words, which the placement clamp allows, does
-  not hold the 8 ns phase target (10 to 20 ns measured, 60 ns at 6 words)
-  and sends extra replacement words. The mutant of the low fill compare
-  that acts only at 7 words survives for this reason.
-- Four partition mutants survive: the low fill compare bit above, the
-  reset values of the NCO's lookahead wrap and of the integrator clear,
-  which reload in the first cycle, and the packer's arrival-time valid
-  flag, whose behaviour when time becomes valid inside a frame is not
-  specified.
+- A programmed delay that leaves a fill target below 10 words is accepted
+  but can start the client late, and below 8 words it misses the 8 ns
+  phase target and sends replacement words (specification, section 6.8).
+- Five mutants survive, two in the partition and three at the top. Each
+  changes no port, as the design review explains (RV-7).
 - The partition keeps every register as the RTL writes it, so that the
   comparison with the RTL can pair them, which costs about 5% of its
   synthesized area.
-- The top's static drop (0.46%) is close to its share of 0.5%, since its
-  TopMetal1 supply pairs stand 175 um apart to keep clear of the
-  partitions' north pin fields.
-- Hold in shift mode at the fast corner has 0.016 ns to spare at the top.
-- The comparison with the RTL rests on random cycles for 2 of 13,147
+- Hold at the partition's fast corner has 0.024 ns to spare, in the
+  partition alone and in the flat design.
+- After detailed routing the router's own checker marked three spacing
+  places inside single trunk nets of the partition, which were gone after
+  the routed repair rounds, for a reason not traced (runs/trunk_attempts.rst).
+- The comparison with the RTL rests on random cycles for 2 of 13,099
   points of the partition.
+- The top's TopMetal2 straps are signed off as ideal supplies over their
+  whole length, so the chip must feed them along their length
+  (integration notes, section 7).
 
 ### RTL freeze
 
-The RTL is frozen at commit f3cd87e, the last change under `rtl/`. The
-runs after the freeze changed synthesis, the flow and the timing views,
-never the design itself. The outline
-that the final cell area asks for at 52% partition utilization is given
-in the specification, section 7.1, so that it can join the limits.
-
+The RTL is frozen at commit d42e20d, which set the loop filter to 20 bits
+(specification, section 6.5). No later commit changes `rtl/`.
 ## Layout of the repository
 
 | folder | contents |
@@ -99,6 +100,7 @@ in the specification, section 7.1, so that it can join the limits.
 | `flow/` | OpenROAD Tcl and Python stages under make |
 | `scripts/` | the grade script and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `views/` | hand-off LEF and Liberty views of both levels, generated by `make views` |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and their records |
 
@@ -118,5 +120,8 @@ The test command, which CI runs, is:
 It runs the model's tests, the lock, design and bench checks of
 `signoff` at both levels, the flow through global placement of the
 partition with its floorplan check, and `signoff run --early` at both
-levels. `make flow` builds both levels, and `make signoff` runs the full
-sign-off. `make cases` regenerates `tests/cases` from the model.
+levels. `make flow` builds both levels, `make handoff` writes the hand-off
+package, `make views` copies its abstracts into `views/`, `make reports`
+writes the timing reports at both corners, aged and unaged, and
+`make signoff` runs all of these with the full sign-off and the own
+checks. `make cases` regenerates `tests/cases` from the model.
