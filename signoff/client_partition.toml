@@ -141,16 +141,17 @@ says    = "SCAN SHIFT FAIL"
 needs   = ["build/client_partition/final.odb"]
 
 # The clock tree check reads the netlist and parasitics that sign-off wrote
-# for this level.
+# for this level. A release run's copy holds the hand-off package but not
+# sign-off's own outputs, so the build takes them from the hand-off.
 [[fault]]
 name    = "clock_root_weak"
-build   = "python3 tests/faults/clock_root_weak.py"
-command = "make -f scripts/Makefile.checks clock-tree LEVEL=client_partition CHECKS_OUT=build/faults/clock_root_weak THREADS=2"
+build   = "python3 tests/faults/stage_signoff_views.py client_partition && python3 tests/faults/clock_root_weak.py"
+command = "python3 tests/faults/stage_signoff_views.py client_partition && make -f scripts/Makefile.checks clock-tree LEVEL=client_partition CHECKS_OUT=build/faults/clock_root_weak THREADS=2"
 says    = "CLOCK TREE FAIL"
-needs   = ["build/signoff/client_partition/layout/final.v",
-           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
-           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
-           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef"]
+needs   = ["build/handoff/client_partition/client_partition.v",
+           "build/handoff/client_partition/client_partition_slow.spef",
+           "build/handoff/client_partition/client_partition_typ.spef",
+           "build/handoff/client_partition/client_partition_fast.spef"]
 release = true
 
 # ----------------------------------------------------------------------------

@@ -168,35 +168,36 @@ command = "make -f scripts/Makefile.checks reset-xcheck LEVEL=demapper CHECKS_OU
 says    = "RESET XCHECK FAIL"
 
 # The flat checks read the netlists and parasitics that sign-off wrote for
-# both levels.
+# both levels. A release run's copy holds the hand-off package but not
+# sign-off's own outputs, so the build takes them from the hand-off.
 [[fault]]
 name    = "hold_fixes_lost"
-build   = "python3 tests/faults/hold_fixes_lost.py"
-command = "make -f scripts/Makefile.checks flat-timing LEVEL=demapper CHECKS_OUT=build/faults/hold_fixes_lost THREADS=2"
+build   = "python3 tests/faults/stage_signoff_views.py client_partition demapper && python3 tests/faults/hold_fixes_lost.py"
+command = "python3 tests/faults/stage_signoff_views.py client_partition demapper && make -f scripts/Makefile.checks flat-timing LEVEL=demapper CHECKS_OUT=build/faults/hold_fixes_lost THREADS=2"
 says    = "FLAT TIMING FAIL"
-needs   = ["build/signoff/client_partition/layout/final.v",
-           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
-           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
-           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef",
-           "build/signoff/demapper/layout/final.v",
-           "build/signoff/demapper/parasitics/slow_1p08V_125C.spef",
-           "build/signoff/demapper/parasitics/typ_1p20V_25C.spef",
-           "build/signoff/demapper/parasitics/fast_1p32V_m40C.spef"]
+needs   = ["build/handoff/client_partition/client_partition.v",
+           "build/handoff/client_partition/client_partition_slow.spef",
+           "build/handoff/client_partition/client_partition_typ.spef",
+           "build/handoff/client_partition/client_partition_fast.spef",
+           "build/handoff/demapper/demapper.v",
+           "build/handoff/demapper/demapper_slow.spef",
+           "build/handoff/demapper/demapper_typ.spef",
+           "build/handoff/demapper/demapper_fast.spef"]
 release = true
 
 [[fault]]
 name    = "clock_center_weak"
-build   = "python3 tests/faults/clock_center_weak.py"
-command = "make -f scripts/Makefile.checks clock-tree LEVEL=demapper CHECKS_OUT=build/faults/clock_center_weak THREADS=2"
+build   = "python3 tests/faults/stage_signoff_views.py client_partition demapper && python3 tests/faults/clock_center_weak.py"
+command = "python3 tests/faults/stage_signoff_views.py client_partition demapper && make -f scripts/Makefile.checks clock-tree LEVEL=demapper CHECKS_OUT=build/faults/clock_center_weak THREADS=2"
 says    = "CLOCK TREE FAIL"
-needs   = ["build/signoff/client_partition/layout/final.v",
-           "build/signoff/client_partition/parasitics/slow_1p08V_125C.spef",
-           "build/signoff/client_partition/parasitics/typ_1p20V_25C.spef",
-           "build/signoff/client_partition/parasitics/fast_1p32V_m40C.spef",
-           "build/signoff/demapper/layout/final.v",
-           "build/signoff/demapper/parasitics/slow_1p08V_125C.spef",
-           "build/signoff/demapper/parasitics/typ_1p20V_25C.spef",
-           "build/signoff/demapper/parasitics/fast_1p32V_m40C.spef"]
+needs   = ["build/handoff/client_partition/client_partition.v",
+           "build/handoff/client_partition/client_partition_slow.spef",
+           "build/handoff/client_partition/client_partition_typ.spef",
+           "build/handoff/client_partition/client_partition_fast.spef",
+           "build/handoff/demapper/demapper.v",
+           "build/handoff/demapper/demapper_slow.spef",
+           "build/handoff/demapper/demapper_typ.spef",
+           "build/handoff/demapper/demapper_fast.spef"]
 release = true
 
 # ----------------------------------------------------------------------------
