@@ -111,13 +111,36 @@ The timing at both corners, aged and unaged, is in
 ``runs/timing_summary.rst``, and the trunk report in
 ``runs/trunk_report_excerpt.rst``.
 
-3 Not run or open
+3 Release bars
+==============
+
+With nothing open, both levels were then run with ``signoff run
+--release`` on the same build, each into a folder of its own. The first
+try, at 8d92664, failed on the three faults that are marked for a
+release: the copy that the run plants them in held no sign-off outputs,
+so each clean command stopped at the missing netlist:
+
+::
+
+    error clock_root_weak: the command fails without the fault: make: *** [scripts/Makefile.checks:125: names] Error 1
+
+Commit 78cb339 has those faults take the netlists and parasitics from
+the hand-off copies, which equal sign-off's apart from the SPEF date line.
+At 78cb339 both levels pass the release bars, every fault included:
+
+::
+
+    PASS  faults       7 of 7 items passed, 116 s
+    SIGNOFF PASS client_partition: 32 passed; not applicable: frozen, levels
+    PASS  faults       5 of 5 items passed, 522 s
+    SIGNOFF PASS demapper: 33 passed; not applicable: frozen
+
+The lock was compared and passed in both, and the record check found the
+figures within 2% of ``runs/signoff.csv``.
+
+4 Not run or open
 =================
 
-``signoff run --release`` was not run, so the three planted faults that
-are marked for a release (clock tree of the partition, flat clock tree,
-flat timing) were judged only by hand (``runs/own_check_faults.rst``).
-The other nine faults ran inside both sign-off runs and were caught. The
-comparison with the RTL rests on random cycles for 2 of 13,099 points of
-the partition. Sign-off's DRC does not check metal density. Power and IR
-drop are estimates from a workload without cell delays.
+The comparison with the RTL rests on random cycles for 2 of 13,099
+points of the partition. Sign-off's DRC does not check metal density.
+Power and IR drop are estimates from a workload without cell delays.

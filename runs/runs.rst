@@ -237,7 +237,7 @@ without fill. A dash marks a figure that the stage does not give.
    * - R4
      - both levels, clean clone
      - b6bfada, signed off at 15e0c66
-     - full ``make signoff``, SIGNOFF PASS at both levels, every own check passes
+     - full ``make signoff``, SIGNOFF PASS at both levels, every own check passes; ``--release`` passes at 78cb339
      - +0.077 (partition), +0.567 (top)
      - 0
      - +0.024 (partition), +0.087 (top)

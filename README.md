@@ -29,7 +29,8 @@ pending list) and signed off there with
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. Both levels are signed
 off by `signoff`: SIGNOFF PASS at `client_partition` and at `demapper`,
 levels included, and every own check passes, the trunk report included
-(runs/r4_release.rst). `signoff/pending` is empty. The table compares the
+(runs/r4_release.rst). Both levels also pass `signoff run --release` at
+78cb339, every planted fault included. `signoff/pending` is empty. The table compares the
 specification's targets with R4's figures.
 
 | target | specification | measured (R4) |
