@@ -246,8 +246,9 @@ values.
    * - 0x000
      - ``ID``
      - RO
-     - 0x444C0100
-     - block identifier
+     - 0x444C0101
+     - block identifier, 0x444C0100 in release 1.0 and 0x444C0101 in
+       revision 1.1
    * - 0x004
      - ``LINE_STATUS``
      - RO
@@ -332,14 +333,16 @@ the offset.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``frame_lock``, [1] ``loop_locked``, [2] ``holdover``, [3] ``fill_alarm``
+     - [0] ``frame_lock``, [1] ``loop_locked``, [2] ``holdover``, [3] ``fill_alarm``,
+       [4] ``delay_short`` (revision 1.1)
    * - 0x1C
      - ``STICKY``
      - W1C
      - 0
      - [0] ``frame_lost``, [1] ``timestamp_missing``, [2] ``gmp_crc_error``,
        [3] ``replacement_sent``, [4] ``integrator_disagree``,
-       [5] ``frequency_disagree``, [6] ``holdover_entered``
+       [5] ``frequency_disagree``, [6] ``holdover_entered``,
+       [7] ``delay_short_seen`` (revision 1.1)
    * - 0x20
      - ``GMP``
      - RO
@@ -379,6 +382,29 @@ recentering. Clearing ``enable`` stops the client at once and empties its
 buffer. ``DELAY`` should leave a fill target of at least 10 words, and a
 smaller one is accepted with the outcome given in the specification,
 section 6.8.
+
+``delay_short`` (revision 1.1) warns that ``DELAY`` leaves a fill
+target below 10 words. It is 1 while ``enable`` is 1, ``TRANSIT`` has
+been measured since ``enable`` was last set, and ``DELAY`` is less than
+``TRANSIT`` + 521 ns, so that (D - T) x 2.4576 / 128 is below 10 words.
+A ``DELAY`` below ``TRANSIT`` is included. The bank keeps the value that
+``TRANSIT`` held in the last core cycle with ``enable`` at 0, and
+``TRANSIT`` counts as measured from the first core cycle with ``enable``
+at 1 in which it holds another value, until ``enable`` is cleared. The
+partition measures its first transit at the placement, so ``delay_short``
+cannot rise before the client is first placed, and it then warns before
+a recentering or the next start takes the short ``DELAY``. A new run
+whose first measured transit equals, to the nanosecond, the last one of
+the run before is not counted as measured until ``TRANSIT`` changes,
+because the partition gives the bank no strobe of its own.
+``delay_short`` is registered and follows ``DELAY``, ``TRANSIT`` and
+``enable`` one core cycle after they change. A write of ``DELAY`` or
+``CONTROL`` therefore shows in ``STATUS`` in the second core cycle after
+the bank takes it, and a new ``TRANSIT`` in the core cycle after it
+appears. ``delay_short_seen`` is set in the cycle in which
+``delay_short`` rises, and follows the rules of the other sticky bits.
+A core reset clears both bits and the kept transit, and the AXI and
+reference resets alone leave them as they are.
 
 ``timestamp_missing`` is set for a timestamp that is absent, fails its
 CRC or has not come 8,192 cycles after the previous one. A timestamp is

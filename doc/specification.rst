@@ -30,7 +30,7 @@ and the loop filter's width then went from 24 to 20 bits, the end of the
 accepted range nearest the planned size (section 6.5), with the whole
 bench run again at 20 bits before the layout was rebuilt. A later change
 to ``rtl/`` is made only as an ECO, with the frozen RTL and scripts left
-as they are.
+as they are. Revision 1.1 (section 5.4) is such an ECO on the top.
 
 2 Levels, clocks and modes
 ==========================
@@ -354,6 +354,18 @@ fourth ``clk_axi`` edge that samples ``rst_axi_n`` high, and at the
 second ``clk_axi`` edge after the core side has left reset. An access cut
 off by a core reset answers SLVERR no earlier than the fourth cycle after
 it was accepted.
+
+5.4 Delay margin status
+-----------------------
+
+Revision 1.1 adds to each client bank the status bit ``delay_short`` and
+its sticky bit ``delay_short_seen`` (interface, section 3.3), so that
+software can see a ``DELAY`` that leaves a fill target below 10 words
+(section 6.8). The bit compares ``DELAY`` with the client's ``TRANSIT``
+in the ``clk_core`` domain of the bank. No port, partition pin or clock
+changes, and revision 1.1 is built as an ECO on the routed top of
+release 1.0, with the partitions as they are. The identifier reads
+0x444C0101.
 
 6 Client partition
 ==================
