@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 LEVELS := client_partition demapper
 
 .PHONY: all test test-model test-function test-early test-flow cases \
-        partition top flow signoff checks handoff views reports clean
+        partition top flow signoff checks handoff views reports clean eco-src
 
 all: flow
 
@@ -97,6 +97,23 @@ views: handoff
 
 reports: handoff
 	$(MAKE) -C flow -j$(SESSIONS) reports
+
+# ----------------------------------------------------------------------------
+# Revision 1.1 ECO
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and bench stay as release 1.0 has them. The ECO's changes
+# are patches, applied here to a copy.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    if [ -f $$patch ]; then patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	done
 
 clean:
 	rm -rf build/client_partition build/demapper build/signoff build/grade

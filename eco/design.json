@@ -1,0 +1,125 @@
+{
+  "top": "demapper",
+  "files": [
+    "build/eco/src/rtl/common/reset_sync.sv",
+    "build/eco/src/rtl/common/reset_sync_async.sv",
+    "build/eco/src/rtl/common/sync_bit.sv",
+    "build/eco/src/rtl/partition/client_partition.sv",
+    "build/eco/src/rtl/partition/crc8.sv",
+    "build/eco/src/rtl/partition/elastic_buffer.sv",
+    "build/eco/src/rtl/partition/gmp_decoder.sv",
+    "build/eco/src/rtl/partition/loop_filter.sv",
+    "build/eco/src/rtl/partition/nco.sv",
+    "build/eco/src/rtl/partition/odu1_framer.sv",
+    "build/eco/src/rtl/partition/phase_detector.sv",
+    "build/eco/src/rtl/partition/pll_control.sv",
+    "build/eco/src/rtl/partition/prefix_adder.sv",
+    "build/eco/src/rtl/partition/read_gearbox.sv",
+    "build/eco/src/rtl/partition/serial_multiplier.sv",
+    "build/eco/src/rtl/partition/tmr_register.sv",
+    "build/eco/src/rtl/partition/write_packer.sv",
+    "build/eco/src/rtl/top/amp_demux.sv",
+    "build/eco/src/rtl/top/axi_slave.sv",
+    "build/eco/src/rtl/top/client_bank.sv",
+    "build/eco/src/rtl/top/descrambler.sv",
+    "build/eco/src/rtl/top/fas_search.sv",
+    "build/eco/src/rtl/top/frame_aligner.sv",
+    "build/eco/src/rtl/top/global_bank.sv",
+    "build/eco/src/rtl/top/link_register.sv",
+    "build/eco/src/rtl/top/network_time.sv",
+    "build/eco/src/rtl/top/network_time_reference.sv",
+    "build/eco/src/rtl/top/odu2_overhead.sv",
+    "build/eco/src/rtl/top/register_bridge.sv",
+    "build/eco/src/rtl/top/demapper.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.47,
+      "target_ns": 7.47
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 14.94,
+      "target_ns": 14.94
+    },
+    {
+      "port": "clk_tref",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tref_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "demapper_tb",
+    "files": [
+      "build/eco/src/tb/demapper_tb_pkg.sv",
+      "build/eco/src/tb/far_mapper.sv",
+      "build/eco/src/tb/axi_master.sv",
+      "build/eco/src/tb/client_checker.sv",
+      "build/eco/src/tb/buffer_monitor.sv",
+      "build/eco/src/tb/demapper_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=axi",
+      "+test=align",
+      "+test=align +seed=5",
+      "+test=justify",
+      "+test=holdover",
+      "+test=tref",
+      "+test=tmr",
+      "+test=offset",
+      "+test=lowfill",
+      "+test=vectors",
+      "+test=margin"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/demapper.py",
+  "macros": [
+    "client_partition",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "constraints/demapper_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_phase_error_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
