@@ -811,7 +811,7 @@ what each is read for.
      - chip assembly, DRC and LVS
    * - LEF abstract
      - one
-     - floorplan, placement and routing around the block (pins, supply pins, obstructions, section 2)
+     - floorplan, placement and routing around the block (pins, supply pins, obstructions, section 2), antenna checks at its pins (section 11)
    * - Liberty
      - slow aged
      - chip setup and hold at the slow corner at end of life, the long-life grade's sign-off corner
@@ -854,3 +854,201 @@ refers the port budgets to the mean clock arrival, and the Tcl variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
 read. The sign-off DRC of both levels (run R4) did not check metal
 density, so the chip's density check is the first on the block.
+
+11 Antenna values
+=================
+
+11.1 Values at the pins
+-----------------------
+
+Both abstracts carry the antenna values of every signal pin, taken from
+the routed database of their level (run R4). ``make handoff`` writes
+them into the abstracts of ``build/handoff/`` with
+``flow/py/antenna_values.py`` and ``flow/py/lef_antenna.py``, and
+``make views`` copies those abstracts to ``views/``. The abstract that
+the flow writes for the top's own build has none, so the top was built
+and signed off on the partition without them.
+
+Each value is taken from the net that the pin has inside its level, in
+um\ :sup:`2`, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF statement
+     - value
+     - written for
+   * - ``ANTENNAGATEAREA`` (model ``OXIDE1``)
+     - sum of the gate areas of the cell inputs on the net, each as the kit's cell LEF gives it
+     - pins with a gate on their net
+   * - ``ANTENNADIFFAREA``
+     - sum of the diffusion areas of the cell pins on the net (drivers and antenna diodes), as the kit's cell LEF gives them
+     - pins with diffusion on their net
+   * - ``ANTENNAPARTIALMETALAREA``
+     - area of the net's routed wires, via enclosures, router patches and pin shapes on one routing layer, with overlaps counted once
+     - every signal pin, one line a layer
+   * - ``ANTENNAPARTIALCUTAREA``
+     - area of the net's via cuts on one cut layer
+     - every routed signal pin, one line a layer
+
+The metal of the cell pins themselves (Metal1 inside the cells) is not
+counted. No ``ANTENNAMAXAREACAR`` is given.
+
+The gate and diffusion areas by pin group are listed below. No input of
+either level has diffusion on its net, so neither a diode nor a driver
+inside the block protects a chip wire that ends on an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - count
+     - gate area
+     - diffusion area
+     - cell behind the pin
+     - run
+   * - ``client_partition``
+     - inputs other than those below
+     - 132
+     - 0.1092
+     - none
+     - ``sg13g2_dlygate4sd3_1``
+     - R4
+   * - ``client_partition``
+     - ``scan_en``, ``scan_in[1:0]``
+     - 3
+     - 0.3146
+     - none
+     - ``sg13g2_buf_4``
+     - R4
+   * - ``client_partition``
+     - ``clk_core``
+     - 1
+     - 1.4508
+     - none
+     - ``sg13g2_buf_16``
+     - R4
+   * - ``client_partition``
+     - ``scan_mode``
+     - 1
+     - 1.6770
+     - none
+     - three gates
+     - R4
+   * - ``client_partition``
+     - outputs
+     - 187
+     - none
+     - 1.4136
+     - ``sg13g2_buf_4``
+     - R4
+   * - ``demapper``
+     - inputs other than those below
+     - 136
+     - 0.1092
+     - none
+     - ``sg13g2_dlygate4sd3_1``
+     - R4
+   * - ``demapper``
+     - further inputs, resets included
+     - 30
+     - 0.3146
+     - none
+     - ``sg13g2_buf_4``
+     - R4
+   * - ``demapper``
+     - ``clk_axi``, ``clk_tref``
+     - 2
+     - 0.2132
+     - none
+     - ``sg13g2_buf_2``
+     - R4
+   * - ``demapper``
+     - ``scan_mode``
+     - 1
+     - 0.7254
+     - none
+     - ``sg13g2_buf_8``
+     - R4
+   * - ``demapper``
+     - ``clk_core``
+     - 1
+     - 1.4508
+     - none
+     - ``sg13g2_buf_16``
+     - R4
+   * - ``demapper``
+     - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
+     - 4
+     - none
+     - none
+     - none, the pins are unread
+     - R4
+   * - ``demapper``
+     - outputs other than those below
+     - 351
+     - none
+     - 1.4136
+     - ``sg13g2_buf_4``
+     - R4
+   * - ``demapper``
+     - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
+     - 2
+     - none
+     - 0.2992
+     - ``sg13g2_tielo``
+     - R4
+
+11.2 Use at chip level
+----------------------
+
+The chip's router and antenna check may take the gate area of each
+input and the diffusion area of each output as exact. The block's own
+wires were checked at their own level, where sign-off found no antenna
+violation at either level in run R4.
+
+A check that adds a block's partial metal areas to the chip's wires can
+judge the whole net. ``check_antennas`` of the installed OpenROAD reads
+the partial areas but uses only the gate and diffusion areas of a block
+pin, so its ratio at a block input counts the chip's wires alone. With
+such a check, the chip's ratio at an input must leave room for the
+block's own wire. That wire, summed over the layers and divided by the
+pin's gate area, is largest at the pins listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pin
+     - gate area
+     - own metal
+     - own ratio
+     - run
+   * - ``demapper``
+     - ``otu_data[27]``
+     - 0.1092
+     - 11.33
+     - 103.7
+     - R4
+   * - ``client_partition``
+     - ``cfg_nominal_freq[1]``
+     - 0.1092
+     - 16.92
+     - 154.9
+     - R4
+
+The kit limits the cumulative ratio to 200 on every metal layer while
+less than 0.16 um\ :sup:`2` of diffusion joins the net.
+
+The top reads the partition as its abstract without antenna values, so
+its sign-off in run R4 did not check the partition inputs. Its flow
+places an ``sg13g2_antennanp`` diode beside each partition input and
+beside each top-level gate that a partition output drives (1,292
+diodes). ``check_antennas`` on the top's final layout of run R4, read
+with the partition abstract of ``views/`` in place of the flow's,
+checked the 548 partition inputs and found no violation. The largest
+ratio at a partition input was 29.6 of 200 (Metal4, ``time_count[14]``
+of ``u_client2``). With each pin's own metal added, the largest was
+142.7 (Metal4, ``cfg_nominal_freq[10]`` of ``u_client1`` and
+``u_client3``).

@@ -80,7 +80,7 @@ define headed
 { echo '$(1) $(notdir $@), written by $(3)$(if $(2), $(2))'; cat $(4); } > $@
 endef
 
-BY_ABSTRACT := flow/tcl/abstract_lef.tcl (make handoff, copied to views/ by make views)
+BY_ABSTRACT := flow/tcl/abstract_lef.tcl with antenna values by flow/py/lef_antenna.py (make handoff, copied to views/ by make views)
 BY_MODEL    := flow/tcl/timing_model.tcl (make handoff, copied to views/ by make views)
 BY_SDC      := scripts/write_sdc.tcl (make handoff)
 
@@ -115,11 +115,12 @@ handoff-partition: $(PARTITION_HANDOFF)
 	$(call prune,$(HP),$(PARTITION_HANDOFF))
 
 # The top is built and signed off with the partition's views, so those that
-# it read must equal the ones handed off.
+# it read must equal the ones handed off. The top read the abstract without
+# its antenna values, so they are left out of that comparison.
 handoff-top: $(TOP_HANDOFF) $(ABSTRACT) $(PARTITION_SLOW) $(PARTITION_FAST) handoff-partition
 	$(call prune,$(HT),$(TOP_HANDOFF))
 	@for view in $(ABSTRACT) $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_BUILD)/client_partition_typ.lib; do \
-	    tail -n +2 $(HP)/$${view##*/} | cmp -s - $$view \
+	    tail -n +2 $(HP)/$${view##*/} | grep -v "^ *ANTENNA" | cmp -s - $$view \
 	        || { echo "FAIL  $$view, which the top read, differs from $(HP)/$${view##*/}"; exit 1; }; \
 	done
 
@@ -132,13 +133,28 @@ $(HT)/demapper.gds: $(FT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstracts and the flow's own timing views
-$(HP)/client_partition.lef: $(FP)/client_partition.lef
-	$(call headed,#,,$(BY_ABSTRACT),$<)
+# Abstracts with the antenna values of every signal pin, from the level's
+# routed database. The flow's own abstract, which the top reads, keeps
+# none, so that the top's stages stay as they are.
+ANTENNA_INPUTS := $(ROOT)/flow/py/antenna_values.py $(ROOT)/flow/py/lef_antenna.py
 
-$(HT)/demapper.lef: $(FT)/demapper.lef
-	$(call headed,#,,$(BY_ABSTRACT),$<)
+define antenna_abstract
+@mkdir -p $(HW)
+$(call run,env IN=$(call rel,$(1))/final.odb OUT=$(call rel,$(HW))/$(2)_antenna.json \
+    $(PYROAD) flow/py/antenna_values.py,$(HW)/$(2)_antenna.log)
+@tail -1 $(HW)/$(2)_antenna.log
+cd $(ROOT) && python3 flow/py/lef_antenna.py --lef $(call rel,$(1))/$(2).lef \
+    --values $(call rel,$(HW))/$(2)_antenna.json --out $(call rel,$(HW))/$(2).lef
+$(call headed,#,,$(BY_ABSTRACT),$(HW)/$(2).lef)
+endef
 
+$(HP)/client_partition.lef: $(FP)/client_partition.lef $(FP)/final.odb $(ANTENNA_INPUTS)
+	$(call antenna_abstract,$(FP),client_partition)
+
+$(HT)/demapper.lef: $(FT)/demapper.lef $(FT)/final.odb $(ANTENNA_INPUTS)
+	$(call antenna_abstract,$(FT),demapper)
+
+# The flow's own timing views
 $(HP)/client_partition_%.lib: $(FP)/client_partition_%.lib
 	$(call headed,/*,*/,$(BY_MODEL),$<)
 
