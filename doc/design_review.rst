@@ -279,3 +279,52 @@ reviewer who had no part in them, with the requirements, sections 2, 7,
      - minor
      - Both sections follow the revised design.
      - this specification
+
+6 Findings on release 1.0
+=========================
+
+The signed-off release 1.0 of run R4 was read for weaknesses that sign-off
+lets pass, and each case below was measured on R4's databases, parasitics
+and reports (runs/rr_findings.rst). Severity is high where the hand-off
+cannot be checked, medium where a target is met with little margin on a
+path that a rebuild can move, and low where only area or power is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 12 26 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or disposition
+     - covered by
+   * - RR-1
+     - The abstracts carry no antenna data. Neither ``client_partition.lef`` nor ``demapper.lef`` has ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or partial metal areas on any pin (R4).
+     - high, the chip's antenna check cannot see the block
+     - Fixed in revision 1.1, which writes the antenna values of the layout into both abstracts (integration notes).
+     - (run record of revision 1.1)
+   * - RR-2
+     - ``clk_tref`` drives 43 registers that are asynchronous to the core clock and outside the skew limit, yet it is built to the core clock's insertion. Its registers sit 22 cells deep, behind a chain of 18 ``sg13g2_buf_2``, at 2.43 to 2.45 ns (mean of early and late arrival, slow, aged), with 26 trunk nets. The tree holds 33 buffers and one dummy load, 544 um2 (R4).
+     - low, 0.28 mW and 544 um2, no target missed
+     - The flow matches it to ``clk_core`` only to line up the registers. The chain also carries the hold of the 41 paths from ``clk_tref`` to ``clk_core`` that the shift mode times on one tester clock (worst +0.087 ns, fast). Open for a release that rebuilds the top, with a shift-mode exception for those paths.
+     - R4, runs/rr_findings.rst
+   * - RR-3
+     - Keeping every register as written (``KEEP_REGISTERS=1``) for the comparison with the RTL gives 389,021 um2 and 3,950 flops against 369,668 um2 and 3,723 flops without it, so the kept registers add 19,353 um2 (5.2%) to the synthesized cells (R4's netlist).
+     - low, area only, utilization met
+     - Open for a release that reduces area.
+     - R4, runs/rr_findings.rst
+   * - RR-4
+     - The partition's worst path, ``enable_q`` to ``u_buffer.write_data[121]`` at +0.077 ns, runs through 21 cells, 12 of them fanout buffers that take 3.74 of its 6.70 ns. Four ``sg13g2_buf_2`` follow a ``buf_4`` in series, and a ``buf_4`` and three ``buf_2`` follow a ``buf_16``. The capture clock is 0.164 ns earlier than the launch (R4, slow, aged).
+     - medium, worst path, 6 of the 7 endpoints under 0.2 ns start at ``enable_q``
+     - A replicated enable register at the next RTL change. Until then the capture taps can be made later than the ``enable_q`` tap within the skew limit. Open.
+     - R4, runs/rr_findings.rst
+   * - RR-5
+     - Partition hold is +0.024 ns at the fast corner unaged and +0.015 ns aged, from ``u_buffer.write_address_pin[1]`` into ``u_buffer.sram3``. The routed repair passed its database on once the extracted hold read +0.015 ns, because its round check compares hold with 0 (R4).
+     - low, met at every corner, 2 SRAM address pins under 0.05 ns
+     - A later release has the round check compare the extracted hold with the repair's hold margin, at the cost of a few hold buffers (1.38% of cell area now, limit 10%).
+     - R4, runs/rr_findings.rst
+   * - RR-6
+     - The tree builder left 297 dummy loads (``clkload*``), 122 in the partition and 175 at the top. Each sits alone on a leaf net and adds 2.7 to 2.9 fF, about one register clock pin. The 189 ``sg13g2_inv_1`` fill nets one register short of the fullest leaf net beside them, and the 108 ``sg13g2_buf_2`` load nets that already have the full count. They cost 0.20 mW of the partition's 40.3 mW and 0.30 mW of the top's 193.5 mW (R4, typical corner, workload activity).
+     - low, under 1% of either level's power
+     - Kept. A release that rebuilds a tree builds it without dummy loads where the skew check still passes.
+     - R4, runs/rr_findings.rst

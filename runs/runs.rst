@@ -250,8 +250,9 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``p3_p4_partition_route.rst``, ``t3_top_route.rst``,
 ``p5_partition_eco.rst``, ``p6_p7_partition_synthesis.rst``,
 ``t4_t5_top_route.rst``, ``p7_t6_signoff.rst``, ``p8_p9_outline.rst``,
-``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst`` and
-``trunk_report_excerpt.rst``. From P3 on, timing is sign-off's, with
-propagated clocks and extracted parasitics, and DRC counts the router's
-violations. ``runs/signoff.csv`` holds the figures of the last full run
-of each level.
+``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
+``trunk_report_excerpt.rst`` and ``rr_findings.rst``, which holds the
+measurements behind the findings on release 1.0. From P3 on, timing is
+sign-off's, with propagated clocks and extracted parasitics, and DRC
+counts the router's violations. ``runs/signoff.csv`` holds the figures
+of the last full run of each level.
