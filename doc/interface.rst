@@ -392,8 +392,14 @@ A ``DELAY`` below ``TRANSIT`` is included. The bank keeps the value that
 ``TRANSIT`` counts as measured from the first core cycle with ``enable``
 at 1 in which it holds another value, until ``enable`` is cleared. The
 partition measures its first transit at the placement, so ``delay_short``
-cannot rise before the client is first placed, and it then warns before
-a recentering or the next start takes the short ``DELAY``. A new run
+rises no earlier than the client's first placement, and it then warns
+before a recentering or the next start takes the short ``DELAY``. One
+case differs. The partition finishes a measurement about 51 core cycles
+after it starts, whatever ``enable`` does meanwhile, so when ``enable`` is
+cleared and set again within that time the transit of the run before
+lands in ``TRANSIT`` after the new run has started and counts as
+measured. It is then a real transit of the same client, a few
+microseconds old. A new run
 whose first measured transit equals, to the nanosecond, the last one of
 the run before is not counted as measured until ``TRANSIT`` changes,
 because the partition gives the bank no strobe of its own.

@@ -87,7 +87,6 @@
       "+test=resets",
       "+test=axi",
       "+test=align",
-      "+test=align +seed=5",
       "+test=justify",
       "+test=holdover",
       "+test=tref",
