@@ -206,6 +206,7 @@ def main():
     parser.add_argument("--stage", required=True, help="database stage of the level, as stitch or final")
     parser.add_argument("--partition-stage", help="database stage of the partition under the top")
     parser.add_argument("--netlist", help="use this netlist of the level instead of writing one")
+    parser.add_argument("--top-db", help="database of the top in place of build/demapper/STAGE.odb")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -225,7 +226,7 @@ def main():
     if args.level == "demapper":
         top_netlist = Path(args.netlist) if args.netlist else out / "demapper.v"
         if not args.netlist:
-            write_netlist(f"build/demapper/{args.stage}.odb", top_netlist)
+            write_netlist(args.top_db or f"build/demapper/{args.stage}.odb", top_netlist)
         files.append(top_netlist)
     write_cell_models(out / "cells.v")
     for model in SRAM_MODELS:

@@ -7,14 +7,29 @@ include = "signoff/demapper.limits.toml"
 design  = "eco/design.json"
 patience = 4
 
+# Revision 1.1 is a functional ECO on the routed top of release 1.0, with
+# the partitions, the pins, the outline and every placed cell of the top
+# held (specification, section 5.4).
+
 # clk_axi is clk_core divided by 2 in the chip's clock generator, with its
 # rising edges on clk_core rising edges at the pins.
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The synthesized patched RTL is the reference of the equivalence check.
 [files]
 synth = "build/demapper_eco/synth.v"
 odb   = "build/demapper_eco/final.odb"
 gds   = "build/demapper_eco/final.gds"
+
+# Every start cell keeps its place, and the clock tree its cells, places
+# and sinks, apart from the added registers, which hang on existing leaf
+# nets. Sign-off leaves fill out of the comparison.
+[frozen]
+start  = "build/demapper/final.odb"
+keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["g_bank[*].u_bank.delay_short*", "g_bank[*].u_bank.sticky[7]*", "g_bank[*].u_bank.transit_base*",
+          "g_bank[*].u_bank.transit_measured*"]
+reason = "the 104 registers that revision 1.1 adds are new sinks of existing clk_core leaf nets"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -36,10 +51,11 @@ sdc  = ["constraints/demapper_shift.sdc"]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
-# The hardened partition, placed four times from one abstract.
+# The hardened partition, placed four times from one abstract, here the
+# hand-off copy with its pins' antenna values.
 [[macro]]
 name = "client_partition"
-lef  = "build/client_partition/client_partition.lef"
+lef  = "build/handoff/client_partition/client_partition.lef"
 gds  = "build/client_partition/final.gds"
 lib  = { slow = "build/client_partition/client_partition_slow.lib", typical = "build/client_partition/client_partition_typ.lib", fast = "build/client_partition/client_partition_fast.lib" }
 
@@ -139,3 +155,57 @@ what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words and address bits 1 and 0 are ignored (interface, section 2.3)"
 
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# Slack at every mode and corner is at least release 1.0's (run R4) less
+# 0.05 ns, and never negative.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.517
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.237
+
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min    = 1.176
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min    = 0.129
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min    = 1.449
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.037
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min    = 21.163
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.237
+
+[[goal]]
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min    = 22.188
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min    = 0.129
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min    = 22.640
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.036

@@ -1,0 +1,153 @@
+=============================================
+Dingo-Laysan demapper: revision 1.1 ECO
+=============================================
+
+1 Change
+========
+
+Revision 1.1 adds the delay-margin status of each client,
+``STATUS.delay_short`` and ``STICKY.delay_short_seen``, and reads 0x444C0101
+from ``ID`` (interface, sections 3.2 and 3.3, and specification, section
+5.4). The logic sits in the four client banks and the global bank of the
+top, in the ``clk_core`` domain. No port, partition pin or clock changes.
+
+Revision 1.1 is built as a functional ECO on the routed top of release 1.0.
+The four partitions, the top's pins and outline and every placed cell of
+the top stay as release 1.0 has them, so chip integration takes a new top
+netlist, GDS, parasitics and timing views only (integration notes, section
+12). The frozen RTL, bench and flow scripts stay as they are, and
+``make signoff`` still rebuilds release 1.0. The RTL and bench changes are
+the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src``
+applies to a copy in ``build/eco/src``.
+
+2 Flow
+======
+
+``make eco`` runs the steps below after release 1.0's flow and hand-off,
+in ``build/demapper_eco``. ``make signoff-eco`` adds the hand-off package of
+revision 1.1 (``build/handoff_eco``), the sign-off
+``signoff/demapper_eco.toml`` and the top's own checks on the ECO's
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - result
+   * - reference netlist
+     - ``flow/tcl/synth.tcl``
+     - the patched RTL synthesized as release 1.0 was, the reference of the
+       equivalence check
+   * - netlist difference
+     - ``flow/py/eco_diff.py``
+     - registers added, and registers whose next state changed
+   * - patch, placement and route
+     - ``flow/py/eco_top.py``
+     - the routed top with the new logic
+   * - repair round
+     - ``flow/tcl/route_eco.tcl``
+     - the routed repair of release 1.0 on extracted wires
+   * - fill and views
+     - ``flow/tcl/final.tcl`` and the top's view scripts
+     - final database, GDS, abstract and timing views
+
+2.1 Netlist difference
+----------------------
+
+Both netlists are flattened to gates, and the next state of every register
+that both have is computed on 262,144 random vectors, with each register,
+partition pin and port of the fan-in given the same random value in both.
+A register whose next state differs in any vector has changed. The same
+vectors also give every net of the routed netlist of release 1.0 a
+signature, and a net of the reference whose signature equals one of them,
+and is not constant, can be taken from the database instead of being
+copied. The comparison is a query and can miss a change, or pair two nets
+wrongly, where no vector tells them apart. The equivalence check of the
+ECO's sign-off proves the final netlist against the patched RTL, so
+either error fails there.
+
+2.2 Patch
+---------
+
+Each added or changed register takes the fan-in cone of its data input
+from the reference netlist, back to registers, partition pins, ports and
+nets that the database already carries. The cone's cells are copied into
+the routed database under the prefix ``eco11_``, and the cone's leaves
+are joined to the nets of the same registers and pins in the database.
+Register names match between the two netlists, while gate and net names
+do not. An added register keeps its reference name. A changed register
+keeps its cell and place, and its data pin moves to the copied cone. The
+cells that fed only the old data input stay in place without a load,
+because no start cell may move or be removed.
+
+2.3 Placement and repair
+------------------------
+
+A copied gate repeats logic that release 1.0 already places, so each new
+cell starts at the mean of what it connects to: for an existing net the
+mean place of the net's present loads, and for a new net the other new
+cells on it. The places are averaged until they settle. Fill is taken out
+for the patch and the final stage fills the rows again, so fill stands
+where it stood except under the new cells. Every start cell is locked,
+and the new cells are legalized into free sites.
+
+The copied gates come at the sizes that the reference chose for its own
+wires. Repair sizes and buffers them on placement estimates at the slow
+and fast corners, with every start cell, and every start net that the
+patch did not touch, held. A start net that the new loads push over the
+fanout limit of 8 gets a buffer beside them, which takes the new loads
+and as many of the nearest old loads as the limit needs. Hold is left to
+the routed repair round on extracted wires, because the estimates read
+hold misses on paths that extraction passes.
+
+2.4 Clock, reset and scan
+-------------------------
+
+Each new register hangs on an existing leaf net of ``clk_core`` that has
+fewer than 8 loads (antenna diodes aside), the one whose sinks lie
+nearest on average, so no clock buffer is added and the trunk keeps its
+cells and wires. Its reset pin joins, by the same rule, a net of the
+buffer tree of the reset that its bank's registers use.
+
+The new registers are plain flip-flops and join no scan chain. The
+chains, their lengths and the scan ports stay as release 1.0 has them, so
+the chip's scan description and patterns stay valid (integration notes,
+section 6). The cost is that the new registers and their cones are not
+covered by scan test. They are observable through the AXI port in a
+functional test.
+
+2.5 Route
+---------
+
+The global router runs in incremental mode from the start of the patch.
+The wires of every net whose connections or pin places changed are
+removed and routed again, with the trunk held as special wiring as in
+the flow's own repair rounds, followed by up to three rounds of antenna
+repair. A violation left after the third round stops the step. The partition's
+pins take the antenna values of its hand-off abstract (design review,
+RR-1), so that the top's antenna check also covers the partition inputs.
+
+3 Targets
+=========
+
+The ECO has its own targets, set as goals in ``signoff/demapper_eco.toml``
+beside the locked limits of the top, which it includes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - start cells moved or removed
+     - none, fill aside
+   * - cells added
+     - at most 1.5 times the growth of the synthesized netlist
+   * - nets routed again
+     - the nets whose connections change plus 1% of the top's nets
+   * - setup and hold, every mode and corner
+     - release 1.0's slack less 0.05 ns, and never negative
+   * - DRC, LVS, antennas
+     - clean
+   * - static IR drop
+     - within the top's share, 0.5%

@@ -1,0 +1,126 @@
+# ============================================================================
+# eco.mk
+# Revision 1.1 ECO on the routed top of release 1.0
+# ============================================================================
+
+# The ECO starts from release 1.0's routed top, which the stages of top.mk
+# build, and never changes a file of that build. Its RTL is the patched copy
+# that make eco-src writes.
+E       := $(ROOT)/build/demapper_eco
+ECO_SRC := $(ROOT)/build/eco/src
+ECO_RTL  = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv) $(wildcard $(ECO_SRC)/rtl/partition/*.sv) \
+           $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+
+PARTITION_ANTENNA := $(H)/work/client_partition_antenna.json
+
+.PHONY: eco
+
+eco: $(E)/final.odb $(E)/final.gds $(E)/layout.png $(E)/demapper.lef \
+     $(E)/demapper_slow.lib $(E)/demapper_typ.lib $(E)/demapper_fast.lib
+
+# ----------------------------------------------------------------------------
+# Reference netlist and difference
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized as release 1.0's was.
+$(E)/synth.stamp: FORCE
+	@mkdir -p $(E)
+	@test -f $(ECO_SRC)/rtl/top/client_bank.sv || { echo "FAIL  no patched copy in $(ECO_SRC): run make eco-src"; exit 1; }
+	@$(STAMP) $@ $(ROOT)/flow/tcl/synth.tcl $(ECO_RTL) $(CELLS_SLOW) --value "top demapper"
+
+$(E)/synth.v: $(E)/synth.stamp
+	$(call run,env DESIGN=demapper OUT=$(call rel,$(E)) LIB_SLOW=$(CELLS_SLOW) LIB_MACROS=$(SRAM_SLOW) \
+	    BLACKBOXES=client_partition RTL="$(call rel,$(ECO_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(E)/synth.log)
+
+# Registers added, registers whose next state changed, and the nets of the
+# routed netlist that the patch can reuse, from the netlists on random
+# vectors. The ECO's equivalence check then proves the result against the
+# patched RTL.
+$(E)/difference.stamp: $(E)/synth.v $(D)/synth.v $(D)/final.v FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/eco_diff.py $(E)/synth.v $(D)/synth.v $(D)/final.v $(CELLS_SLOW) $(PARTITION_SLOW)
+
+$(E)/difference.json: $(E)/difference.stamp
+	$(call run,python3 flow/py/eco_diff.py --before $(call rel,$(D))/synth.v --after $(call rel,$(E))/synth.v \
+	    --final $(call rel,$(D))/final.v --cells $(CELLS_SLOW) --blackbox $(call rel,$(PARTITION_SLOW)) --top demapper \
+	    --work $(call rel,$(E))/difference --out $(call rel,$@),$(E)/difference.log)
+	@cat $(E)/difference.log
+
+$(E)/reference.json: $(E)/synth.v
+	$(call run,yosys -q -p "read_liberty -lib $(CELLS_SLOW); read_liberty -lib $(call rel,$(PARTITION_SLOW)); \
+	    read_verilog $(call rel,$<); hierarchy -top demapper; write_json $(call rel,$@)",$(E)/reference.log)
+
+# ----------------------------------------------------------------------------
+# Patch, placement and route
+# ----------------------------------------------------------------------------
+
+$(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
+	    $(PARTITION_SLOW) $(PARTITION_FAST) $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) \
+	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)" \
+	    --value "margins $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
+
+$(E)/patch.odb: $(E)/patch.stamp
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=0 SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) THREADS=8 IN=$(call rel,$(D))/final.odb REFERENCE=$(call rel,$(E))/reference.json \
+	    DIFFERENCE=$(call rel,$(E))/difference.json TOP=demapper PARTITION_ANTENNA=$(call rel,$(PARTITION_ANTENNA)) \
+	    OUT=$(call rel,$@) REPORT=$(call rel,$(E))/patch.json CONGESTION=$(call rel,$(E))/patch_congestion.rpt \
+	    DRC=$(call rel,$(E))/patch_drc.rpt ANTENNA=$(call rel,$(E))/patch_antenna.rpt \
+	    openroad -python -exit -threads 8 flow/py/eco_top.py,$(E)/patch.log)
+	@grep "^eco_top:" $(E)/patch.log
+
+$(PARTITION_ANTENNA): $(H)/client_partition/client_partition.lef ;
+
+# ----------------------------------------------------------------------------
+# Repair, fill and views
+# ----------------------------------------------------------------------------
+
+# One round of the top's routed repair on the extracted wires, for what the
+# new cells leave. A round that finds nothing to mend passes its database
+# on unchanged.
+$(E)/route_eco.stamp: $(E)/patch.odb FORCE
+	@$(STAMP) $@ $(TOP_ECO_INPUTS) $(E)/patch.odb --value "margins $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
+
+$(E)/route_eco.odb: $(E)/route_eco.stamp
+	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(E))/patch.odb \
+	    SPEF=$(call rel,$(E))/route_eco.spef $(OPENROAD) flow/tcl/extract.tcl,$(E)/route_eco_extract.log)
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 SRAM_COLUMN=0 \
+	    SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    IN=$(call rel,$(E))/patch.odb OUT=$(call rel,$@) \
+	    SPEF=$(call rel,$(E))/route_eco.spef REPORT=$(call rel,$(E))/route_eco.rpt \
+	    CONGESTION=$(call rel,$(E))/route_eco_congestion.rpt DRC=$(call rel,$(E))/route_eco_drc.rpt \
+	    ANTENNA=$(call rel,$(E))/route_eco_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(E)/route_eco.log)
+	@grep "route_eco:" $(E)/route_eco.log
+
+$(E)/final.stamp: $(E)/route_eco.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(TOP_SDC) $(E)/route_eco.odb $(RCX_RULES)
+
+$(E)/final.odb: $(E)/final.stamp
+	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(E))/route_eco.odb \
+	    OUT=$(call rel,$@) DEF=$(call rel,$(E))/final.def NETLIST=$(call rel,$(E))/final.v \
+	    SPEF=$(call rel,$(E))/final.spef REPORT=$(call rel,$(E))/final.rpt \
+	    $(OPENROAD) flow/tcl/final.tcl,$(E)/final.log)
+	@head -20 $(E)/final.rpt
+
+$(E)/final.def $(E)/final.v $(E)/final.spef $(E)/final_slow.spef $(E)/final_fast.spef: $(E)/final.odb ;
+
+$(E)/final.gds: $(E)/final.odb $(PARTITION_GDS) $(ROOT)/flow/py/stream_gds_top.py
+	$(call run,$(KLAYOUT) flow/py/stream_gds_top.py -rd def=$(call rel,$(E))/final.def -rd top=demapper \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call rel,$(ABSTRACT))" -rd layouts="$(CELL_GDS)" \
+	    -rd blocks=$(call rel,$(PARTITION_GDS)) -rd map=$(KIT_MAP) -rd out=$(call rel,$@),$(E)/gds.log)
+
+$(E)/layout.png: $(E)/final.gds $(ROOT)/flow/py/layout_image.py
+	$(call run,$(KLAYOUT) flow/py/layout_image.py -rd gds=$(call rel,$<) -rd layers=$(KIT_LAYERS) \
+	    -rd out=$(call rel,$@),$(E)/layout_image.log)
+
+# Abstract and timing views, as for release 1.0
+$(E)/abstract.stamp: $(E)/final.odb $(PARTITION_SLOW) $(PARTITION_FAST) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/abstract_lef.tcl $(ROOT)/flow/tcl/timing_model.tcl $(TIMING_INPUTS) $(TOP_SDC) \
+	    $(E)/final.odb $(E)/final.spef $(PARTITION_BUILD)/client_partition_typ.lib
+
+$(E)/demapper.lef: $(E)/abstract.stamp
+	$(call run,env IN=$(call rel,$(E))/final.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(E)/abstract_lef.log)
+
+$(E)/demapper_%.lib: $(E)/abstract.stamp
+	$(call run,env LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$*).lib $(call rel,$(PARTITION_BUILD))/client_partition_$*.lib" \
+	    IN=$(call rel,$(E))/final.odb SPEF=$(call rel,$(E))/$(SPEF_$*) OUT=$(call rel,$@) SDC=$(call rel,$(TOP_SDC)) \
+	    ROLE=$(ROLE_$*) CORNER=$(CORNER_$*) CELL=demapper $(OPENROAD) flow/tcl/timing_model.tcl,$(E)/timing_model_$*.log)

@@ -1,0 +1,596 @@
+# ============================================================================
+# eco_top.py
+# Functional ECO on the routed top
+# ============================================================================
+
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+FILL = ("sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_fill_4", "sg13g2_fill_8")
+DIODE = "sg13g2_antennanp"
+MAX_FANOUT = 8
+PREFIX = "eco11_"
+
+
+def fail(message):
+    sys.exit(f"eco_top: {message}")
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"set_thread_count {os.environ.get('THREADS', '8')}")
+design.readDb(os.environ["IN"])
+block = design.getBlock()
+db = design.getDb()
+report = {}
+
+
+def net_members():
+    members = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        members[net.getName()] = sorted((iterm.getInst().getName(), iterm.getMTerm().getName(),
+                                         tuple(iterm.getInst().getLocation()), iterm.getInst().getMaster().getName())
+                                        for iterm in net.getITerms())
+    return members
+
+
+start_members = net_members()
+start_insts = {inst.getName() for inst in block.getInsts()}
+report["start_nets"] = len(start_members)
+
+# ----------------------------------------------------------------------------
+# Partition antenna values
+# ----------------------------------------------------------------------------
+
+# The start database took the partition's abstract without antenna values.
+# The hand-off abstract's values go onto the partition's pins, so that the
+# antenna check of the routed top sees the gates and drivers behind them.
+values = json.load(open(os.environ["PARTITION_ANTENNA"]))
+partition = db.findMaster(values["block"])
+annotated = 0
+for name, pin in values["pins"].items():
+    mterm = partition.findMTerm(name)
+    if mterm is None:
+        fail(f"the partition has no pin {name}")
+    if mterm.hasDefaultAntennaModel() or mterm.getDiffArea():
+        fail(f"pin {name} already carries antenna values")
+    if pin["gate_area"] > 0:
+        mterm.createDefaultAntennaModel().addGateAreaEntry(pin["gate_area"])
+    if pin["diff_area"] > 0:
+        mterm.addDiffAreaEntry(pin["diff_area"])
+    annotated += 1
+report["partition_pins_annotated"] = annotated
+
+# ----------------------------------------------------------------------------
+# Reference netlist
+# ----------------------------------------------------------------------------
+
+reference = json.load(open(os.environ["REFERENCE"]))["modules"][os.environ["TOP"]]
+difference = json.load(open(os.environ["DIFFERENCE"]))
+if difference["removed"]:
+    fail(f"the ECO removes registers, which this script does not do: {difference['removed'][:5]}")
+
+cells = reference["cells"]
+drivers = {}
+for name, cell in cells.items():
+    for pin, bits in cell["connections"].items():
+        if cell["port_directions"][pin] == "output":
+            for index, bit in enumerate(bits):
+                drivers[bit] = (name, pin, index)
+input_ports = {}
+for name, port in reference["ports"].items():
+    if port["direction"] == "input":
+        for index, bit in enumerate(port["bits"]):
+            input_ports[bit] = (name, index, len(port["bits"]))
+
+
+# Nets of the reference whose function a net of the routed database
+# already carries (eco_diff.py) are taken from the database.
+names_of_bit = defaultdict(list)
+for name, net in reference["netnames"].items():
+    for index, bit in enumerate(net["bits"]):
+        names_of_bit[bit].append(f"{name}[{index}]" if len(net["bits"]) > 1 else name)
+matches = difference["matches"]
+
+
+def matched_net(bit):
+    candidates = []
+    for name in names_of_bit.get(bit, []):
+        for other in matches.get(name, []):
+            net = block.findNet(escape(other))
+            if net is not None and not net.isSpecial():
+                candidates.append((len(net.getITerms()), net.getName(), net))
+    return min(candidates)[2] if candidates else None
+
+
+def is_register(cell):
+    return re.match(r"^sg13g2_s?df", cell["type"]) is not None
+
+
+def is_box(cell):
+    return not cell["type"].startswith("sg13g2_")
+
+
+# ----------------------------------------------------------------------------
+# Fan-in cones
+# ----------------------------------------------------------------------------
+
+# Each changed or added register takes the cone of its data input from the
+# reference netlist, back to registers, partition pins and ports.
+targets = difference["changed"] + difference["added"]
+cone = []
+reused_nets = {}
+seen = set()
+leaves = set()
+stack = []
+for register in targets:
+    if register not in cells:
+        fail(f"register {register} is not in the reference netlist")
+    stack.append(cells[register]["connections"]["D"][0])
+while stack:
+    bit = stack.pop()
+    if bit in seen:
+        continue
+    seen.add(bit)
+    if bit in ("0", "1"):
+        leaves.add(bit)
+        continue
+    driver = drivers.get(bit)
+    if driver is None:
+        if bit not in input_ports:
+            fail(f"net bit {bit} of the reference has no driver")
+        leaves.add(bit)
+        continue
+    cell = cells[driver[0]]
+    if is_register(cell) or is_box(cell):
+        leaves.add(bit)
+        continue
+    reused = matched_net(bit)
+    if reused is not None:
+        leaves.add(bit)
+        reused_nets[bit] = reused
+        continue
+    if driver[0] not in cone:
+        cone.append(driver[0])
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                stack.extend(bits)
+report["cone_cells"] = len(cone)
+report["nets_reused"] = len(reused_nets)
+
+# ----------------------------------------------------------------------------
+# Incremental routing from here on
+# ----------------------------------------------------------------------------
+
+layers = os.environ["ROUTING_LAYERS"]
+tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
+adjustments = os.environ["LAYER_ADJUSTMENTS"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("global_route -start_incremental")
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+changed_nets = set()
+new_insts = []
+net_of_bit = {}
+
+
+def master(name):
+    found = db.findMaster(name)
+    if found is None:
+        fail(f"no master {name}")
+    return found
+
+
+def leaf_net(bit):
+    if bit in ("0", "1"):
+        return None
+    if bit in reused_nets:
+        return reused_nets[bit]
+    driver = drivers.get(bit)
+    if driver is None:
+        port, index, width = input_ports[bit]
+        bterm = block.findBTerm(f"{port}[{index}]" if width > 1 else port)
+        if bterm is None or bterm.getNet() is None:
+            fail(f"no port net for {port}")
+        return bterm.getNet()
+    name, pin, index = driver
+    width = len(cells[name]["connections"][pin])
+    inst = block.findInst(escape(name))
+    if inst is None:
+        fail(f"leaf {name} of a copied cone is not in the start database")
+    iterm = inst.findITerm(f"{pin}[{index}]" if width > 1 else pin)
+    if iterm is None:
+        fail(f"{name} has no pin {pin}")
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"{PREFIX}net_{escape(name)}_{pin}")
+        iterm.connect(net)
+        changed_nets.add(net.getName())
+    return net
+
+
+def net_for(bit):
+    if bit in net_of_bit:
+        return net_of_bit[bit]
+    net = leaf_net(bit) if bit in leaves else None
+    if net is None and bit in leaves:
+        fail(f"no net of the start database for the leaf bit {bit}")
+    if net is None:
+        net = odb.dbNet_create(block, f"{PREFIX}net_{len(net_of_bit)}")
+    net_of_bit[bit] = net
+    return net
+
+
+# Added registers first, so that cones reading them find their outputs
+for register in difference["added"]:
+    cell = cells[register]
+    inst = odb.dbInst_create(block, master(cell["type"]), escape(register))
+    new_insts.append(inst)
+    q_bits = cell["connections"]["Q"]
+    net = odb.dbNet_create(block, escape(register.split("$")[0]))
+    inst.findITerm("Q").connect(net)
+    net_of_bit[q_bits[0]] = net
+
+ties = []
+for name in cone:
+    cell = cells[name]
+    inst = odb.dbInst_create(block, master(cell["type"]), PREFIX + escape(name.strip("\\$")))
+    if inst is None:
+        fail(f"could not create a copy of {name}")
+    new_insts.append(inst)
+    for pin, bits in cell["connections"].items():
+        if bits[0] in ("0", "1"):
+            tie = odb.dbInst_create(block, master("sg13g2_tiehi" if bits[0] == "1" else "sg13g2_tielo"),
+                                    f"{PREFIX}tie_{len(ties)}")
+            tie_net = odb.dbNet_create(block, f"{PREFIX}tie_net_{len(ties)}")
+            tie.findITerm("L_HI" if bits[0] == "1" else "L_LO").connect(tie_net)
+            inst.findITerm(pin).connect(tie_net)
+            ties.append(tie)
+            new_insts.append(tie)
+            continue
+        net = net_for(bits[0])
+        inst.findITerm(pin).connect(net)
+        changed_nets.add(net.getName())
+
+for register in targets:
+    cell = cells[register]
+    inst = block.findInst(escape(register))
+    d_bit = cell["connections"]["D"][0]
+    if d_bit in ("0", "1"):
+        fail(f"register {register} takes a constant")
+    net = net_for(d_bit)
+    iterm = inst.findITerm("D")
+    old = iterm.getNet()
+    if old is not None:
+        changed_nets.add(old.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    changed_nets.add(net.getName())
+report["cells_created"] = len(new_insts)
+report["registers_added"] = len(difference["added"])
+report["registers_changed"] = len(difference["changed"])
+report["ties"] = len(ties)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# A copied gate repeats logic that release 1.0 already places, so each
+# new cell starts at the mean of what it connects to: for an existing net
+# the mean place of the net's present loads, where the logic that reads it
+# stands, and for a new net the other new cells on it. The places are
+# averaged until they settle, with the start cells held where they stand.
+def mean(points):
+    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+
+def pin_place(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+new_names = {inst.getName() for inst in new_insts}
+anchors = defaultdict(list)
+for inst in new_insts:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        old_loads = []
+        old_driver = None
+        for other in net.getITerms():
+            if other.getInst().getName() in new_names:
+                if other.getInst().getName() != inst.getName():
+                    anchors[inst.getName()].append(("new", other.getInst().getName()))
+            elif other.isOutputSignal():
+                old_driver = pin_place(other)
+            elif other.getInst().getMaster().getName() != DIODE:
+                old_loads.append(pin_place(other))
+        if old_loads:
+            anchors[inst.getName()].append(("old", mean(old_loads)))
+        elif old_driver is not None:
+            anchors[inst.getName()].append(("old", old_driver))
+changed_places = [center(block.findInst(escape(register))) for register in difference["changed"]]
+position = {inst.getName(): mean(changed_places) for inst in new_insts}
+for _ in range(100):
+    for inst in new_insts:
+        points = [position[value] if kind == "new" else value for kind, value in anchors[inst.getName()]]
+        if points:
+            position[inst.getName()] = mean(points)
+
+# Fill is taken out for the patch and its repair, and the final stage fills
+# the rows again, so fill stands where it stood except under new cells.
+fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in FILL]
+report["fill_taken_out"] = len(fill)
+for inst in fill:
+    odb.dbInst_destroy(inst)
+
+status = {}
+for inst in block.getInsts():
+    if inst.getName() in new_names:
+        x, y = position[inst.getName()]
+        inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+        inst.setPlacementStatus("PLACED")
+    else:
+        status[inst.getName()] = inst.getPlacementStatus()
+        if inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+tcl("detailed_placement")
+for inst in block.getInsts():
+    if inst.getName() in status and status[inst.getName()] == "PLACED":
+        inst.setPlacementStatus("PLACED")
+
+displacement = []
+for inst in new_insts:
+    x, y = center(inst)
+    displacement.append(abs(x - position[inst.getName()][0]) + abs(y - position[inst.getName()][1]))
+report["mean_legalization_um"] = round(sum(displacement) / len(displacement) / block.getDbUnitsPerMicron(), 2)
+report["max_legalization_um"] = round(max(displacement) / block.getDbUnitsPerMicron(), 2)
+
+
+# ----------------------------------------------------------------------------
+# Clock and reset of the new registers
+# ----------------------------------------------------------------------------
+
+def loads(net):
+    return [iterm for iterm in net.getITerms()
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != DIODE]
+
+
+def driver_inst(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def is_buffer(inst):
+    return inst is not None and re.match(r"^sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
+
+
+def buffer_root(net):
+    while True:
+        inst = driver_inst(net)
+        if not is_buffer(inst):
+            return net
+        net = inst.findITerm("A").getNet()
+
+
+def buffer_tree(root):
+    nets = [root]
+    for net in nets:
+        for iterm in loads(net):
+            if is_buffer(iterm.getInst()):
+                out = iterm.getInst().findITerm("X").getNet()
+                if out is not None:
+                    nets.append(out)
+    return nets
+
+
+def sibling(register, pin):
+    # a register of the reference that takes the same net and stands in the
+    # start database
+    bit = cells[register]["connections"][pin][0]
+    for name, cell in cells.items():
+        if name in difference["added"] or not is_register(cell):
+            continue
+        if cell["connections"].get(pin, [None])[0] == bit:
+            inst = block.findInst(escape(name))
+            if inst is not None:
+                return inst
+    fail(f"no register of the start database shares {pin} with {register}")
+
+
+def trunk(net):
+    rule = net.getNonDefaultRule()
+    return rule is not None and rule.getName() == "trunk"
+
+
+hooked = defaultdict(int)
+clock_loads = {}
+for register in difference["added"]:
+    inst = block.findInst(escape(register))
+    x, y = center(inst)
+    for pin in ("CLK", "RESET_B"):
+        root = buffer_root(sibling(register, pin).findITerm(pin).getNet())
+        candidates = []
+        for net in buffer_tree(root):
+            if trunk(net):
+                continue
+            sinks = loads(net)
+            if not any(iterm.getMTerm().getName() == pin and iterm.getInst().getMaster().getName().startswith("sg13g2_")
+                       and "df" in iterm.getInst().getMaster().getName() for iterm in sinks):
+                continue
+            if len(sinks) >= MAX_FANOUT:
+                continue
+            sx, sy = mean([pin_place(iterm) for iterm in sinks])
+            candidates.append((abs(sx - x) + abs(sy - y), net.getName(), net))
+        if not candidates:
+            fail(f"no {pin} net with room for {register}")
+        net = min(candidates)[2]
+        inst.findITerm(pin).connect(net)
+        changed_nets.add(net.getName())
+        hooked[pin] += 1
+        if pin == "CLK":
+            clock_loads[net.getName()] = len(loads(net))
+report["clock_nets_joined"] = len(clock_loads)
+report["clock_net_loads"] = sorted(clock_loads.values())
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The copied gates come at the reference's sizes, which were chosen for
+# other wire lengths. Repair sizes and buffers them on placement estimates
+# at the slow and fast corners, with every start cell and every start net
+# that the patch did not touch held.
+tcl("define_corners slow fast")
+for lib in os.environ["LIBS"].split():
+    tcl(f"read_liberty -corner slow {lib}")
+for lib in os.environ["FAST_LIBS"].split():
+    tcl(f"read_liberty -corner fast {lib}")
+tcl("source flow/tcl/timing_setup.tcl")
+tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
+held = 0
+for inst in block.getInsts():
+    if inst.getName() in start_insts:
+        inst.setDoNotTouch(True)
+touched = {name for name in changed_nets}
+for net in block.getNets():
+    if not net.isSpecial() and net.getName() in start_members and net.getName() not in touched:
+        net.setDoNotTouch(True)
+        held += 1
+report["start_nets_held_in_repair"] = held
+tcl("estimate_parasitics -placement")
+tcl("repair_design")
+tcl(f"repair_timing -setup -setup_margin {os.environ['SETUP_MARGIN']} -skip_last_gasp")
+
+# A start net that the patch pushes over the fanout limit keeps its driver,
+# and a buffer beside the new loads takes them, with as many of the old
+# loads nearest to it as the limit needs. Repair cannot do it, because the
+# old loads are held.
+split = 0
+for net in list(block.getNets()):
+    if net.isSpecial() or net.getName() not in start_members:
+        continue
+    sinks = loads(net)
+    if len(sinks) <= MAX_FANOUT:
+        continue
+    new_sinks = [iterm for iterm in sinks if iterm.getInst().getName() not in start_insts]
+    if not new_sinks:
+        continue
+    place = mean([pin_place(iterm) for iterm in new_sinks])
+    old_sinks = sorted((iterm for iterm in sinks if iterm.getInst().getName() in start_insts),
+                       key=lambda iterm: abs(pin_place(iterm)[0] - place[0]) + abs(pin_place(iterm)[1] - place[1]))
+    moved = new_sinks + old_sinks[:max(0, len(sinks) - len(new_sinks) + 1 - MAX_FANOUT)]
+    buffer = odb.dbInst_create(block, master("sg13g2_buf_4"), f"{PREFIX}fanout_{split}")
+    buffer.setLocation(place[0], place[1])
+    buffer.setPlacementStatus("PLACED")
+    output = odb.dbNet_create(block, f"{PREFIX}fanout_net_{split}")
+    for iterm in moved:
+        inst = iterm.getInst()
+        held_inst = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        iterm.disconnect()
+        iterm.connect(output)
+        inst.setDoNotTouch(held_inst)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("X").connect(output)
+    changed_nets.update({net.getName(), output.getName()})
+    split += 1
+report["fanout_buffers"] = split
+for inst in block.getInsts():
+    if inst.getName() in start_insts:
+        inst.setPlacementStatus("LOCKED" if status.get(inst.getName()) == "PLACED" else inst.getPlacementStatus())
+tcl("detailed_placement")
+for inst in block.getInsts():
+    if inst.getName() in start_insts:
+        inst.setDoNotTouch(False)
+        if status.get(inst.getName()) == "PLACED":
+            inst.setPlacementStatus("PLACED")
+for net in block.getNets():
+    if net.isDoNotTouch():
+        net.setDoNotTouch(False)
+tcl("estimate_parasitics -placement")
+design.evalTclString("set ::eco_setup [sta::worst_slack -max]")
+design.evalTclString("set ::eco_hold [sta::worst_slack -min]")
+report["placed_setup_ns"] = round(float(design.evalTclString("return $::eco_setup") or 0), 3)
+report["cells_after_repair"] = len([inst for inst in block.getInsts() if inst.getName() not in start_insts])
+
+tcl("global_connect")
+tcl("check_placement -verbose")
+if os.environ.get("PLACED"):
+    design.writeDb(os.environ["PLACED"])
+    if os.environ.get("STOP_AFTER_PLACEMENT"):
+        json.dump(report, open(os.environ["REPORT"], "w"), indent=1)
+        print("eco_top: " + ", ".join(f"{key} {value}" for key, value in report.items()))
+        sys.exit(0)
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+final_members = net_members()
+changed_nets |= {name for name, members in final_members.items() if start_members.get(name) != members}
+rerouted = 0
+for name in sorted(changed_nets):
+    net = block.findNet(name)
+    if net is None:
+        continue
+    if trunk(net):
+        fail(f"trunk net {name} changed")
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    rerouted += 1
+report["nets_changed"] = rerouted
+tcl(f"global_route -end_incremental -congestion_report_file {os.environ['CONGESTION']}")
+
+tcl("source flow/tcl/trunk_hold.tcl")
+tcl("hold_trunk [trunk_nets]")
+route = f"-droute_end_iter 64 -output_drc {os.environ['DRC']} -verbose 1"
+tcl(f"detailed_route {route}")
+tcl(f"""
+for {{set round 0}} {{$round < 3}} {{incr round}} {{
+    if {{[check_antennas -report_file {os.environ['ANTENNA']}] == 0}} {{
+        break
+    }}
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_connect
+    detailed_route {route}
+}}
+release_trunk
+set ::eco_antennas [check_antennas -report_file {os.environ['ANTENNA']}]
+""")
+antennas = int(design.evalTclString("return $::eco_antennas") or 0)
+if antennas > 0:
+    fail(f"{antennas} antenna violations left after three repair rounds, see {os.environ['ANTENNA']}")
+
+design.writeDb(os.environ["OUT"])
+json.dump(report, open(os.environ["REPORT"], "w"), indent=1)
+print("eco_top: " + ", ".join(f"{key} {value}" for key, value in report.items()))
