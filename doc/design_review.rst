@@ -328,3 +328,87 @@ path that a rebuild can move, and low where only area or power is lost.
      - low, under 1% of either level's power
      - Kept. A release that rebuilds a tree builds it without dummy loads where the skew check still passes.
      - R4, runs/rr_findings.rst
+
+7 Review of the revision 1.1 ECO
+================================
+
+Before the ECO's layout run, its function (the RTL patch and the text of
+the interface, section 3.3) and its physical plan (the revision 1.1 ECO
+document, with its scripts and sign-off configuration) were read by a
+reviewer who had no part in them, with the requirements. Each finding
+came with a failing case, and each is listed below with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 10 28 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RE-1
+     - The bench patch was missing. On the patched RTL ``+test=axi`` read 0x444C0101 from ``ID`` against 0x444C0100, ``+test=margin`` was unknown, and ``+test=lowfill`` ran with ``delay_short`` at 1 throughout while nothing read it.
+     - high
+     - ``eco/tb.patch`` sets the new identifier and adds ``+test=margin``, which checks the threshold on both sides, the cycle timing, ``enable``, the sticky rules and the resets through the AXI port.
+     - ECO bench, coverage and mutants
+   * - RE-2
+     - The copied gates came at the reference's sizes. At placement the slow-corner setup slack was -2.9 ns on ``g_bank[2].u_bank.bus_out_address[6]`` to ``g_bank[3].u_bank.sticky[7]``, 21 pins broke the slew limit and 20 nets the fanout limit.
+     - high
+     - The patch reuses every net that the database already carries (10,035 nets of the reference found), which halves the copied cone, and repairs the new logic on placement estimates with the start cells and untouched start nets held. A start net pushed over 8 loads gets a buffer for the new loads.
+     - runs/e_eco.rst
+   * - RE-3
+     - Fill was put back before the routed repair round, so its buffers found no free site (DPL-0036 on 26 cells).
+     - high
+     - Fill stays out until the final stage, which fills the rows again.
+     - runs/e_eco.rst
+   * - RE-4
+     - ``[frozen] except = ["FILLER_*"]`` matched no change, because sign-off leaves fill out, and the check failed on it.
+     - high
+     - The entry is gone. ``clock_tree`` is kept too, with the 104 added registers excepted as new sinks.
+     - ECO sign-off, frozen
+   * - RE-5
+     - The targets for cells added and nets routed again had no goal.
+     - medium
+     - Both are goals of the ECO's configuration, with the bounds of the revision 1.1 ECO document, section 3.
+     - ECO sign-off, goals
+   * - RE-6
+     - ``make signoff`` did not run the ECO.
+     - medium
+     - ``make signoff`` ends with the ECO's sign-off and its own checks.
+     - runs/e_eco.rst
+   * - RE-7
+     - The 104 added registers are outside the scan chains, while the integration notes said that every flip-flop is on a chain, and the floorplan check counts only scan flops.
+     - medium
+     - Integration notes, section 6, lists the exception and its reason. The check is unchanged and still judges the chains of release 1.0.
+     - integration notes
+   * - RE-8
+     - The interface said that ``delay_short`` cannot rise before the first placement. A clear and set of ``enable`` within the 51 cycles of a running measurement lets the old run's transit land after the new start (seen in a bank-level simulation, bit set 7 cycles after ``enable``).
+     - low
+     - The interface, section 3.3, states the case. The value is a real transit of the same client.
+     - interface
+   * - RE-9
+     - New reset pins joined the net whose driver was nearest, up to 646 um from it (worst reset slew 0.412 to 0.595 ns).
+     - low
+     - Clock and reset nets are chosen by the mean place of their sinks.
+     - runs/e_eco.rst
+   * - RE-10
+     - A leaf missing from the database gave an undriven copied net, and the antenna rounds could end with violations, both without an error.
+     - low
+     - Both stop the step.
+     - ``flow/py/eco_top.py``
+   * - RE-11
+     - The difference rests on random vectors, and compares next states only.
+     - low
+     - Kept as a query. The equivalence check proves the final netlist against the patched RTL, ports and partition inputs included.
+     - ECO sign-off, equiv
+   * - RE-12
+     - About 120 start cells drove only the old data inputs of the changed registers and were left without a load.
+     - low
+     - Recorded. They stay, because no start cell may be removed, and they cost area and leakage only.
+     - runs/e_eco.rst
+   * - RE-13
+     - The ECO document cited a section of the integration notes that did not exist and described whole-cone copying, and ``make signoff-eco`` took any report of the partition, a failed one too.
+     - low
+     - The document follows the scripts, the integration notes have a section for revision 1.1, and the target checks the partition's verdict.
+     - this document
