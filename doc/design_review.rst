@@ -365,7 +365,7 @@ came with a failing case, and each is listed below with its fix.
    * - RE-4
      - ``[frozen] except = ["FILLER_*"]`` matched no change, because sign-off leaves fill out, and the check failed on it.
      - high
-     - The entry is gone. ``clock_tree`` is kept too, with the 104 added registers excepted as new sinks.
+     - The entry is gone. ``clock_tree`` is kept too, with the added registers excepted as new sinks.
      - ECO sign-off, frozen
    * - RE-5
      - The targets for cells added and nets routed again had no goal.
@@ -378,7 +378,7 @@ came with a failing case, and each is listed below with its fix.
      - ``make signoff`` ends with the ECO's sign-off and its own checks.
      - runs/e_eco.rst
    * - RE-7
-     - The 104 added registers are outside the scan chains, while the integration notes said that every flip-flop is on a chain, and the floorplan check counts only scan flops.
+     - The added registers (104 in the reviewed patch, 200 once the compare was registered) are outside the scan chains, while the integration notes said that every flip-flop is on a chain, and the floorplan check counts only scan flops.
      - medium
      - Integration notes, section 6, lists the exception and its reason. The check is unchanged and still judges the chains of release 1.0.
      - integration notes

@@ -500,8 +500,8 @@ next ``tref_sync`` pulse, which can come up to 8.39 ms later.
 ======
 
 Every flip-flop of release 1.0 is on one of 20 chains, four in each
-partition and four in the top. Revision 1.1 adds 104 plain flip-flops to
-the top (four client banks of 26, the delay-margin status of the
+partition and four in the top. Revision 1.1 adds 200 plain flip-flops to
+the top (four client banks of 50, the delay-margin status of the
 revision 1.1 ECO document, section 2.4), which join no chain, so that the
 chains, their lengths and the scan ports below stay as they are. The SRAMs are not reached by scan. Their
 enables are held off while ``scan_mode`` is high, and their BIST ports

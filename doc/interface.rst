@@ -387,30 +387,34 @@ section 6.8.
 target below 10 words. It is 1 while ``enable`` is 1, ``TRANSIT`` has
 been measured since ``enable`` was last set, and ``DELAY`` is less than
 ``TRANSIT`` + 521 ns, so that (D - T) x 2.4576 / 128 is below 10 words.
-A ``DELAY`` below ``TRANSIT`` is included. The bank keeps the value that
-``TRANSIT`` held in the last core cycle with ``enable`` at 0, and
-``TRANSIT`` counts as measured from the first core cycle with ``enable``
-at 1 in which it holds another value, until ``enable`` is cleared. The
-partition measures its first transit at the placement, so ``delay_short``
-rises no earlier than the client's first placement, and it then warns
-before a recentering or the next start takes the short ``DELAY``. One
-case differs. The partition finishes a measurement about 51 core cycles
-after it starts, whatever ``enable`` does meanwhile, so when ``enable`` is
-cleared and set again within that time the transit of the run before
-lands in ``TRANSIT`` after the new run has started and counts as
-measured. It is then a real transit of the same client, a few
-microseconds old. A new run
-whose first measured transit equals, to the nanosecond, the last one of
-the run before is not counted as measured until ``TRANSIT`` changes,
-because the partition gives the bank no strobe of its own.
-``delay_short`` is registered and follows ``DELAY``, ``TRANSIT`` and
-``enable`` one core cycle after they change. A write of ``DELAY`` or
-``CONTROL`` therefore shows in ``STATUS`` in the second core cycle after
-the bank takes it, and a new ``TRANSIT`` in the core cycle after it
-appears. ``delay_short_seen`` is set in the cycle in which
-``delay_short`` rises, and follows the rules of the other sticky bits.
-A core reset clears both bits and the kept transit, and the AXI and
-reference resets alone leave them as they are.
+A ``DELAY`` below ``TRANSIT`` is included. The bank samples ``TRANSIT``
+into a register of its own in every core cycle, and the rules below read
+that copy. The bank keeps the value that the copy held in the last core
+cycle with ``enable`` at 0, and ``TRANSIT`` counts as measured from the
+first core cycle with ``enable`` at 1 in which the copy holds another
+value, until ``enable`` is cleared. The partition measures its first
+transit at the placement, so ``delay_short`` rises no earlier than the
+client's first placement, and it then warns before a recentering or the
+next start takes the short ``DELAY``. One case differs. The partition
+finishes a measurement about 51 core cycles after it starts, whatever
+``enable`` does meanwhile, so when ``enable`` is cleared and set again
+within that time the transit of the run before lands in ``TRANSIT``
+after the new run has started and counts as measured. It is then a real
+transit of the same client, a few microseconds old. A new run whose first
+measured transit equals, to the nanosecond, the last one of the run
+before is not counted as measured until ``TRANSIT`` changes, because the
+partition gives the bank no strobe of its own.
+
+The comparison with ``DELAY`` and the measured flag are registered before
+they set ``delay_short``, because ``TRANSIT`` comes late from the
+partition's pins. A write of ``DELAY`` therefore shows in ``STATUS`` in
+the third core cycle after the bank takes it, and a new ``TRANSIT`` in
+the third core cycle after it appears at the bank. A write that clears
+``enable`` shows in the second core cycle. ``delay_short_seen`` is set in
+the cycle in which ``delay_short`` rises, and follows the rules of the
+other sticky bits. A core reset clears both bits, the bank's copy and the
+kept transit, and the AXI and reference resets alone leave them as they
+are.
 
 ``timestamp_missing`` is set for a timestamp that is absent, fails its
 CRC or has not come 8,192 cycles after the previous one. A timestamp is

@@ -1,36 +1,56 @@
 --- a/rtl/top/client_bank.sv
 +++ b/rtl/top/client_bank.sv
-@@ -139,18 +139,52 @@
+@@ -139,18 +139,72 @@
          end
      end
  
-+    // Delay margin (revision 1.1). TRANSIT counts as measured once it holds
-+    // a value other than the one that it held in the last core cycle with
-+    // enable at 0: transit_base follows TRANSIT while enable is 0 and holds
-+    // while it is 1. delay_short is 1 while enable is 1, TRANSIT has been
-+    // measured and DELAY < TRANSIT + 521 ns, that is, a fill target
-+    // (D - T) x 2.4576 / 128 below 10 words (specification, section 6.8).
-+    localparam logic [23:0] SHORT_MARGIN_NS = 24'd521;
-+
++    // Delay margin (revision 1.1). The bank samples TRANSIT into a register
++    // of its own, and the rules read that copy. The comparison with DELAY is
++    // registered too, because TRANSIT comes late from the partition's pins
++    // and a 24-bit compare after it misses the period, and the measured flag
++    // is taken from its register, so that both read the same copy. TRANSIT
++    // counts as measured once the copy holds a value other than the one that it held in the
++    // last core cycle with enable at 0: transit_base follows the copy while
++    // enable is 0 and holds while it is 1. delay_short is 1 while enable is
++    // 1, TRANSIT has been measured and DELAY < TRANSIT + 521 ns, that is, a
++    // fill target (D - T) x 2.4576 / 128 below 10 words (specification,
++    // section 6.8).
++    logic [22:0] transit_seen;
 +    logic [22:0] transit_base;
 +    logic        transit_measured;
 +    logic        measured_now;
++    logic [23:0] margin_less_one;
 +    logic        delay_below;
++    logic        delay_below_q;
 +    logic        delay_short;
 +    logic        delay_short_next;
 +
-+    assign measured_now     = transit_measured || (sts_transit != transit_base);
-+    assign delay_below      = {1'b0, cfg_delay} < ({1'b0, sts_transit} + SHORT_MARGIN_NS);
-+    assign delay_short_next = cfg_enable && measured_now && delay_below;
++    // D - T - 1, as D plus the complement of T, on a prefix adder, so that
++    // D < T + 521 is D - T - 1 < 520.
++    prefix_adder #(
++        .WIDTH (24)
++    ) u_margin (
++        .a   ({1'b0, cfg_delay}),
++        .b   (~{1'b0, transit_seen}),
++        .sum (margin_less_one)
++    );
++
++    assign measured_now     = transit_measured || (transit_seen != transit_base);
++    assign delay_below      = margin_less_one[23] || (margin_less_one[22:10] == 13'd0 && margin_less_one[9:0] < 10'd520);
++    assign delay_short_next = cfg_enable && transit_measured && delay_below_q;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
++            transit_seen     <= 23'd0;
++            delay_below_q    <= 1'b0;
 +            transit_base     <= 23'd0;
 +            transit_measured <= 1'b0;
 +            delay_short      <= 1'b0;
 +        end else begin
++            transit_seen  <= sts_transit;
++            delay_below_q <= delay_below;
 +            if (!cfg_enable) begin
-+                transit_base <= sts_transit;
++                transit_base <= transit_seen;
 +            end
 +            transit_measured <= cfg_enable && measured_now;
 +            delay_short      <= delay_short_next;
@@ -59,7 +79,7 @@
          end else begin
              // an event beats a clearing write in the same cycle
              sticky <= sticky_events | (sticky & ~sticky_clear);
-@@ -167,8 +201,8 @@
+@@ -167,8 +221,8 @@
              6'd2:    read_value = cfg_nominal_freq;
              6'd3:    read_value = {24'd0, cfg_ki_shift, cfg_kp_shift};
              6'd4:    read_value = {24'd0, cfg_fill_window};

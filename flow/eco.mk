@@ -53,14 +53,18 @@ $(E)/reference.json: $(E)/synth.v
 # Patch, placement and route
 # ----------------------------------------------------------------------------
 
+# The copied logic is repaired towards this setup slack, because the ECO's
+# target keeps the top's slack within 0.05 ns of release 1.0's +0.567 ns.
+PATCH_SETUP_MARGIN := 0.70
+
 $(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) FORCE
 	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
 	    $(PARTITION_SLOW) $(PARTITION_FAST) $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) \
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)" \
-	    --value "margins $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
+	    --value "margins $(PATCH_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)"
 
 $(E)/patch.odb: $(E)/patch.stamp
-	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=0 SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=0 SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	    HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) THREADS=8 IN=$(call rel,$(D))/final.odb REFERENCE=$(call rel,$(E))/reference.json \
 	    DIFFERENCE=$(call rel,$(E))/difference.json TOP=demapper PARTITION_ANTENNA=$(call rel,$(PARTITION_ANTENNA)) \
 	    OUT=$(call rel,$@) REPORT=$(call rel,$(E))/patch.json CONGESTION=$(call rel,$(E))/patch_congestion.rpt \

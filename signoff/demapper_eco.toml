@@ -28,8 +28,8 @@ gds   = "build/demapper_eco/final.gds"
 start  = "build/demapper/final.odb"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["g_bank[*].u_bank.delay_short*", "g_bank[*].u_bank.sticky[7]*", "g_bank[*].u_bank.transit_base*",
-          "g_bank[*].u_bank.transit_measured*"]
-reason = "the 104 registers that revision 1.1 adds are new sinks of existing clk_core leaf nets"
+          "g_bank[*].u_bank.transit_measured*", "g_bank[*].u_bank.transit_seen*", "g_bank[*].u_bank.delay_below_q*"]
+reason = "the 200 registers that revision 1.1 adds are new sinks of existing clk_core leaf nets"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -159,6 +159,20 @@ reason = "registers are 32-bit words and address bits 1 and 0 are ignored (inter
 # ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
+
+# No start cell moves or goes, and the cells added stay within 1.5 times the
+# growth of the synthesized netlist (11,238 to 12,770 cells, 1,532).
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 2298
 
 # Slack at every mode and corner is at least release 1.0's (run R4) less
 # 0.05 ns, and never negative.

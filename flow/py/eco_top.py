@@ -175,8 +175,26 @@ report["cone_cells"] = len(cone)
 report["nets_reused"] = len(reused_nets)
 
 # ----------------------------------------------------------------------------
-# Incremental routing from here on
+# Timing views, fill and incremental routing
 # ----------------------------------------------------------------------------
+
+# Everything that resets the router's state comes before the incremental
+# start: the timing setup, which sets the routing layers, and the removal
+# of the fill. Fill is taken out for the patch and its repair, and the
+# final stage fills the rows again, so fill stands where it stood except
+# under new cells.
+tcl("define_corners slow fast")
+for lib in os.environ["LIBS"].split():
+    tcl(f"read_liberty -corner slow {lib}")
+for lib in os.environ["FAST_LIBS"].split():
+    tcl(f"read_liberty -corner fast {lib}")
+tcl("source flow/tcl/timing_setup.tcl")
+
+fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in FILL]
+report["fill_taken_out"] = len(fill)
+for inst in fill:
+    odb.dbInst_destroy(inst)
+start_insts = {inst.getName() for inst in block.getInsts()}
 
 layers = os.environ["ROUTING_LAYERS"]
 tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
@@ -343,13 +361,6 @@ for _ in range(100):
         if points:
             position[inst.getName()] = mean(points)
 
-# Fill is taken out for the patch and its repair, and the final stage fills
-# the rows again, so fill stands where it stood except under new cells.
-fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in FILL]
-report["fill_taken_out"] = len(fill)
-for inst in fill:
-    odb.dbInst_destroy(inst)
-
 status = {}
 for inst in block.getInsts():
     if inst.getName() in new_names:
@@ -360,6 +371,14 @@ for inst in block.getInsts():
         status[inst.getName()] = inst.getPlacementStatus()
         if inst.getPlacementStatus() == "PLACED":
             inst.setPlacementStatus("LOCKED")
+# The new cells are padded by two sites a side, so that they spread beyond
+# the free sites right beside the banks. Packed there, their pins and the
+# nets routed again crowded Metal2 into thousands of shorts (run E6), and
+# padded by four or eight they stood too far apart to meet setup (E8).
+NEW_CELLS = ("{eco11_* *u_bank.transit_seen* *u_bank.transit_base* *u_bank.transit_measured* *u_bank.delay_below_q* "
+             "*u_bank.delay_short* *u_bank.sticky?7?*}")
+PADDING = os.environ.get("PADDING", "2")
+tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left {PADDING} -right {PADDING}")
 tcl("detailed_placement")
 for inst in block.getInsts():
     if inst.getName() in status and status[inst.getName()] == "PLACED":
@@ -469,13 +488,6 @@ report["clock_net_loads"] = sorted(clock_loads.values())
 # other wire lengths. Repair sizes and buffers them on placement estimates
 # at the slow and fast corners, with every start cell and every start net
 # that the patch did not touch held.
-tcl("define_corners slow fast")
-for lib in os.environ["LIBS"].split():
-    tcl(f"read_liberty -corner slow {lib}")
-for lib in os.environ["FAST_LIBS"].split():
-    tcl(f"read_liberty -corner fast {lib}")
-tcl("source flow/tcl/timing_setup.tcl")
-tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
 held = 0
 for inst in block.getInsts():
     if inst.getName() in start_insts:
@@ -486,6 +498,7 @@ for net in block.getNets():
         net.setDoNotTouch(True)
         held += 1
 report["start_nets_held_in_repair"] = held
+masters_before_repair = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 tcl("estimate_parasitics -placement")
 tcl("repair_design")
 tcl(f"repair_timing -setup -setup_margin {os.environ['SETUP_MARGIN']} -skip_last_gasp")
@@ -524,15 +537,19 @@ for net in list(block.getNets()):
     changed_nets.update({net.getName(), output.getName()})
     split += 1
 report["fanout_buffers"] = split
+# Only the cells that repair added or resized move now, so that the places
+# on which repair sized the copied gates hold.
 for inst in block.getInsts():
-    if inst.getName() in start_insts:
-        inst.setPlacementStatus("LOCKED" if status.get(inst.getName()) == "PLACED" else inst.getPlacementStatus())
+    if masters_before_repair.get(inst.getName()) == inst.getMaster().getName() \
+            and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left 0 -right 0")
 tcl("detailed_placement")
 for inst in block.getInsts():
     if inst.getName() in start_insts:
         inst.setDoNotTouch(False)
-        if status.get(inst.getName()) == "PLACED":
-            inst.setPlacementStatus("PLACED")
+    if inst.getPlacementStatus() == "LOCKED" and (inst.getName() in new_names or status.get(inst.getName()) == "PLACED"):
+        inst.setPlacementStatus("PLACED")
 for net in block.getNets():
     if net.isDoNotTouch():
         net.setDoNotTouch(False)
@@ -573,7 +590,7 @@ tcl(f"global_route -end_incremental -congestion_report_file {os.environ['CONGEST
 
 tcl("source flow/tcl/trunk_hold.tcl")
 tcl("hold_trunk [trunk_nets]")
-route = f"-droute_end_iter 64 -output_drc {os.environ['DRC']} -verbose 1"
+route = f"-droute_end_iter {os.environ.get('ROUTE_ITERATIONS', '64')} -output_drc {os.environ['DRC']} -verbose 1"
 tcl(f"detailed_route {route}")
 tcl(f"""
 for {{set round 0}} {{$round < 3}} {{incr round}} {{
