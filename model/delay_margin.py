@@ -31,8 +31,11 @@ class DelayMargin:
     The inputs of step() are what the bank holds in one core cycle: the
     CONTROL.enable and DELAY registers, the partition's TRANSIT, a STICKY
     write with bit 7 set that the bank takes in that cycle, and the core
-    reset. read() gives what STATUS and STICKY return in the current cycle,
-    and step() moves to the next one.
+    reset. The bank samples TRANSIT into a register of its own, and the
+    rules read that copy. The comparison with DELAY and the measured flag
+    are registered before they set delay_short. read() gives what STATUS
+    and STICKY return in the current cycle, and step() moves to the next
+    one.
     """
 
     def __init__(self):
@@ -42,6 +45,8 @@ class DelayMargin:
         self.delay_short = 0
         self.seen = 0
         self.kept = 0
+        self.sampled = 0
+        self.below = False
         self.measured = False
 
     def read(self):
@@ -54,16 +59,20 @@ class DelayMargin:
             self.apply_reset()
             return self.read()
 
-        # measured transit
-        measured = bool(enable) and (self.measured or transit != self.kept)
-        short_next = int(measured and is_short(delay, transit))
+        # measured transit and comparison, on the bank's copy of TRANSIT
+        sampled = self.sampled
+        measured = bool(enable) and (self.measured or sampled != self.kept)
+        below = is_short(delay, sampled)
+        short_next = int(bool(enable) and self.measured and self.below)
 
         # sticky, an event beats a clear in the same cycle
         rise = short_next and not self.delay_short
         seen_next = int(rise or (self.seen and not clear))
 
         if not enable:
-            self.kept = transit
+            self.kept = sampled
+        self.sampled = transit
+        self.below = below
         self.measured = measured
         self.delay_short = short_next
         self.seen = seen_next

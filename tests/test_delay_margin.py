@@ -3,6 +3,7 @@
 # Tests of the delay margin model
 # ============================================================================
 
+import copy
 import pathlib
 import sys
 
@@ -80,8 +81,9 @@ def test_no_warning_before_the_first_transit():
     for _ in range(20):
         margin.step(1, 100, 0)
         assert reading(margin) == (0, 0)
-    margin.step(1, 100, TRANSIT)
-    assert reading(margin) == (1, 1)
+    for expected in ((0, 0), (0, 0), (1, 1)):
+        margin.step(1, 100, TRANSIT)
+        assert reading(margin) == expected
 
 
 def test_stale_transit_after_enable_is_not_used():
@@ -96,12 +98,13 @@ def test_stale_transit_after_enable_is_not_used():
         assert margin.read().delay_short == 0
 
     # the first value that differs counts, and the warning follows it
-    margin.step(1, TRANSIT + 300, TRANSIT + 2)
-    assert reading(margin) == (1, 1)
+    for expected in ((0, 0), (0, 0), (1, 1)):
+        margin.step(1, TRANSIT + 300, TRANSIT + 2)
+        assert reading(margin) == expected
 
 
 def test_measured_until_enable_is_cleared():
-    margin = running(300, cycles=1)
+    margin = running(300, cycles=3)
     assert margin.read().delay_short == 1
 
     # the kept value again, still measured in this run
@@ -113,39 +116,50 @@ def test_measured_until_enable_is_cleared():
 def test_equal_first_transit_waits_for_a_change():
     margin = running(TRANSIT + 8000)
     margin.step(0, TRANSIT + 8000, TRANSIT)
-    margin.step(1, TRANSIT + 300, TRANSIT)
-    margin.step(1, TRANSIT + 300, TRANSIT)
-    assert margin.read().delay_short == 0
-    margin.step(1, TRANSIT + 300, TRANSIT - 5)
-    assert margin.read().delay_short == 1
+    for _ in range(4):
+        margin.step(1, TRANSIT + 300, TRANSIT)
+        assert margin.read().delay_short == 0
+    for expected in (0, 0, 1):
+        margin.step(1, TRANSIT + 300, TRANSIT - 5)
+        assert margin.read().delay_short == expected
 
 
 def test_kept_value_is_the_last_cycle_with_enable_low():
     margin = running(TRANSIT + 300)
     margin.step(0, TRANSIT + 300, TRANSIT)
     margin.step(0, TRANSIT + 300, TRANSIT + 40)
-    margin.step(1, TRANSIT + 300, TRANSIT + 40)
-    assert margin.read().delay_short == 0
-    margin.step(1, TRANSIT + 300, TRANSIT)
-    assert margin.read().delay_short == 1
+    margin.step(0, TRANSIT + 300, TRANSIT + 40)
+    for _ in range(4):
+        margin.step(1, TRANSIT + 300, TRANSIT + 40)
+        assert margin.read().delay_short == 0
+    for expected in (0, 0, 1):
+        margin.step(1, TRANSIT + 300, TRANSIT)
+        assert margin.read().delay_short == expected
 
 
 def test_change_in_the_first_enabled_cycle_counts():
     margin = running(TRANSIT + 300)
     margin.step(0, TRANSIT + 300, TRANSIT)
-    margin.step(1, TRANSIT + 300, TRANSIT + 7)
-    assert margin.read().delay_short == 1
+
+    # The kept value is the copy, so TRANSIT changes in the last cycle with
+    # enable low for the copy to change in the first enabled cycle.
+    margin.step(0, TRANSIT + 300, TRANSIT + 7)
+    for expected in (0, 1):
+        margin.step(1, TRANSIT + 300, TRANSIT + 7)
+        assert margin.read().delay_short == expected
 
 
 def test_measured_transit_that_is_not_short():
     margin = running(TRANSIT + 8000)
     margin.step(0, TRANSIT + 8000, TRANSIT)
-    margin.step(1, TRANSIT + 8000, TRANSIT + 1)
-    assert margin.read().delay_short == 0
+    for _ in range(4):
+        margin.step(1, TRANSIT + 8000, TRANSIT + 1)
+        assert margin.read().delay_short == 0
 
-    # a DELAY written later is compared with the measured transit at once
-    margin.step(1, TRANSIT + 1 + 520, TRANSIT + 1)
-    assert margin.read().delay_short == 1
+    # a later DELAY is compared with the measured transit, two cycles on
+    for expected in (0, 1):
+        margin.step(1, TRANSIT + 1 + 520, TRANSIT + 1)
+        assert margin.read().delay_short == expected
 
 
 # ----------------------------------------------------------------------------
@@ -156,34 +170,38 @@ def started_bank(delay, transit=TRANSIT):
     bank = ClientBank()
     bank.cycle(0, delay=delay)
     bank.cycle(0, control=0x3)
-    bank.cycle(transit)
-    bank.cycle(transit)
+    for _ in range(4):
+        bank.cycle(transit)
     return bank
 
 
-def test_delay_write_shows_in_the_second_cycle():
+def test_delay_write_shows_in_the_third_cycle():
     bank = started_bank(TRANSIT + 8000)
     assert bank.read().delay_short == 0
 
-    # taken in cycle k, in STATUS from k + 2
+    # taken in cycle k, in STATUS from k + 3
     bank.cycle(TRANSIT, delay=TRANSIT + 520)
     assert bank.read().delay_short == 0
-    bank.cycle(TRANSIT)
-    assert bank.read().delay_short == 1
+    for expected in (0, 1):
+        bank.cycle(TRANSIT)
+        assert bank.read().delay_short == expected
 
     bank.cycle(TRANSIT, delay=TRANSIT + 521)
     assert bank.read().delay_short == 1
-    bank.cycle(TRANSIT)
-    assert bank.read().delay_short == 0
+    for expected in (1, 0):
+        bank.cycle(TRANSIT)
+        assert bank.read().delay_short == expected
 
 
-def test_new_transit_shows_in_the_next_cycle():
+def test_new_transit_shows_in_the_third_cycle():
     bank = started_bank(TRANSIT + 600)
     assert bank.read().delay_short == 0
-    bank.cycle(TRANSIT + 80)
-    assert bank.read().delay_short == 1
-    bank.cycle(TRANSIT + 79)
-    assert bank.read().delay_short == 0
+    for expected in (0, 0, 1):
+        bank.cycle(TRANSIT + 80)
+        assert bank.read().delay_short == expected
+    for expected in (1, 1, 0):
+        bank.cycle(TRANSIT + 79)
+        assert bank.read().delay_short == expected
 
 
 def test_clear_of_enable_shows_in_the_second_cycle():
@@ -204,10 +222,12 @@ def test_enable_write_with_a_measured_transit():
     bank.cycle(TRANSIT + 30)
     bank.cycle(TRANSIT + 30, control=0x3)
     assert bank.read().delay_short == 0
-    bank.cycle(TRANSIT + 30)
-    assert bank.read().delay_short == 0
-    bank.cycle(TRANSIT + 31)
-    assert bank.read().delay_short == 1
+    for _ in range(4):
+        bank.cycle(TRANSIT + 30)
+        assert bank.read().delay_short == 0
+    for expected in (0, 0, 1):
+        bank.cycle(TRANSIT + 31)
+        assert bank.read().delay_short == expected
 
 
 def test_first_placement_from_reset():
@@ -218,8 +238,9 @@ def test_first_placement_from_reset():
     for _ in range(50):
         bank.cycle(0)
         assert reading(bank) == (0, 0)
-    bank.cycle(TRANSIT)
-    assert reading(bank) == (1, 1)
+    for expected in ((0, 0), (0, 0), (1, 1)):
+        bank.cycle(TRANSIT)
+        assert reading(bank) == expected
 
 
 # ----------------------------------------------------------------------------
@@ -243,29 +264,33 @@ def test_sticky_set_and_clear():
 
     # a fall, then a new rise
     bank.cycle(TRANSIT, delay=TRANSIT + 900)
-    bank.cycle(TRANSIT)
-    assert reading(bank) == (0, 0)
+    for expected in ((1, 0), (0, 0)):
+        bank.cycle(TRANSIT)
+        assert reading(bank) == expected
     bank.cycle(TRANSIT, delay=TRANSIT + 200)
-    bank.cycle(TRANSIT)
-    assert reading(bank) == (1, 1)
+    for expected in ((0, 0), (1, 1)):
+        bank.cycle(TRANSIT)
+        assert reading(bank) == expected
 
 
 def test_sticky_stays_after_the_status_falls():
     bank = started_bank(TRANSIT + 100)
     bank.cycle(TRANSIT, delay=TRANSIT + 900)
-    bank.cycle(TRANSIT)
-    assert reading(bank) == (0, 1)
+    for expected in ((1, 1), (0, 1)):
+        bank.cycle(TRANSIT)
+        assert reading(bank) == expected
     bank.cycle(TRANSIT, sticky=0xFFFFFFFF)
     assert reading(bank) == (0, 0)
 
 
 @pytest.mark.parametrize("offset, seen", [(-2, 1), (-1, 1), (0, 1), (1, 0), (2, 0)])
 def test_clear_near_the_rise(offset, seen):
-    """The rise is computed in cycle 10. A clear in that cycle loses to it."""
-    margin = running(TRANSIT + 600, cycles=2)
+    """TRANSIT changes in cycle 8, and a clear in cycle 10 loses to the rise."""
+    margin = running(TRANSIT + 600)
     for cycle in range(16):
-        transit = TRANSIT + 80 if cycle >= 10 else TRANSIT
+        transit = TRANSIT + 80 if cycle >= 8 else TRANSIT
         margin.step(1, TRANSIT + 600, transit, clear=cycle == 10 + offset)
+        assert margin.read().delay_short == int(cycle >= 10)
     assert reading(margin) == (1, seen)
 
 
@@ -286,21 +311,33 @@ def test_core_reset_clears_both_bits():
     bank.cycle(TRANSIT, reset=True)
     assert reading(bank) == (0, 0)
     assert (bank.enable, bank.delay) == (0, DELAY_RESET)
-    bank.cycle(0)
-    assert reading(bank) == (0, 0)
+    for _ in range(4):
+        bank.cycle(0)
+        assert reading(bank) == (0, 0)
 
 
 def test_core_reset_clears_the_kept_transit():
     margin = running(TRANSIT + 8000)
     margin.step(0, TRANSIT + 8000, TRANSIT)
-    margin.step(0, TRANSIT + 300, TRANSIT, reset=True)
+    margin.step(0, 300, TRANSIT, reset=True)
 
-    # TRANSIT no longer equals the kept value, so it counts at once
-    margin.step(1, TRANSIT + 300, TRANSIT)
-    assert reading(margin) == (1, 1)
+    # TRANSIT no longer equals the kept value, so it counts once copied.
+    # DELAY is short against the zero copy as well, so a kept value left
+    # by the reset would count that copy and show a cycle early.
+    for expected in ((0, 0), (0, 0), (1, 1)):
+        margin.step(1, 300, TRANSIT)
+        assert reading(margin) == expected
 
 
 def test_reset_during_a_clear_and_a_rise():
-    margin = running(TRANSIT + 600, cycles=2)
+    margin = running(TRANSIT + 600)
+    margin.step(1, TRANSIT + 600, TRANSIT + 80)
+    margin.step(1, TRANSIT + 600, TRANSIT + 80)
+
+    # without the reset, the rise beats the clear in this cycle
+    rising = copy.deepcopy(margin)
+    rising.step(1, TRANSIT + 600, TRANSIT + 80, clear=True)
+    assert reading(rising) == (1, 1)
+
     margin.step(1, TRANSIT + 600, TRANSIT + 80, clear=True, reset=True)
     assert reading(margin) == (0, 0)
