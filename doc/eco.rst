@@ -10,6 +10,12 @@ Revision 1.1 adds the delay-margin status of each client,
 from ``ID`` (interface, sections 3.2 and 3.3, and specification, section
 5.4). The logic sits in the four client banks and the global bank of the
 top, in the ``clk_core`` domain. No port, partition pin or clock changes.
+Each bank gains 50 registers: its copy of ``TRANSIT`` and the kept value
+(23 each), the registered comparison, the measured flag, ``delay_short``
+and ``delay_short_seen``. The copy and the registered comparison are
+there for timing. ``TRANSIT`` leaves the partition 1.9 ns after its clock
+pin at the slow corner, and a 24-bit comparison after it missed the
+7.47 ns period by 2 to 5 ns at placement.
 
 Revision 1.1 is built as a functional ECO on the routed top of release 1.0.
 The four partitions, the top's pins and outline and every placed cell of
@@ -92,10 +98,17 @@ for the patch and the final stage fills the rows again, so fill stands
 where it stood except under the new cells. Every start cell is locked,
 and the new cells are legalized into free sites.
 
+The new cells are padded by two sites a side during legalization.
+Unpadded, they packed into the free sites beside the banks, and the
+detailed router met 13,425 violations after its first pass there, mostly
+Metal2 shorts. Padded by four or eight sites they routed cleanly but stood
+too far apart to meet setup.
+
 The copied gates come at the sizes that the reference chose for its own
 wires. Repair sizes and buffers them on placement estimates at the slow
-and fast corners, with every start cell, and every start net that the
-patch did not touch, held. A start net that the new loads push over the
+and fast corners, towards a setup slack of 0.70 ns, with every start cell,
+and every start net that the patch did not touch, held. The cells that
+repair adds or resizes are then legalized with every other cell held. A start net that the new loads push over the
 fanout limit of 8 gets a buffer beside them, which takes the new loads
 and as many of the nearest old loads as the limit needs. Hold is left to
 the routed repair round on extracted wires, because the estimates read
@@ -142,7 +155,8 @@ beside the locked limits of the top, which it includes unchanged.
    * - start cells moved or removed
      - none, fill aside
    * - cells added
-     - at most 1.5 times the growth of the synthesized netlist
+     - at most 1.5 times the growth of the synthesized netlist (1,532
+       cells, so 2,298)
    * - nets routed again
      - the nets whose connections change plus 1% of the top's nets
    * - setup and hold, every mode and corner

@@ -1055,3 +1055,40 @@ ratio at a partition input was 29.6 of 200 (Metal4, ``time_count[14]``
 of ``u_client2``). With each pin's own metal added, the largest was
 142.7 (Metal4, ``cfg_nominal_freq[10]`` of ``u_client1`` and
 ``u_client3``).
+
+12 Revision 1.1
+===============
+
+Revision 1.1 adds the delay-margin status bits and the new identifier
+(interface, sections 3.2 and 3.3) as an ECO on the routed top of release
+1.0 (revision 1.1 ECO document). The four partitions, the top's pins,
+outline and placed cells, its clock tree and its scan chains are those of
+release 1.0, so the chip takes again only the views of the top that the
+new cells and wires change. ``make handoff-eco`` writes the package into
+``build/handoff_eco``, laid out as that of release 1.0 (section 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision 1.1
+   * - ``demapper`` GDS
+     - take again
+   * - ``demapper`` netlists, with and without supply pins
+     - take again
+   * - ``demapper`` SPEF, each corner
+     - take again
+   * - ``demapper`` Liberty, each corner
+     - take again, its arcs move with the new loads on the register bus
+   * - ``demapper`` LEF
+     - unchanged apart from the antenna values of the pins (section 11)
+   * - SDC of each mode and corner
+     - unchanged
+   * - ``client_partition`` views
+     - unchanged
+   * - pins (``doc/pins.rst``)
+     - unchanged
+
+The LEF and Liberty views of revision 1.1 are kept in ``views/rev1.1``,
+beside those of release 1.0 in ``views/``. Software reads ``ID`` to tell
+the revisions apart.
