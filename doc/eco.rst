@@ -136,9 +136,10 @@ functional test.
 The global router runs in incremental mode from the start of the patch.
 The wires of every net whose connections or pin places changed are
 removed and routed again, with the trunk held as special wiring as in
-the flow's own repair rounds, followed by up to three rounds of antenna
-repair. A violation left after the third round stops the step. The partition's
-pins take the antenna values of its hand-off abstract (design review,
+the flow's own repair rounds. The nets on markers that the router leaves
+are taken up and routed again, twice at most, and up to three rounds of
+antenna repair follow. What is left stands in the step's report, and the
+ECO's sign-off judges it. The partition's pins take the antenna values of its hand-off abstract (design review,
 RR-1), so that the top's antenna check also covers the partition inputs.
 
 3 Targets
