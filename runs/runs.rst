@@ -244,6 +244,56 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 495,130 and 313,732
+   * - R5
+     - both levels, clean clone
+     - f950611, signed off at 9f18e6a
+     - full ``make signoff``, SIGNOFF PASS at both levels, every own check passes, layouts equal to R4's
+     - +0.077 (partition), +0.567 (top)
+     - 0
+     - +0.024 (partition), +0.087 (top)
+     - 0
+     - 0
+     - 495,130 and 313,732
+   * - E2
+     - ``demapper``, ECO
+     - 0856514 (scripts of that day)
+     - whole cones copied, first detailed-route pass; stopped
+     - -
+     - -
+     - -
+     - 0
+     - 15,854 (router)
+     - -
+   * - E6
+     - ``demapper``, ECO
+     - 0856514
+     - nets reused, 958 new cells; ten passes of detailed route; stopped
+     - -
+     - -
+     - -
+     - 0
+     - 1,025 (router)
+     - -
+   * - E7
+     - ``demapper``, ECO
+     - 4859791 (pad 8 trial)
+     - routed clean, antennas clean; setup at placement -2.19 ns
+     - -2.19 (placement)
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+   * - E8
+     - ``demapper``, ECO
+     - 4859791 (final RTL patch)
+     - placement trials, pads 0 to 8
+     - +0.51 to -2.69 (placement)
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -251,8 +301,9 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``p5_partition_eco.rst``, ``p6_p7_partition_synthesis.rst``,
 ``t4_t5_top_route.rst``, ``p7_t6_signoff.rst``, ``p8_p9_outline.rst``,
 ``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
-``trunk_report_excerpt.rst`` and ``rr_findings.rst``, which holds the
-measurements behind the findings on release 1.0. From P3 on, timing is
+``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
+measurements behind the findings on release 1.0, ``e_eco.rst`` for the
+ECO runs E1 to E9 and ``r5_release.rst``. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.
