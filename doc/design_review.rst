@@ -302,7 +302,7 @@ path that a rebuild can move, and low where only area or power is lost.
      - The abstracts carry no antenna data. Neither ``client_partition.lef`` nor ``demapper.lef`` has ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or partial metal areas on any pin (R4).
      - high, the chip's antenna check cannot see the block
      - Fixed in revision 1.1, which writes the antenna values of the layout into both abstracts (integration notes).
-     - (run record of revision 1.1)
+     - views/ and hand-off of R5 (runs/r5_release.rst), integration notes, section 11
    * - RR-2
      - ``clk_tref`` drives 43 registers that are asynchronous to the core clock and outside the skew limit, yet it is built to the core clock's insertion. Its registers sit 22 cells deep, behind a chain of 18 ``sg13g2_buf_2``, at 2.43 to 2.45 ns (mean of early and late arrival, slow, aged), with 26 trunk nets. The tree holds 33 buffers and one dummy load, 544 um2 (R4).
      - low, 0.28 mW and 544 um2, no target missed
