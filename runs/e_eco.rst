@@ -61,9 +61,9 @@ and the comparison with ``DELAY``.
      - 1,308
      - setup at placement +0.51, +0.33, -0.66, -1.32 and -2.69 ns
    * - E9
-     - pad 2, repair towards +0.70 ns, repaired cells held in the last legalization
+     - pad 2, repair towards +0.70 ns, repaired cells held in the last legalization, route ended at 40 passes (run R5, a97f932)
      - 1,308
-     - see run R5, which is this configuration from a clean clone
+     - router clean on signal nets (15 single-net spacing markers on held trunk wires), antennas clean; extracted setup -1.909 ns; the routed repair round stopped on a trunk net
 
 3 Causes and fixes
 ==================
@@ -87,7 +87,41 @@ After repair the last legalization moved the copied cells again, so that
 a patch repaired to +0.33 ns read -0.35 ns. The cells that repair did not
 add or resize are now held in that legalization.
 
-4 Not checked
+4 Run E9
+========
+
+E9 is run R5's ECO on a97f932, from the clean clone. The patch copied
+1,108 gates beside 192 reused nets, added 200 registers on 115 existing
+``clk_core`` leaf nets (8 loads at most) and 13 fanout buffers, and took
+up 1,974 nets, 16,253 in the start database. After 40 passes the router
+left five markers, and after the antenna rounds 15, every one a spacing
+marker inside a single held trunk net (``clock_region_1_net``,
+``clock_h1_feed_1_0_net`` and three tap nets), of the kind that the
+router's checker also reports on release 1.0's own database (20 markers).
+No antenna violation was left.
+
+The extracted timing of the patch, read by the routed repair round:
+
+::
+
+    route_eco: extracted setup -1.909 ns, hold 0.038 ns, 50 pins over an electrical limit
+    g_bank[1].u_bank.delay_below_q$_DFF_PN0_/D  required 9.19  actual 11.10  slack -1.91
+    back_data[7]$_DFF_PN0_/D                     required 8.89  actual 10.11  slack -1.22
+    g_bank[0].u_bank.bus_out_rdata[2]$_DFF_PN0_/D required 9.04  actual  8.99  slack  0.06
+
+The worst path runs from ``transit_seen[1]`` through six copied gates and
+then 17 ``rebuffer`` cells (``sg13g2_buf_1``) in series, 2.6 ns, which the
+setup repair on placement estimates strung on the comparison's side path,
+before the rest of the comparison. Release 1.0's own paths into the read
+data of the banks also lost slack to the new loads (``bus_out_rdata[2]`` of
+bank 0 at +0.06 ns). The routed repair round then sized 53 cells and
+buffered 11 drivers, and stopped because one fanout split touched the trunk
+net ``clknet_0_clock_tap_35_net``. The next attempt removes the rebuffer
+chains (or leaves buffering out of the setup repair), holds the read-data
+paths of release 1.0 by a margin, and keeps the routed round's fanout
+repair off trunk nets.
+
+5 Not checked
 =============
 
 The placement trials of E3 and E8 stopped after placement and were not

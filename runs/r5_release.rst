@@ -54,8 +54,12 @@ The same clone was brought to 4859791 and ``make signoff-eco THREADS=8``
 started the ECO (14:50). Its patch of 1,308 new cells met setup at
 placement after repair (+0.337 ns on placement estimates at the slow
 corner), and its first detailed route fell from 12,650 violations after
-the first pass to 4 after 64 passes (three of them constant from the 44th
-pass on). The first antenna round left eight markers that 20 more
-stubborn passes did not clear, and the run was stopped there. 53f81c4
-takes the nets on such markers up and routes them again, and the ECO was
-started again from the patch on that commit.
+the first pass to 4 after 64 passes. The first antenna round spent its
+passes on eight markers, and the run was stopped there. The ECO was
+started again on a97f932 (16:11), which ends the route at 40 passes and
+leaves the rest to a reroute and the antenna rounds (run E9 in
+runs/e_eco.rst). That patch routed with no marker on a signal net and no
+antenna violation, but its extracted setup slack was -1.909 ns, and the
+routed repair round stopped on a trunk net (17:20). Release 1.1 therefore
+has no signed-off database, and its sign-off, own checks and views were
+not run.

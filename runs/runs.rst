@@ -294,6 +294,16 @@ without fill. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - E9
+     - ``demapper``, ECO, clean clone R5
+     - a97f932
+     - patched, routed, antennas repaired; routed repair round stopped on a trunk net
+     - -1.909 (extracted)
+     - -5.75
+     - +0.038 (extracted)
+     - 0
+     - 15 (single-net trunk markers)
+     - -
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,

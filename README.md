@@ -66,16 +66,18 @@ the routed top of release 1.0 (doc/eco.rst), with the partitions, pins,
 outline, placed cells, clock tree and scan chains of release 1.0 held,
 and signed off by `make signoff-eco` against `signoff/demapper_eco.toml`,
 which includes the locked limits of the top. Release 1.1 is not signed
-off yet. Its bench, coverage and mutants pass on the patched RTL, and
-its layout run from a clean clone (R5) has not yet passed the router
-(runs/e_eco.rst).
+off. Its bench, coverage and mutants pass on the patched RTL. Its layout
+run from a clean clone (run E9 of R5) routes, but misses setup by 1.9 ns
+on the registered comparison, so its sign-off, own checks and views have
+not been run (runs/e_eco.rst).
 
-| ECO target | bound | measured |
+| ECO target | bound | measured (run E9 of R5) |
 |---|---|---|
-| start cells moved or removed | none, fill aside | not yet measured on a routed database |
-| cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,308 copied and new, before repair (E8) |
-| setup at placement, copied logic | at least +0.517 ns at sign-off | +0.33 ns after repair on placement estimates (E8) |
-| router violations after the patch | none | 4 after 64 passes, first antenna round stuck at 8 (R5, first attempt) |
+| cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,308 copied and new, 1,438 after repair |
+| nets routed again | nets whose connections change plus 1% (163) | 1,974 nets taken up by the patch, no other |
+| router and antennas | clean | no marker on a signal net, 15 single-net markers on held trunk wires, no antenna violation |
+| setup, slow corner, extracted | at least +0.517 ns | -1.909 ns (17 buffers strung by the setup repair on one path) |
+| hold, fast corner, extracted | at least +0.037 ns | +0.038 ns |
 
 Release 1.0 rebuilds unchanged: `make signoff` on a clean clone of
 f950611 (run R5) gave the same final netlists, layouts and views as R4,
