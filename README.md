@@ -170,7 +170,9 @@ levels. `make flow` builds both levels, `make handoff` writes the hand-off
 package, `make views` copies its abstracts into `views/`, `make reports`
 writes the timing reports at both corners, aged and unaged, and
 `make signoff` runs all of these with the full sign-off and the own
-checks, and ends with the ECO. `make cases` regenerates `tests/cases` from
+checks, and ends with the ECO. Release 1.0's sign-off and own checks pass,
+and the ECO's part stops at its routed repair round at present (run E9),
+so `make signoff` ends with an error until release 1.1 closes. `make cases` regenerates `tests/cases` from
 the model.
 
 The revision 1.1 ECO has its own targets: `make eco-src` applies the
