@@ -27,7 +27,11 @@ def escape(name):
 
 
 def tcl(command):
-    design.evalTclString(command)
+    # A command's error does not stop the Python session by itself, and a
+    # repair that stops half-way must not pass on its database.
+    result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{return \"ECO_ERROR $message\"}}")
+    if result.startswith("ECO_ERROR"):
+        fail(f"{command.split()[0]} failed: {result[10:]}")
 
 
 tech = Tech()
@@ -188,6 +192,10 @@ for lib in os.environ["LIBS"].split():
     tcl(f"read_liberty -corner slow {lib}")
 for lib in os.environ["FAST_LIBS"].split():
     tcl(f"read_liberty -corner fast {lib}")
+# The built tree propagates the clocks and gives the port budgets their
+# reference pins, as in the flow's other sessions after the tree. Run E9
+# left this out and repaired on ideal clocks.
+tcl("set ::clock_tree_built 1")
 tcl("source flow/tcl/timing_setup.tcl")
 
 fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in FILL]
@@ -371,25 +379,33 @@ for inst in block.getInsts():
         status[inst.getName()] = inst.getPlacementStatus()
         if inst.getPlacementStatus() == "PLACED":
             inst.setPlacementStatus("LOCKED")
-# The new cells are padded by two sites a side, so that they spread beyond
-# the free sites right beside the banks. Packed there, their pins and the
-# nets routed again crowded Metal2 into thousands of shorts (run E6), and
-# padded by four or eight they stood too far apart to meet setup (E8).
+# The global placer then spreads the new cells alone, every start cell
+# held, from those places into the free sites, keeping connected cells
+# together. Legalized straight from the mean places, a bank's comparison
+# lay scattered over 280 x 100 um and missed setup by 0.9 ns; spread by
+# the placer it met it with 0.7 ns to spare at placement (trials of
+# runs E9 and E10). The new cells are padded by two sites a side, so that
+# they spread beyond the free sites right beside the banks. Packed there,
+# their pins and the nets routed again crowded Metal2 into thousands of
+# shorts (run E6), and padded by four or eight they stood too far apart to
+# meet setup (E8).
 NEW_CELLS = ("{eco11_* *u_bank.transit_seen* *u_bank.transit_base* *u_bank.transit_measured* *u_bank.delay_below_q* "
              "*u_bank.delay_short* *u_bank.sticky?7?*}")
-PADDING = os.environ.get("PADDING", "2")
+PADDING = os.environ["PADDING"]
 tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left {PADDING} -right {PADDING}")
+tcl(f"global_placement -skip_initial_place -density {os.environ['DENSITY']} -pad_left {PADDING} -pad_right {PADDING}")
 tcl("detailed_placement")
 for inst in block.getInsts():
     if inst.getName() in status and status[inst.getName()] == "PLACED":
         inst.setPlacementStatus("PLACED")
 
+# How far the placer and legalizer took each new cell from its mean place
 displacement = []
 for inst in new_insts:
     x, y = center(inst)
     displacement.append(abs(x - position[inst.getName()][0]) + abs(y - position[inst.getName()][1]))
-report["mean_legalization_um"] = round(sum(displacement) / len(displacement) / block.getDbUnitsPerMicron(), 2)
-report["max_legalization_um"] = round(max(displacement) / block.getDbUnitsPerMicron(), 2)
+report["mean_move_from_mean_place_um"] = round(sum(displacement) / len(displacement) / block.getDbUnitsPerMicron(), 2)
+report["max_move_from_mean_place_um"] = round(max(displacement) / block.getDbUnitsPerMicron(), 2)
 
 
 # ----------------------------------------------------------------------------
@@ -450,35 +466,167 @@ def trunk(net):
     return rule is not None and rule.getName() == "trunk"
 
 
-hooked = defaultdict(int)
+def legalize(movable):
+    # Only the named cells move; every other placed cell is held where it
+    # stands.
+    held_here = []
+    for inst in block.getInsts():
+        if inst.getName() not in movable and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            held_here.append(inst)
+    tcl("detailed_placement")
+    for inst in held_here:
+        inst.setPlacementStatus("PLACED")
+
+
+def dbu(microns):
+    return int(microns * block.getDbUnitsPerMicron())
+
+
+# Each new register takes the clk_core leaf net nearest to it that has
+# fewer than 8 loads, so that no clock buffer is added and the tree's skew
+# holds.
 clock_loads = {}
 for register in difference["added"]:
     inst = block.findInst(escape(register))
     x, y = center(inst)
-    for pin in ("CLK", "RESET_B"):
-        root = buffer_root(sibling(register, pin).findITerm(pin).getNet())
-        candidates = []
-        for net in buffer_tree(root):
-            if trunk(net):
-                continue
-            sinks = loads(net)
-            if not any(iterm.getMTerm().getName() == pin and iterm.getInst().getMaster().getName().startswith("sg13g2_")
-                       and "df" in iterm.getInst().getMaster().getName() for iterm in sinks):
-                continue
-            if len(sinks) >= MAX_FANOUT:
-                continue
-            sx, sy = mean([pin_place(iterm) for iterm in sinks])
-            candidates.append((abs(sx - x) + abs(sy - y), net.getName(), net))
-        if not candidates:
-            fail(f"no {pin} net with room for {register}")
-        net = min(candidates)[2]
-        inst.findITerm(pin).connect(net)
-        changed_nets.add(net.getName())
-        hooked[pin] += 1
-        if pin == "CLK":
-            clock_loads[net.getName()] = len(loads(net))
+    root = buffer_root(sibling(register, "CLK").findITerm("CLK").getNet())
+    candidates = []
+    for net in buffer_tree(root):
+        if trunk(net):
+            continue
+        sinks = loads(net)
+        if not any(iterm.getMTerm().getName() == "CLK" and "df" in iterm.getInst().getMaster().getName()
+                   for iterm in sinks):
+            continue
+        if len(sinks) >= MAX_FANOUT:
+            continue
+        sx, sy = mean([pin_place(iterm) for iterm in sinks])
+        candidates.append((abs(sx - x) + abs(sy - y), net.getName(), net))
+    if not candidates:
+        fail(f"no CLK net with room for {register}")
+    net = min(candidates)[2]
+    inst.findITerm("CLK").connect(net)
+    changed_nets.add(net.getName())
+    clock_loads[net.getName()] = len(loads(net))
 report["clock_nets_joined"] = len(clock_loads)
 report["clock_net_loads"] = sorted(clock_loads.values())
+
+
+# The new registers of each bank share one reset net, which a buffer of
+# its own drives from a net of the reset tree with room. In run E9 each
+# register took the nearest reset net, and the long wires broke the slew
+# limit on the reset tree and at a partition's reset pin. The net is
+# chosen for the earliest estimated arrival at the group: 0.45 ns a buffer
+# level below the tree's root and 0.2 ns a 100 um of buffered wire.
+def reset_group(register):
+    match = re.match(r"^(g_bank\[\d+\])\.", register)
+    if match is None:
+        fail(f"added register {register} is outside the banks")
+    return match.group(1)
+
+
+groups = defaultdict(list)
+for register in difference["added"]:
+    groups[reset_group(register)].append(register)
+reset_nets = {}
+for group, registers in sorted(groups.items()):
+    gx, gy = mean([center(block.findInst(escape(register))) for register in registers])
+    root = buffer_root(sibling(registers[0], "RESET_B").findITerm("RESET_B").getNet())
+    depth = {root.getName(): 0}
+    candidates = []
+    for net in buffer_tree(root):
+        driver = driver_inst(net)
+        if driver is not None and is_buffer(driver):
+            depth[net.getName()] = depth[driver.findITerm("A").getNet().getName()] + 1
+        if trunk(net) or len(loads(net)) >= MAX_FANOUT or driver is None:
+            continue
+        dx, dy = center(driver)
+        distance_um = (abs(dx - gx) + abs(dy - gy)) / block.getDbUnitsPerMicron()
+        candidates.append((0.45 * depth[net.getName()] + 0.002 * distance_um, net.getName(), net))
+    if not candidates:
+        fail(f"no reset net with room for {group}")
+    net = min(candidates)[2]
+    group_net = odb.dbNet_create(block, f"{PREFIX}reset_net_{len(reset_nets)}")
+    for register in registers:
+        block.findInst(escape(register)).findITerm("RESET_B").connect(group_net)
+    reset_nets[group_net.getName()] = net
+    changed_nets.add(group_net.getName())
+report["reset_groups"] = len(reset_nets)
+
+# ----------------------------------------------------------------------------
+# Buffers between start nets and new loads
+# ----------------------------------------------------------------------------
+
+# A start net that takes new loads keeps its own loads, and a buffer beside
+# its driver takes the new ones where they would add more than 50 um of
+# wire or pass the fanout limit, and always on reset nets and where a new
+# register samples the net, so that hold repair can delay that side.
+# Release 1.0's paths then see one buffer input, and repair buffers and
+# sizes the new side, which it may change. In run E9 the new loads cost
+# release 1.0's read-data paths up to 0.5 ns and broke the slew limit on
+# 46 pins.
+start_pins = {name: {(member[0], member[1]) for member in members} for name, members in start_members.items()}
+
+
+def half_perimeter(points):
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+
+added_registers = {block.findInst(escape(register)).getName() for register in difference["added"]}
+isolated = 0
+direct = 0
+isolation_cells = set()
+hooked_nets = [(block.findNet(name), None) for name in sorted(start_pins)]
+hooked_nets += [(block.findNet(name), net) for name, net in sorted(reset_nets.items())]
+for net, reset_source in hooked_nets:
+    if reset_source is None:
+        if net is None or net.isSpecial() or trunk(net) or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        def is_new(iterm):
+            return (iterm.getInst().getName(), iterm.getMTerm().getName()) not in start_pins[net.getName()]
+
+        new_loads = [iterm for iterm in loads(net) if is_new(iterm) and iterm.getMTerm().getName() != "CLK"]
+        if not new_loads:
+            continue
+        ports = [(b.getBBox().xMin(), b.getBBox().yMin()) for b in net.getBTerms()]
+        all_pins = [pin_place(iterm) for iterm in net.getITerms()] + ports
+        old_pins = [pin_place(iterm) for iterm in net.getITerms() if not is_new(iterm)] + ports
+        growth = half_perimeter(all_pins) - half_perimeter(old_pins) if old_pins else 0
+        samples = any(iterm.getInst().getName() in added_registers for iterm in new_loads)
+        if len(loads(net)) <= MAX_FANOUT and growth <= dbu(50) and not samples:
+            direct += 1
+            continue
+        source = net
+    else:
+        new_loads = list(net.getITerms())
+        source = reset_source
+    outputs = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
+    if outputs:
+        place = pin_place(outputs[0])
+    else:
+        bterm = list(source.getBTerms())[0]
+        place = (bterm.getBBox().xMin(), bterm.getBBox().yMin())
+    buffer = odb.dbInst_create(block, master("sg13g2_buf_4"), f"{PREFIX}isolation_{isolated}")
+    buffer.setLocation(place[0], place[1])
+    buffer.setPlacementStatus("PLACED")
+    if reset_source is None:
+        output = odb.dbNet_create(block, f"{PREFIX}isolation_net_{isolated}")
+        for iterm in new_loads:
+            iterm.disconnect()
+            iterm.connect(output)
+    else:
+        output = net
+    buffer.findITerm("A").connect(source)
+    buffer.findITerm("X").connect(output)
+    changed_nets.update({source.getName(), output.getName()})
+    isolation_cells.add(buffer.getName())
+    isolated += 1
+report["isolation_buffers"] = isolated
+report["start_nets_joined_directly"] = direct
+legalize(isolation_cells)
 
 # ----------------------------------------------------------------------------
 # Repair of the new logic
@@ -487,56 +635,34 @@ report["clock_net_loads"] = sorted(clock_loads.values())
 # The copied gates come at the reference's sizes, which were chosen for
 # other wire lengths. Repair sizes and buffers them on placement estimates
 # at the slow and fast corners, with every start cell and every start net
-# that the patch did not touch held.
+# held: the new logic meets start nets only at the buffers above, at the
+# clock pins and at the data inputs of the changed registers, which are
+# freed for the electrical repair alone, since it buffers in front of its
+# loads and stops at a held one. Setup repair sizes and swaps pins only:
+# with buffering it strung 17 sg13g2_buf_1 in series on one path (run E9).
+changed_registers = {block.findInst(escape(register)) for register in difference["changed"]}
 held = 0
 for inst in block.getInsts():
-    if inst.getName() in start_insts:
+    if inst.getName() in start_insts and inst not in changed_registers:
         inst.setDoNotTouch(True)
-touched = {name for name in changed_nets}
 for net in block.getNets():
-    if not net.isSpecial() and net.getName() in start_members and net.getName() not in touched:
+    if not net.isSpecial() and net.getName() in start_members:
         net.setDoNotTouch(True)
         held += 1
 report["start_nets_held_in_repair"] = held
 masters_before_repair = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 tcl("estimate_parasitics -placement")
 tcl("repair_design")
-tcl(f"repair_timing -setup -setup_margin {os.environ['SETUP_MARGIN']} -skip_last_gasp")
+for inst in changed_registers:
+    inst.setDoNotTouch(True)
+tcl(f"repair_timing -setup -setup_margin {os.environ['SETUP_MARGIN']} -skip_buffering -skip_gate_cloning "
+    "-skip_pin_swap -skip_last_gasp")
+tcl(f"repair_timing -hold -hold_margin {os.environ['HOLD_MARGIN']}")
+masters_after_repair = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
+resized_start = [name for name in start_insts if masters_after_repair.get(name) != masters_before_repair[name]]
+if resized_start:
+    fail(f"repair changed {len(resized_start)} start cells: {resized_start[:5]}")
 
-# A start net that the patch pushes over the fanout limit keeps its driver,
-# and a buffer beside the new loads takes them, with as many of the old
-# loads nearest to it as the limit needs. Repair cannot do it, because the
-# old loads are held.
-split = 0
-for net in list(block.getNets()):
-    if net.isSpecial() or net.getName() not in start_members:
-        continue
-    sinks = loads(net)
-    if len(sinks) <= MAX_FANOUT:
-        continue
-    new_sinks = [iterm for iterm in sinks if iterm.getInst().getName() not in start_insts]
-    if not new_sinks:
-        continue
-    place = mean([pin_place(iterm) for iterm in new_sinks])
-    old_sinks = sorted((iterm for iterm in sinks if iterm.getInst().getName() in start_insts),
-                       key=lambda iterm: abs(pin_place(iterm)[0] - place[0]) + abs(pin_place(iterm)[1] - place[1]))
-    moved = new_sinks + old_sinks[:max(0, len(sinks) - len(new_sinks) + 1 - MAX_FANOUT)]
-    buffer = odb.dbInst_create(block, master("sg13g2_buf_4"), f"{PREFIX}fanout_{split}")
-    buffer.setLocation(place[0], place[1])
-    buffer.setPlacementStatus("PLACED")
-    output = odb.dbNet_create(block, f"{PREFIX}fanout_net_{split}")
-    for iterm in moved:
-        inst = iterm.getInst()
-        held_inst = inst.isDoNotTouch()
-        inst.setDoNotTouch(False)
-        iterm.disconnect()
-        iterm.connect(output)
-        inst.setDoNotTouch(held_inst)
-    buffer.findITerm("A").connect(net)
-    buffer.findITerm("X").connect(output)
-    changed_nets.update({net.getName(), output.getName()})
-    split += 1
-report["fanout_buffers"] = split
 # Only the cells that repair added or resized move now, so that the places
 # on which repair sized the copied gates hold.
 for inst in block.getInsts():
@@ -548,7 +674,8 @@ tcl("detailed_placement")
 for inst in block.getInsts():
     if inst.getName() in start_insts:
         inst.setDoNotTouch(False)
-    if inst.getPlacementStatus() == "LOCKED" and (inst.getName() in new_names or status.get(inst.getName()) == "PLACED"):
+    if inst.getPlacementStatus() == "LOCKED" and (inst.getName() not in start_insts
+                                                  or status.get(inst.getName()) == "PLACED"):
         inst.setPlacementStatus("PLACED")
 for net in block.getNets():
     if net.isDoNotTouch():
