@@ -90,29 +90,52 @@ because no start cell may move or be removed.
 2.3 Placement and repair
 ------------------------
 
+Every session of the patch propagates the clocks and gives the port
+budgets their reference pins, as the flow's sessions after the tree do
+(``::clock_tree_built`` set before the constraints). Run E9 left this
+out: its repair worked on ideal clocks and read setup at placement 1.5 ns
+better than extraction later did.
+
 A copied gate repeats logic that release 1.0 already places, so each new
 cell starts at the mean of what it connects to: for an existing net the
 mean place of the net's present loads, and for a new net the other new
-cells on it. The places are averaged until they settle. Fill is taken out
-for the patch and the final stage fills the rows again, so fill stands
-where it stood except under the new cells. Every start cell is locked,
-and the new cells are legalized into free sites.
+cells on it. The places are averaged until they settle. The global placer
+then spreads the new cells alone, from those places and with every start
+cell locked, to a density of 0.90, and the detailed placer legalizes
+them. Fill is taken out for the patch and the final stage fills the rows
+again, so fill stands where it stood except under the new cells.
+Legalized straight from the mean places, as in run E9, a bank's 24-bit
+comparison lay scattered over 280 by 100 um with hops of 50 to 90 um
+between its 29 gate levels and missed setup by 0.9 ns after sizing;
+spread by the placer it met the 0.70 ns repair margin at placement.
 
-The new cells are padded by two sites a side during legalization.
-Unpadded, they packed into the free sites beside the banks, and the
-detailed router met 13,425 violations after its first pass there, mostly
-Metal2 shorts. Padded by four or eight sites they routed cleanly but stood
-too far apart to meet setup.
+The new cells are padded by two sites a side in both placers. Unpadded,
+they packed into the free sites beside the banks, and the detailed router
+met 13,425 violations after its first pass there, mostly Metal2 shorts
+(run E6). Padded by four or eight sites they routed cleanly but stood too
+far apart to meet setup (runs E7, E8).
+
+A start net that takes new data loads keeps its own loads, and a
+``sg13g2_buf_4`` beside its driver takes the new ones wherever they add
+more than 50 um to the net's half-perimeter, pass the fanout limit of 8,
+or include a new register's data input (so that hold repair can delay
+that side). Release 1.0's paths then see one buffer input and a short
+wire. In run E9 the new loads were joined straight to those nets: release
+1.0's read-data paths lost up to 0.5 ns, 46 pins broke the slew limit,
+and fanout-split buffers carried up to 48 loads.
 
 The copied gates come at the sizes that the reference chose for its own
-wires. Repair sizes and buffers them on placement estimates at the slow
-and fast corners, towards a setup slack of 0.70 ns, with every start cell,
-and every start net that the patch did not touch, held. The cells that
-repair adds or resizes are then legalized with every other cell held. A start net that the new loads push over the
-fanout limit of 8 gets a buffer beside them, which takes the new loads
-and as many of the nearest old loads as the limit needs. Hold is left to
-the routed repair round on extracted wires, because the estimates read
-hold misses on paths that extraction passes.
+wires. Repair then works on placement estimates at the slow and fast
+corners with every start cell and every start net held, so that it can
+only change the new side: the electrical repair buffers and sizes the
+new nets; setup repair sizes gates towards a slack of 0.70 ns, without
+buffering, because with buffering it strung 17 ``sg13g2_buf_1`` in series
+on one comparison (run E9, 2.6 ns); hold repair delays new paths to
+0.15 ns. The nine changed registers are free during the electrical
+repair alone, which must buffer in front of their data pins, and the
+script stops if any start cell changes master or any repair command
+fails. The cells that repair adds or resizes are then legalized with
+every other cell held.
 
 2.4 Clock, reset and scan
 -------------------------
@@ -120,8 +143,14 @@ hold misses on paths that extraction passes.
 Each new register hangs on an existing leaf net of ``clk_core`` that has
 fewer than 8 loads (antenna diodes aside), the one whose sinks lie
 nearest on average, so no clock buffer is added and the trunk keeps its
-cells and wires. Its reset pin joins, by the same rule, a net of the
-buffer tree of the reset that its bank's registers use.
+cells and wires. The new registers of each bank share one new reset net,
+driven by a buffer of its own from a net of the reset tree with room for
+one more load. That net is chosen for the earliest estimated arrival at
+the bank's registers (0.45 ns a buffer level below the tree's root and
+0.2 ns for each 100 um of buffered wire), and the electrical repair builds
+the fanout tree of the new net. In run E9 each new register took the
+nearest reset net, and the long wires broke the slew limit on the reset
+tree and at a partition's reset pin.
 
 The new registers are plain flip-flops and join no scan chain. The
 chains, their lengths and the scan ports stay as release 1.0 has them, so

@@ -53,11 +53,14 @@ $(E)/reference.json: $(E)/synth.v
 # Patch, placement and route
 # ----------------------------------------------------------------------------
 
-# The copied logic is repaired towards this setup slack, because the ECO's
-# target keeps the top's slack within 0.05 ns of release 1.0's +0.567 ns.
-# Its hold margin covers the new registers that sample partition outputs
-# directly, which had 0.04 ns at placement, against the target's 0.037 ns.
-PATCH_SETUP_MARGIN := 0.70
+# The copied logic is repaired on placement estimates towards this setup
+# slack, because the ECO's target keeps the top's slack within 0.05 ns of
+# release 1.0's +0.567 ns, and extraction read the banks' comparison
+# 0.88 ns worse than the estimates did (run E10: +1.34 at placement,
+# +0.46 extracted). Its hold margin covers the new registers that sample
+# partition outputs directly, which had 0.04 ns at placement, against the
+# target's 0.037 ns.
+PATCH_SETUP_MARGIN := 1.60
 PATCH_HOLD_MARGIN  := 0.15
 # New cells are padded by two sites a side and spread by the global placer
 # with every start cell held, to this density.
