@@ -66,22 +66,16 @@ PATCH_HOLD_MARGIN  := 0.15
 # with every start cell held, to this density.
 PATCH_PADDING      := 2
 PATCH_DENSITY      := 0.90
-# Cells of release 1.0's paths below this setup slack on placement
-# estimates (about +0.65 ns extracted) keep new cells this many um away.
-PATCH_PROTECT_SLACK  := 1.10
-PATCH_PROTECT_MARGIN := 12
 
 $(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) FORCE
 	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
 	    $(PARTITION_SLOW) $(PARTITION_FAST) $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) \
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)" \
-	    --value "margins $(PATCH_SETUP_MARGIN) $(PATCH_HOLD_MARGIN) placement $(PATCH_PADDING) $(PATCH_DENSITY)" \
-	    --value "protect $(PATCH_PROTECT_SLACK) $(PATCH_PROTECT_MARGIN)"
+	    --value "margins $(PATCH_SETUP_MARGIN) $(PATCH_HOLD_MARGIN) placement $(PATCH_PADDING) $(PATCH_DENSITY)"
 
 $(E)/patch.odb: $(E)/patch.stamp
 	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=0 SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
-	    HOLD_MARGIN=$(PATCH_HOLD_MARGIN) PADDING=$(PATCH_PADDING) DENSITY=$(PATCH_DENSITY) \
-	    PROTECT_SLACK=$(PATCH_PROTECT_SLACK) PROTECT_MARGIN=$(PATCH_PROTECT_MARGIN) THREADS=8 IN=$(call rel,$(D))/final.odb REFERENCE=$(call rel,$(E))/reference.json \
+	    HOLD_MARGIN=$(PATCH_HOLD_MARGIN) PADDING=$(PATCH_PADDING) DENSITY=$(PATCH_DENSITY) THREADS=8 IN=$(call rel,$(D))/final.odb REFERENCE=$(call rel,$(E))/reference.json \
 	    DIFFERENCE=$(call rel,$(E))/difference.json TOP=demapper PARTITION_ANTENNA=$(call rel,$(PARTITION_ANTENNA)) \
 	    OUT=$(call rel,$@) REPORT=$(call rel,$(E))/patch.json CONGESTION=$(call rel,$(E))/patch_congestion.rpt \
 	    DRC=$(call rel,$(E))/patch_drc.rpt ANTENNA=$(call rel,$(E))/patch_antenna.rpt \

@@ -26,10 +26,6 @@ def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def dbu(microns):
-    return int(microns * block.getDbUnitsPerMicron())
-
-
 def tcl(command):
     # A command's error does not stop the Python session by itself, and a
     # repair that stops half-way must not pass on its database.
@@ -201,33 +197,6 @@ for lib in os.environ["FAST_LIBS"].split():
 # left this out and repaired on ideal clocks.
 tcl("set ::clock_tree_built 1")
 tcl("source flow/tcl/timing_setup.tcl")
-
-# Release 1.0's paths with little setup slack are kept clear of the new
-# cells: each cell on such a path, clock buffers included, gets a
-# placement blockage of its own, widened by a margin, for the placement of
-# the patch. In run E11 the new logic of bank 0 stood among the aligner's
-# critical cells, and the wires beside it added up to 10% to their nets'
-# capacitance, which took aligned_data[35] from +0.567 to +0.517 ns.
-protected = set()
-if float(os.environ["PROTECT_SLACK"]) > 0:
-    tcl("estimate_parasitics -placement")
-    design.evalTclString(f"""
-        set ::eco_protected {{}}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                              -slack_max {os.environ['PROTECT_SLACK']}] {{
-            foreach point [get_property $path_end points] {{
-                set cell [get_cells -quiet -of_objects [get_property $point pin]]
-                if {{[llength $cell] == 1}} {{
-                    lappend ::eco_protected [[sta::sta_to_db_inst $cell] getName]
-                }}
-            }}
-        }}
-        set ::eco_protected [lsort -unique $::eco_protected]""")
-    for name in design.evalTclString("join $::eco_protected \\n").split("\n"):
-        inst = block.findInst(name)
-        if inst is not None and not inst.getMaster().isBlock():
-            protected.add(inst)
-report["protected_cells"] = len(protected)
 
 fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in FILL]
 report["fill_taken_out"] = len(fill)
@@ -423,15 +392,6 @@ for inst in block.getInsts():
 NEW_CELLS = ("{eco11_* *u_bank.transit_seen* *u_bank.transit_base* *u_bank.transit_measured* *u_bank.delay_below_q* "
              "*u_bank.delay_short* *u_bank.sticky?7?*}")
 PADDING = os.environ["PADDING"]
-margin = dbu(float(os.environ["PROTECT_MARGIN"]))
-die = block.getDieArea()
-blockages = []
-for inst in protected:
-    box = inst.getBBox()
-    blockages.append(odb.dbBlockage_create(block, max(die.xMin(), box.xMin() - margin),
-                                           max(die.yMin(), box.yMin() - margin),
-                                           min(die.xMax(), box.xMax() + margin),
-                                           min(die.yMax(), box.yMax() + margin)))
 tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left {PADDING} -right {PADDING}")
 tcl(f"global_placement -skip_initial_place -density {os.environ['DENSITY']} -pad_left {PADDING} -pad_right {PADDING}")
 tcl("detailed_placement")
@@ -517,6 +477,10 @@ def legalize(movable):
     tcl("detailed_placement")
     for inst in held_here:
         inst.setPlacementStatus("PLACED")
+
+
+def dbu(microns):
+    return int(microns * block.getDbUnitsPerMicron())
 
 
 # Each new register takes the clk_core leaf net nearest to it that has
@@ -707,8 +671,6 @@ for inst in block.getInsts():
         inst.setPlacementStatus("LOCKED")
 tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left 0 -right 0")
 tcl("detailed_placement")
-for blockage in blockages:
-    odb.dbBlockage_destroy(blockage)
 for inst in block.getInsts():
     if inst.getName() in start_insts:
         inst.setDoNotTouch(False)
