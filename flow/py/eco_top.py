@@ -340,78 +340,6 @@ def pin_place(iterm):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-new_names = {inst.getName() for inst in new_insts}
-anchors = defaultdict(list)
-for inst in new_insts:
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        old_loads = []
-        old_driver = None
-        for other in net.getITerms():
-            if other.getInst().getName() in new_names:
-                if other.getInst().getName() != inst.getName():
-                    anchors[inst.getName()].append(("new", other.getInst().getName()))
-            elif other.isOutputSignal():
-                old_driver = pin_place(other)
-            elif other.getInst().getMaster().getName() != DIODE:
-                old_loads.append(pin_place(other))
-        if old_loads:
-            anchors[inst.getName()].append(("old", mean(old_loads)))
-        elif old_driver is not None:
-            anchors[inst.getName()].append(("old", old_driver))
-changed_places = [center(block.findInst(escape(register))) for register in difference["changed"]]
-position = {inst.getName(): mean(changed_places) for inst in new_insts}
-for _ in range(100):
-    for inst in new_insts:
-        points = [position[value] if kind == "new" else value for kind, value in anchors[inst.getName()]]
-        if points:
-            position[inst.getName()] = mean(points)
-
-status = {}
-for inst in block.getInsts():
-    if inst.getName() in new_names:
-        x, y = position[inst.getName()]
-        inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
-        inst.setPlacementStatus("PLACED")
-    else:
-        status[inst.getName()] = inst.getPlacementStatus()
-        if inst.getPlacementStatus() == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-# The global placer then spreads the new cells alone, every start cell
-# held, from those places into the free sites, keeping connected cells
-# together. Legalized straight from the mean places, a bank's comparison
-# lay scattered over 280 x 100 um and missed setup by 0.9 ns; spread by
-# the placer it met it with 0.7 ns to spare at placement (trials of
-# runs E9 and E10). The new cells are padded by two sites a side, so that
-# they spread beyond the free sites right beside the banks. Packed there,
-# their pins and the nets routed again crowded Metal2 into thousands of
-# shorts (run E6), and padded by four or eight they stood too far apart to
-# meet setup (E8).
-NEW_CELLS = ("{eco11_* *u_bank.transit_seen* *u_bank.transit_base* *u_bank.transit_measured* *u_bank.delay_below_q* "
-             "*u_bank.delay_short* *u_bank.sticky?7?*}")
-PADDING = os.environ["PADDING"]
-tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left {PADDING} -right {PADDING}")
-tcl(f"global_placement -skip_initial_place -density {os.environ['DENSITY']} -pad_left {PADDING} -pad_right {PADDING}")
-tcl("detailed_placement")
-for inst in block.getInsts():
-    if inst.getName() in status and status[inst.getName()] == "PLACED":
-        inst.setPlacementStatus("PLACED")
-
-# How far the placer and legalizer took each new cell from its mean place
-displacement = []
-for inst in new_insts:
-    x, y = center(inst)
-    displacement.append(abs(x - position[inst.getName()][0]) + abs(y - position[inst.getName()][1]))
-report["mean_move_from_mean_place_um"] = round(sum(displacement) / len(displacement) / block.getDbUnitsPerMicron(), 2)
-report["max_move_from_mean_place_um"] = round(max(displacement) / block.getDbUnitsPerMicron(), 2)
-
-
-# ----------------------------------------------------------------------------
-# Clock and reset of the new registers
-# ----------------------------------------------------------------------------
-
 def loads(net):
     return [iterm for iterm in net.getITerms()
             if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != DIODE]
@@ -483,30 +411,143 @@ def dbu(microns):
     return int(microns * block.getDbUnitsPerMicron())
 
 
-# Each new register takes the clk_core leaf net nearest to it that has
-# fewer than 8 loads, so that no clock buffer is added and the tree's skew
-# holds.
-clock_loads = {}
-for register in difference["added"]:
-    inst = block.findInst(escape(register))
+new_names = {inst.getName() for inst in new_insts}
+anchors = defaultdict(list)
+for inst in new_insts:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        old_loads = []
+        old_driver = None
+        for other in net.getITerms():
+            if other.getInst().getName() in new_names:
+                if other.getInst().getName() != inst.getName():
+                    anchors[inst.getName()].append(("new", other.getInst().getName()))
+            elif other.isOutputSignal():
+                old_driver = pin_place(other)
+            elif other.getInst().getMaster().getName() != DIODE:
+                old_loads.append(pin_place(other))
+        if old_loads:
+            anchors[inst.getName()].append(("old", mean(old_loads)))
+        elif old_driver is not None:
+            anchors[inst.getName()].append(("old", old_driver))
+changed_places = [center(block.findInst(escape(register))) for register in difference["changed"]]
+position = {inst.getName(): mean(changed_places) for inst in new_insts}
+for _ in range(100):
+    for inst in new_insts:
+        points = [position[value] if kind == "new" else value for kind, value in anchors[inst.getName()]]
+        if points:
+            position[inst.getName()] = mean(points)
+
+# Each new register takes a free load of an existing clk_core leaf net, so
+# that no clock buffer is added and the tree's skew holds, and stands
+# beside that leaf's sinks, so that its clock wire stays as short as the
+# leaf's own. The leaves near the banks have few free loads (20 within
+# 250 um of bank 3 for its 50 registers), and run E11 joined each register
+# to the nearest leaf with room from where its logic had placed it: clock
+# wires up to 900 um long gave 222 ps of slew at the typical corner on 12
+# pins, over the 150 ps limit. Registers and free loads are paired nearest
+# first, from the registers' mean places, and the data wires that grow are
+# the repair's to buffer.
+leaves = []
+clock_roots = {buffer_root(sibling(register, "CLK").findITerm("CLK").getNet()).getName()
+               for register in difference["added"]}
+if len(clock_roots) != 1:
+    fail(f"the added registers take {len(clock_roots)} clocks, {sorted(clock_roots)}")
+for net in buffer_tree(block.findNet(clock_roots.pop())):
+    if trunk(net):
+        continue
+    sinks = loads(net)
+    if not any(iterm.getMTerm().getName() == "CLK" and "df" in iterm.getInst().getMaster().getName()
+               for iterm in sinks):
+        continue
+    if len(sinks) < MAX_FANOUT:
+        leaves.append({"net": net, "place": mean([pin_place(iterm) for iterm in sinks]),
+                       "room": MAX_FANOUT - len(sinks)})
+registers = [block.findInst(escape(register)) for register in difference["added"]]
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+pairs = sorted((distance(position[inst.getName()], leaf["place"]), inst.getName(), index)
+               for inst in registers for index, leaf in enumerate(leaves))
+leaf_of = {}
+for _, name, index in pairs:
+    if name not in leaf_of and leaves[index]["room"] > 0:
+        leaf_of[name] = leaves[index]
+        leaves[index]["room"] -= 1
+if len(leaf_of) != len(registers):
+    fail(f"only {len(leaf_of)} free clock leaf loads for {len(registers)} new registers")
+moves = [distance(position[name], leaf["place"]) for name, leaf in leaf_of.items()]
+report["register_move_to_leaf_mean_um"] = round(sum(moves) / len(moves) / block.getDbUnitsPerMicron(), 1)
+report["register_move_to_leaf_max_um"] = round(max(moves) / block.getDbUnitsPerMicron(), 1)
+for name, leaf in leaf_of.items():
+    position[name] = leaf["place"]
+register_names = set(leaf_of)
+
+status = {}
+for inst in block.getInsts():
+    if inst.getName() in new_names:
+        x, y = position[inst.getName()]
+        inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+        inst.setPlacementStatus("PLACED")
+    else:
+        status[inst.getName()] = inst.getPlacementStatus()
+        if inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+# The global placer then spreads the new cells alone, every start cell
+# held, from those places into the free sites, keeping connected cells
+# together. Legalized straight from the mean places, a bank's comparison
+# lay scattered over 280 x 100 um and missed setup by 0.9 ns; spread by
+# the placer it met it with 0.7 ns to spare at placement (trials of
+# runs E9 and E10). The new cells are padded by two sites a side, so that
+# they spread beyond the free sites right beside the banks. Packed there,
+# their pins and the nets routed again crowded Metal2 into thousands of
+# shorts (run E6), and padded by four or eight they stood too far apart to
+# meet setup (E8).
+NEW_CELLS = ("{eco11_* *u_bank.transit_seen* *u_bank.transit_base* *u_bank.transit_measured* *u_bank.delay_below_q* "
+             "*u_bank.delay_short* *u_bank.sticky?7?*}")
+PADDING = os.environ["PADDING"]
+tcl(f"set_placement_padding -instances [get_cells -quiet {NEW_CELLS}] -left {PADDING} -right {PADDING}")
+# The registers are legalized beside their leaves first, the other new
+# cells set aside, and stay there while the placer spreads the rest.
+others = [inst for inst in new_insts if inst.getName() not in register_names]
+for inst in others:
+    inst.setPlacementStatus("NONE")
+tcl("detailed_placement")
+for inst in others:
+    inst.setPlacementStatus("PLACED")
+for inst in registers:
+    inst.setPlacementStatus("LOCKED")
+tcl(f"global_placement -skip_initial_place -density {os.environ['DENSITY']} -pad_left {PADDING} -pad_right {PADDING}")
+tcl("detailed_placement")
+for inst in registers:
+    inst.setPlacementStatus("PLACED")
+for inst in block.getInsts():
+    if inst.getName() in status and status[inst.getName()] == "PLACED":
+        inst.setPlacementStatus("PLACED")
+
+# How far the placer and legalizer took each new cell from its mean place
+displacement = []
+for inst in new_insts:
     x, y = center(inst)
-    root = buffer_root(sibling(register, "CLK").findITerm("CLK").getNet())
-    candidates = []
-    for net in buffer_tree(root):
-        if trunk(net):
-            continue
-        sinks = loads(net)
-        if not any(iterm.getMTerm().getName() == "CLK" and "df" in iterm.getInst().getMaster().getName()
-                   for iterm in sinks):
-            continue
-        if len(sinks) >= MAX_FANOUT:
-            continue
-        sx, sy = mean([pin_place(iterm) for iterm in sinks])
-        candidates.append((abs(sx - x) + abs(sy - y), net.getName(), net))
-    if not candidates:
-        fail(f"no CLK net with room for {register}")
-    net = min(candidates)[2]
-    inst.findITerm("CLK").connect(net)
+    displacement.append(abs(x - position[inst.getName()][0]) + abs(y - position[inst.getName()][1]))
+report["mean_move_from_mean_place_um"] = round(sum(displacement) / len(displacement) / block.getDbUnitsPerMicron(), 2)
+report["max_move_from_mean_place_um"] = round(max(displacement) / block.getDbUnitsPerMicron(), 2)
+
+
+# ----------------------------------------------------------------------------
+# Clock and reset of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register joins the leaf net that it was paired with above.
+clock_loads = {}
+for name, leaf in sorted(leaf_of.items()):
+    net = leaf["net"]
+    block.findInst(name).findITerm("CLK").connect(net)
     changed_nets.add(net.getName())
     clock_loads[net.getName()] = len(loads(net))
 report["clock_nets_joined"] = len(clock_loads)
