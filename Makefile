@@ -131,8 +131,10 @@ eco: eco-src flow handoff
 handoff-eco: eco
 	$(MAKE) -C flow -j$(SESSIONS) handoff $(ECO_HANDOFF)
 
+# The partition's views are release 1.0's, which views/ keeps.
 views-eco: handoff-eco
 	$(MAKE) -C flow views $(ECO_HANDOFF)
+	rm -f views/rev1.1/client_partition*
 
 # The partition's own sign-off is the one of release 1.0, run here where it
 # has not passed yet.

@@ -11,7 +11,11 @@ ECO_SRC := $(ROOT)/build/eco/src
 ECO_RTL  = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv) $(wildcard $(ECO_SRC)/rtl/partition/*.sv) \
            $(wildcard $(ECO_SRC)/rtl/top/*.sv))
 
-PARTITION_ANTENNA := $(H)/work/client_partition_antenna.json
+# The partition's antenna values come from release 1.0's hand-off, whichever
+# hand-off folder the call names, so that make handoff-eco finds the patch
+# up to date. With $(H) here, that call took another path into the patch's
+# stamp and ran the patch again.
+PARTITION_ANTENNA := $(ROOT)/build/handoff/work/client_partition_antenna.json
 
 .PHONY: eco
 
@@ -82,7 +86,7 @@ $(E)/patch.odb: $(E)/patch.stamp
 	    openroad -python -exit -threads 8 flow/py/eco_top.py,$(E)/patch.log)
 	@grep "^eco_top:" $(E)/patch.log
 
-$(PARTITION_ANTENNA): $(H)/client_partition/client_partition.lef ;
+$(PARTITION_ANTENNA): $(ROOT)/build/handoff/client_partition/client_partition.lef ;
 
 # ----------------------------------------------------------------------------
 # Repair, fill and views

@@ -135,6 +135,42 @@ def is_box(cell):
 # Fan-in cones
 # ----------------------------------------------------------------------------
 
+# A net of the reference that reads an added register carries a function
+# of state that release 1.0 does not have, so no net of the database can
+# stand for it, whatever the random vectors say. Run E13 took the enable
+# term of each bank's transit_measured from such a pairing: a 23-bit
+# inequality of two random words is 1 on every vector, so the term looked
+# like cfg_enable, and the equivalence check and the bench's margin test
+# failed on it.
+added_outputs = {cells[register]["connections"]["Q"][0] for register in difference["added"]}
+reads_added_memo = {}
+
+
+def reads_added(bit):
+    pending = [bit]
+    while pending:
+        top = pending[-1]
+        if top in reads_added_memo:
+            pending.pop()
+            continue
+        driver = drivers.get(top)
+        if top in added_outputs:
+            reads_added_memo[top] = True
+        elif top in ("0", "1") or driver is None or is_register(cells[driver[0]]) or is_box(cells[driver[0]]):
+            reads_added_memo[top] = False
+        else:
+            cell = cells[driver[0]]
+            inputs = [b for pin, bits in cell["connections"].items()
+                      if cell["port_directions"][pin] == "input" for b in bits]
+            open_inputs = [b for b in inputs if b not in reads_added_memo]
+            if open_inputs:
+                pending.extend(open_inputs)
+                continue
+            reads_added_memo[top] = any(reads_added_memo[b] for b in inputs)
+        pending.pop()
+    return reads_added_memo[bit]
+
+
 # Each changed or added register takes the cone of its data input from the
 # reference netlist, back to registers, partition pins and ports.
 targets = difference["changed"] + difference["added"]
@@ -165,7 +201,7 @@ while stack:
     if is_register(cell) or is_box(cell):
         leaves.add(bit)
         continue
-    reused = matched_net(bit)
+    reused = matched_net(bit) if not reads_added(bit) else None
     if reused is not None:
         leaves.add(bit)
         reused_nets[bit] = reused
