@@ -157,6 +157,16 @@ reason = "registers are 32-bit words and address bits 1 and 0 are ignored (inter
 
 
 # ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views of the revision 1.1 top in views/rev1.1 are
+# copies of the ECO's hand-off, which make signoff-eco builds first.
+[[rebuilt]]
+committed = "views/rev1.1/demapper*.l*"
+built     = "build/handoff_eco/demapper/demapper*.l*"
+
+# ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
@@ -173,6 +183,13 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 2298
+
+# Nets routed again stay within the nets whose connections change plus 1%
+# of the start's 16,253 nets (163): in run E15, 2,246 nets in the patch and
+# 24 in the routed repair round, so 2,433.
+[[goal]]
+figure = "nets_rerouted"
+max    = 2433
 
 # Slack at every mode and corner is at least release 1.0's (run R4) less
 # 0.05 ns, and never negative.
