@@ -1,23 +1,23 @@
 {
   "top": "demapper",
   "files": [
-    "build/eco/src/rtl/common/reset_sync.sv",
-    "build/eco/src/rtl/common/reset_sync_async.sv",
-    "build/eco/src/rtl/common/sync_bit.sv",
-    "build/eco/src/rtl/partition/client_partition.sv",
-    "build/eco/src/rtl/partition/crc8.sv",
-    "build/eco/src/rtl/partition/elastic_buffer.sv",
-    "build/eco/src/rtl/partition/gmp_decoder.sv",
-    "build/eco/src/rtl/partition/loop_filter.sv",
-    "build/eco/src/rtl/partition/nco.sv",
-    "build/eco/src/rtl/partition/odu1_framer.sv",
-    "build/eco/src/rtl/partition/phase_detector.sv",
-    "build/eco/src/rtl/partition/pll_control.sv",
-    "build/eco/src/rtl/partition/prefix_adder.sv",
-    "build/eco/src/rtl/partition/read_gearbox.sv",
-    "build/eco/src/rtl/partition/serial_multiplier.sv",
-    "build/eco/src/rtl/partition/tmr_register.sv",
-    "build/eco/src/rtl/partition/write_packer.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/reset_sync_async.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/partition/client_partition.sv",
+    "rtl/partition/crc8.sv",
+    "rtl/partition/elastic_buffer.sv",
+    "rtl/partition/gmp_decoder.sv",
+    "rtl/partition/loop_filter.sv",
+    "rtl/partition/nco.sv",
+    "rtl/partition/odu1_framer.sv",
+    "rtl/partition/phase_detector.sv",
+    "rtl/partition/pll_control.sv",
+    "rtl/partition/prefix_adder.sv",
+    "rtl/partition/read_gearbox.sv",
+    "rtl/partition/serial_multiplier.sv",
+    "rtl/partition/tmr_register.sv",
+    "rtl/partition/write_packer.sv",
     "build/eco/src/rtl/top/amp_demux.sv",
     "build/eco/src/rtl/top/axi_slave.sv",
     "build/eco/src/rtl/top/client_bank.sv",
