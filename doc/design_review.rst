@@ -355,8 +355,8 @@ came with a failing case, and each is listed below with its fix.
    * - RE-2
      - The copied gates came at the reference's sizes. At placement the slow-corner setup slack was -2.9 ns on ``g_bank[2].u_bank.bus_out_address[6]`` to ``g_bank[3].u_bank.sticky[7]``, 21 pins broke the slew limit and 20 nets the fanout limit.
      - high
-     - The patch reuses every net that the database already carries (10,035 nets of the reference found), which halves the copied cone, and repairs the new logic on placement estimates with the start cells and untouched start nets held. A start net pushed over 8 loads gets a buffer for the new loads.
-     - runs/e_eco.rst
+     - The patch reuses the nets that the database already carries and that read no added register, which halves the copied cone, spreads the new cells with the global placer, and repairs the new logic on placement estimates with every start cell and start net held. A start net whose new loads lie far away, pass 8 loads or include a new register gets a buffer beside its driver for them (runs E10 to E15).
+     - runs/e_eco.rst, run E15
    * - RE-3
      - Fill was put back before the routed repair round, so its buffers found no free site (DPL-0036 on 26 cells).
      - high
@@ -390,8 +390,8 @@ came with a failing case, and each is listed below with its fix.
    * - RE-9
      - New reset pins joined the net whose driver was nearest, up to 646 um from it (worst reset slew 0.412 to 0.595 ns).
      - low
-     - Clock and reset nets are chosen by the mean place of their sinks.
-     - runs/e_eco.rst
+     - Each bank's new registers share one reset net, buffered from the reset tree and repaired as a new net, and each new register is paired with a free load of a clock leaf and placed beside that leaf's sinks (runs E10 and E13, after E11 broke the clock slew limit with leaves up to 900 um away).
+     - ECO sign-off, clocks and electrical (run E15)
    * - RE-10
      - A leaf missing from the database gave an undriven copied net, and the antenna rounds could end with violations, both without an error.
      - low
@@ -400,8 +400,8 @@ came with a failing case, and each is listed below with its fix.
    * - RE-11
      - The difference rests on random vectors, and compares next states only.
      - low
-     - Kept as a query. The equivalence check proves the final netlist against the patched RTL, ports and partition inputs included.
-     - ECO sign-off, equiv
+     - Kept as a query. The equivalence check proves the final netlist against the patched RTL, ports and partition inputs included. It failed run E13, where the 23-bit inequality of two new registers read 1 on every vector and a term of ``transit_measured`` was paired with ``cfg_enable``; since then no net that reads an added register is reused.
+     - ECO sign-off, equiv (run E15)
    * - RE-12
      - About 120 start cells drove only the old data inputs of the changed registers and were left without a load.
      - low

@@ -71,7 +71,12 @@ and is not constant, can be taken from the database instead of being
 copied. The comparison is a query and can miss a change, or pair two nets
 wrongly, where no vector tells them apart. The equivalence check of the
 ECO's sign-off proves the final netlist against the patched RTL, so
-either error fails there.
+either error fails there. It did in run E13: the 23-bit inequality of a
+bank's two new ``TRANSIT`` copies is 1 on every random vector, so a term
+of ``transit_measured`` was paired with a net that carries ``cfg_enable``.
+A net of the reference that reads an added register carries state that
+release 1.0 does not have, so the patch never takes such a net from the
+database.
 
 2.2 Patch
 ---------
@@ -107,7 +112,7 @@ again, so fill stands where it stood except under the new cells.
 Legalized straight from the mean places, as in run E9, a bank's 24-bit
 comparison lay scattered over 280 by 100 um with hops of 50 to 90 um
 between its 29 gate levels and missed setup by 0.9 ns after sizing;
-spread by the placer it met the 0.70 ns repair margin at placement.
+spread by the placer it read +1.34 ns at placement.
 
 The new cells are padded by two sites a side in both placers. Unpadded,
 they packed into the free sites beside the banks, and the detailed router
@@ -128,7 +133,8 @@ The copied gates come at the sizes that the reference chose for its own
 wires. Repair then works on placement estimates at the slow and fast
 corners with every start cell and every start net held, so that it can
 only change the new side: the electrical repair buffers and sizes the
-new nets; setup repair sizes gates towards a slack of 0.70 ns, without
+new nets; setup repair sizes gates towards a slack of 1.60 ns on the
+estimates (extraction read the comparison 0.88 ns worse in run E10), without
 buffering, because with buffering it strung 17 ``sg13g2_buf_1`` in series
 on one comparison (run E9, 2.6 ns); hold repair delays new paths to
 0.15 ns. The nine changed registers are free during the electrical
@@ -141,9 +147,17 @@ every other cell held.
 -------------------------
 
 Each new register hangs on an existing leaf net of ``clk_core`` that has
-fewer than 8 loads (antenna diodes aside), the one whose sinks lie
-nearest on average, so no clock buffer is added and the trunk keeps its
-cells and wires. The new registers of each bank share one new reset net,
+fewer than 8 loads (antenna diodes aside), so no clock buffer is added
+and the trunk keeps its cells and wires. The leaves near the banks have
+few free loads (20 within 250 um of bank 3 for its 50 registers, 786 on
+the whole top), so the registers and the free loads are paired nearest
+first from the registers' mean places, before the placement, and each
+register is legalized beside the sinks of its leaf and held there while
+the global placer spreads the rest. Its clock wire is then as short as
+the leaf's own, and the data wires that grow instead are the repair's to
+buffer. Run E11 joined each register, after placement, to the nearest
+leaf with room: clock wires ran up to 900 um and 12 clock pins broke the
+150 ps slew limit at the typical corner. The new registers of each bank share one new reset net,
 driven by a buffer of its own from a net of the reset tree with room for
 one more load. That net is chosen for the earliest estimated arrival at
 the bank's registers (0.45 ns a buffer level below the tree's root and
@@ -168,8 +182,18 @@ removed and routed again, with the trunk held as special wiring as in
 the flow's own repair rounds. The nets on markers that the router leaves
 are taken up and routed again, twice at most, and up to three rounds of
 antenna repair follow. What is left stands in the step's report, and the
-ECO's sign-off judges it. The partition's pins take the antenna values of its hand-off abstract (design review,
-RR-1), so that the top's antenna check also covers the partition inputs.
+ECO's sign-off judges it. The partition's pins take the antenna values of
+its hand-off abstract (design review, RR-1), so that the top's antenna
+check also covers the partition inputs.
+
+The routed repair round of release 1.0 (``flow/tcl/route_eco.tcl``) then
+reads the extracted wires. It sizes or buffers drivers over the slew or
+capacitance limit, and splits each net over the fanout limit, keeping
+its three nearest loads: a start net that had 8 loads already goes to 9
+with the buffer for its new loads, so in run E15 nine such nets moved 5
+old loads each behind a new buffer. It routes the nets that it changed
+again, with the trunk held, and stops if it touches a trunk net. A round
+that finds nothing to mend passes its database on unchanged.
 
 3 Targets
 =========

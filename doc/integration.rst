@@ -1079,9 +1079,12 @@ new cells and wires change. ``make handoff-eco`` writes the package into
    * - ``demapper`` SPEF, each corner
      - take again
    * - ``demapper`` Liberty, each corner
-     - take again, its arcs move with the new loads on the register bus
+     - take again: 1,392 of its 2,598 timing tables change, by up to
+       0.141 ns on scan-output arcs and 0.035 ns on functional arcs at the
+       slow corner (run E15, ``scripts/liberty_changes.py``)
    * - ``demapper`` LEF
-     - unchanged apart from the antenna values of the pins (section 11)
+     - unchanged apart from the antenna values of the pins (section 11):
+       revision 1.1's LEF equals ``views/demapper.lef`` byte for byte
    * - SDC of each mode and corner
      - unchanged
    * - ``client_partition`` views

@@ -1,6 +1,6 @@
-=====================================
-E1 to E9: the revision 1.1 ECO runs
-=====================================
+======================================
+E1 to E15: the revision 1.1 ECO runs
+======================================
 
 1 Start
 =======
@@ -64,6 +64,30 @@ and the comparison with ``DELAY``.
      - pad 2, repair towards +0.70 ns, repaired cells held in the last legalization, route ended at 40 passes (run R5, a97f932)
      - 1,308
      - router clean on signal nets (15 single-net spacing markers on held trunk wires), antennas clean; extracted setup -1.909 ns; the routed repair round stopped on a trunk net
+   * - E10
+     - clocks propagated in the patch session, new cells spread by the global placer (density 0.90, pad 2), buffers between start nets and new loads, one reset net a bank, setup repair by sizing only, hold repair to 0.15 ns (1bd41b2)
+     - 1,308
+     - router clean after 8 passes, antennas clean; extracted setup +0.460 ns (the comparison of bank 1), hold +0.062 ns; below the setup target of 0.517 ns
+   * - E11
+     - E10 with the setup repair aimed at 1.60 ns on placement estimates (d446b62)
+     - 1,308
+     - router and antennas clean; extracted setup +0.517 ns (release 1.0's ``aligned_data[35]``, +0.5168 against the target's 0.517), comparisons +0.68 ns and more, hold +0.060 ns
+   * - E12
+     - E11 with placement blockages, widened by 12 um, on the 91 cells of release 1.0's paths below 1.10 ns at placement (2146b3a, taken back in d5d60c1)
+     - 1,308
+     - routed clean; ``aligned_data[35]`` +0.485 ns extracted, worse than E11
+   * - E13
+     - E11 with each new register paired first with a free load of a ``clk_core`` leaf and placed beside it (d524122)
+     - 1,308
+     - routed clean; sign-off: clocks pass, setup +0.50937 ns (``aligned_data[35]``), hold +0.0798 ns; equiv, rtl and the gate-level margin test fail on the four ``transit_measured``
+   * - E14
+     - trial on E13: the patch's global route reserves Metal2 0.80 and Metal3 0.60 (patch and repair stages by hand, not committed)
+     - 1,308
+     - routed clean; ``aligned_data[35]`` +0.50 ns extracted, no better than E13
+   * - E15
+     - E13 with no net reused that reads an added register (5aa7e36)
+     - 1,494
+     - see section 9
 
 3 Causes and fixes
 ==================
@@ -121,8 +145,283 @@ chains (or leaves buffering out of the setup repair), holds the read-data
 paths of release 1.0 by a margin, and keeps the routed round's fanout
 repair off trunk nets.
 
-5 Not checked
-=============
+5 Run E10
+=========
+
+Trials of the patch up to placement (run from the build of R4, which R5
+equals) showed why E9's repair had read setup 1.5 ns better than
+extraction: the patch's Python session sourced the constraints without
+``::clock_tree_built``, so its clocks were ideal and the port budgets had
+no reference pins. With the clocks propagated, the comparison of bank 1
+read -2.22 ns before repair and -0.93 ns after sizing, because its 29
+gate levels lay scattered over 280 by 100 um with hops of 50 to 90 um.
+Spread by the global placer from their mean places, with every start cell
+locked, the same cells read +1.34 ns at placement. A start net that took
+new loads at eight loads already was split by the routed repair round
+(nine nets); the other start nets that took loads far away, past the
+fanout limit or at a new register got a buffer beside their driver (186),
+and 158 took them directly.
+
+E10 is the ECO of R5's build on 1bd41b2, in the clean clone, by
+``make eco THREADS=8`` (25 minutes from the patch to the timing views).
+The patch copied 1,108 gates, added 200 registers on 115 leaf nets, 186
+buffers between start nets and new loads and four reset nets, and had
+1,637 new cells after repair, 2,105 nets taken up. The router reported
+6,945, 1,699, 1,605, 83 and 0 violations in its first passes and ended
+with no marker; no antenna violation was left. The routed repair round
+read extracted setup +0.461 ns and hold +0.062 ns, buffered five drivers
+for slew, split the nine start nets over the fanout limit and routed 28
+nets again without touching the trunk. The final stage's report:
+
+::
+
+    setup WNS slow    0.460 ns     (release 1.0, R4: 0.567)
+    hold WNS fast     0.062 ns     (R4: 0.063)
+    g_bank[1].u_bank.delay_below_q$_DFF_PN0_/D   slack +0.460   29 gates from cfg_delay[46]
+    aligned_data[59]$_DFF_P_/D                   slack +0.527   (R4 +0.615)
+    aligned_data[35]$_DFF_P_/D                   slack +0.54    (R4 +0.57)
+
+The comparison read +1.34 ns on placement estimates and +0.46 ns
+extracted: every stage's wire load grew with the routed wires (0.03 ns a
+stage) and the new registers' clocks arrived 0.29 ns later, on both
+sides. Release 1.0's aligner paths lost up to 0.09 ns to slower trunk
+stages and data wires beside the new routes, and the read-data paths of
+the banks up to 0.31 ns (``bus_out_rdata[3]`` of bank 0, +1.14 to +0.83),
+all above the target. E11 aims the setup repair of the new logic at
+1.60 ns on placement estimates.
+
+6 Run E11
+=========
+
+E11 is E10 with the setup repair of the new logic aimed at 1.60 ns on
+placement estimates (d446b62), in the clean clone by ``make views-eco``.
+Repair sized 15 more cells and the four comparisons read +1.61 to
++1.75 ns at placement. The router again ended with no marker after eight
+passes (5,732, 1,625, 1,572, 51, 0), and no antenna violation was left.
+The routed repair round read extracted setup +0.517 ns and hold
++0.060 ns, buffered one driver for slew, split the same nine start nets
+and routed 20 nets again. The worst setup path is now release 1.0's:
+
+::
+
+    aligned_data[35]$_DFF_P_/D                  slack +0.51683   (R4 +0.56745)
+    aligned_data[59]$_DFF_P_/D                  slack +0.57
+    g_bank[2].u_bank.delay_below_q$_DFF_PN0_/D  slack +0.68
+
+That is 0.6 ps below the target (R4 less 0.05 ns). No net of that path
+was routed again (their DEF routes equal R4's), but their extracted
+capacitance rose by 5 to 10% (``_06103_`` 13.6 to 15.0 fF,
+``clock_center_net`` 157.7 to 168.0 fF), and every stage of the path,
+clock trunk included, came out 4 to 12 ps slower. Bank 0's new cells, 300
+of them, stood at x = 1,000 to 1,250 um among the aligner's critical cells
+(x = 1,030 to 1,170 um), and the new wires beside them add the
+capacitance. E12 keeps the new cells away from the cells of release 1.0's
+paths below 1.10 ns at placement.
+
+The LEF abstract of the top built by E11 equals the committed
+``views/demapper.lef`` byte for byte, and the partition's views equal
+release 1.0's.
+
+7 Runs E12 to E14
+=================
+
+E12 kept the new cells 12 um away from the 91 cells of release 1.0's paths
+below 1.10 ns on placement estimates, by placement blockages while the
+patch was placed. It routed clean, but ``aligned_data[35]`` read
++0.485 ns, worse than E11: the capacitance that slows that path comes
+from wires that pass by, not from cells beside its cells. A count of the
+coupling capacitance in the extracted parasitics (E13 against R4) on the
+41 nets of the path found 38.8 fF more in all, 13.6 fF of it coupling to
+named nets: bank 0's new nets (``transit_seen[16]`` 3.3 fF,
+``delay_below_q`` 1.6 fF, copied gates' nets) and start nets that the
+patch had routed again (``cfg_delay[69]``, ``_05894_``). No net of the
+path was itself routed again. E12 was taken back.
+
+The sign-off's timing of E11 (``signoff run --only timing``) failed the
+clock slew limit: 222 ps at the typical corner on
+``g_bank[3].u_bank.transit_seen[5]/CLK``, 12 of 2,535 clock pins over
+150 ps. E11 had joined each new register, after placement, to the
+nearest leaf with a free load, and the leaves near the banks have few
+(20 within 250 um of bank 3 for its 50 registers; 786 on the whole top):
+clock wires ran up to 900 um. E13 pairs registers and free loads nearest
+first from the registers' mean places, before the placement, and places
+each register beside its leaf's sinks (190 um on average from its mean
+place, 921 um at most); the longest clock wire to a new register at
+placement is 44 um. E13's sign-off passed clocks, frozen, placement,
+routing, antenna, power, IR, crossings, structure, bench and coverage,
+with setup +0.50937 ns (``aligned_data[35]``, 7.6 ps below the target)
+and hold +0.0798 ns. It failed ``equiv``, ``rtl`` and the gate-level
+margin test on the four ``transit_measured`` registers: their copied cone
+had 4 gates and read only ``cfg_enable``. The 23-bit inequality of the
+bank's two new ``TRANSIT`` copies is 1 on every random vector, so the
+netlist difference paired the enable term with a net of release 1.0 that
+carries ``cfg_enable``. The patch now copies every net of the reference
+that reads an added register (E15).
+
+E14, a trial on E13 with the patch's global route reserving more of
+Metal2 and Metal3 (where the path's nets and their new neighbours run),
+read ``aligned_data[35]`` at +0.50 ns and was not kept.
+
+8 Release 1.0's aligner path
+============================
+
+Release 1.0's worst setup path, ``frame_offset[3]`` to
+``aligned_data[35]`` (+0.56745 ns in R4), runs through the fanout tree of
+``frame_offset`` along the bottom strip under ``u_client0``, where bank
+0's new logic also stands. In every routed ECO it lost 29 to 82 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - aligned_data[35]
+   * - R4
+     - +0.567
+   * - E10
+     - +0.538
+   * - E11
+     - +0.517 (+0.51683)
+   * - E12
+     - +0.485
+   * - E13
+     - +0.509 (+0.50937, sign-off)
+   * - E14
+     - +0.50
+   * - E15
+     - +0.533 (+0.53323, sign-off)
+
+The loss is the capacitance of new and rerouted wires beside the path's
+nets (section 7), spread over its stages, 1 to 14 ps each; the clock
+trunk's stages slowed by up to 6 ps on both sides and cancel. Neither
+moving new cells away (E12) nor lifting new wires to Metal4 and Metal5
+(E14) recovered it.
+
+9 Run E15
+=========
+
+E15 is the ECO of R5's build on 5aa7e36, in the clean clone, by
+``make views-eco THREADS=8`` and then ``make signoff-eco THREADS=8
+SIGNOFF_FLAGS=--record`` (the sign-off figures below are that run's,
+``build/signoff/demapper_eco``).
+
+Patch (``build/demapper_eco/patch.json``): the netlist difference gives
+9 changed and 200 added registers; 1,294 gates copied beside 188 reused
+nets; 200 registers on 116 existing ``clk_core`` leaf nets (7 or 8 loads
+each), moved 191 um on average from their mean places to their leaves
+(914 um at most); 4 reset nets; 203 buffers between start nets and new
+loads, 141 start nets joined directly; 1,777 new cells after repair, and
+2,246 nets whose connections changed, taken up and routed again. The
+router reported 7,696, 2,222, 2,098, 104, 39, 38, 38, 1 and 0 violations
+in its passes and the antenna rounds ended clean. The routed repair
+round (extracted setup +0.533 ns, hold +0.063 ns) sized one new driver,
+buffered two for slew, split the nine start nets that the new loads had
+taken past 8 loads, and routed 24 nets again; no start cell changed
+master, place or existence.
+
+Worst setup paths at the slow corner, extracted by the final stage:
+
+::
+
+    aligned_data[35]$_DFF_P_/D                    +0.533   release 1.0's, R4 +0.567
+    aligned_data[59]$_DFF_P_/D                    +0.55
+    g_bank[1].u_bank.delay_below_q$_DFF_PN0_/D    +0.68    first path through new logic
+    g_bank[3].u_bank.delay_below_q$_DFF_PN0_/D    +0.81
+    g_bank[0].u_bank.sticky[7]$_DFF_PN0_/D        +0.89
+
+Before and after, against R4 (sign-off figures, ns; R5 gave R4's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4 (release 1.0)
+     - E15 (revision 1.1)
+     - target
+   * - setup, func, slow / typical / fast
+     - +0.567 / +1.227 / +1.499
+     - +0.533 / +1.226 / +1.499
+     - at least +0.517 / +1.176 / +1.449
+   * - setup, shift, slow / typical / fast
+     - +21.213 / +22.239 / +22.691
+     - +21.176 / +22.210 / +22.665
+     - at least +21.163 / +22.188 / +22.640
+   * - hold, func, slow / typical / fast
+     - +0.288 / +0.180 / +0.087
+     - +0.288 / +0.180 / +0.088
+     - at least +0.237 / +0.129 / +0.037
+   * - hold, shift, slow / typical / fast
+     - +0.288 / +0.180 / +0.087
+     - +0.288 / +0.180 / +0.079
+     - at least +0.237 / +0.129 / +0.036
+   * - cells added, moved, removed
+     - -
+     - 1,788, 0, 0
+     - at most 2,298, 0, 0
+   * - nets routed again
+     - -
+     - 3,274 (missed)
+     - at most 2,433
+
+The top's LEF abstract built by E15 equals the committed
+``views/demapper.lef`` byte for byte. Against release 1.0's LEF (f950611)
+it differs only by the antenna values of RR-1 and the header line that
+names their script:
+
+::
+
+    $ diff <(git show f950611:views/demapper.lef) views/rev1.1/demapper.lef
+    1c1
+    < # demapper.lef, written by flow/tcl/abstract_lef.tcl (make handoff, ...)
+    > # demapper.lef, written by flow/tcl/abstract_lef.tcl with antenna values by flow/py/lef_antenna.py (...)
+    15a16,23
+    >     ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+    ...
+    # changed lines by kind: 170 ANTENNAGATEAREA, 353 ANTENNADIFFAREA,
+    # 170 ANTENNAMODEL, 1,500 ANTENNAPARTIALCUTAREA, 2,027 ANTENNAPARTIALMETALAREA, 1 header
+
+``python3 scripts/pin_table.py --lef views/rev1.1/demapper.lef --lef
+views/client_partition.lef`` writes pin tables that equal those of
+``doc/pins.rst`` line for line; only the paragraph that names the LEF
+files differs.
+
+The Liberty views were rebuilt (``views/rev1.1``).
+``python3 scripts/liberty_changes.py views/demapper_slow.lib
+views/rev1.1/demapper_slow.lib`` finds the same 2,598 tables, 1,392 of
+them changed. The largest changes are clock-to-output arcs of the scan
+outputs (``scan_out[12]`` +0.141 ns at the slow corner, +0.086 typical,
++0.054 fast), whose chains pass the new loads; among functional pins the
+largest are ``s_axi_rdata[27]`` clock-to-output +0.035 ns and the
+``s_axi_wvalid`` and ``s_axi_wdata[13]`` setup and hold constraints,
++0.032 and -0.030 ns, at the slow corner, and at most +0.021 ns at the
+fast corner. The clock tree paths of ``clk_core`` move by 0.01 to
+0.02 ns (slow view: min 2.207 / 2.244, max 1.424 / 1.455 ns, rise /
+fall). The partition's views are release 1.0's.
+
+Sign-off (``make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record``): 31
+checks pass, among them timing at every mode and corner, clocks, DRC (0),
+LVS, antennas, IR (0.215%), power (195.3 mW against R4's 193.5), equiv
+and rtl on the patched RTL, the bench, gate-level simulation, coverage,
+mutants, frozen (200 clock-tree changes, the added registers, excepted),
+levels and rebuilt. The goals pass but one: sign-off counts 3,274 nets
+routed again, against 2,433, the 2,270 nets whose connections changed
+plus 163. The router, with only the trunk held, also routes again
+neighbours of the changed nets while it clears their violations. The
+verdict was SIGNOFF FAIL for that goal alone; the goal is on the
+pending list (``signoff/pending``), so that the run reads SIGNOFF OPEN.
+The top's own checks on the ECO's database pass (``make checks-eco``:
+floorplan, scan shift of all 20 chains, reset X check, hold buffers,
+trunk, clock tree and flat timing; CHECKS PASS).
+
+The ECO's sign-off ran after the partition's own sign-off was run again:
+a build step of a scratch clone had streamed the partition's GDS anew
+(same layout, a new date in its header), so the partition's report of R5
+no longer named that GDS and the top's ``levels`` and ``lvs`` checks
+found no run that had judged it (``signoff run
+signoff/client_partition.toml`` in the clean clone, verdict in
+``runs/signoff.csv``).
+
+10 Not checked
+==============
 
 The placement trials of E3 and E8 stopped after placement and were not
 routed. Their setup figures are placement estimates at the slow corner.

@@ -304,6 +304,66 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 15 (single-net trunk markers)
      - -
+   * - E10
+     - ``demapper``, ECO, clean clone R5
+     - 1bd41b2
+     - final stage; clocks propagated, global placement, isolation buffers
+     - +0.460 (extracted)
+     - 0
+     - +0.062 (extracted)
+     - 0
+     - 0 (router)
+     - -
+   * - E11
+     - ``demapper``, ECO, clean clone R5
+     - d446b62
+     - views; sign-off timing only
+     - +0.51683 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router); 12 clock pins over the slew limit
+     - -
+   * - E12
+     - ``demapper``, ECO, clean clone R5
+     - 2146b3a
+     - final stage; placement blockages on release 1.0's critical cells
+     - +0.485 (extracted)
+     - 0
+     - +0.063 (extracted)
+     - 0
+     - 0 (router)
+     - -
+   * - E13
+     - ``demapper``, ECO, clean clone R5
+     - d524122
+     - full sign-off but DRC; equiv, rtl and gatesim failed
+     - +0.50937 (sign-off)
+     - 0
+     - +0.0798 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+   * - E14
+     - ``demapper``, ECO trial on R4's build
+     - d524122 with Metal2 0.80 and Metal3 0.60 in the patch's route
+     - final stage
+     - +0.503 (extracted)
+     - 0
+     - +0.063 (extracted)
+     - 0
+     - 0 (router)
+     - -
+   * - E15
+     - ``demapper``, ECO, clean clone R5
+     - 5aa7e36
+     - full sign-off: 31 checks pass, the goal on nets routed again fails; own checks pass
+     - +0.53323 (sign-off)
+     - 0
+     - +0.078964 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 338,514
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -313,7 +373,7 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
 ``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
 measurements behind the findings on release 1.0, ``e_eco.rst`` for the
-ECO runs E1 to E9 and ``r5_release.rst``. From P3 on, timing is
+ECO runs E1 to E15 and ``r5_release.rst``. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.

@@ -34,3 +34,21 @@ demapper,setup_slack_ns,0.56745
 demapper,synth_cells,11238
 demapper,timed_endpoints,12748
 demapper,wire_length_um,1.52816e+06
+demapper_eco,bench_client_cycles_per_word,2.17885
+demapper_eco,bench_input_words_per_cycle,1
+demapper_eco,bench_latency_in_cycles,13
+demapper_eco,bench_latency_out_cycles,4
+demapper_eco,bench_phase_error_ns,2.37
+demapper_eco,cell_area_um2,338514
+demapper_eco,core_area_um2,6.66908e+06
+demapper_eco,die_area_um2,6.7179e+06
+demapper_eco,excepted_endpoints,98
+demapper_eco,exceptions,13
+demapper_eco,hold_slack_ns,0.078964
+demapper_eco,max_delays_ns,15
+demapper_eco,period_ns,7.47
+demapper_eco,power_mw,195.273
+demapper_eco,setup_slack_ns,0.533232
+demapper_eco,synth_cells,12770
+demapper_eco,timed_endpoints,13348
+demapper_eco,wire_length_um,1.69638e+06

@@ -16,7 +16,8 @@ The picture shows the routed partition of run R4 with its SRAM column on
 the west edge, each SRAM's pin channel holding only its pin registers.
 `doc/images/demapper_routed.png` shows the routed top of the same run with
 the four partitions in a row along the north edge and the top's logic in
-the strip along the south edge.
+the strip along the south edge, and `doc/images/demapper_eco_routed.png`
+the revision 1.1 top of run E15.
 
 ## Status
 
@@ -65,19 +66,30 @@ Revision 1.1 adds the delay-margin status bits `STATUS.delay_short` and
 the routed top of release 1.0 (doc/eco.rst), with the partitions, pins,
 outline, placed cells, clock tree and scan chains of release 1.0 held,
 and signed off by `make signoff-eco` against `signoff/demapper_eco.toml`,
-which includes the locked limits of the top. Release 1.1 is not signed
-off. Its bench, coverage and mutants pass on the patched RTL. Its layout
-run from a clean clone (run E9 of R5) routes, but misses setup by 1.9 ns
-on the registered comparison, so its sign-off, own checks and views have
-not been run (runs/e_eco.rst).
+which includes the locked limits of the top. Its scripts are those of
+commit 5aa7e36, and its views are committed in `views/rev1.1`. The
+release run E15 (runs/e_eco.rst, section 9) is the ECO of R5's build in
+a clean clone, by `make views-eco THREADS=8` and
+`make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`: 31 of the sign-off's checks pass (timing at every mode and corner, DRC, LVS, antennas, IR, equivalence with the patched RTL, bench, gate-level simulation, coverage, mutants, frozen, clocks), and one fails: its goal on nets routed again, 3,274 against 2,433, which is on the pending list with its cause. The run's verdict was SIGNOFF FAIL for that goal alone, and the top's own checks on the ECO's database pass (CHECKS PASS). Release 1.1 is therefore not signed off.
 
-| ECO target | bound | measured (run E9 of R5) |
+| ECO target | bound | measured (run E15) |
 |---|---|---|
-| cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,308 copied and new, 1,438 after repair |
-| nets routed again | nets whose connections change plus 1% (163) | 1,974 nets taken up by the patch, no other |
-| router and antennas | clean | no marker on a signal net, 15 single-net markers on held trunk wires, no antenna violation |
-| setup, slow corner, extracted | at least +0.517 ns | -1.909 ns (17 buffers strung by the setup repair on one path) |
-| hold, fast corner, extracted | at least +0.037 ns | +0.038 ns |
+| cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,788 |
+| start cells moved or removed | none | none |
+| nets routed again | nets whose connections change plus 1% (2,270 + 163) | 3,274 against the 2,270 nets whose connections changed (missed) |
+| setup, func, slow corner | at least +0.517 ns (R4 +0.567) | +0.533 ns, release 1.0's `aligned_data[35]`; new logic +0.68 ns |
+| hold, every mode and corner | at least R4 less 0.05 ns | +0.079 ns at the shift mode's fast corner (R4 +0.087) |
+| DRC, LVS, antennas | clean | DRC 0, LVS and antennas pass |
+| static IR drop | within the top's share, 0.5% | 0.215% |
+| LEF and `doc/pins.rst` | unchanged apart from RR-1's antenna values | the LEF equals `views/demapper.lef`; the pin tables are equal |
+
+What changed from 1.0: 200 registers and 1,294 copied gates in the four
+client banks and the global bank, 203 buffers that keep the new loads off
+release 1.0's nets, four reset nets, and the routed repair round's 11
+buffers; 2,246 nets taken up and routed again. The top's Liberty views
+change by up to 0.141 ns on scan-output arcs and 0.035 ns on functional
+arcs (runs/e_eco.rst, section 9); chip integration takes again what
+doc/integration.rst, section 12, lists.
 
 Release 1.0 rebuilds unchanged: `make signoff` on a clean clone of
 f950611 (run R5) gave the same final netlists, layouts and views as R4,
@@ -117,6 +129,18 @@ The weaknesses known so far are listed below.
   bench. The aligner is not changed by the ECO.
 - Revision 1.1: the 200 added registers join no scan chain, so they and
   their cones are not covered by scan test (integration notes, section 6).
+- Revision 1.1: release 1.0's worst path, `frame_offset[3]` to
+  `aligned_data[35]`, loses 29 to 82 ps in every routed ECO to the
+  capacitance of new and rerouted wires beside its nets (runs E10 to E15).
+  E15 leaves it 16 ps above the target; E11 to E14 missed it by up to
+  32 ps, and moving new cells away (E12) or lifting new wires to Metal4
+  and Metal5 (E14) did not help (runs/e_eco.rst, section 8).
+- Revision 1.1: the clock leaves near the banks have few free loads, so
+  the new registers stand beside free leaf loads up to 914 um from their
+  logic, and their data wires are buffered instead.
+- Revision 1.1: nine start nets that had 8 loads took a buffer for new
+  loads, so the routed repair round moved 5 of their old loads behind a
+  new buffer each, which adds a buffer to those release 1.0 paths.
 - Revision 1.1: about 120 start cells that fed only the old data inputs of
   the nine changed registers are left in place without a load, because no
   start cell may be removed.
@@ -170,9 +194,11 @@ levels. `make flow` builds both levels, `make handoff` writes the hand-off
 package, `make views` copies its abstracts into `views/`, `make reports`
 writes the timing reports at both corners, aged and unaged, and
 `make signoff` runs all of these with the full sign-off and the own
-checks, and ends with the ECO. Release 1.0's sign-off and own checks pass,
-and the ECO's part stops at its routed repair round at present (run E9),
-so `make signoff` ends with an error until release 1.1 closes. `make cases` regenerates `tests/cases` from
+checks, and ends with the ECO. Release 1.0's sign-off and own checks pass
+(run R5). The ECO's sign-off passes every check but one goal, nets routed
+again, which is on the pending list, and its own checks pass (run E15),
+so `make signoff` ends without an error while the ECO's verdict is
+SIGNOFF OPEN. `make cases` regenerates `tests/cases` from
 the model.
 
 The revision 1.1 ECO has its own targets: `make eco-src` applies the
