@@ -412,6 +412,15 @@ The top's own checks on the ECO's database pass (``make checks-eco``:
 floorplan, scan shift of all 20 chains, reset X check, hold buffers,
 trunk, clock tree and flat timing; CHECKS PASS).
 
+A trial on E15's scripts (E16, from R4's build, not committed) held every
+unchanged start net as special wiring while the router ran, so that only
+the changed nets could be routed again. The router then reported 5,775,
+2,948, 2,810, 1,663, 1,459, 1,386, 1,336, 1,303, 1,299, 1,292, 1,276 and
+1,272 violations in its first twelve passes, against E15's 0 after nine,
+and the trial was stopped: the changed nets cannot clear their
+violations around fixed neighbours. A further attempt would free only
+the held nets that the remaining markers name.
+
 The ECO's sign-off ran after the partition's own sign-off was run again:
 a build step of a scratch clone had streamed the partition's GDS anew
 (same layout, a new date in its header), so the partition's report of R5
