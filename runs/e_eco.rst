@@ -406,8 +406,10 @@ levels and rebuilt. The goals pass but one: sign-off counts 3,274 nets
 routed again, against 2,433, the 2,270 nets whose connections changed
 plus 163. The router, with only the trunk held, also routes again
 neighbours of the changed nets while it clears their violations. The
-verdict was SIGNOFF FAIL for that goal alone; the goal is on the
-pending list (``signoff/pending``), so that the run reads SIGNOFF OPEN.
+verdict was SIGNOFF FAIL for that goal alone. The goal is on the
+pending list (``signoff/pending``), and a second ``make signoff-eco
+THREADS=8`` at b04dfc2 read SIGNOFF OPEN: 32 checks passed, the record
+check against the rows of the first run among them, and goals open.
 The top's own checks on the ECO's database pass (``make checks-eco``:
 floorplan, scan shift of all 20 chains, reset X check, hold buffers,
 trunk, clock tree and flat timing; CHECKS PASS).

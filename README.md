@@ -66,11 +66,18 @@ Revision 1.1 adds the delay-margin status bits `STATUS.delay_short` and
 the routed top of release 1.0 (doc/eco.rst), with the partitions, pins,
 outline, placed cells, clock tree and scan chains of release 1.0 held,
 and signed off by `make signoff-eco` against `signoff/demapper_eco.toml`,
-which includes the locked limits of the top. Its scripts are those of
-commit 5aa7e36, and its views are committed in `views/rev1.1`. The
-release run E15 (runs/e_eco.rst, section 9) is the ECO of R5's build in
-a clean clone, by `make views-eco THREADS=8` and
-`make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`: 31 of the sign-off's checks pass (timing at every mode and corner, DRC, LVS, antennas, IR, equivalence with the patched RTL, bench, gate-level simulation, coverage, mutants, frozen, clocks), and one fails: its goal on nets routed again, 3,274 against 2,433, which is on the pending list with its cause. The run's verdict was SIGNOFF FAIL for that goal alone, and the top's own checks on the ECO's database pass (CHECKS PASS). Release 1.1 is therefore not signed off.
+which includes the locked limits of the top. Its views are committed in
+`views/rev1.1`. The release run E15 (runs/e_eco.rst, section 9) is the
+ECO of R5's build in a clean clone with the ECO scripts of 5aa7e36, built
+by `make views-eco THREADS=8` and signed off at 3e976fb by
+`make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`, and again at b04dfc2
+(which adds the pending row) by `make signoff-eco THREADS=8`: SIGNOFF OPEN,
+32 checks passed (timing at every mode and corner, clocks, DRC, LVS,
+antennas, IR, power, equivalence with the patched RTL, bench, gate-level
+simulation, coverage, mutants, frozen, levels, rebuilt, record) and one
+goal open, nets routed again (3,274 against 2,433), which
+`signoff/pending` lists with its cause. The top's own checks on the ECO's
+database pass (CHECKS PASS). Release 1.1 is therefore not signed off.
 
 | ECO target | bound | measured (run E15) |
 |---|---|---|
