@@ -71,9 +71,36 @@ PATCH_HOLD_MARGIN  := 0.15
 PATCH_PADDING      := 2
 PATCH_DENSITY      := 0.90
 
-$(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
+# The route of the changed nets: "trunk" (run E15) holds the trunk alone,
+# and the router may route neighbours of the changed nets again; "held"
+# (runs E16 to E21) holds every start net, moves new cells to free pin
+# access, keeps new wires off the nets of release 1.0's slowest paths and
+# sizes new cells on the extracted wires (doc/eco.rst, section 2.5).
+ECO_ROUTE ?= trunk
+HELD_ROUTE := $(if $(filter held,$(ECO_ROUTE)),1,0)
+
+# Nets of release 1.0's paths below this slack at the slow corner, which
+# the patch holds with a halo so that no new wire runs beside them
+# (flow/tcl/eco_critical.tcl); the target keeps release 1.0's +0.567 ns
+# less 0.05 ns.
+ECO_CRITICAL_SLACK := 0.80
+
+$(E)/critical.stamp: $(D)/final.odb FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/eco_critical.tcl $(TIMING_INPUTS) $(TOP_SDC) $(PARTITION_SLOW) $(PARTITION_FAST) \
+	    $(D)/final.odb $(D)/final_slow.spef $(D)/final_fast.spef --value "slack $(ECO_CRITICAL_SLACK)"
+
+$(E)/critical_nets.txt: $(E)/critical.stamp
+	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 IN=$(call rel,$(D))/final.odb SPEF_SLOW=$(call rel,$(D))/final_slow.spef \
+	    SPEF_FAST=$(call rel,$(D))/final_fast.spef CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) OUT=$(call rel,$@) \
+	    $(OPENROAD) flow/tcl/eco_critical.tcl,$(E)/critical.log)
+	@grep "eco_critical:" $(E)/critical.log
+
+CRITICAL_NETS := $(if $(filter 1,$(HELD_ROUTE)),$(E)/critical_nets.txt)
+
+$(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) $(CRITICAL_NETS) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(ROOT)/flow/tcl/signal_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
 	    $(PARTITION_SLOW) $(PARTITION_FAST) $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) \
+	    $(CRITICAL_NETS) --value "route $(ECO_ROUTE)" \
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)" \
 	    --value "margins $(PATCH_SETUP_MARGIN) $(PATCH_HOLD_MARGIN) placement $(PATCH_PADDING) $(PATCH_DENSITY)"
 
@@ -81,6 +108,7 @@ $(E)/patch.odb: $(E)/patch.stamp
 	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=0 SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	    HOLD_MARGIN=$(PATCH_HOLD_MARGIN) PADDING=$(PATCH_PADDING) DENSITY=$(PATCH_DENSITY) THREADS=8 IN=$(call rel,$(D))/final.odb REFERENCE=$(call rel,$(E))/reference.json \
 	    DIFFERENCE=$(call rel,$(E))/difference.json TOP=demapper PARTITION_ANTENNA=$(call rel,$(PARTITION_ANTENNA)) \
+	    HELD_ROUTE=$(HELD_ROUTE) CRITICAL_NETS=$(call rel,$(CRITICAL_NETS)) \
 	    OUT=$(call rel,$@) REPORT=$(call rel,$(E))/patch.json CONGESTION=$(call rel,$(E))/patch_congestion.rpt \
 	    DRC=$(call rel,$(E))/patch_drc.rpt ANTENNA=$(call rel,$(E))/patch_antenna.rpt \
 	    openroad -python -exit -threads 8 flow/py/eco_top.py,$(E)/patch.log)
@@ -109,11 +137,41 @@ $(E)/route_eco.odb: $(E)/route_eco.stamp
 	    ANTENNA=$(call rel,$(E))/route_eco_antenna.rpt $(OPENROAD_ROUTE) flow/tcl/route_eco.tcl,$(E)/route_eco.log)
 	@grep "route_eco:" $(E)/route_eco.log
 
-$(E)/final.stamp: $(E)/route_eco.odb FORCE
-	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(TOP_SDC) $(E)/route_eco.odb $(RCX_RULES)
+# Setup repair of the new cells on the extracted wires: the patch routes
+# the changed nets around the held start nets, longer than the placement
+# estimates on which it repaired them (run E18: +0.337 ns on the recovery
+# paths into the new registers of bank 3, against the target's +0.517).
+# New cells alone are sized, towards this margin, and the fast corner's
+# hold slack may not fall below the floor where it gets worse.
+ECO_SIZE_SETUP_MARGIN := 0.62
+ECO_SIZE_HOLD_FLOOR   := 0.06
+
+$(E)/start_cells.txt: $(E)/patch.odb ;
+
+$(E)/size_eco.stamp: $(E)/route_eco.odb $(E)/start_cells.txt FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/eco_size.tcl $(TOP_ECO_INPUTS) $(E)/route_eco.odb $(E)/start_cells.txt \
+	    --value "margins $(ECO_SIZE_SETUP_MARGIN) $(ECO_SIZE_HOLD_FLOOR)"
+
+$(E)/size_eco.odb: $(E)/size_eco.stamp
+	$(call run,env LIBS="$(call rel,$(TOP_LIBS))" RCX_RULES=$(RCX_RULES) IN=$(call rel,$(E))/route_eco.odb \
+	    SPEF=$(call rel,$(E))/size_eco.spef $(OPENROAD) flow/tcl/extract.tcl,$(E)/size_eco_extract.log)
+	$(call run,env $(TOP_CORNERS) $(TOP_ROUTE) SCAN_FREE=1 SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) \
+	    HOLD_FLOOR=$(ECO_SIZE_HOLD_FLOOR) START_CELLS=$(call rel,$(E))/start_cells.txt \
+	    IN=$(call rel,$(E))/route_eco.odb OUT=$(call rel,$@) SPEF=$(call rel,$(E))/size_eco.spef \
+	    REPORT=$(call rel,$(E))/size_eco.rpt CONGESTION=$(call rel,$(E))/size_eco_congestion.rpt \
+	    DRC=$(call rel,$(E))/size_eco_drc.rpt ANTENNA=$(call rel,$(E))/size_eco_antenna.rpt \
+	    $(OPENROAD_ROUTE) flow/tcl/eco_size.tcl,$(E)/size_eco.log)
+	@grep "eco_size:" $(E)/size_eco.log
+
+# The held route's sizing round comes between the repair and the final
+# stage.
+ROUTED := $(if $(filter 1,$(HELD_ROUTE)),$(E)/size_eco.odb,$(E)/route_eco.odb)
+
+$(E)/final.stamp: $(ROUTED) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/tcl/final.tcl $(CORNER_INPUTS) $(TOP_SDC) $(ROUTED) $(RCX_RULES)
 
 $(E)/final.odb: $(E)/final.stamp
-	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(E))/route_eco.odb \
+	$(call run,env $(TOP_CORNERS) SCAN_FREE=0 RCX_RULES=$(RCX_RULES) IN=$(call rel,$(ROUTED)) \
 	    OUT=$(call rel,$@) DEF=$(call rel,$(E))/final.def NETLIST=$(call rel,$(E))/final.v \
 	    SPEF=$(call rel,$(E))/final.spef REPORT=$(call rel,$(E))/final.rpt \
 	    $(OPENROAD) flow/tcl/final.tcl,$(E)/final.log)

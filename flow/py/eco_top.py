@@ -3,6 +3,7 @@
 # Functional ECO on the routed top
 # ============================================================================
 
+import bisect
 import json
 import os
 import re
@@ -245,6 +246,29 @@ tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
 adjustments = os.environ["LAYER_ADJUSTMENTS"].split()
 for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+# The router's access points, relative to the cell's origin, of every
+# master, orientation and pin of the start cells, found before the
+# incremental global route begins: run inside it, the pin access step
+# marked the port nets as changed, and the end of the global route took
+# their wires (the trunk net clk_axi among them).
+# The held route (HELD_ROUTE=1, make's ECO_ROUTE=held) routes the changed
+# nets alone, with every start net held, the new cells moved to free pin
+# access and the nets of release 1.0's slowest paths kept clear of new
+# wires (runs E16 to E21). Otherwise the router routes the changed nets with
+# the trunk alone held, as in run E15, and may route their neighbours again.
+HELD_ROUTE = os.environ.get("HELD_ROUTE", "0") == "1"
+ROUTER_ACCESS = defaultdict(set)
+if HELD_ROUTE and os.environ.get("ACCESS_MOVES", "1") == "1":
+    tcl("pin_access")
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for point in iterm.getPrefAccessPoints():
+                px, py = point.getPoint()
+                ROUTER_ACCESS[(inst.getMaster().getName(), inst.getOrient(), iterm.getMTerm().getName())].add(
+                    (px, py))
+report["router_access_patterns"] = len(ROUTER_ACCESS)
 tcl("global_route -start_incremental")
 
 # ----------------------------------------------------------------------------
@@ -757,6 +781,220 @@ for inst in block.getInsts():
 for net in block.getNets():
     if net.isDoNotTouch():
         net.setDoNotTouch(False)
+# ----------------------------------------------------------------------------
+# Pin access of the new cells
+# ----------------------------------------------------------------------------
+
+# The new cells stand where fill stood, and the Metal2 wires of start nets
+# run over fill. Where such a wire covers every Metal2 track over a pin of
+# a new cell, the pin can be reached only by moving that wire, and the
+# router then routes the start net again: in run E15 1,021 unchanged nets
+# were rerouted, and with every unchanged net held (E16) the router was
+# left with about 1,300 Metal2 shorts. 441 of E15's 1,788 new cells had a
+# pin with no free Metal2 access. Each such cell moves to the nearest free
+# sites where every one of its signal pins can take a via, with the minimum
+# spacing to the wires of the nets that stay as they are.
+M2_SPACING = 210
+PAD_X, PAD_Y = 100, 145          # Metal2 of Via1_XY and Via1_YY, half sizes
+ORIENT_FLIP = {"R0": (False, False), "MX": (False, True), "MY": (True, False), "R180": (True, True)}
+
+
+def pin_rects(master_, orient, x, y):
+    width, height = master_.getWidth(), master_.getHeight()
+    flip_x, flip_y = ORIENT_FLIP[orient]
+    rects = []
+    for mterm in master_.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = []
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() != "Metal1":
+                    continue
+                a, b, c, d = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                if flip_x:
+                    a, c = width - c, width - a
+                if flip_y:
+                    b, d = height - d, height - b
+                boxes.append((x + a, y + b, x + c, y + d))
+        rects.append(boxes)
+    return rects
+
+
+def access_blocked(index, a, b, c, d):
+    for gx in range(a // ACCESS_BIN, c // ACCESS_BIN + 1):
+        for gy in range(b // ACCESS_BIN, d // ACCESS_BIN + 1):
+            for (p, q, r, s) in index.get((gx, gy), ()):
+                if p < c and r > a and q < d and s > b:
+                    return True
+    return False
+
+
+def pin_free(index, boxes):
+    # A via may stand on any Metal2 track over the pin, or at the middle of
+    # one of the pin's rectangles, where the router reaches pins that no
+    # track crosses with room for the via's Metal1.
+    for (a, b, c, d) in boxes:
+        first = bisect.bisect_left(M2_TRACKS, a)
+        columns = [(a + c) // 2]
+        for t in M2_TRACKS[first:]:
+            if t > c:
+                break
+            columns.append(t)
+        rows_y = list(range(b + PAD_Y, d - PAD_Y + 1, 50)) or [(b + d) // 2]
+        for t in columns:
+            for yc in rows_y:
+                if not access_blocked(index, t - PAD_X - M2_SPACING + 1, yc - PAD_Y - M2_SPACING + 1,
+                                      t + PAD_X + M2_SPACING - 1, yc + PAD_Y + M2_SPACING - 1):
+                    return True
+    return False
+
+
+def point_free(index, x, y):
+    return not access_blocked(index, x - PAD_X - M2_SPACING + 1, y - PAD_Y - M2_SPACING + 1,
+                              x + PAD_X + M2_SPACING - 1, y + PAD_Y + M2_SPACING - 1)
+
+
+def cell_free(index, master_, orient, x, y):
+    # The router reaches a pin only at the access points of its own pin
+    # access step, and in run E17 it shorted 182 times at such points under
+    # start wires where the pin had room elsewhere. Where the router's
+    # access points for the master, orientation and pin are known, every
+    # one of them must be free; otherwise any room over the pin will do.
+    for mterm, boxes in zip(signal_mterms(master_), pin_rects(master_, orient, x, y)):
+        points = ROUTER_ACCESS.get((master_.getName(), orient, mterm))
+        if points:
+            if not all(point_free(index, x + px, y + py) for px, py in points):
+                return False
+        elif not pin_free(index, boxes):
+            return False
+    return True
+
+
+def signal_mterms(master_):
+    return [mterm.getName() for mterm in master_.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+
+
+ACCESS_BIN = 5000
+access_moves = HELD_ROUTE and os.environ.get("ACCESS_MOVES", "1") == "1"
+if access_moves:
+    members_now = net_members()
+    routed_again = changed_nets | {name for name, members in members_now.items()
+                                   if start_members.get(name) != members}
+    design.evalTclString("source flow/tcl/trunk_hold.tcl")
+    design.evalTclString("source flow/tcl/signal_hold.tcl")
+    design.evalTclString("set ::eco_skip [dict create]")
+    for name in routed_again:
+        design.evalTclString(f"dict set ::eco_skip {{{name}}} 1")
+    numbers = [int(value) for value in design.evalTclString("return [signal_metal2_boxes $::eco_skip]").split()]
+    metal2 = tech.getDB().getTech().findLayer("Metal2")
+    M2_TRACKS = sorted(block.findTrackGrid(metal2).getGridX())
+    held_metal2 = defaultdict(list)
+    for i in range(0, len(numbers), 4):
+        box = tuple(numbers[i:i + 4])
+        for gx in range(box[0] // ACCESS_BIN, box[2] // ACCESS_BIN + 1):
+            for gy in range(box[1] // ACCESS_BIN, box[3] // ACCESS_BIN + 1):
+                held_metal2[(gx, gy)].append(box)
+    report["held_metal2_boxes"] = len(numbers) // 4
+
+
+    # Free sites, row by row
+    site_width = None
+    rows = []
+    for row in block.getRows():
+        site_width = row.getSite().getWidth()
+        origin = row.getOrigin()
+        rows.append({"x": origin[0], "y": origin[1], "orient": row.getOrient(), "count": row.getSiteCount(),
+                     "used": bytearray(row.getSiteCount())})
+    rows.sort(key=lambda row: row["y"])
+    row_at = {row["y"]: row for row in rows}
+
+    def mark(x1, y1, x2, y2, value):
+        for row in rows:
+            if row["y"] + row_height <= y1 or row["y"] >= y2:
+                continue
+            first = max(0, (x1 - row["x"]) // site_width)
+            last = min(row["count"], -(-(x2 - row["x"]) // site_width))
+            for site in range(first, last):
+                row["used"][site] = value
+
+    row_height = block.getRows()[0].getSite().getHeight()
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        mark(box.xMin(), box.yMin(), box.xMax(), box.yMax(), 1)
+    for blockage in block.getBlockages():
+        if not blockage.isSoft():
+            box = blockage.getBBox()
+            mark(box.xMin(), box.yMin(), box.xMax(), box.yMax(), 1)
+
+    blocked = []
+    for inst in block.getInsts():
+        if inst.getName() in start_insts:
+            continue
+        x, y = inst.getLocation()
+        if not cell_free(held_metal2, inst.getMaster(), inst.getOrient(), x, y):
+            blocked.append(inst)
+    report["new_cells_without_pin_access"] = len(blocked)
+
+    def place_free(inst, rows_around, sites_around):
+        box = inst.getBBox()
+        x, y = inst.getLocation()
+        width_sites = -(-inst.getMaster().getWidth() // site_width)
+        here = next((index for index, row in enumerate(rows) if row["y"] == y), None)
+        if here is None:
+            return None
+        mark(box.xMin(), box.yMin(), box.xMax(), box.yMax(), 0)
+        candidates = []
+        for index in range(max(0, here - rows_around), min(len(rows), here + rows_around + 1)):
+            row = rows[index]
+            start = (x - row["x"]) // site_width
+            for site in range(max(0, start - sites_around), min(row["count"] - width_sites, start + sites_around) + 1):
+                cost = abs(site - start) * site_width + abs(row["y"] - y)
+                candidates.append((cost, index, site))
+        candidates.sort()
+        for cost, index, site in candidates:
+            row = rows[index]
+            if any(row["used"][site:site + width_sites]):
+                continue
+            cx = row["x"] + site * site_width
+            if cell_free(held_metal2, inst.getMaster(), row["orient"], cx, row["y"]):
+                inst.setOrient(row["orient"])
+                inst.setLocation(cx, row["y"])
+                for s in range(site, site + width_sites):
+                    row["used"][s] = 1
+                return cost
+        mark(box.xMin(), box.yMin(), box.xMax(), box.yMax(), 1)
+        return None
+
+    # Nearby first; a cell with no free place there looks further (in E18
+    # one register found none within 8 rows and 80 sites, and its clock pin
+    # stayed shorted to the start wire over it through every routing round).
+    moved = []
+    unmoved = []
+    for inst in sorted(blocked, key=lambda inst: inst.getName()):
+        cost = place_free(inst, int(os.environ.get("ACCESS_ROWS", "8")), int(os.environ.get("ACCESS_SITES", "80")))
+        if cost is None:
+            unmoved.append(inst)
+        else:
+            moved.append(cost)
+    unplaced = []
+    for inst in unmoved:
+        cost = place_free(inst, int(os.environ.get("ACCESS_ROWS_WIDE", "30")),
+                          int(os.environ.get("ACCESS_SITES_WIDE", "400")))
+        if cost is None:
+            unplaced.append(inst.getName())
+        else:
+            moved.append(cost)
+    report["new_cells_moved_further_for_pin_access"] = len(unmoved) - len(unplaced)
+    unmoved = unplaced
+    report["new_cells_moved_for_pin_access"] = len(moved)
+    report["pin_access_move_mean_um"] = round(sum(moved) / len(moved) / block.getDbUnitsPerMicron(), 2) if moved else 0
+    report["pin_access_move_max_um"] = round(max(moved) / block.getDbUnitsPerMicron(), 2) if moved else 0
+    report["new_cells_left_without_pin_access"] = len(unmoved)
+    if unmoved:
+        print(f"eco_top: {len(unmoved)} new cells without free pin access: {unmoved[:10]}")
+
 tcl("estimate_parasitics -placement")
 design.evalTclString("set ::eco_setup [sta::worst_slack -max]")
 design.evalTclString("set ::eco_hold [sta::worst_slack -min]")
@@ -790,12 +1028,163 @@ for name in sorted(changed_nets):
         odb.dbWire_destroy(wire)
     rerouted += 1
 report["nets_changed"] = rerouted
-tcl(f"global_route -end_incremental -congestion_report_file {os.environ['CONGESTION']}")
+# The incremental global route routes the changed nets, and at its end
+# gives up the wire of every net that it counts as touched: 399 unchanged nets in E15's
+# set-up and 711 with the new cells moved for pin access, none of them
+# with a changed connection, and the trunk net clock_tap_10_net among
+# them. In the held route the wires of the unchanged nets are detached
+# while it runs and put back after it. Without congestion allowed, the global route then stopped
+# with GRT-0232; with it, it routes the changed nets around the wires as
+# they stand. The antenna rounds' repair allows congestion too: refused,
+# it left guides marked as congested, on which the detailed router stopped
+# (DRT-0352).
+if HELD_ROUTE:
+    detached = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in changed_nets or net.getWire() is None:
+            continue
+        wire = net.getWire()
+        wire.detach()
+        detached[net.getName()] = wire
+    tcl(f"global_route -end_incremental -allow_congestion -congestion_report_file {os.environ['CONGESTION']}")
+    replaced = 0
+    for name, wire in detached.items():
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            replaced += 1
+        wire.attach(net)
+    report["unchanged_wires_kept_through_global_route"] = len(detached)
+    if replaced:
+        fail(f"the global route gave {replaced} unchanged nets a new wire")
+else:
+    tcl(f"global_route -end_incremental -congestion_report_file {os.environ['CONGESTION']}")
 
 tcl("source flow/tcl/trunk_hold.tcl")
+tcl("source flow/tcl/signal_hold.tcl")
 tcl("hold_trunk [trunk_nets]")
-route = f"-droute_end_iter {os.environ.get('ROUTE_ITERATIONS', '40')} -output_drc {os.environ['DRC']} -verbose 1"
+
+# Every start net whose connections did not change is held too, so that
+# the router routes the changed nets alone and moves no neighbour. With
+# the trunk alone held, sign-off counted 3,274 nets rerouted in run E15,
+# against the 2,270 whose connections changed and the target's 2,433.
+hold_unchanged = HELD_ROUTE and os.environ.get("HOLD_UNCHANGED", "1") == "1"
+if hold_unchanged:
+    design.evalTclString("set ::eco_hold_names {}")
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in changed_nets or trunk(net) or net.getWire() is None \
+                or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        design.evalTclString(f"lappend ::eco_hold_names {{{net.getName()}}}")
+    tcl("set ::eco_held [hold_signals [lmap name $::eco_hold_names {[ord::get_db_block] findNet $name}]]")
+    report["unchanged_nets_held"] = int(design.evalTclString("return $::eco_held"))
+    # Release 1.0's slowest paths lost up to 0.09 ns to the capacitance of
+    # new wires in the tracks beside their nets (E18: +0.48 ns on
+    # aligned_data[35] against the target's +0.517). Their held nets keep the
+    # neighbouring tracks of Metal3 to Metal5, where they run long, free;
+    # Metal2 stays open for pin access.
+    if os.environ.get("CRITICAL_NETS"):
+        critical = [name for name in open(os.environ["CRITICAL_NETS"]).read().split()
+                    if block.findNet(name) is not None and block.findNet(name).isSpecial()]
+        design.evalTclString("set ::eco_critical {}")
+        for name in critical:
+            design.evalTclString(f"lappend ::eco_critical {{{name}}}")
+        halo = round(float(os.environ.get("HALO_UM", "0.30")) * block.getDbUnitsPerMicron())
+        tcl(f"set ::eco_halos [halo_signals $::eco_critical {{Metal3 Metal4 Metal5}} {halo}]")
+        report["critical_nets_held_with_halo"] = len(critical)
+        report["halo_boxes"] = int(design.evalTclString("return $::eco_halos"))
+    route = f"-droute_end_iter {os.environ.get('HOLD_ITERATIONS', '6')} -output_drc {os.environ['DRC']} -verbose 1"
+else:
+    route = f"-droute_end_iter {os.environ.get('ROUTE_ITERATIONS', '40')} -output_drc {os.environ['DRC']} -verbose 1"
 tcl(f"detailed_route {route}")
+
+
+def markers():
+    # The nets that each marker of the last routing pass names
+    if not os.path.exists(os.environ["DRC"]):
+        return []
+    found = []
+    for text in open(os.environ["DRC"]).read().split("violation type")[1:]:
+        sources = re.search(r"srcs:([^\n]*)", text)
+        found.append(set(re.findall(r"net:(\S+)", sources.group(1))) if sources else set())
+    return found
+
+
+def marker_boxes():
+    # Each marker of the last routing pass, with its box in database units
+    if not os.path.exists(os.environ["DRC"]):
+        return []
+    found = []
+    units = block.getDbUnitsPerMicron()
+    for text in open(os.environ["DRC"]).read().split("violation type")[1:]:
+        sources = re.search(r"srcs:([^\n]*)", text)
+        names = set(re.findall(r"net:(\S+)", sources.group(1))) if sources else set()
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)
+        if box:
+            found.append((names, tuple(round(float(value) * units) for value in box.groups())))
+    return found
+
+
+def held_nets_near(boxes, radius):
+    # Held nets with a shape within radius of one of the boxes
+    near = set()
+    for net in block.getNets():
+        if not net.isSpecial() or trunk(net) or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if any(shape.xMin() < x2 + radius and shape.xMax() > x1 - radius and shape.yMin() < y2 + radius
+                       and shape.yMax() > y1 - radius for x1, y1, x2, y2 in boxes):
+                    near.add(net.getName())
+                    break
+            if net.getName() in near:
+                break
+    return near
+
+
+def held(name):
+    net = block.findNet(name)
+    return net is not None and net.isSpecial()
+
+
+def on_held_wires_only(names):
+    # A marker that names held nets alone lies between the shapes of one
+    # start wire standing as special wiring (E18: 179 of 181 markers were
+    # spacing markers of one clock net each, where the same wire routed as a
+    # net was clean in release 1.0). The router can mend none of them, and
+    # they go with the hold.
+    return bool(names) and all(held(name) for name in names)
+
+
+# A held net that a marker names beside a routed net is given back with its
+# start wire and guides, and the router may move it where the marker
+# stands; the others stay held. The markers on held wires alone stay to
+# the last pass of each routing run (E18: 181 from the fourth pass to the
+# tenth, two of them between routed nets), so with nets held each run
+# ends after a few passes.
+iterations = os.environ.get("RELEASE_ITERATIONS", "8") if hold_unchanged else os.environ.get("ROUTE_ITERATIONS", "40")
+route = f"-droute_end_iter {iterations} -output_drc {os.environ['DRC']} -verbose 1"
+if hold_unchanged:
+    report["markers_on_held_wires_after_hold_pass"] = sum(1 for names in markers() if on_held_wires_only(names))
+    # The held nets near such a marker are given back too, so that the router
+    # has room to mend it (in E18 two markers stayed through every round
+    # with only the named nets given back).
+    radius = round(float(os.environ.get("RELEASE_RADIUS_UM", "2.0")) * block.getDbUnitsPerMicron())
+    for attempt in range(3):
+        real = [(found, box) for found, box in marker_boxes() if not on_held_wires_only(found)]
+        names = {name for found, box in real for name in found if held(name) and not trunk(block.findNet(name))}
+        names = sorted(names | held_nets_near([box for found, box in real], radius)) if real else []
+        if not names:
+            break
+        design.evalTclString("set ::eco_release_names {}")
+        for name in names:
+            design.evalTclString(f"lappend ::eco_release_names {{{name}}}")
+        tcl("set ::eco_released [release_signals $::eco_release_names]")
+        released = int(design.evalTclString("return $::eco_released"))
+        report[f"held_nets_released_{attempt + 1}"] = released
+        if released == 0:
+            break
+        tcl(f"detailed_route {route}")
 
 
 def marked_nets():
@@ -819,15 +1208,23 @@ for attempt in range(2):
     tcl(f"detailed_route {route}")
 
 # Each antenna round reroutes what its diodes touch, in fewer passes.
-antenna_route = f"-droute_end_iter 20 -output_drc {os.environ['DRC']} -verbose 1"
+antenna_route = f"-droute_end_iter {8 if hold_unchanged else 20} -output_drc {os.environ['DRC']} -verbose 1"
 tcl(f"""
 for {{set round 0}} {{$round < 3}} {{incr round}} {{
     if {{[check_antennas -report_file {os.environ['ANTENNA']}] == 0}} {{
         break
     }}
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10{' -allow_congestion' if HELD_ROUTE else ''}
     global_connect
     detailed_route {antenna_route}
+}}
+""")
+found = markers()
+held_only = sum(1 for names in found if on_held_wires_only(names))
+report["markers_on_held_wires_only"] = held_only
+tcl(f"""
+if {{[info exists ::held_signal_wires]}} {{
+    release_signals
 }}
 release_trunk
 set ::eco_antennas [check_antennas -report_file {os.environ['ANTENNA']}]
@@ -836,12 +1233,15 @@ set ::eco_antennas [check_antennas -report_file {os.environ['ANTENNA']}]
 # What is left stands in the step's report, and the ECO's sign-off judges
 # it.
 report["antenna_violations"] = int(design.evalTclString("return $::eco_antennas") or 0)
-report["router_markers"] = len(re.findall(r"violation type", open(os.environ["DRC"]).read())) \
-    if os.path.exists(os.environ["DRC"]) else 0
+report["router_markers"] = len(found) - held_only
 if report["antenna_violations"] or report["router_markers"]:
     print(f"eco_top: {report['router_markers']} router markers and {report['antenna_violations']} "
           f"antenna violations left, see {os.environ['DRC']} and {os.environ['ANTENNA']}")
 
 design.writeDb(os.environ["OUT"])
+# The start cells, for the setup repair of the new cells on the extracted
+# wires (flow/tcl/eco_size.tcl)
+with open(os.path.join(os.path.dirname(os.environ["OUT"]), "start_cells.txt"), "w") as names:
+    names.write("".join(f"{name}\n" for name in sorted(start_insts)))
 json.dump(report, open(os.environ["REPORT"], "w"), indent=1)
 print("eco_top: " + ", ".join(f"{key} {value}" for key, value in report.items()))
