@@ -178,13 +178,67 @@ functional test.
 
 The global router runs in incremental mode from the start of the patch.
 The wires of every net whose connections or pin places changed are
-removed and routed again, with the trunk held as special wiring as in
-the flow's own repair rounds. The nets on markers that the router leaves
-are taken up and routed again, twice at most, and up to three rounds of
-antenna repair follow. What is left stands in the step's report, and the
-ECO's sign-off judges it. The partition's pins take the antenna values of
-its hand-off abstract (design review, RR-1), so that the top's antenna
-check also covers the partition inputs.
+removed and routed again. Two routes are scripted, chosen by make's
+``ECO_ROUTE``.
+
+``ECO_ROUTE=trunk``, the default and release 1.1's route (run E15), holds
+the trunk as special wiring, as in the flow's own repair rounds, and lets
+the router route the changed nets among the others. The nets on markers
+that the router leaves are taken up and routed again, twice at most, and
+up to three rounds of antenna repair follow. The router then also routes
+again neighbours of the changed nets while it clears their violations,
+and the incremental global router takes the wires of 399 unchanged nets
+at its end (see below): sign-off counted 3,274 nets routed again in E15,
+against the goal's 2,433.
+
+``ECO_ROUTE=held`` (runs E16 to E21, ``runs/e_eco.rst``, section 10)
+routes only the nets whose connections or pin places change; every other
+start net keeps its wire as release 1.0 has it. Five measures make that
+hold.
+
+* Pin access. The new cells stand where fill stood, under the Metal2
+  wires of start nets. Before routing, the patch asks the router's pin
+  access step for the access points of every master, orientation and pin
+  of the placed cells, new ones included, and moves each new cell one of whose access points
+  lies under a start wire (or within the Metal2 spacing of one) to the
+  nearest free sites where all of them are clear: within 8 rows and 80
+  sites, else within 30 rows and 400 sites. Without the moves, with the
+  start nets held, the router stalled at over 1,300 violations (E16).
+* The global route. The incremental global router, at its end, takes the
+  wire of every net that it counts as touched, changed or not: 399
+  unchanged nets in E15's set-up and 711 with the moved cells, the trunk
+  among them. The wires of the unchanged nets are detached while it runs
+  and put back after it, and it routes with congestion allowed (refused,
+  it stopped with GRT-0232). The antenna repair also allows congestion,
+  since the detailed router stops on guides marked as congested
+  (DRT-0352).
+* Held nets. The trunk and every unchanged start net stand as special
+  wiring while the changed nets route (``flow/tcl/signal_hold.tcl``), so
+  the router can neither move nor rewrite them. The nets of release 1.0's
+  paths below 1.00 ns at the slow corner (``flow/tcl/eco_critical.tcl``)
+  carry a halo of 0.30 um across their Metal3 to Metal5 segments and
+  their Metal2 segments of 3 um or more, so that no new wire takes the
+  track beside them and their capacitance stays as it was. The router runs 6 passes with every start net held. A held net
+  that a remaining marker names beside a routed net, and every held net
+  within 2 um of such a marker, is then given back with its start wire and
+  guides built over it, and the router runs 8 more passes, three rounds at
+  most; nets on the markers that are still left are taken up and routed
+  again, twice at most, and up to three rounds of antenna repair follow.
+  The held nets then return to their start wires.
+* Markers on held wires. Held as special wiring, the trunk's wires with
+  their wider spacing and the start wires beside them give the router's
+  checker markers between special shapes alone (179 in E18, listed again
+  on each later routing run), which it cannot mend and which are gone
+  once the nets are wiring again. The step counts them apart
+  (``markers_on_held_wires_only``), and the sign-off's DRC of the GDS
+  judges the layout.
+* Sizing. A round after the routed repair sizes up new cells on the
+  extracted wires (below).
+
+What is left stands in the step's report, and the ECO's sign-off judges
+it. The partition's pins take the antenna values of its hand-off abstract
+(design review, RR-1), so that the top's antenna check also covers the
+partition inputs.
 
 The routed repair round of release 1.0 (``flow/tcl/route_eco.tcl``) then
 reads the extracted wires. It sizes or buffers drivers over the slew or
@@ -194,6 +248,18 @@ with the buffer for its new loads, so in run E15 nine such nets moved 5
 old loads each behind a new buffer. It routes the nets that it changed
 again, with the trunk held, and stops if it touches a trunk net. A round
 that finds nothing to mend passes its database on unchanged.
+
+In the held route a last round (``flow/tcl/eco_size.tcl``) reads the
+extracted wires again
+and sizes up new cells, never start cells, on every path below 0.62 ns at
+the slow corner: each stage of a path, slowest first, takes the stronger
+cell of the same function that gives the path the most slack, where that
+is 1 ps more than before and neither the worst setup slack nor the fast
+corner's hold slack gets worse. The new nets, routed around the held ones,
+come out longer than the placement estimates on which the patch repaired
+them: in E18 the recovery paths into the new registers of bank 3 read
++0.337 ns after routing, and +0.465 ns after ten cells were sized up. The
+round routes the nets of the sized cells again with the trunk held.
 
 3 Targets
 =========

@@ -82,8 +82,8 @@ HELD_ROUTE := $(if $(filter held,$(ECO_ROUTE)),1,0)
 # Nets of release 1.0's paths below this slack at the slow corner, which
 # the patch holds with a halo so that no new wire runs beside them
 # (flow/tcl/eco_critical.tcl); the target keeps release 1.0's +0.567 ns
-# less 0.05 ns.
-ECO_CRITICAL_SLACK := 0.80
+# less 0.05 ns, and E21 took 0.39 ns from a path with +0.85 ns.
+ECO_CRITICAL_SLACK := 1.00
 
 $(E)/critical.stamp: $(D)/final.odb FORCE
 	@$(STAMP) $@ $(ROOT)/flow/tcl/eco_critical.tcl $(TIMING_INPUTS) $(TOP_SDC) $(PARTITION_SLOW) $(PARTITION_FAST) \

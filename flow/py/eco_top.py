@@ -246,29 +246,12 @@ tcl(f"set_routing_layers -signal {layers} -clock {os.environ['CLOCK_LAYERS']}")
 adjustments = os.environ["LAYER_ADJUSTMENTS"].split()
 for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-# The router's access points, relative to the cell's origin, of every
-# master, orientation and pin of the start cells, found before the
-# incremental global route begins: run inside it, the pin access step
-# marked the port nets as changed, and the end of the global route took
-# their wires (the trunk net clk_axi among them).
 # The held route (HELD_ROUTE=1, make's ECO_ROUTE=held) routes the changed
 # nets alone, with every start net held, the new cells moved to free pin
 # access and the nets of release 1.0's slowest paths kept clear of new
 # wires (runs E16 to E21). Otherwise the router routes the changed nets with
 # the trunk alone held, as in run E15, and may route their neighbours again.
 HELD_ROUTE = os.environ.get("HELD_ROUTE", "0") == "1"
-ROUTER_ACCESS = defaultdict(set)
-if HELD_ROUTE and os.environ.get("ACCESS_MOVES", "1") == "1":
-    tcl("pin_access")
-    for inst in block.getInsts():
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            for point in iterm.getPrefAccessPoints():
-                px, py = point.getPoint()
-                ROUTER_ACCESS[(inst.getMaster().getName(), inst.getOrient(), iterm.getMTerm().getName())].add(
-                    (px, py))
-report["router_access_patterns"] = len(ROUTER_ACCESS)
 tcl("global_route -start_incremental")
 
 # ----------------------------------------------------------------------------
@@ -898,6 +881,26 @@ if access_moves:
                 held_metal2[(gx, gy)].append(box)
     report["held_metal2_boxes"] = len(numbers) // 4
 
+    # The router's access points, relative to the cell's origin, of every
+    # master, orientation and pin now placed, new cells included: a master
+    # that no start cell uses in that orientation (sg13g2_dfrbpq_1 in R0)
+    # had none in E19 and E21, where they were read off the start cells
+    # alone, and a new register's output via then stood 0.13 um from a
+    # start wire through every routing round. The pin access step runs
+    # inside the incremental global route; the unchanged wires that the
+    # route's end would take are kept below.
+    tcl("pin_access")
+    ROUTER_ACCESS = defaultdict(set)
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for point in iterm.getPrefAccessPoints():
+                px, py = point.getPoint()
+                ROUTER_ACCESS[(inst.getMaster().getName(), inst.getOrient(), iterm.getMTerm().getName())].add(
+                    (px, py))
+    report["router_access_patterns"] = len(ROUTER_ACCESS)
+
 
     # Free sites, row by row
     site_width = None
@@ -1078,11 +1081,13 @@ if hold_unchanged:
         design.evalTclString(f"lappend ::eco_hold_names {{{net.getName()}}}")
     tcl("set ::eco_held [hold_signals [lmap name $::eco_hold_names {[ord::get_db_block] findNet $name}]]")
     report["unchanged_nets_held"] = int(design.evalTclString("return $::eco_held"))
-    # Release 1.0's slowest paths lost up to 0.09 ns to the capacitance of
-    # new wires in the tracks beside their nets (E18: +0.48 ns on
-    # aligned_data[35] against the target's +0.517). Their held nets keep the
-    # neighbouring tracks of Metal3 to Metal5, where they run long, free;
-    # Metal2 stays open for pin access.
+    # Release 1.0's paths lose slack to the capacitance of new wires in the
+    # tracks beside their nets: E21 read +0.459 ns on request_address[9]
+    # (+0.85 in release 1.0), whose nets gained 3% to 50% of wire
+    # capacitance with the same pins, against the target's +0.517. The held
+    # nets of paths below the critical slack keep the neighbouring tracks
+    # free on Metal3 to Metal5, and on Metal2 beside segments of 3 um or
+    # more, so that pins keep their access.
     if os.environ.get("CRITICAL_NETS"):
         critical = [name for name in open(os.environ["CRITICAL_NETS"]).read().split()
                     if block.findNet(name) is not None and block.findNet(name).isSpecial()]
@@ -1090,7 +1095,8 @@ if hold_unchanged:
         for name in critical:
             design.evalTclString(f"lappend ::eco_critical {{{name}}}")
         halo = round(float(os.environ.get("HALO_UM", "0.30")) * block.getDbUnitsPerMicron())
-        tcl(f"set ::eco_halos [halo_signals $::eco_critical {{Metal3 Metal4 Metal5}} {halo}]")
+        tcl(f"set ::eco_halos [halo_signals $::eco_critical {{Metal2 Metal3 Metal4 Metal5}} {halo} {{Metal2}} "
+            f"{round(3.0 * block.getDbUnitsPerMicron())}]")
         report["critical_nets_held_with_halo"] = len(critical)
         report["halo_boxes"] = int(design.evalTclString("return $::eco_halos"))
     route = f"-droute_end_iter {os.environ.get('HOLD_ITERATIONS', '6')} -output_drc {os.environ['DRC']} -verbose 1"

@@ -184,9 +184,11 @@ proc held_signal_count {} {
 # A halo on each held segment of the named nets on the given layers: a
 # special box wider by halo on each side across the layer's direction, so
 # that the router leaves the neighbouring track free and the net's
-# capacitance stays as release 1.0 has it. The halo goes with the net's
-# other special shapes when it is given back.
-proc halo_signals {names layers halo} {
+# capacitance stays as release 1.0 has it. On the layers of short_layers
+# only segments of at least min_length get one, so that pins keep their
+# access. The halo goes with the net's other special shapes when it is
+# given back.
+proc halo_signals {names layers halo {short_layers {}} {min_length 0}} {
     set block [ord::get_db_block]
     set count 0
     foreach name $names {
@@ -202,6 +204,10 @@ proc halo_signals {names layers halo} {
                 }
                 set layer [$box getTechLayer]
                 if {[$layer getName] ni $layers} {
+                    continue
+                }
+                if {[$layer getName] in $short_layers
+                    && max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) < $min_length} {
                     continue
                 }
                 if {[$layer getDirection] eq "HORIZONTAL"} {
