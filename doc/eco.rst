@@ -191,7 +191,7 @@ and the incremental global router takes the wires of 399 unchanged nets
 at its end (see below): sign-off counted 3,274 nets routed again in E15,
 against the goal's 2,433.
 
-``ECO_ROUTE=held`` (runs E16 to E21, ``runs/e_eco.rst``, section 10)
+``ECO_ROUTE=held`` (runs E16 to E23, ``runs/e_eco.rst``, section 10)
 routes only the nets whose connections or pin places change; every other
 start net keeps its wire as release 1.0 has it. Five measures make that
 hold.

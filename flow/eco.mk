@@ -73,7 +73,7 @@ PATCH_DENSITY      := 0.90
 
 # The route of the changed nets: "trunk" (run E15) holds the trunk alone,
 # and the router may route neighbours of the changed nets again; "held"
-# (runs E16 to E21) holds every start net, moves new cells to free pin
+# (runs E16 to E23) holds every start net, moves new cells to free pin
 # access, keeps new wires off the nets of release 1.0's slowest paths and
 # sizes new cells on the extracted wires (doc/eco.rst, section 2.5).
 ECO_ROUTE ?= trunk

@@ -1,5 +1,5 @@
 ======================================
-E1 to E15: the revision 1.1 ECO runs
+E1 to E22: the revision 1.1 ECO runs
 ======================================
 
 1 Start
@@ -88,6 +88,10 @@ and the comparison with ``DELAY``.
      - E13 with no net reused that reads an added register (5aa7e36)
      - 1,494
      - see section 9
+   * - E16 to E23
+     - the held route: only the changed nets are routed (section 10); E22 is E15's route built again
+     - 1,494
+     - unchanged nets routed again down from about 1,000 to 20 with the router clean (E23), setup +0.479 ns against +0.517
 
 3 Causes and fixes
 ==================
@@ -423,6 +427,17 @@ and the trial was stopped: the changed nets cannot clear their
 violations around fixed neighbours. A further attempt would free only
 the held nets that the remaining markers name.
 
+Run E22 built the ECO again from 6daf4d5 (which adds the held route but
+keeps the default route) in a clean clone of that commit, on a rebuild of
+release 1.0 (``make flow handoff THREADS=8``), and ``make signoff-eco
+THREADS=8`` signed it off: the partition's sign-off SIGNOFF PASS (32
+checks), and the ECO's SIGNOFF OPEN with 32 checks passed, the record
+check against E15's row among them (setup +0.53323 ns, hold +0.078964 ns,
+power 195.27 mW), DRC, LVS, antennas, IR, equiv, frozen and mutants
+passing, and one goal open, nets routed again, 3,274 against 2,433, as in
+E15. The top's own checks on its database pass (``make checks-eco``, CHECKS PASS),
+and the make run ends without an error.
+
 The ECO's sign-off ran after the partition's own sign-off was run again:
 a build step of a scratch clone had streamed the partition's GDS anew
 (same layout, a new date in its header), so the partition's report of R5
@@ -431,7 +446,124 @@ found no run that had judged it (``signoff run
 signoff/client_partition.toml`` in the clean clone, verdict in
 ``runs/signoff.csv``).
 
-10 Not checked
+10 Runs E16 to E23: the held route
+==================================
+
+The nets-routed goal allows the 2,270 nets whose connections change plus
+163. E15 routed 1,004 more. These runs route the changed nets alone
+(``make eco ECO_ROUTE=held``, doc/eco.rst, section 2.5). All start from a
+rebuild of release 1.0 equal to R4 (``make flow handoff THREADS=8`` in a
+clean clone of d98268d, 39 minutes) and none was signed off. The counts
+of nets routed again below compare each net's wire shapes with the start
+database's, for the nets whose connections did not change
+(``scripts/rerouted_nets.py``); sign-off's ``nets_rerouted`` counts all
+nets routed again, changed or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - E16
+     - every unchanged start net held as special wiring (from R4's build, scripts not committed)
+     - 5,775, 2,948, 2,810, 1,663, 1,459, 1,386, 1,336, 1,303, 1,299, 1,292, 1,276 and 1,272 violations in twelve passes; stopped
+   * - E17
+     - E16 with each new cell that had no free Metal2 over a pin moved to free sites (scripts not committed)
+     - 240 violations after 16 passes, 182 of them at new cells' pins where the router's own access points lay under start wires and 54 at start cells' pins; giving back the 158 held nets on markers stopped the router (DRT-0218: the saved guides of release 1.0 no longer reached their pins)
+   * - E18
+     - new cells moved until every access point that the router's pin access step gives their master, orientation and pin is clear (485 moved, 1.9 um on average, 50.6 um at most, one left); guides of given-back nets built over their own wires; the wires of unchanged nets kept through the incremental global route (see below)
+     - 6,899, 496, 376, 199 and 181 violations; 178 of the 181 lie between held wires alone (below); 2 held nets given back, 4 nets taken up twice; 3 markers left (a short at the one unmoved register, a spacing beside another); 2 unchanged nets routed again in the patch and 14 in all after the routed repair round; extracted setup +0.337 ns (recovery into the new registers of bank 3)
+   * - E18 sized
+     - the sizing round (``flow/tcl/eco_size.tcl``) on E18's repaired database
+     - 10 new cells sized up; setup +0.465 ns, now on release 1.0's paths (``request_address[9]`` +0.47, ``aligned_data[35]`` +0.48 ns)
+   * - E19
+     - E18 with a wider search for cells with no free place nearby, and the held nets within 2 um of a remaining marker given back
+     - every new cell placed; 12 held nets given back; one spacing marker left on Metal2 between ``net10097`` and a new register's output, through every round
+   * - E20
+     - E19 run by make (stopped for E21)
+     - -
+   * - E21
+     - E19 with a halo of 0.30 um across the Metal3 to Metal5 segments of the 136 nets of release 1.0's 11 paths below 0.80 ns, and the sizing round (6daf4d5's held route, ``make eco ECO_ROUTE=held``)
+     - as E19 in the patch (the same violation counts; 12 held nets given back; the same marker left); routed repair round 5 drivers sized, 6 buffered, 9 nets split, 47 routed again; sizing round 5 new cells; 19 unchanged nets routed again in all (2,261 whose connections changed, 2,280 in all against the goal's 2,433); extracted setup +0.459 ns on release 1.0's ``request_address[9]`` (+0.85 ns in release 1.0), hold +0.064 ns
+   * - E22
+     - ``make eco THREADS=8`` at 6daf4d5 in the clean clone, default route
+     - the router's passes, the routed repair round (setup +0.533, hold +0.063 ns, 1 driver sized, 2 buffered, 9 nets split, 24 routed again) and the final stage's figures equal E15's; 1,016 unchanged nets routed again (2,257 whose connections changed, 3,273 in all, sign-off counted 3,274 in E15)
+   * - E23
+     - E21 with the router's access points read off every placed cell, new cells included, and halos on the 447 nets of the 56 paths below 1.00 ns, on Metal2 beside segments of 3 um or more too
+     - 7,056, 517, 396, 185 and 178 violations, all 178 between held wires alone, so no net was given back and none taken up; one antenna round; router and antennas clean (487 cells moved, 1 further; 445 nets with 2,105 halo boxes); routed repair round read -0.043 ns extracted and sized 7 drivers and 1 cell for setup, buffered 7, split 9 and routed 54 nets again; sizing round 5 new cells; 20 unchanged nets routed again (2,262 whose connections changed, 2,282 in all against the goal's 2,433); extracted setup +0.479 ns on ``request_address[9]``, +0.500 ns on ``aligned_data[35]``, hold +0.065 ns
+
+**The incremental global route takes unchanged wires.** At its end, the
+incremental global router gives up the wire of every net that it counts
+as touched. In E15's set-up 399 nets whose connections did not change
+lost their wires there, and with E18's moved cells 711, the trunk nets
+``clk_axi`` and ``clock_tap_10_net`` among them (the patch then stopped,
+since the trunk must be held). Detaching the wires of the unchanged nets
+while it runs and putting them back after keeps them; the global router
+must then allow congestion (refused, it stopped with GRT-0232), and so
+must the antenna repair, since the detailed router stops on guides marked
+as congested (DRT-0352). With only this change to E15's route (a trial on
+E18's scripts with the moves and holds turned off), the router ended
+clean and 560 unchanged nets were routed again in the patch, against
+about 1,000 in E15.
+
+**Markers on held wires.** With the start nets held as special wiring,
+the router's checker keeps markers that lie between special shapes alone:
+in E18 178 of the 181 after the hold pass, single-net spacing markers on
+72 trunk nets (whose held wires carry the trunk rule's wider spacing) and
+on clock nets beside them. The router cannot move special wiring, the
+markers stay to the last pass, and each later routing run of the session
+lists them again (181, 362, 715 in E18's first try). They are gone once
+the nets are wiring again, and the step counts them apart; giving back
+the nets that they name (E18's first try) only grew the count.
+
+**New cells under start wires.** Without moves, with every start net
+held, the router stalled (E16, and again on this build: 4,419, 2,166,
+2,097, 1,617, 1,512, 1,456, 1,426 and 1,371 in eight passes). A pin with
+free Metal2 somewhere is not enough: the router reaches a pin only at its
+own access points (E17). With every access point clear, the first pass
+reads 6,899 violations and the fifth 181, of which 3 were real (E18).
+
+**Setup.** The new nets, routed around held wires, are longer than the
+placement estimates on which the patch repaired them: E18's recovery
+paths into bank 3's new registers read +0.337 ns (E15: above +0.68), and
+sizing ten new cells put them above +2 ns on the same extracted wires.
+Release 1.0's paths then
+bind: ``aligned_data[35]`` read +0.48 ns and ``request_address[9]``
++0.47 ns, against the target's +0.517 ns. E21 kept the tracks beside the
+nets of release 1.0's paths below 0.80 ns free, and read +0.459 ns on
+``request_address[9]``, a path of +0.85 ns in release 1.0 behind the core
+reset's fanout tree, outside that set: its nets kept their pins and gained
+3% to 50% of wire capacitance (``_02240_`` 0.063 to 0.095 pF, the reset
+tree's ``net10942`` 0.153 to 0.169 pF), from new wires beside them.
+E23 widened the set to the paths below 1.00 ns (445 nets) and to long
+Metal2 segments: ``request_address[9]`` read +0.479 ns and
+``aligned_data[35]`` +0.500 ns, still below +0.517 ns. What is left is
+not only the tracks beside the critical nets: start nets that take a new
+load are routed again around held wires, and the routed repair round,
+which is release 1.0's script, reads the patch's result at -0.043 ns and
+may size any cell on a failing path.
+
+**The one marker left.** In E19 and E21 a new register,
+``g_bank[2].u_bank.transit_base[12]`` (``sg13g2_dfrbpq_1`` in R0), took
+its output via on a Metal2 track 0.13 um below a Via2 of the start net
+``net10097``, through every routing round. No start cell uses that master
+in that orientation, so the router's access points were unknown for it
+and the cell passed on the looser test (free Metal2 anywhere over the
+pin). E23 reads the access points off every placed cell, and its router
+ended clean.
+
+The held route is the third attempt at the nets-routed goal, after E15's
+route and E16's hold. Its best run, E23, meets that goal (2,282 nets
+against 2,433) with a clean router, and misses the setup goal by 0.038 ns
+on a release 1.0 path; E15 meets setup and misses the nets goal. Neither
+route meets both, and release 1.1 stays on E15's route, whose miss is on
+the pending list with this figure.
+
+The default route still builds E15: E22, run by make at 6daf4d5 in the
+clean clone, repeats E15's figures, and its sign-off is in section 9.
+
+11 Not checked
 ==============
 
 The placement trials of E3 and E8 stopped after placement and were not

@@ -364,6 +364,46 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0 (sign-off)
      - 338,514
+   * - E18
+     - ``demapper``, held-route trial on a rebuild of R4
+     - ba79433's held route before its sizing round
+     - final stage
+     - +0.337 (extracted)
+     - 0
+     - +0.063 (extracted)
+     - 0
+     - 3 (router)
+     - 338,563
+   * - E21
+     - ``demapper``, held-route trial on a rebuild of R4
+     - 6daf4d5, ``ECO_ROUTE=held``
+     - final stage
+     - +0.459 (extracted)
+     - 0
+     - +0.064 (extracted)
+     - 0
+     - 1 (router)
+     - 338,607
+   * - E22
+     - ``demapper``, ECO, clean clone
+     - 6daf4d5, default route
+     - full sign-off: 32 checks pass, the goal on nets routed again stays open
+     - +0.53323 (sign-off)
+     - 0
+     - +0.078964 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 338,514
+   * - E23
+     - ``demapper``, held-route trial on a rebuild of R4
+     - 7ab07f9, ``ECO_ROUTE=held``
+     - final stage
+     - +0.479 (extracted)
+     - 0
+     - +0.065 (extracted)
+     - 0
+     - 0 (router)
+     - 338,643
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -373,7 +413,7 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
 ``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
 measurements behind the findings on release 1.0, ``e_eco.rst`` for the
-ECO runs E1 to E15 and ``r5_release.rst``. From P3 on, timing is
+ECO runs E1 to E23 and ``r5_release.rst``. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.

@@ -249,7 +249,7 @@ for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
 # The held route (HELD_ROUTE=1, make's ECO_ROUTE=held) routes the changed
 # nets alone, with every start net held, the new cells moved to free pin
 # access and the nets of release 1.0's slowest paths kept clear of new
-# wires (runs E16 to E21). Otherwise the router routes the changed nets with
+# wires (runs E16 to E23). Otherwise the router routes the changed nets with
 # the trunk alone held, as in run E15, and may route their neighbours again.
 HELD_ROUTE = os.environ.get("HELD_ROUTE", "0") == "1"
 tcl("global_route -start_incremental")

@@ -71,7 +71,10 @@ which includes the locked limits of the top. Its views are committed in
 ECO of R5's build in a clean clone with the ECO scripts of 5aa7e36, built
 by `make views-eco THREADS=8` and signed off at 3e976fb by
 `make signoff-eco THREADS=8 SIGNOFF_FLAGS=--record`, and again at b04dfc2
-(which adds the pending row) by `make signoff-eco THREADS=8`: SIGNOFF OPEN,
+(which adds the pending row) by `make signoff-eco THREADS=8`, and built and
+signed off again at 6daf4d5 (run E22: a clean clone, release 1.0 rebuilt
+first, the ECO by `make eco THREADS=8` and `make signoff-eco THREADS=8`,
+with E15's figures): SIGNOFF OPEN,
 32 checks passed (timing at every mode and corner, clocks, DRC, LVS,
 antennas, IR, power, equivalence with the patched RTL, bench, gate-level
 simulation, coverage, mutants, frozen, levels, rebuilt, record) and one
@@ -79,11 +82,26 @@ goal open, nets routed again (3,274 against 2,433), which
 `signoff/pending` lists with its cause. The top's own checks on the ECO's
 database pass (CHECKS PASS). Release 1.1 is therefore not signed off.
 
+A second route for the ECO, `make eco ECO_ROUTE=held` (runs E16 to E23,
+runs/e_eco.rst, section 10, and doc/eco.rst, section 2.5), routes only
+the nets whose connections change: it keeps the wires of unchanged nets
+through the incremental global route, which took 399 of them in E15's
+set-up, holds every start net as special wiring, moves new cells whose
+router access points lie under start wires, and sizes new cells on the
+extracted wires. Its best run, E23, routed again 20 unchanged nets
+(2,282 nets in all, against the goal's 2,433, where E15 had 3,274) with
+the router and the antenna check clean, but release 1.0's paths lose
+slack to the new wires routed around the held ones: +0.479 ns on
+`request_address[9]` and +0.500 ns on `aligned_data[35]` at the slow
+corner, against the goal's +0.517 ns. It is not signed off, and the
+default route stays E15's: neither route meets both goals, and the
+nets goal stays on the pending list with both figures.
+
 | ECO target | bound | measured (run E15) |
 |---|---|---|
 | cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,788 |
 | start cells moved or removed | none | none |
-| nets routed again | nets whose connections change plus 1% (2,270 + 163) | 3,274 against the 2,270 nets whose connections changed (missed) |
+| nets routed again | nets whose connections change plus 1% (2,270 + 163) | 3,274 against the 2,270 nets whose connections changed (missed; the held route of E23 gives 2,282 but misses setup by 0.038 ns, not signed off) |
 | setup, func, slow corner | at least +0.517 ns (R4 +0.567) | +0.533 ns, release 1.0's `aligned_data[35]`; new logic +0.68 ns |
 | hold, every mode and corner | at least R4 less 0.05 ns | +0.079 ns at the shift mode's fast corner (R4 +0.087) |
 | DRC, LVS, antennas | clean | DRC 0, LVS and antennas pass |
@@ -160,6 +178,19 @@ The weaknesses known so far are listed below.
   model checks the exact cycles. A new run whose first transit equals the
   last one of the run before waits for the next change of `TRANSIT`
   (interface, section 3.3).
+- Revision 1.1: the incremental global router takes the wires of nets
+  whose connections did not change (399 in release 1.1's route), and the
+  detailed router, with only the trunk held, routes neighbours of the
+  changed nets again; release 1.1's route therefore misses the
+  nets-routed goal (runs/e_eco.rst, section 10).
+- Revision 1.1: the held route (`ECO_ROUTE=held`) counts markers between
+  held special wires apart, since the router cannot mend them and they go
+  with the hold; only the sign-off's DRC of the GDS, which has not run on
+  a held-route build, judges that layout.
+- Revision 1.1: the nets routed again in runs E18 to E23 are counted by
+  `scripts/rerouted_nets.py`, which compares wire shapes with the start
+  database, not by sign-off; on E22 it gave 3,273 where sign-off gave
+  3,274 for the same route in E15.
 
 ### RTL freeze
 
@@ -214,5 +245,6 @@ the routed top of release 1.0 into `build/demapper_eco`, `make handoff-eco`
 writes its hand-off package into `build/handoff_eco`, `make views-eco`
 copies its abstracts into `views/rev1.1`, and `make signoff-eco` runs
 `signoff` on `signoff/demapper_eco.toml` and the top's own checks on the
-ECO's database. `make test` includes the ECO's lock, design and bench
+ECO's database. `ECO_ROUTE=held` on any of these builds the ECO with the
+held route instead of release 1.1's. `make test` includes the ECO's lock, design and bench
 checks on the patched copy.
