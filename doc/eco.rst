@@ -191,19 +191,22 @@ and the incremental global router takes the wires of 399 unchanged nets
 at its end (see below): sign-off counted 3,274 nets routed again in E15,
 against the goal's 2,433.
 
-``ECO_ROUTE=held`` (runs E16 to E23, ``runs/e_eco.rst``, section 10)
-routes only the nets whose connections or pin places change; every other
-start net keeps its wire as release 1.0 has it. Five measures make that
-hold.
+``ECO_ROUTE=held`` (runs E16 to E28, ``runs/e_eco.rst``, sections 10
+and 11) routes only the nets whose connections or pin places change;
+every other start net keeps its wire as release 1.0 has it. Six measures
+make that hold.
 
 * Pin access. The new cells stand where fill stood, under the Metal2
   wires of start nets. Before routing, the patch asks the router's pin
   access step for the access points of every master, orientation and pin
-  of the placed cells, new ones included, and moves each new cell one of whose access points
-  lies under a start wire (or within the Metal2 spacing of one) to the
-  nearest free sites where all of them are clear: within 8 rows and 80
-  sites, else within 30 rows and 400 sites. Without the moves, with the
-  start nets held, the router stalled at over 1,300 violations (E16).
+  of the placed cells, new ones included, and moves each new cell one of
+  whose access points lies under a start wire (or within the Metal2
+  spacing of one) to the nearest free sites where all of them are clear:
+  within 8 rows and 80 sites, else within 30 rows and 400 sites. Without
+  the moves, with the start nets held, the router stalled at over 1,300
+  violations (E16). The pin access step runs in a session of its own
+  (``flow/tcl/eco_pin_access.tcl``), since the router keeps the design
+  that it reads at its first call for the rest of a session (below).
 * The global route. The incremental global router, at its end, takes the
   wire of every net that it counts as touched, changed or not: 399
   unchanged nets in E15's set-up and 711 with the moved cells, the trunk
@@ -212,28 +215,36 @@ hold.
   it stopped with GRT-0232). The antenna repair also allows congestion,
   since the detailed router stops on guides marked as congested
   (DRT-0352).
-* Held nets. The trunk and every unchanged start net stand as special
-  wiring while the changed nets route (``flow/tcl/signal_hold.tcl``), so
-  the router can neither move nor rewrite them. The nets of release 1.0's
-  paths below 1.00 ns at the slow corner (``flow/tcl/eco_critical.tcl``)
-  carry a halo of 0.30 um across their Metal3 to Metal5 segments and
-  their Metal2 segments of 3 um or more, so that no new wire takes the
-  track beside them and their capacitance stays as it was. The router runs 6 passes with every start net held. A held net
-  that a remaining marker names beside a routed net, and every held net
-  within 2 um of such a marker, is then given back with its start wire and
-  guides built over it, and the router runs 8 more passes, three rounds at
-  most; nets on the markers that are still left are taken up and routed
-  again, twice at most, and up to three rounds of antenna repair follow.
-  The held nets then return to their start wires.
+* Held nets. The trunk stands as special wiring while the changed nets
+  route (``flow/tcl/trunk_hold.tcl``). Every unchanged start net keeps its
+  start wire as ordinary wiring with its guides taken away, so that the
+  router routes only the nets that have guides and keeps clear of the
+  others' wires (``HOLD_AS=wire``, the default). ``HOLD_AS=special``
+  stands them as special wiring instead (``flow/tcl/signal_hold.tcl``),
+  as runs E16 to E27 did; its router left 18 to 39 markers beside routed
+  nets in E25 to E27. The nets of release 1.0's paths below 1.00 ns at
+  the slow corner (``flow/tcl/eco_critical.tcl``) get a halo, so that no
+  new wire takes the track beside them and their capacitance stays as it
+  was: routing obstructions in strips from the layer's spacing (0.21 um)
+  to 0.30 um beside each of their Metal3 to Metal5 segments, left out
+  where a start shape lies within the spacing of a strip, and removed
+  after the route (with ``HOLD_AS=special``, boxes 0.30 um wider on the
+  held wires). ``scripts/halo_intrusions.py`` counts the changed nets'
+  wires inside those halos in a database.
 * Markers on held wires. Held as special wiring, the trunk's wires with
-  their wider spacing and the start wires beside them give the router's
-  checker markers between special shapes alone (179 in E18, listed again
-  on each later routing run), which it cannot mend and which are gone
-  once the nets are wiring again. The step counts them apart
-  (``markers_on_held_wires_only``), and the sign-off's DRC of the GDS
-  judges the layout.
+  their wider spacing and the start wires beside them can give the
+  router's checker markers between special shapes alone (179 in E18),
+  which it cannot mend and which are gone once the nets are wiring
+  again. The step counts them apart (``markers_on_held_wires_only``),
+  and the sign-off's DRC of the GDS judges the layout.
 * Sizing. A round after the routed repair sizes up new cells on the
   extracted wires (below).
+
+The reset of each bank's new registers comes from a net of the core
+reset's buffer tree with room; in the held route that net is not one of
+release 1.0's paths below 1.00 ns where another has room (in E23 the
+first bank's group buffer hung on ``_06798_``, on the path to
+``request_address[9]``).
 
 What is left stands in the step's report, and the ECO's sign-off judges
 it. The partition's pins take the antenna values of its hand-off abstract

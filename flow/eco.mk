@@ -73,9 +73,10 @@ PATCH_DENSITY      := 0.90
 
 # The route of the changed nets: "trunk" (run E15) holds the trunk alone,
 # and the router may route neighbours of the changed nets again; "held"
-# (runs E16 to E23) holds every start net, moves new cells to free pin
-# access, keeps new wires off the nets of release 1.0's slowest paths and
-# sizes new cells on the extracted wires (doc/eco.rst, section 2.5).
+# (runs E16 to E28) holds every start net, moves new cells to free pin
+# access, keeps new wires off the nets of release 1.0's slowest paths,
+# routes in sessions of its own (flow/py/eco_route_held.py) and sizes new
+# cells on the extracted wires (doc/eco.rst, section 2.5).
 ECO_ROUTE ?= trunk
 HELD_ROUTE := $(if $(filter held,$(ECO_ROUTE)),1,0)
 
@@ -98,7 +99,9 @@ $(E)/critical_nets.txt: $(E)/critical.stamp
 CRITICAL_NETS := $(if $(filter 1,$(HELD_ROUTE)),$(E)/critical_nets.txt)
 
 $(E)/patch.stamp: $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) $(CRITICAL_NETS) FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/tcl/trunk_hold.tcl $(ROOT)/flow/tcl/signal_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
+	@$(STAMP) $@ $(ROOT)/flow/py/eco_top.py $(ROOT)/flow/py/eco_route_held.py $(ROOT)/flow/tcl/eco_pin_access.tcl \
+	    $(ROOT)/flow/tcl/trunk_hold.tcl \
+	    $(ROOT)/flow/tcl/signal_hold.tcl $(TIMING_INPUTS) $(TOP_SDC) \
 	    $(PARTITION_SLOW) $(PARTITION_FAST) $(E)/difference.json $(E)/reference.json $(D)/final.odb $(PARTITION_ANTENNA) \
 	    $(CRITICAL_NETS) --value "route $(ECO_ROUTE)" \
 	    --value "layers $(TOP_ROUTE_LAYERS) clock Metal4-Metal5 adjustments $(TOP_ADJUSTMENTS)" \

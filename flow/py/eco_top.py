@@ -7,6 +7,7 @@ import bisect
 import json
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -610,6 +611,14 @@ def reset_group(register):
     return match.group(1)
 
 
+# In the held route the reset net is not one of release 1.0's slowest
+# paths where another has room: in run E23 the first bank's group buffer
+# took _06798_, two levels below the core reset's synchronizer and on the
+# path to request_address[9], and its input added 0.03 ns there.
+critical_start_nets = set()
+if HELD_ROUTE and os.environ.get("CRITICAL_NETS"):
+    critical_start_nets = set(open(os.environ["CRITICAL_NETS"]).read().split())
+
 groups = defaultdict(list)
 for register in difference["added"]:
     groups[reset_group(register)].append(register)
@@ -630,7 +639,8 @@ for group, registers in sorted(groups.items()):
         candidates.append((0.45 * depth[net.getName()] + 0.002 * distance_um, net.getName(), net))
     if not candidates:
         fail(f"no reset net with room for {group}")
-    net = min(candidates)[2]
+    calm = [candidate for candidate in candidates if candidate[1] not in critical_start_nets]
+    net = min(calm or candidates)[2]
     group_net = odb.dbNet_create(block, f"{PREFIX}reset_net_{len(reset_nets)}")
     for register in registers:
         block.findInst(escape(register)).findITerm("RESET_B").connect(group_net)
@@ -886,12 +896,32 @@ if access_moves:
     # that no start cell uses in that orientation (sg13g2_dfrbpq_1 in R0)
     # had none in E19 and E21, where they were read off the start cells
     # alone, and a new register's output via then stood 0.13 um from a
-    # start wire through every routing round. The pin access step runs
-    # inside the incremental global route; the unchanged wires that the
-    # route's end would take are kept below.
-    tcl("pin_access")
+    # start wire through every routing round. The pin access step runs in
+    # a session of its own (flow/tcl/eco_pin_access.tcl) on this placement:
+    # the router keeps the design that it reads at its first call, and with
+    # pin_access called here the detailed route below saw none of the
+    # special wiring made after it (run E23 routed changed nets through the
+    # halos of release 1.0's slowest paths).
+    work = os.path.dirname(os.environ["OUT"])
+    placed_for_access = os.path.join(work, "pin_access_in.odb")
+    with_access = os.path.join(work, "pin_access.odb")
+    for path in (placed_for_access, with_access):
+        if os.path.exists(path):
+            os.remove(path)
+    design.writeDb(placed_for_access)
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", os.environ.get("THREADS", "8"),
+                             "flow/tcl/eco_pin_access.tcl"],
+                            env=dict(os.environ, IN=placed_for_access, OUT=with_access),
+                            stdout=open(os.path.join(work, "pin_access.log"), "w"), stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.exists(with_access):
+        fail(f"the pin access session failed, see {os.path.join(work, 'pin_access.log')}")
+    access_db = odb.dbDatabase.create()
+    odb.read_db(access_db, with_access)
+    access_block = access_db.getChip().getBlock()
     ROUTER_ACCESS = defaultdict(set)
-    for inst in block.getInsts():
+    for inst in access_block.getInsts():
+        if block.findInst(inst.getName()) is None:
+            fail(f"the pin access session has a cell {inst.getName()} that the patch has not")
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -900,6 +930,9 @@ if access_moves:
                 ROUTER_ACCESS[(inst.getMaster().getName(), inst.getOrient(), iterm.getMTerm().getName())].add(
                     (px, py))
     report["router_access_patterns"] = len(ROUTER_ACCESS)
+    odb.dbDatabase.destroy(access_db)
+    for path in (placed_for_access, with_access):
+        os.remove(path)
 
 
     # Free sites, row by row
@@ -1063,45 +1096,73 @@ if HELD_ROUTE:
 else:
     tcl(f"global_route -end_incremental -congestion_report_file {os.environ['CONGESTION']}")
 
+
+def write_start_cells():
+    # The start cells, for the setup repair of the new cells on the
+    # extracted wires (flow/tcl/eco_size.tcl)
+    with open(os.path.join(os.path.dirname(os.environ["OUT"]), "start_cells.txt"), "w") as names:
+        names.write("".join(f"{name}\n" for name in sorted(start_insts)))
+
+
+# The held route runs in sessions of its own (flow/py/eco_route_held.py),
+# each on this database as the global route leaves it: the router keeps the
+# design that it reads at its first call for the rest of a session, so
+# held nets that an attempt gives back near its markers go into the next
+# attempt before the router's first call. At most ROUTE_ATTEMPTS attempts
+# run; the last one is routed to the end whatever it leaves.
+if HELD_ROUTE:
+    work = os.path.dirname(os.environ["OUT"])
+    route_in = os.path.join(work, "route_held_in.odb")
+    changed_file = os.path.join(work, "route_held_changed.txt")
+    given_file = os.path.join(work, "route_held_given_back.txt")
+    attempt_report = os.path.join(work, "route_held.json")
+    design.writeDb(route_in)
+    with open(changed_file, "w") as names:
+        names.write("".join(f"{name}\n" for name in sorted(changed_nets)))
+    given_back = set()
+    attempts = int(os.environ.get("ROUTE_ATTEMPTS", "2"))
+    last = False
+    for attempt in range(attempts):
+        last = last or attempt == attempts - 1
+        with open(given_file, "w") as names:
+            names.write("".join(f"{name}\n" for name in sorted(given_back)))
+        if os.path.exists(attempt_report):
+            os.remove(attempt_report)
+        log = os.path.join(work, f"route_held_{attempt + 1}.log")
+        result = subprocess.run(["openroad", "-python", "-exit", "-threads", os.environ.get("THREADS", "8"),
+                                 "flow/py/eco_route_held.py"],
+                                env=dict(os.environ, IN=route_in, CHANGED=changed_file, GIVEN_BACK=given_file,
+                                         LAST="1" if last else "0", REPORT=attempt_report),
+                                stdout=open(log, "w"), stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not os.path.exists(attempt_report):
+            fail(f"held route attempt {attempt + 1} failed, see {log}")
+        found = json.load(open(attempt_report))
+        report[f"route_attempt_{attempt + 1}_markers_beside_routed_nets"] = \
+            found["markers_after_hold_pass"] - found["markers_on_held_wires_after_hold_pass"]
+        report[f"route_attempt_{attempt + 1}_nets_given_back"] = len(given_back)
+        if found["written"]:
+            break
+        new = set(found["held_nets_to_give_back"]) - given_back
+        # With nothing new to give back the next attempt would route as this
+        # one did, so it is the last.
+        last = not new
+        given_back |= new
+    report.update({key: value for key, value in found.items() if key not in ("written", "held_nets_to_give_back")})
+    report["route_attempts"] = attempt + 1
+    os.remove(route_in)
+    write_start_cells()
+    json.dump(report, open(os.environ["REPORT"], "w"), indent=1)
+    print("eco_top: " + ", ".join(f"{key} {value}" for key, value in report.items()))
+    if report["antenna_violations"] or report["router_markers"]:
+        print(f"eco_top: {report['router_markers']} router markers and {report['antenna_violations']} "
+              f"antenna violations left, see {os.environ['DRC']} and {os.environ['ANTENNA']}")
+    sys.exit(0)
+
 tcl("source flow/tcl/trunk_hold.tcl")
 tcl("source flow/tcl/signal_hold.tcl")
 tcl("hold_trunk [trunk_nets]")
 
-# Every start net whose connections did not change is held too, so that
-# the router routes the changed nets alone and moves no neighbour. With
-# the trunk alone held, sign-off counted 3,274 nets rerouted in run E15,
-# against the 2,270 whose connections changed and the target's 2,433.
-hold_unchanged = HELD_ROUTE and os.environ.get("HOLD_UNCHANGED", "1") == "1"
-if hold_unchanged:
-    design.evalTclString("set ::eco_hold_names {}")
-    for net in block.getNets():
-        if net.isSpecial() or net.getName() in changed_nets or trunk(net) or net.getWire() is None \
-                or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        design.evalTclString(f"lappend ::eco_hold_names {{{net.getName()}}}")
-    tcl("set ::eco_held [hold_signals [lmap name $::eco_hold_names {[ord::get_db_block] findNet $name}]]")
-    report["unchanged_nets_held"] = int(design.evalTclString("return $::eco_held"))
-    # Release 1.0's paths lose slack to the capacitance of new wires in the
-    # tracks beside their nets: E21 read +0.459 ns on request_address[9]
-    # (+0.85 in release 1.0), whose nets gained 3% to 50% of wire
-    # capacitance with the same pins, against the target's +0.517. The held
-    # nets of paths below the critical slack keep the neighbouring tracks
-    # free on Metal3 to Metal5, and on Metal2 beside segments of 3 um or
-    # more, so that pins keep their access.
-    if os.environ.get("CRITICAL_NETS"):
-        critical = [name for name in open(os.environ["CRITICAL_NETS"]).read().split()
-                    if block.findNet(name) is not None and block.findNet(name).isSpecial()]
-        design.evalTclString("set ::eco_critical {}")
-        for name in critical:
-            design.evalTclString(f"lappend ::eco_critical {{{name}}}")
-        halo = round(float(os.environ.get("HALO_UM", "0.30")) * block.getDbUnitsPerMicron())
-        tcl(f"set ::eco_halos [halo_signals $::eco_critical {{Metal2 Metal3 Metal4 Metal5}} {halo} {{Metal2}} "
-            f"{round(3.0 * block.getDbUnitsPerMicron())}]")
-        report["critical_nets_held_with_halo"] = len(critical)
-        report["halo_boxes"] = int(design.evalTclString("return $::eco_halos"))
-    route = f"-droute_end_iter {os.environ.get('HOLD_ITERATIONS', '6')} -output_drc {os.environ['DRC']} -verbose 1"
-else:
-    route = f"-droute_end_iter {os.environ.get('ROUTE_ITERATIONS', '40')} -output_drc {os.environ['DRC']} -verbose 1"
+route = f"-droute_end_iter {os.environ.get('ROUTE_ITERATIONS', '40')} -output_drc {os.environ['DRC']} -verbose 1"
 tcl(f"detailed_route {route}")
 
 
@@ -1116,38 +1177,6 @@ def markers():
     return found
 
 
-def marker_boxes():
-    # Each marker of the last routing pass, with its box in database units
-    if not os.path.exists(os.environ["DRC"]):
-        return []
-    found = []
-    units = block.getDbUnitsPerMicron()
-    for text in open(os.environ["DRC"]).read().split("violation type")[1:]:
-        sources = re.search(r"srcs:([^\n]*)", text)
-        names = set(re.findall(r"net:(\S+)", sources.group(1))) if sources else set()
-        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)
-        if box:
-            found.append((names, tuple(round(float(value) * units) for value in box.groups())))
-    return found
-
-
-def held_nets_near(boxes, radius):
-    # Held nets with a shape within radius of one of the boxes
-    near = set()
-    for net in block.getNets():
-        if not net.isSpecial() or trunk(net) or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        for swire in net.getSWires():
-            for shape in swire.getWires():
-                if any(shape.xMin() < x2 + radius and shape.xMax() > x1 - radius and shape.yMin() < y2 + radius
-                       and shape.yMax() > y1 - radius for x1, y1, x2, y2 in boxes):
-                    near.add(net.getName())
-                    break
-            if net.getName() in near:
-                break
-    return near
-
-
 def held(name):
     net = block.findNet(name)
     return net is not None and net.isSpecial()
@@ -1160,37 +1189,6 @@ def on_held_wires_only(names):
     # net was clean in release 1.0). The router can mend none of them, and
     # they go with the hold.
     return bool(names) and all(held(name) for name in names)
-
-
-# A held net that a marker names beside a routed net is given back with its
-# start wire and guides, and the router may move it where the marker
-# stands; the others stay held. The markers on held wires alone stay to
-# the last pass of each routing run (E18: 181 from the fourth pass to the
-# tenth, two of them between routed nets), so with nets held each run
-# ends after a few passes.
-iterations = os.environ.get("RELEASE_ITERATIONS", "8") if hold_unchanged else os.environ.get("ROUTE_ITERATIONS", "40")
-route = f"-droute_end_iter {iterations} -output_drc {os.environ['DRC']} -verbose 1"
-if hold_unchanged:
-    report["markers_on_held_wires_after_hold_pass"] = sum(1 for names in markers() if on_held_wires_only(names))
-    # The held nets near such a marker are given back too, so that the router
-    # has room to mend it (in E18 two markers stayed through every round
-    # with only the named nets given back).
-    radius = round(float(os.environ.get("RELEASE_RADIUS_UM", "2.0")) * block.getDbUnitsPerMicron())
-    for attempt in range(3):
-        real = [(found, box) for found, box in marker_boxes() if not on_held_wires_only(found)]
-        names = {name for found, box in real for name in found if held(name) and not trunk(block.findNet(name))}
-        names = sorted(names | held_nets_near([box for found, box in real], radius)) if real else []
-        if not names:
-            break
-        design.evalTclString("set ::eco_release_names {}")
-        for name in names:
-            design.evalTclString(f"lappend ::eco_release_names {{{name}}}")
-        tcl("set ::eco_released [release_signals $::eco_release_names]")
-        released = int(design.evalTclString("return $::eco_released"))
-        report[f"held_nets_released_{attempt + 1}"] = released
-        if released == 0:
-            break
-        tcl(f"detailed_route {route}")
 
 
 def marked_nets():
@@ -1214,13 +1212,13 @@ for attempt in range(2):
     tcl(f"detailed_route {route}")
 
 # Each antenna round reroutes what its diodes touch, in fewer passes.
-antenna_route = f"-droute_end_iter {8 if hold_unchanged else 20} -output_drc {os.environ['DRC']} -verbose 1"
+antenna_route = f"-droute_end_iter 20 -output_drc {os.environ['DRC']} -verbose 1"
 tcl(f"""
 for {{set round 0}} {{$round < 3}} {{incr round}} {{
     if {{[check_antennas -report_file {os.environ['ANTENNA']}] == 0}} {{
         break
     }}
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10{' -allow_congestion' if HELD_ROUTE else ''}
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     global_connect
     detailed_route {antenna_route}
 }}
@@ -1229,9 +1227,6 @@ found = markers()
 held_only = sum(1 for names in found if on_held_wires_only(names))
 report["markers_on_held_wires_only"] = held_only
 tcl(f"""
-if {{[info exists ::held_signal_wires]}} {{
-    release_signals
-}}
 release_trunk
 set ::eco_antennas [check_antennas -report_file {os.environ['ANTENNA']}]
 """)
@@ -1245,9 +1240,6 @@ if report["antenna_violations"] or report["router_markers"]:
           f"antenna violations left, see {os.environ['DRC']} and {os.environ['ANTENNA']}")
 
 design.writeDb(os.environ["OUT"])
-# The start cells, for the setup repair of the new cells on the extracted
-# wires (flow/tcl/eco_size.tcl)
-with open(os.path.join(os.path.dirname(os.environ["OUT"]), "start_cells.txt"), "w") as names:
-    names.write("".join(f"{name}\n" for name in sorted(start_insts)))
+write_start_cells()
 json.dump(report, open(os.environ["REPORT"], "w"), indent=1)
 print("eco_top: " + ", ".join(f"{key} {value}" for key, value in report.items()))

@@ -137,6 +137,26 @@ proc guides_from_wire {net} {
             }
         }
     }
+    # Each pin's own gcells too, on the layers of its shapes: a start wire
+    # that ends on a partition's pin at a gcell's edge left the pin outside
+    # its guides, and the router stopped with DRT-0218 on 220 given-back
+    # nets in run E24.
+    foreach iterm [$net getITerms] {
+        set rect [$iterm getBBox]
+        set layers {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [$geometry getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    dict set layers $layer 1
+                }
+            }
+        }
+        foreach layer [dict keys $layers] {
+            dict set boxes [list $layer [expr {([$rect xMin] - $x0) / $step_x}] [expr {([$rect yMin] - $y0) / $step_y}] \
+                                [expr {([$rect xMax] - $x0) / $step_x}] [expr {([$rect yMax] - $y0) / $step_y}]] 1
+        }
+    }
     foreach key [dict keys $boxes] {
         lassign $key layer gx1 gy1 gx2 gy2
         odb::dbGuide_create $net $layer $layer \
