@@ -1,5 +1,5 @@
 ======================================
-E1 to E22: the revision 1.1 ECO runs
+E1 to E27: the revision 1.1 ECO runs
 ======================================
 
 1 Start
@@ -563,7 +563,80 @@ the pending list with this figure.
 The default route still builds E15: E22, run by make at 6daf4d5 in the
 clean clone, repeats E15's figures, and its sign-off is in section 9.
 
-11 Not checked
+11 Runs E24 to E27: the held route in sessions of its own
+=========================================================
+
+E23's halos did not hold. ``scripts/halo_intrusions.py`` rebuilds the
+halos of the nets of release 1.0's paths below 1.00 ns from release
+1.0's database and finds, in E23's final database, 422 pairs of such a
+net and a net with changed connections whose wire lies on the same layer
+inside its halo: ``cfg_delay[66]``, routed again for its new loads, ran
+126 um along ``_02240_`` on Metal5 at 0.22 um, and ``_02240_``, a net of
+the path to ``request_address[9]``, read 0.082 pF against release 1.0's
+0.056 (0.034 pF of it coupled to five ``cfg_delay`` nets), which cost that
+path 0.11 ns at ``_15850_`` and 0.05 ns in the next stage's slew. The
+cause is the router's session state: it reads the design at its first
+call in a session, and E23's patch called the pin access step before it
+made the holds and halos. A trial on release 1.0's database showed it:
+a special box made after a ``pin_access`` call in the same session did
+not stop the detailed router (18 of the rerouted net's 27 segments inside
+it), and the same box made before the router's first call did (none).
+The route of E23 thus saw the start nets as ordinary wiring, and its
+halos not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - E24
+     - pin access in a session of its own (``flow/tcl/eco_pin_access.tcl``); the new registers' reset not taken from a net of release 1.0's paths below 1.00 ns; halos as in E23
+     - the router now read the holds and halos at its first call: 3,154, 839, 709, 169, 137, 122 and 112 markers in the hold passes, 48 of them shorts on Metal2 that name a net with a halo; the held nets on and within 2 um of the markers, given back in the same session, stopped the router with DRT-0218 (guide not connected to the design) on 220 of them
+   * - E25
+     - E24 with halos on Metal3 to Metal5 only, and guides over given-back nets' pins
+     - 3,082, 723, 641, 79, 42, 39 and 39 markers in the hold passes, none between held wires alone; the nets given back in the same session stopped the router with DRT-0218 again, on 142 of them
+   * - E25b
+     - E25 without giving nets back, for the timing (the nets on markers taken up and routed again twice, then antenna rounds)
+     - 120 router markers left (not usable), but with the halos in force release 1.0's nets kept their capacitance (``_02240_`` 0.059 pF against 0.056, ``_06798_`` unchanged) and the final stage read setup +0.531 ns at the slow corner, hold +0.062 ns
+   * - E26
+     - the route in sessions of its own (``flow/py/eco_route_held.py``): each attempt reads the patch's database as the global route leaves it and gives its nets back before the router's first call; 2 um around each marker, 6 passes an attempt, three attempts
+     - first attempt 39 markers, 376 nets given back; second 4,009, 1,266, 1,205, 159, 37, 35 and 34 markers, most between two given-back nets, 621 nets named; stopped
+   * - E27
+     - E26 with 1 um around each marker, two attempts, and up to 30 passes in the last
+     - first attempt as E26's (39 markers), 226 nets named; second attempt 3,773, 1,068, 1,044, 96, 36, 30, 30, 18, 18, 18 and 18 markers in eleven passes; stopped
+   * - E28
+     - start nets held as ordinary wiring without guides (``HOLD_AS=wire``), as E23's router saw them; the halos as routing obstructions in strips from 0.21 to 0.30 um beside the critical nets' Metal3 to Metal5 segments, where no start shape lies within the spacing
+     - first attempt 6,771, 435, 336, 113, 89 and 89 markers, 83 of them single-net shorts between a start net's wire and a halo strip (the strips missed the router's patches of start wires), and 1 beside a routed net; the sixth pass took 15 minutes; a second attempt with the 8 nets around that marker given back and 5 passes left 6 markers beside routed nets; stopped
+   * - E29
+     - E28 with the start wires' patches kept clear of the strips, 6 passes in the first attempt and 10 in the last
+     - first attempt 6,697, 358, 247, 30, 2, 2 and 1 markers, none on held wires alone, 9 nets named; last attempt 6,774, 334, 253, 22 and 0 markers, one antenna round (162, 16, 7 and 0), router and antennas clean; 5 unchanged nets routed again in the patch (2,246 whose connections changed, 2,251 in all, ``scripts/rerouted_nets.py``); 27 changed-net wires inside a critical net's halo, at stretches left out of the strips (``scripts/halo_intrusions.py``); routed repair round read +0.076 ns extracted (new logic), sized 8 drivers and no cell for setup, buffered 10, split 9 and routed 63 nets again; sizing round read +0.290 ns extracted, sized 5 new cells, estimate +0.532 ns, hold +0.063 ns; its reroute, the final stage and sign-off had not run when this was written
+   * - E30
+     - the default route at d939b99, 6 threads, to check that moving the held route's steps out of the patch changed nothing in it
+     - the patch's report, its database (every net's connections and wire shapes, ``scripts/rerouted_nets.py``) and the routed repair round's report and database equal E22's; stopped after that round
+
+**Held as ordinary wiring.** In E23 the router, reading the design from
+before the holds, saw the start nets as ordinary wiring without guides,
+routed only the nets that had guides, and ended clean. Held as special
+wiring, read as such, the start nets left it 39 markers beside routed
+nets (E25, E26), most of them on Metal2 between a held net and a routed
+one, and giving the held nets around them back did not clear them (E26,
+E27). The held route now keeps the start wires as
+ordinary wiring without guides (``HOLD_AS=wire``), which E28 and E29 use,
+and puts the halos in routing obstructions.
+
+**E29.** With the start wires held as ordinary wiring, the halos in
+force and the route in sessions of its own, E29's router ended clean in
+its second attempt, and the patch routed again 5 of the 15,562 nets that
+it held (2,251 nets in all, against the goal's 2,433). The routed repair
+round sized no cell for setup. The sizing round's estimate after sizing
+is +0.532 ns at the slow corner, against the setup goal's +0.517 ns;
+E25b, whose halos held too, read +0.531 ns extracted after its final
+stage. E29's final stage, its nets-routed count after the repair and
+sizing rounds, and a sign-off of the held route are still to be run, so
+release 1.1 stays on E15's route.
+
+12 Not checked
 ==============
 
 The placement trials of E3 and E8 stopped after placement and were not

@@ -404,6 +404,36 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router)
      - 338,643
+   * - E24 to E28
+     - ``demapper``, held-route trials on a rebuild of R4
+     - d939b99's scripts as they grew, ``ECO_ROUTE=held``
+     - patch's route (stopped); E25b final stage with 120 router markers
+     - E25b +0.531 (extracted)
+     - 0
+     - E25b +0.062 (extracted)
+     - 0
+     - 1 to 112 (router)
+     - -
+   * - E29
+     - ``demapper``, held-route trial on a rebuild of R4
+     - d939b99, ``ECO_ROUTE=held``
+     - sizing round (final stage not reached when recorded)
+     - +0.532 (estimate after sizing; +0.290 extracted before)
+     - 0
+     - +0.063 (extracted)
+     - 0
+     - 0 (router)
+     - -
+   * - E30
+     - ``demapper``, default route after d939b99's change, 6 threads
+     - d939b99, default route
+     - routed repair round (stopped)
+     - +0.533 (extracted)
+     - 0
+     - +0.063 (extracted)
+     - 0
+     - 0 (router)
+     - -
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -413,7 +443,7 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
 ``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
 measurements behind the findings on release 1.0, ``e_eco.rst`` for the
-ECO runs E1 to E23 and ``r5_release.rst``. From P3 on, timing is
+ECO runs E1 to E30 and ``r5_release.rst``. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.

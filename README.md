@@ -82,26 +82,31 @@ goal open, nets routed again (3,274 against 2,433), which
 `signoff/pending` lists with its cause. The top's own checks on the ECO's
 database pass (CHECKS PASS). Release 1.1 is therefore not signed off.
 
-A second route for the ECO, `make eco ECO_ROUTE=held` (runs E16 to E23,
-runs/e_eco.rst, section 10, and doc/eco.rst, section 2.5), routes only
-the nets whose connections change: it keeps the wires of unchanged nets
-through the incremental global route, which took 399 of them in E15's
-set-up, holds every start net as special wiring, moves new cells whose
-router access points lie under start wires, and sizes new cells on the
-extracted wires. Its best run, E23, routed again 20 unchanged nets
-(2,282 nets in all, against the goal's 2,433, where E15 had 3,274) with
-the router and the antenna check clean, but release 1.0's paths lose
-slack to the new wires routed around the held ones: +0.479 ns on
-`request_address[9]` and +0.500 ns on `aligned_data[35]` at the slow
-corner, against the goal's +0.517 ns. It is not signed off, and the
-default route stays E15's: neither route meets both goals, and the
-nets goal stays on the pending list with both figures.
+A second route for the ECO, `make eco ECO_ROUTE=held` (runs E16 to E29,
+runs/e_eco.rst, sections 10 and 11, and doc/eco.rst, section 2.5),
+routes only the nets whose connections change: it keeps the wires of
+unchanged nets through the incremental global route, which took 399 of
+them in E15's set-up, holds every start net, moves new cells whose router
+access points lie under start wires, keeps new wires off the nets of
+release 1.0's slowest paths, and sizes new cells on the extracted wires.
+E23 routed again 2,282 nets but read +0.479 ns on `request_address[9]`:
+its router, called after a pin access step in the same session, had not
+seen the halos (422 changed-net wires inside them). With the pin access
+and each route attempt in sessions of their own, the start nets held as
+ordinary wiring and the halos as routing obstructions, run E29 ended with the router and
+the antenna check clean, routed again 5 unchanged nets in the patch
+(2,251 nets in all, against the goal's 2,433), sized no start cell for
+setup, and estimated +0.532 ns after sizing new cells (runs/e_eco.rst,
+section 11); its final stage and a sign-off were not reached in this
+stop.
+It is not signed off, and the default route stays E15's, which meets
+setup and misses the nets goal; the nets goal stays on the pending list.
 
 | ECO target | bound | measured (run E15) |
 |---|---|---|
 | cells added | at most 2,298 (1.5 times the synthesized growth of 1,532) | 1,788 |
 | start cells moved or removed | none | none |
-| nets routed again | nets whose connections change plus 1% (2,270 + 163) | 3,274 against the 2,270 nets whose connections changed (missed; the held route of E23 gives 2,282 but misses setup by 0.038 ns, not signed off) |
+| nets routed again | nets whose connections change plus 1% (2,270 + 163) | 3,274 against the 2,270 nets whose connections changed (missed; the held route of E29 gives 2,251 in its patch, final count not taken, not signed off) |
 | setup, func, slow corner | at least +0.517 ns (R4 +0.567) | +0.533 ns, release 1.0's `aligned_data[35]`; new logic +0.68 ns |
 | hold, every mode and corner | at least R4 less 0.05 ns | +0.079 ns at the shift mode's fast corner (R4 +0.087) |
 | DRC, LVS, antennas | clean | DRC 0, LVS and antennas pass |
@@ -184,10 +189,18 @@ The weaknesses known so far are listed below.
   changed nets again; release 1.1's route therefore misses the
   nets-routed goal (runs/e_eco.rst, section 10).
 - Revision 1.1: the held route (`ECO_ROUTE=held`) counts markers between
-  held special wires apart, since the router cannot mend them and they go
-  with the hold; only the sign-off's DRC of the GDS, which has not run on
-  a held-route build, judges that layout.
-- Revision 1.1: the nets routed again in runs E18 to E23 are counted by
+  held wires apart, since the router cannot mend them and they go with
+  the hold; only the sign-off's DRC of the GDS, which has not run on a
+  held-route build, judges that layout.
+- Revision 1.1: in the held route, the router keeps the design that it
+  reads at its first call in a session; the route therefore runs in
+  sessions of its own, and a change to the held route that makes special
+  wiring or obstructions after the router's first call in a session is
+  not seen by it (runs/e_eco.rst, section 11).
+- Revision 1.1: the held route's halos are left out where a start shape
+  lies within the spacing of a strip, so a new wire may still take the
+  track beside a critical net along such a stretch.
+- Revision 1.1: the nets routed again in runs E18 to E29 are counted by
   `scripts/rerouted_nets.py`, which compares wire shapes with the start
   database, not by sign-off; on E22 it gave 3,273 where sign-off gave
   3,274 for the same route in E15.
