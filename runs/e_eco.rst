@@ -610,7 +610,7 @@ halos not at all.
      - first attempt 6,771, 435, 336, 113, 89 and 89 markers, 83 of them single-net shorts between a start net's wire and a halo strip (the strips missed the router's patches of start wires), and 1 beside a routed net; the sixth pass took 15 minutes; a second attempt with the 8 nets around that marker given back and 5 passes left 6 markers beside routed nets; stopped
    * - E29
      - E28 with the start wires' patches kept clear of the strips, 6 passes in the first attempt and 10 in the last
-     - first attempt 6,697, 358, 247, 30, 2, 2 and 1 markers, none on held wires alone, 9 nets named; last attempt 6,774, 334, 253, 22 and 0 markers, one antenna round (162, 16, 7 and 0), router and antennas clean; 5 unchanged nets routed again in the patch (2,246 whose connections changed, 2,251 in all, ``scripts/rerouted_nets.py``); 27 changed-net wires inside a critical net's halo, at stretches left out of the strips (``scripts/halo_intrusions.py``); routed repair round read +0.076 ns extracted (new logic), sized 8 drivers and no cell for setup, buffered 10, split 9 and routed 63 nets again; sizing round read +0.290 ns extracted, sized 5 new cells, estimate +0.532 ns, hold +0.063 ns; its reroute, the final stage and sign-off had not run when this was written
+     - first attempt 6,697, 358, 247, 30, 2, 2 and 1 markers, none on held wires alone, 9 nets named; last attempt 6,774, 334, 253, 22 and 0 markers, one antenna round (162, 16, 7 and 0), router and antennas clean; 5 unchanged nets routed again in the patch (2,246 whose connections changed, 2,251 in all, ``scripts/rerouted_nets.py``); 27 changed-net wires inside a critical net's halo, at stretches left out of the strips (``scripts/halo_intrusions.py``); routed repair round read +0.076 ns extracted (new logic), sized 8 drivers and no cell for setup, buffered 10, split 9 and routed 63 nets again; sizing round read +0.290 ns extracted, sized 5 new cells, estimate +0.532 ns, hold +0.063 ns; its reroute of 13 nets (``flow/tcl/eco_size.tcl``, trunk held) had not converged when this was written (12, 28, 27, 31 and then 121 markers in its later routing runs), and the final stage and sign-off had not run
    * - E30
      - the default route at d939b99, 6 threads, to check that moving the held route's steps out of the patch changed nothing in it
      - the patch's report, its database (every net's connections and wire shapes, ``scripts/rerouted_nets.py``) and the routed repair round's report and database equal E22's; stopped after that round
@@ -632,9 +632,12 @@ it held (2,251 nets in all, against the goal's 2,433). The routed repair
 round sized no cell for setup. The sizing round's estimate after sizing
 is +0.532 ns at the slow corner, against the setup goal's +0.517 ns;
 E25b, whose halos held too, read +0.531 ns extracted after its final
-stage. E29's final stage, its nets-routed count after the repair and
-sizing rounds, and a sign-off of the held route are still to be run, so
-release 1.1 stays on E15's route.
+stage. The sizing round's own reroute of its 13 nets, which holds only
+the trunk, had not converged when this was written (12 to 121 markers
+in its routing runs), so that round may need the held route's way of
+routing too. E29's final stage, its nets-routed count after the repair
+and sizing rounds, and a sign-off of the held route are still to be run,
+so release 1.1 stays on E15's route.
 
 12 Not checked
 ==============

@@ -97,8 +97,8 @@ ordinary wiring and the halos as routing obstructions, run E29 ended with the ro
 the antenna check clean, routed again 5 unchanged nets in the patch
 (2,251 nets in all, against the goal's 2,433), sized no start cell for
 setup, and estimated +0.532 ns after sizing new cells (runs/e_eco.rst,
-section 11); its final stage and a sign-off were not reached in this
-stop.
+section 11); the sizing round's reroute had not converged, and its final
+stage and a sign-off were not reached in this stop.
 It is not signed off, and the default route stays E15's, which meets
 setup and misses the nets goal; the nets goal stays on the pending list.
 
