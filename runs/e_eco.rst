@@ -563,7 +563,7 @@ the pending list with this figure.
 The default route still builds E15: E22, run by make at 6daf4d5 in the
 clean clone, repeats E15's figures, and its sign-off is in section 9.
 
-11 Runs E24 to E27: the held route in sessions of its own
+11 Runs E24 to E30: the held route in sessions of its own
 =========================================================
 
 E23's halos did not hold. ``scripts/halo_intrusions.py`` rebuilds the
