@@ -9,9 +9,8 @@ SIGNOFF ?= signoff
 
 LEVELS := client_partition demapper
 
-.PHONY: all test test-model test-function test-eco test-early test-flow cases \
-        partition top flow signoff checks handoff views reports clean eco-src eco handoff-eco views-eco \
-        signoff-eco checks-eco
+.PHONY: all test test-model test-function test-early test-flow cases \
+        partition top flow signoff checks handoff views reports clean
 
 all: flow
 
@@ -19,7 +18,7 @@ all: flow
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: test-model test-function test-eco test-flow test-early
+test: test-model test-function test-flow test-early
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -30,10 +29,6 @@ test-function:
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 8 \
 	        --out build/signoff/$$level.function || exit 1; \
 	done
-
-# The revision 1.1 ECO's lock, design and bench checks on the patched copy
-test-eco: eco-src
-	$(SIGNOFF) run signoff/demapper_eco.toml --only lock,design,bench -j 8 --out build/signoff/demapper_eco.function
 
 # Through global placement of the partition, with the floorplan held to its targets
 test-flow:
@@ -85,7 +80,6 @@ signoff: flow handoff
 	$(SIGNOFF) run signoff/demapper.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS) || status=1; \
 	$(MAKE) reports || status=1; \
-	$(MAKE) signoff-eco THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 checks:
@@ -103,58 +97,6 @@ views: handoff
 
 reports: handoff
 	$(MAKE) -C flow -j$(SESSIONS) reports
-
-# ----------------------------------------------------------------------------
-# Revision 1.1 ECO
-# ----------------------------------------------------------------------------
-
-# The frozen RTL and bench stay as release 1.0 has them. The ECO's changes
-# are patches, applied here to a copy.
-ECO_SRC     := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-
-# The ECO on release 1.0's routed top, its hand-off package and views
-ECO_HANDOFF := HANDOFF=build/handoff_eco TOP_FINAL=build/demapper_eco REPORTS=build/reports_eco \
-               TIMING_SUMMARY=runs/timing_summary_eco.rst VIEWS_FOLDER=views/rev1.1
-
-eco: eco-src flow handoff
-	$(MAKE) -C flow eco THREADS=$(THREADS)
-
-handoff-eco: eco
-	$(MAKE) -C flow -j$(SESSIONS) handoff $(ECO_HANDOFF)
-
-# The partition's views are release 1.0's, which views/ keeps.
-views-eco: handoff-eco
-	$(MAKE) -C flow views $(ECO_HANDOFF)
-	rm -f views/rev1.1/client_partition*
-
-# The partition's own sign-off is the one of release 1.0, run here where it
-# has not passed yet.
-signoff-eco: handoff-eco
-	status=0; \
-	grep -q '"verdict": *"PASS"' build/signoff/client_partition/report.json 2>/dev/null \
-	    || $(SIGNOFF) run signoff/client_partition.toml || status=1; \
-	$(SIGNOFF) run signoff/demapper_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks-eco THREADS=$(THREADS) || status=1; \
-	exit $$status
-
-# The top's own checks on the ECO's database and sign-off views
-ECO_CHECKS := CHECKS_OUT=build/checks_eco DB=build/demapper_eco/final.odb TOP_DB=build/demapper_eco/final.odb \
-              TOP_NETLIST=build/signoff/demapper_eco/layout/final.v \
-              TOP_SPEF=build/signoff/demapper_eco/parasitics/CORNER.spef RESET_DESIGN=eco/design.json \
-              CHECKS="floorplan,demapper scan-shift,demapper reset-xcheck,demapper hold-buffers,demapper \
-                      trunk,demapper clock-tree,demapper flat-timing,demapper"
-
-checks-eco:
-	$(MAKE) -f scripts/Makefile.checks all THREADS=$(THREADS) $(ECO_CHECKS)
 
 clean:
 	rm -rf build/client_partition build/demapper build/signoff build/grade

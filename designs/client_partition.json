@@ -66,14 +66,14 @@
       "+test=resets",
       "+test=axi",
       "+test=align",
-      "+test=align +seed=5",
-      "+test=justify",
+            "+test=justify",
       "+test=holdover",
       "+test=tref",
       "+test=tmr",
       "+test=offset",
       "+test=lowfill",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=margin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -434,12 +434,6 @@ include top.mk
 include handoff.mk
 
 # ----------------------------------------------------------------------------
-# Revision 1.1 ECO
-# ----------------------------------------------------------------------------
-
-include eco.mk
-
-# ----------------------------------------------------------------------------
 # Checks and cleaning
 # ----------------------------------------------------------------------------
 

@@ -56,7 +56,7 @@ package demapper_tb_pkg;
     localparam bit [11:0] REG_PHASE_ERROR  = 12'h2C;
     localparam bit [11:0] REG_TRANSIT      = 12'h30;
 
-    localparam bit [31:0] ID_VALUE         = 32'h444C0100;
+    localparam bit [31:0] ID_VALUE         = 32'h444C0101;
     localparam bit [31:0] NOMINAL_RESET    = 32'h757EFA3D;
     localparam bit [31:0] DELAY_RESET      = 32'h0000C350;
 

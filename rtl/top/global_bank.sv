@@ -31,7 +31,7 @@ module global_bank (
     input  logic        fas_error
 );
 
-    localparam logic [31:0] IDENTIFIER = 32'h444C_0100;
+    localparam logic [31:0] IDENTIFIER = 32'h444C_0101;
     localparam int          LAST_WORD  = 6;
 
     // decode
