@@ -31,6 +31,10 @@ module client_checker (
     bit        pacing_broken = 0;
     bit        enabled_before = 0;
 
+    // client bits that left a second time, found by a search behind the
+    // next bit due
+    longint    repeated_bits = 0;
+
     // phase targets still ahead of the NCO
     typedef struct {
         longint target;
@@ -123,15 +127,31 @@ module client_checker (
         return -1;
     endfunction
 
+    // Replacement bits that open the word ending a hold, 0 if the word is
+    // not one. The rest of the word must be the next bits due.
+    function automatic int held_bits(bit [39:0] word);
+        bit [39:0] due;
+        if (!source_has(client, next_bit[client], 40))
+            return 0;
+        due = source_word40(client, next_bit[client]);
+        for (int held = 1; held < 40; held++) begin
+            bit [79:0] padded;
+            padded = {REPLACEMENT, due} >> held;
+            if (padded[39:0] == word)
+                return held;
+        end
+        return 0;
+    endfunction
+
     // ========================================================================
     // One verified client word
     // ========================================================================
 
-    function automatic void word_verified(longint cycle, longint wrap_index, bit in_order);
+    function automatic void word_verified(longint cycle, longint wrap_index, bit in_order, int held = 0);
         longint first;
         longint last;
         first = next_bit[client];
-        last = first + 39;
+        last = first + 39 - held;
         run_last[client][run_last[client].size() - 1] = last;
 
         // timestamped bit
@@ -142,7 +162,7 @@ module client_checker (
             stamp = stamp_queue[client].pop_front();
             if (stamp.good && chosen >= 0) begin
                 target_t entry;
-                entry.target = 40 * (wrap_index << 32) + ((stamp.bit_index - first) << 32);
+                entry.target = 40 * (wrap_index << 32) + ((stamp.bit_index - first + held) << 32);
                 entry.frame = stamp.frame;
                 entry.stamp = stamp.value;
                 place_target(entry);
@@ -287,6 +307,8 @@ module client_checker (
             end else if (aligned[client] && source_has(client, next_bit[client], 40)
                          && source_word40(client, next_bit[client]) == client_data) begin
                 word_verified(cycle, wrap_index, 1'b1);
+            end else if (aligned[client] && held_bits(client_data) > 0) begin
+                word_verified(cycle, wrap_index, 1'b1, held_bits(client_data));
             end else begin
                 longint found;
                 found = find_word(client_data);
@@ -297,6 +319,8 @@ module client_checker (
                 if (found >= 0) begin
                     if (aligned[client])
                         discontinuities[client]++;
+                    if (aligned[client] && found < next_bit[client])
+                        repeated_bits += next_bit[client] - found;
                     aligned[client] = 1'b1;
                     next_bit[client] = found;
                     start_run(found);

@@ -40,6 +40,10 @@ module phase_detector (
     localparam logic signed [12:0] PLACE_FILL_LOW  = 13'sd6;
     localparam logic signed [12:0] PLACE_FILL_HIGH = 13'sd250;
 
+    // A target above the placement's range is latched as 511 words, so that
+    // a fill held at 250 words or more lies outside any fill window.
+    localparam logic [8:0] TARGET_BEYOND = 9'd511;
+
     // ------------------------------------------------------------------------
     // Probe of local time and read position, two stages
     // ------------------------------------------------------------------------
@@ -265,10 +269,10 @@ module phase_detector (
             end else begin
                 error <= 16'sh7FFF;
             end
-            if (target_words[24:8] != '0) begin
-                fill_target <= 9'd255;
+            if (target_words > 25'(PLACE_FILL_HIGH)) begin
+                fill_target <= TARGET_BEYOND;
             end else begin
-                fill_target <= {1'b0, target_words[7:0]};
+                fill_target <= target_words[8:0];
             end
             offset <= 20'((offset_fine + 25'd16) >> 5);
         end

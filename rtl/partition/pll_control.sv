@@ -40,9 +40,11 @@ module pll_control (
     // neither a timestamp nor an errored FAS.
     localparam logic [12:0] OVERDUE = 13'h1FFF;
 
-    // Lock thresholds in 1/16 ns: 8 ns and 16 ns.
-    localparam logic [15:0] LOCK_ENTER = 16'd128;
-    localparam logic [15:0] LOCK_LEAVE = 16'd256;
+    // Lock thresholds in 1/16 ns: 8 ns and 16 ns, and 8 ns for the sum of
+    // the last four errors.
+    localparam logic [15:0]       LOCK_ENTER = 16'd128;
+    localparam logic [15:0]       LOCK_LEAVE = 16'd256;
+    localparam logic signed [9:0] LOCK_SUM   = 10'sd128;
 
     typedef enum logic [2:0] {
         IDLE     = 3'd0,
@@ -212,9 +214,14 @@ module pll_control (
     // Loop updates and lock
     // ------------------------------------------------------------------------
 
-    logic [15:0] error_magnitude;
-    logic [1:0]  near_count;
-    logic [1:0]  far_count;
+    logic [15:0]       error_magnitude;
+    logic [2:0]        near_count;
+    logic [1:0]        far_count;
+    logic signed [7:0] error_low;
+    logic signed [7:0] recent [2];
+    logic signed [9:0] recent_three;
+    logic signed [9:0] recent_sum;
+    logic              settled;
 
     assign error_valid      = detector_done && !placement;
     assign loop_update      = error_valid && state == RUN && loop_enable;
@@ -232,32 +239,54 @@ module pll_control (
         end
     end
 
+    // Sum of the last four errors
+    // Only errors below 8 ns count towards lock, so eight bits hold each one.
+    // The sum of the three before the present one is kept ready, so that the
+    // lock decision takes a single add.
+    assign error_low  = detector_error[7:0];
+    assign recent_sum = 10'(error_low) + recent_three;
+    assign settled    = recent_sum > -LOCK_SUM && recent_sum < LOCK_SUM;
+
+    always_ff @(posedge clk) begin
+        if (error_valid) begin
+            recent[0]    <= error_low;
+            recent[1]    <= recent[0];
+            recent_three <= 10'(error_low) + 10'(recent[0]) + 10'(recent[1]);
+        end
+    end
+
+    // Lock needs eight errors in a row below 8 ns, the last four of them
+    // summing to less than 8 ns. The pull-in of a frequency offset moves the
+    // phase by several ns a frame, so a run of four alone can end before the
+    // peak of the pull-in.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             loop_locked <= 1'b0;
-            near_count  <= 2'd0;
+            near_count  <= 3'd0;
             far_count   <= 2'd0;
         end else if (!placed) begin
             loop_locked <= 1'b0;
-            near_count  <= 2'd0;
+            near_count  <= 3'd0;
             far_count   <= 2'd0;
         end else if (error_valid) begin
             if (error_magnitude < LOCK_ENTER) begin
                 far_count <= 2'd0;
-                if (near_count == 2'd3) begin
-                    loop_locked <= 1'b1;
+                if (near_count == 3'd7) begin
+                    if (settled) begin
+                        loop_locked <= 1'b1;
+                    end
                 end else begin
-                    near_count <= near_count + 2'd1;
+                    near_count <= near_count + 3'd1;
                 end
             end else if (error_magnitude > LOCK_LEAVE) begin
-                near_count <= 2'd0;
+                near_count <= 3'd0;
                 if (far_count == 2'd3) begin
                     loop_locked <= 1'b0;
                 end else begin
                     far_count <= far_count + 2'd1;
                 end
             end else begin
-                near_count <= 2'd0;
+                near_count <= 3'd0;
                 far_count  <= 2'd0;
             end
         end

@@ -54,8 +54,33 @@ module read_gearbox (
     logic [LOOKAHEAD-1:0] scheduled_send;
     logic                 jumped;
 
-    assign spans   = ahead_offset > 7'd88;
-    assign leaves  = ahead_offset >= 7'd88;
+    logic        hold_select;
+    logic        hold_start;
+    logic        take_jump;
+    logic [19:0] hold_bits;
+    logic        hold_active;
+    logic        hold_long;
+    logic        hold_word;
+    logic        hold_partial;
+    logic        partial_send;
+    logic [7:0]  partial_end;
+    logic [6:0]  partial_offset;
+    logic        partial_spans;
+    logic        partial_leaves;
+
+    // A placement that finds the client early while words are being sent
+    // does not jump back over them. The schedule instead holds the position
+    // for the jump's bits: one replacement word for every 40 bits, then one
+    // word that opens with the remaining replacement bits. The choice is
+    // registered in the cycle before the jump, from the refill state that
+    // the jump cycle will see, so the jump only gates it.
+    assign hold_start   = jump && hold_select;
+    assign take_jump    = jump && !hold_select;
+    assign hold_word    = hold_active && hold_long;
+    assign hold_partial = hold_active && !hold_long;
+
+    assign spans   = hold_partial ? partial_spans : ahead_offset > 7'd88;
+    assign leaves  = hold_partial ? partial_leaves : ahead_offset >= 7'd88;
     assign missing = spans ? lead == 2'd1 : lead == 2'd0;
     assign blocked = spans && lead == 2'd0;
 
@@ -66,11 +91,12 @@ module read_gearbox (
     // After a jump the position runs on with the NCO while the first words
     // come in, and the words that it passes are never read. Outside refill a
     // lack of words stalls the position, so no client bit is skipped.
-    assign decide        = wrap_ahead && placed && !jump;
-    assign send_ahead    = decide && room && !blocked;
+    assign decide        = wrap_ahead && placed && !take_jump;
+    assign send_ahead    = decide && room && !blocked && !hold_word;
     assign skip          = decide && refill && !send_ahead;
-    assign advance_ahead = wrap_ahead && (send_ahead || refill || !placed || jump);
+    assign advance_ahead = wrap_ahead && (send_ahead || refill || !placed || take_jump);
     assign issue         = send_ahead && missing;
+    assign partial_send  = send_ahead && hold_partial;
     assign read_enable   = issue;
     assign read_address  = read_pointer[7:0];
 
@@ -107,12 +133,15 @@ module read_gearbox (
             ahead_base   <= 13'd0;
             ahead_offset <= 7'd0;
             refill       <= 1'b1;
-        end else if (jump) begin
+        end else if (take_jump) begin
             ahead_base   <= ahead_jump[19:7];
             ahead_offset <= ahead_jump[6:0];
             refill       <= 1'b1;
         end else begin
-            if (advance_ahead) begin
+            if (advance_ahead && hold_partial) begin
+                ahead_base   <= ahead_base + 13'(leaves);
+                ahead_offset <= partial_offset;
+            end else if (advance_ahead) begin
                 ahead_base   <= ahead_base + 13'(leaves);
                 ahead_offset <= ahead_offset + 7'd40;
             end
@@ -125,7 +154,7 @@ module read_gearbox (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lead <= 2'd0;
-        end else if (!placed || jump) begin
+        end else if (!placed || take_jump) begin
             lead <= 2'd0;
         end else begin
             lead <= lead + 2'(issue || (skip && leaves)) - 2'(advance_ahead && leaves);
@@ -140,7 +169,7 @@ module read_gearbox (
             fill <= $signed(write_pointer - read_pointer);
             if (!placed) begin
                 read_pointer <= write_pointer;
-            end else if (jump) begin
+            end else if (take_jump) begin
                 read_pointer <= ahead_jump[19:7];
             end else if (issue || (skip && leaves)) begin
                 read_pointer <= read_pointer + 13'd1;
@@ -154,8 +183,53 @@ module read_gearbox (
             jumped         <= 1'b0;
         end else begin
             scheduled_send <= {scheduled_send[LOOKAHEAD-2:0], send_ahead};
-            jumped         <= jump;
+            jumped         <= take_jump;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_select <= 1'b0;
+        end else begin
+            hold_select <= jump_delta[19] && placed && (!refill || send_ahead);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Hold of an early client
+    // ------------------------------------------------------------------------
+
+    // Wraps come at least two cycles apart, and the hold takes effect in the
+    // second cycle after the jump, so the registered flag and the partial
+    // step below are settled at every wrap that uses them.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_bits   <= 20'd0;
+            hold_active <= 1'b0;
+            hold_long   <= 1'b0;
+        end else begin
+            hold_long <= hold_bits >= 20'd40;
+            if (!placed || take_jump || partial_send) begin
+                hold_bits   <= 20'd0;
+                hold_active <= 1'b0;
+            end else if (hold_start) begin
+                hold_bits   <= 20'd0 - jump_delta;
+                hold_active <= 1'b0;
+            end else if (wrap_ahead && hold_word) begin
+                hold_bits <= hold_bits - 20'd40;
+            end else begin
+                hold_active <= hold_bits != 20'd0;
+            end
+        end
+    end
+
+    // Step of the word that ends the hold, 40 bits less the bits still held
+    assign partial_end = {1'b0, ahead_offset} + 8'd40 - {2'd0, hold_bits[5:0]};
+
+    always_ff @(posedge clk) begin
+        partial_offset <= partial_end[6:0];
+        partial_leaves <= partial_end[7];
+        partial_spans  <= partial_end > 8'd128;
     end
 
     // ------------------------------------------------------------------------
@@ -166,8 +240,11 @@ module read_gearbox (
     // It is also the read position that the phase detector compares with
     // the pacing NCO, and a jump reaches it only after the decisions taken
     // before the jump.
-    logic [19:0] position_delay [LOOKAHEAD];
-    logic        send;
+    logic [19:0]          position_delay [LOOKAHEAD];
+    logic                 send;
+    logic [LOOKAHEAD-1:0] scheduled_partial;
+    logic                 partial;
+    logic [5:0]           partial_shift;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -184,6 +261,23 @@ module read_gearbox (
 
     assign read_position = position_delay[LOOKAHEAD-1];
     assign send          = scheduled_send[LOOKAHEAD-1];
+    assign partial       = scheduled_partial[LOOKAHEAD-1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scheduled_partial <= '0;
+        end else begin
+            scheduled_partial <= {scheduled_partial[LOOKAHEAD-2:0], partial_send};
+        end
+    end
+
+    // The held bits reach the port four cycles after the schedule ends the
+    // hold, long before the next placement can start another one.
+    always_ff @(posedge clk) begin
+        if (partial_send) begin
+            partial_shift <= hold_bits[5:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Words in flight: pin register, SRAM, read register
@@ -248,6 +342,9 @@ module read_gearbox (
     logic [2:0]   selected_shift;
     logic         selected_valid;
     logic         selected_replace;
+    logic         selected_partial;
+    logic [39:0]  word;
+    logic [79:0]  padded;
 
     assign window = {base_word, next_word};
 
@@ -260,11 +357,17 @@ module read_gearbox (
         if (!rst_n) begin
             selected_valid   <= 1'b0;
             selected_replace <= 1'b0;
+            selected_partial <= 1'b0;
         end else begin
             selected_valid   <= wrap && enable;
             selected_replace <= !send;
+            selected_partial <= partial;
         end
     end
+
+    // The word that ends a hold opens with the bits still held.
+    assign word   = selected[6'd47 - 6'(selected_shift) -: 40];
+    assign padded = {REPLACEMENT, word} >> partial_shift;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -277,12 +380,14 @@ module read_gearbox (
             replacement_sent <= 1'b0;
         end else begin
             client_valid     <= selected_valid;
-            replacement_sent <= selected_valid && selected_replace;
+            replacement_sent <= selected_valid && (selected_replace || selected_partial);
             if (selected_valid) begin
                 if (selected_replace) begin
                     client_data <= REPLACEMENT;
+                end else if (selected_partial) begin
+                    client_data <= padded[39:0];
                 end else begin
-                    client_data <= selected[6'd47 - 6'(selected_shift) -: 40];
+                    client_data <= word;
                 end
             end
         end
