@@ -123,9 +123,11 @@ set first_stages {u_time.g_gray*.u_sync.stage1*/D u_time.u_sync_toggle.stage1*/D
 set captured {u_time.captured*/D}
 
 # The Gray count, the epoch toggle and the reference domain's reset cross to
-# clk_core through two-stage synchronizers. The bound holds the arrival skew
-# of the Gray bits below 2 ns, capture clock included, so that a sampled count
-# is off by at most one step.
+# clk_core through two-stage synchronizers. The bound holds clock-to-output
+# and wire of each bit below 2 ns less setup, with clock latency left out,
+# because with latency it would measure each bit against the insertion delay
+# difference of two unrelated trees. The spread of the clock leaves makes up
+# the rest of the Gray skew (specification, section 4.2).
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_tref] -to [get_pins $first_stages]
 # The synchronizers resolve any arrival, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_tref] -to [get_pins $first_stages]

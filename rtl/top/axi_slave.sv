@@ -42,8 +42,8 @@ module axi_slave (
     localparam logic [1:0] SLVERR = 2'b10;
 
     // Accept enable. It falls at the first edge that sees either reset and
-    // rises at the second edge after both have ended. core_up comes from the
-    // core reset synchronizer and is timed like any clk_core to clk_axi path.
+    // rises at the second edge after both have ended. core_up comes from a
+    // register of the bridge and is timed like any clk_core to clk_axi path.
     logic enable_first;
     logic enable_next;
 

@@ -263,11 +263,12 @@ module demapper (
     logic        read_ack_toggle;
     logic        read_ack_hit;
     logic [31:0] read_ack_data;
+    logic        core_up;
 
     axi_slave u_axi (
         .clk_axi          (clk_axi),
         .rst_n            (axi_rst_n),
-        .core_up          (core_rst_n),
+        .core_up          (core_up),
         .s_axi_awaddr     (s_axi_awaddr[11:2]),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
@@ -323,6 +324,7 @@ module demapper (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
         .axi_up           (axi_rst_n),
+        .core_up          (core_up),
         .request_toggle   (request_toggle),
         .request_write    (request_write),
         .request_address  (request_address),

@@ -7,6 +7,7 @@ module register_bridge (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        axi_up,
+    output logic        core_up,
 
     input  logic        request_toggle,
     input  logic        request_write,
@@ -30,13 +31,24 @@ module register_bridge (
     input  logic [31:0] return_data
 );
 
+    // Core side up for the slave, one cycle after rst_n. Even a core reset
+    // of one cycle then spans a clk_axi edge, so the slave sees every core
+    // reset and clears its request toggle before the compare below restarts.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_up <= 1'b0;
+        end else begin
+            core_up <= 1'b1;
+        end
+    end
+
     // The request registers on clk_axi hold for two core cycles. The toggle
     // is compared with its last value, so each access is launched in exactly
     // one core cycle.
     logic request_seen;
     logic request_pulse;
 
-    assign request_pulse = axi_up && (request_toggle != request_seen);
+    assign request_pulse = core_up && axi_up && (request_toggle != request_seen);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -47,7 +59,7 @@ module register_bridge (
             bus_wdata <= '0;
             bus_wstrb <= '0;
         end else begin
-            request_seen <= request_toggle;
+            request_seen <= request_toggle && core_up;
             bus_valid <= request_pulse;
             if (request_pulse) begin
                 bus_write <= request_write;
