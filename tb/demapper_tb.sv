@@ -557,8 +557,8 @@ module demapper_tb;
     endfunction
 
     // The ready outputs must be low from a few edges after a reset is seen
-    // up to the second clk_axi edge after both resets have ended, which is
-    // the last edge that samples them low.
+    // up to the second clk_axi edge after both resets have ended. The edge
+    // at which they rise again is checked below, with the reset sweeps.
     task automatic watch_ready_low();
         repeat (4) @(posedge clk_axi);
         #1;
@@ -894,6 +894,12 @@ module demapper_tb;
         power_up();
         for (int n = 0; n < client_count; n++)
             configure_client(n, longint'(DELAY_RESET));
+        for (int n = 0; n < client_count; n++) begin
+            automatic int client = n;
+            fork
+                check_lock_rule(client, cycle_now() + 20 * FRAME_CYCLES);
+            join_none
+        end
         wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
         note($sformatf("client data at cycle %0d", cycle_now()));
         for (int n = 0; n < client_count; n++)
@@ -1400,6 +1406,7 @@ module demapper_tb;
         bit [31:0] scratch;
 
         set_line(1.4, random_range(0, 79), -25.0, 5.0, 30.0, -15.0, 4.0, -8.0, 12.0, 0.0);
+        ready_watch = 1'b1;
         power_up();
         configure_all(matching_delay_ns());
         wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
@@ -1467,6 +1474,7 @@ module demapper_tb;
         expect_register(REG_LINE_STATUS, 32'h0, 32'h2, "time_valid before the next epoch");
 
         reset_sweeps();
+        short_core_resets();
 
         // all three at their minimum lengths together, then a restart
         fork
@@ -1483,6 +1491,61 @@ module demapper_tb;
         wait_aligned(4'hF, 8 * FRAME_CYCLES, "after the resets");
         expect_phase_after(4'hF, cycle_now(), 2, 4 * FRAME_CYCLES, "after the restart");
     endtask
+
+    // After the resets the readies are driven high at the later of the
+    // fourth clk_axi edge that samples rst_axi_n high and the first clk_axi
+    // edge five or more core cycles after the first clk_core edge that
+    // samples rst_core_n high, and are low before it. The read channel is
+    // checked at that edge when it holds no read.
+    bit     ready_watch = 1'b0;
+    bit     ready_pending = 1'b1;
+    bit     core_sampled_low = 1'b1;
+    longint core_high_edge = 0;
+    int     axi_high_edges = 0;
+    longint axi_first_edge = 0;
+    longint axi_fourth_edge = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            core_sampled_low = 1'b1;
+            ready_pending = 1'b1;
+        end else if (core_sampled_low) begin
+            core_sampled_low = 1'b0;
+            core_high_edge = cycle_now();
+        end
+    end
+
+    always @(posedge clk_axi) begin
+        longint edge_cycle;
+        bit     ready_due;
+        edge_cycle = cycle_now();
+        if (!rst_axi_n) begin
+            axi_high_edges = 0;
+            ready_pending = 1'b1;
+        end else if (axi_high_edges < 4) begin
+            axi_high_edges++;
+            if (axi_high_edges == 1)
+                axi_first_edge = edge_cycle;
+            if (axi_high_edges == 4)
+                axi_fourth_edge = edge_cycle;
+        end
+
+        // after the master's own step at 1 ps
+        #2;
+        if (ready_watch && ready_pending && rst_core_n && !core_sampled_low && axi_high_edges > 0
+            && edge_cycle > core_high_edge && edge_cycle >= axi_first_edge) begin
+            ready_due = axi_high_edges == 4 && edge_cycle >= axi_fourth_edge && edge_cycle >= core_high_edge + 5;
+            if (!ready_due && (s_axi_awready || s_axi_wready || s_axi_arready))
+                fail($sformatf("AXI readies driven high at cycle %0d after resets released at core cycle %0d and clk_axi edge %0d",
+                               edge_cycle, core_high_edge, axi_first_edge));
+            if (ready_due) begin
+                if (!u_axi.read_outstanding && !s_axi_arready)
+                    fail($sformatf("AXI arready still low at cycle %0d after resets released at core cycle %0d and clk_axi edge %0d",
+                                   edge_cycle, core_high_edge, axi_first_edge));
+                ready_pending = 1'b0;
+            end
+        end
+    end
 
     // Each reset at its minimum length, started in each core cycle of a
     // register access, from random register contents.
@@ -1565,13 +1628,112 @@ module demapper_tb;
         end
     endtask
 
+    // rst_core_n low for 3 ns across one clk_core edge, which is a clk_axi
+    // edge or lies between two. core_assert_cycle is that edge.
+    task automatic short_core_pulse(bit axi_edge);
+        @(posedge clk_core);
+        #1;
+        while (clk_axi == axi_edge) begin
+            @(posedge clk_core);
+            #1;
+        end
+        #(period_ps - 1501);
+        rst_core_n = 1'b0;
+        clients_enter_reset();
+        #3000;
+        rst_core_n = 1'b1;
+        core_assert_cycle = cycle_now();
+        core_release_cycle = cycle_now();
+        clients_leave_reset();
+    endtask
+
+    // Core reset pulses shorter than the minimum. Each acts in full on both
+    // sides of the register path, and no access is carried out twice or
+    // after an SLVERR answer.
+    task automatic short_core_resets();
+        for (int axi_edge = 0; axi_edge < 2; axi_edge++) begin
+            int client;
+            bit dropped;
+
+            // three accesses after a full core reset, a write last
+            client = random_range(0, CLIENTS - 1);
+            pulse_core_reset(16);
+            access_after_reset();
+            write_register(REG_SCRATCH, random32() | 32'h1);
+            write_register(client_address(client, REG_DELAY), 32'h12D38);
+            wait_cycles(random_range(2, 6));
+            short_core_pulse(axi_edge);
+
+            // the slave sees the reset
+            dropped = 1'b0;
+            repeat (6) begin
+                @(posedge clk_axi);
+                #1;
+                if (!s_axi_awready && !s_axi_wready && !s_axi_arready)
+                    dropped = 1'b1;
+            end
+            if (!dropped)
+                fail($sformatf("AXI readies stayed high through a short core reset on a %s edge", axi_edge ? "clk_axi" : "clk_core"));
+
+            wait_cycles(40);
+            expect_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "after a short core reset");
+            expect_register(client_address(client, REG_DELAY), DELAY_RESET, 32'hFFFF_FFFF, "written before a short core reset");
+            if (axi_edge == 0)
+                check_reset_values("after a short core reset");
+        end
+
+        // a LOOP_GAIN write in flight, the pulse in each core cycle of it
+        for (int offset = 0; offset < 28; offset++) begin
+            for (int axi_edge = 0; axi_edge < 2; axi_edge++) begin
+                int          client;
+                bit [31:0]   gain;
+                bit [31:0]   value;
+                axi_result_t result;
+
+                client = offset % CLIENTS;
+                gain = 32'(random_range(0, 255)) ^ 32'h80;
+                if (gain == 32'h69)
+                    gain = 32'h96;
+                fork
+                    u_axi.write(client_address(client, REG_LOOP_GAIN), gain, 4'hF, random_range(0, 2), result);
+                    begin
+                        wait_cycles(offset);
+                        short_core_pulse(axi_edge);
+                    end
+                join
+                wait_cycles(20);
+                read_register(client_address(client, REG_LOOP_GAIN), value);
+
+                if (value != 32'h69 && value != gain)
+                    fail($sformatf("LOOP_GAIN 0x%08h after a write of 0x%08h and a short core reset", value, gain));
+                if (result.resp == RESP_SLVERR && value != 32'h69)
+                    fail($sformatf("LOOP_GAIN write answered SLVERR in cycle %0d took effect after a short core reset in cycle %0d",
+                                   result.response_cycle, core_assert_cycle));
+                if (result.resp == RESP_OKAY && result.response_cycle <= core_assert_cycle && value != 32'h69)
+                    fail($sformatf("LOOP_GAIN write answered in cycle %0d was carried out again after a short core reset in cycle %0d",
+                                   result.response_cycle, core_assert_cycle));
+            end
+        end
+    endtask
+
     // ========================================================================
     // Frame alignment
     // ========================================================================
 
+    // client bits that a checker saw leave a second time
+    function automatic longint repeated_bits(int client);
+        case (client)
+            0:       return u_checker0.repeated_bits;
+            1:       return u_checker1.repeated_bits;
+            2:       return u_checker2.repeated_bits;
+            default: return u_checker3.repeated_bits;
+        endcase
+    endfunction
+
     task automatic test_align();
         int offsets [$];
         longint held_before;
+        longint repeated_before [CLIENTS];
 
         offsets = '{1, 79, random_range(2, 78), 0, random_range(2, 78)};
         set_line(1.4, random_range(2, 78), 10.0, -30.0, 25.0, -5.0, 6.0, -3.0, 9.0, 14.0);
@@ -1606,7 +1768,14 @@ module demapper_tb;
         note($sformatf("offset %0d: %0d buffer words with the last bit held by the aligner", offsets[0], latency_in_held - held_before));
         if (latency_in_held == held_before)
             fail($sformatf("offset %0d: no buffer word with its last bit held", offsets[0]));
+        // The outage ends in recenterings that find some clients early and
+        // some late. The late ones skip bits, the early ones repeat none.
+        for (int n = 0; n < client_count; n++)
+            repeated_before[n] = repeated_bits(n);
         line_outage();
+        for (int n = 0; n < client_count; n++)
+            if (repeated_bits(n) != repeated_before[n])
+                fail($sformatf("client %0d: %0d client bits sent a second time after the line outage", n, repeated_bits(n) - repeated_before[n]));
 
         // more offsets, each from a core reset; only the write side is needed
         for (int i = 1; i < offsets.size(); i++) begin
@@ -1780,6 +1949,24 @@ module demapper_tb;
         expect_register(client_address(3, REG_STATUS), 32'h2, 32'h2, "loop_locked through holdover and recentering");
         if (replacement_words[3] == 0)
             fail("client 3: no replacement word while the buffer was empty");
+
+        // The new data left at once, so the recentering found the client
+        // early and holds it back with replacement words, repeating no bit.
+        begin
+            longint breaks;
+            longint count;
+            longint limit;
+            breaks = discontinuities[3];
+            limit = cycle_now() + FRAME_CYCLES / 2;
+            do begin
+                count = replacement_words[3];
+                wait_cycles(100);
+            end while (replacement_words[3] != count && cycle_now() < limit);
+            if (u_checker3.repeated_bits != 0)
+                fail($sformatf("client 3: %0d client bits sent a second time at the recentering", u_checker3.repeated_bits));
+            if (discontinuities[3] != breaks)
+                fail("client 3: client bits skipped at the recentering");
+        end
         set_gap(4'h8, 1'b0);
         set_loose(4'h8, 100.0);
         wait_aligned(4'h8, 2 * FRAME_CYCLES, "after recentering");
@@ -2115,8 +2302,13 @@ module demapper_tb;
             if (discontinuities[n] != 0 || data_errors[n] != 0)
                 fail($sformatf("client %0d: injected upsets changed the client data", n));
         wait_cycles(2 * FRAME_CYCLES);
-        window_below_clamp();
-        placement_above_clamp();
+        fork
+            begin
+                window_below_clamp();
+                placement_above_clamp();
+            end
+            target_beyond_buffer();
+        join
     endtask
 
     // ========================================================================
@@ -2195,6 +2387,52 @@ module demapper_tb;
             fail($sformatf("client 0: only %0d phase values after the placement at 7 words", count));
         else if (settled / real'(count - 4) > 2.0 || settled / real'(count - 4) < -2.0)
             fail($sformatf("client 0: mean settled phase error %0.3f ns with DELAY %0d ns", settled / real'(count - 4), delay_ns[0]));
+    endtask
+
+    // Fill targets of 330, 420 and 600 words lie beyond the buffer. The
+    // placement clamps the fill to 250 words, which must raise fill_alarm
+    // with the reset window of 48 words.
+    task automatic target_beyond_buffer();
+        int     words [CLIENTS];
+        int     alarm_low [CLIENTS];
+        int     fill_high [CLIENTS];
+        longint limit;
+
+        words = '{0, 330, 420, 600};
+        for (int n = 1; n < client_count; n++) begin
+            bit [31:0] transit;
+            set_gap(4'(1 << n), 1'b1);
+            set_loose(4'(1 << n), 1.0e9);
+            read_register(client_address(n, REG_TRANSIT), transit);
+            write_client_control(n, 32'h0);
+            write_delay(n, longint'(transit) + longint'(real'(words[n]) * 128.0 / 2.4576));
+            write_client_control(n, n == 3 ? 32'h1 : 32'h3);
+            alarm_low[n] = 0;
+            fill_high[n] = 0;
+        end
+
+        // the placement comes with the second good timestamp
+        wait_cycles(4 * FRAME_CYCLES);
+        limit = cycle_now() + 2 * FRAME_CYCLES;
+        while (cycle_now() < limit) begin
+            for (int n = 1; n < client_count; n++) begin
+                bit [31:0] status;
+                bit [31:0] fill;
+                read_register(client_address(n, REG_STATUS), status);
+                read_register(client_address(n, REG_FILL), fill);
+                if (!status[3])
+                    alarm_low[n]++;
+                if (int'(fill[8:0]) > fill_high[n])
+                    fill_high[n] = int'(fill[8:0]);
+            end
+            wait_cycles(FRAME_CYCLES / 4);
+        end
+        for (int n = 1; n < client_count; n++) begin
+            if (fill_high[n] < 240)
+                fail($sformatf("client %0d: fill at most %0d words for a target of %0d words", n, fill_high[n], words[n]));
+            if (alarm_low[n] != 0)
+                fail($sformatf("client %0d: fill_alarm 0 in %0d reads for a fill target of %0d words, fill up to %0d words", n, alarm_low[n], words[n], fill_high[n]));
+        end
     endtask
 
     // ========================================================================
@@ -2389,22 +2627,93 @@ module demapper_tb;
         integrator = longint'($signed(freq - nominal_freq[client])) - (error <<< KP_RESET);
     endtask
 
+    // The lock rule of the specification, section 6.5, run on the values of
+    // PHASE_ERROR read after every loop update, from an enable.
+    task automatic check_lock_rule(int client, longint end_cycle);
+        bit [31:0] last_freq;
+        longint    recent [$];
+        int        near;
+        int        far;
+        bit        locked;
+        int        updates;
+        longint    rise_cycle;
+        near = 0;
+        far = 0;
+        locked = 1'b0;
+        updates = 0;
+        rise_cycle = -1;
+        @(negedge clk_core);
+        last_freq = port_freq(client);
+        while (cycle_now() < end_cycle) begin
+            bit [31:0] phase;
+            bit [31:0] status;
+            longint    error;
+            longint    sum;
+            @(negedge clk_core);
+            if (port_freq(client) == last_freq)
+                continue;
+            last_freq = port_freq(client);
+            read_register(client_address(client, REG_PHASE_ERROR), phase);
+            read_register(client_address(client, REG_STATUS), status);
+            error = longint'($signed(phase[15:0]));
+            recent.push_back(error);
+            if (recent.size() > 4)
+                void'(recent.pop_front());
+            sum = 0;
+            foreach (recent[i])
+                sum += recent[i];
+            if (error < 128 && error > -128) begin
+                far = 0;
+                if (near == 7 && sum < 128 && sum > -128)
+                    locked = 1'b1;
+                else if (near < 7)
+                    near++;
+            end else if (error > 256 || error < -256) begin
+                near = 0;
+                if (far == 3)
+                    locked = 1'b0;
+                else
+                    far++;
+            end else begin
+                near = 0;
+                far = 0;
+            end
+            if (locked && rise_cycle < 0)
+                rise_cycle = cycle_now();
+            if (status[1] != locked)
+                fail($sformatf("client %0d: loop_locked %0d after e %0.4f ns, the lock rule gives %0d",
+                               client, status[1], real'(error) / 16.0, locked));
+            updates++;
+        end
+        note($sformatf("client %0d: lock rule checked over %0d loop updates, lock at cycle %0d", client, updates, rise_cycle));
+        if (updates < 12 || rise_cycle < 0)
+            fail($sformatf("client %0d: lock rule checked over %0d loop updates only", client, updates));
+    endtask
+
     localparam real OFFSET_PPM    = 100.0;
+    localparam real PULL_PPM      = 55.0;
     localparam int  OFFSET_WINDOW = 8;
 
-    // Clients 0 and 2 run 100 ppm fast and clients 1 and 3 100 ppm slow,
-    // each against a NOMINAL_FREQ of the nominal rate, so the integrator
-    // carries the whole offset. From the lock, twelve frames must hold lock,
-    // the phase target and a fill inside a window of 8 words.
+    // Client 0 runs 100 ppm fast and client 1 100 ppm slow, each against a
+    // NOMINAL_FREQ of the nominal rate, so the integrator carries the whole
+    // offset. Clients 2 and 3 run 55 ppm fast and slow, which pulls the
+    // phase in through a peak of about 9 ns, and their ODU1 rates put the
+    // detector's 8 ns time steps on alternate frames. From each client's
+    // lock, twelve frames must hold the phase target, and from the lock of
+    // all four, twelve frames must hold lock and a fill inside a window of
+    // 8 words.
     task automatic test_offset();
         longint window_start;
         longint window_end;
+        longint lock_cycle [CLIENTS];
+        longint integrators [CLIENTS];
+        longint errors [CLIENTS];
         int     fill_low [CLIENTS];
         int     fill_high [CLIENTS];
         bit     lock_dropped [CLIENTS];
         bit     alarm_seen [CLIENTS];
 
-        set_line(1.4, random_range(0, 79), OFFSET_PPM, -OFFSET_PPM, OFFSET_PPM, -OFFSET_PPM, 7.0, -12.0, -3.0, 15.0);
+        set_line(1.4, random_range(0, 79), OFFSET_PPM, -OFFSET_PPM, PULL_PPM, -PULL_PPM, 7.0, -12.0, -16.3, -16.4);
         power_up();
         for (int n = 0; n < client_count; n++) begin
             write_delay(n, matching_delay_ns());
@@ -2412,9 +2721,36 @@ module demapper_tb;
             write_nominal(n, nominal_frequency_word());
             write_client_control(n, 32'h3);
         end
+        for (int n = 0; n < client_count; n++) begin
+            automatic int client = n;
+            fork
+                check_lock_rule(client, cycle_now() + 34 * FRAME_CYCLES);
+            join_none
+        end
         wait_aligned(4'hF, 8 * FRAME_CYCLES, "after start");
         set_loose(4'hF, 40.0);
-        wait_status(4'hF, 1, 1'b1, 30 * FRAME_CYCLES, "(loop_locked) at 100 ppm");
+        begin
+            longint limit;
+            bit [3:0] pending;
+            limit = cycle_now() + 30 * FRAME_CYCLES;
+            pending = 4'hF;
+            while (pending != 0 && cycle_now() < limit) begin
+                for (int n = 0; n < client_count; n++) begin
+                    bit [31:0] status;
+                    if (!pending[n])
+                        continue;
+                    read_register(client_address(n, REG_STATUS), status);
+                    if (status[1]) begin
+                        pending[n] = 1'b0;
+                        lock_cycle[n] = cycle_now();
+                    end
+                end
+                wait_cycles(FRAME_CYCLES / 16);
+            end
+            for (int n = 0; n < client_count; n++)
+                if (pending[n])
+                    fail($sformatf("client %0d: loop_locked not set at %0.0f ppm", n, client_ppm_set[n]));
+        end
         note($sformatf("loops locked at cycle %0d", cycle_now()));
         for (int n = 0; n < client_count; n++)
             sticky_clear(n);
@@ -2452,16 +2788,23 @@ module demapper_tb;
         wait_cycles(20);
         window_end = cycle_now();
 
+        // the integrators at their next updates, all clients together
+        fork
+            read_integrator(0, integrators[0], errors[0]);
+            read_integrator(1, integrators[1], errors[1]);
+            read_integrator(2, integrators[2], errors[2]);
+            read_integrator(3, integrators[3], errors[3]);
+        join
+
         for (int n = 0; n < client_count; n++) begin
             bit [31:0] transit;
             real       target;
             real       offset_ppm;
             longint    integrator;
-            longint    error;
             longint    count;
             read_register(client_address(n, REG_TRANSIT), transit);
             target = real'(delay_ns[n] - longint'(transit[22:0])) * 2.4576 / 128.0;
-            read_integrator(n, integrator, error);
+            integrator = integrators[n];
             offset_ppm = real'(integrator) / real'(nominal_freq[n]) * 1.0e6;
             count = phase_count(n, window_start) - phase_count(n, window_end + 1);
             note($sformatf("client %0d at %0.0f ppm: worst phase error %0.3f ns over %0d values, fill %0d to %0d words (target %0.1f), integrator %0d (%0.2f ppm)",
@@ -2469,6 +2812,11 @@ module demapper_tb;
                            integrator, offset_ppm));
             if (count < 12)
                 fail($sformatf("client %0d: only %0d phase values in the window at %0.0f ppm", n, count, client_ppm_set[n]));
+            note($sformatf("client %0d at %0.0f ppm: loop_locked at cycle %0d, worst phase error %0.3f ns in the twelve frames after it",
+                           n, client_ppm_set[n], lock_cycle[n], phase_worst(n, lock_cycle[n], lock_cycle[n] + 12 * FRAME_CYCLES)));
+            if (phase_worst(n, lock_cycle[n], lock_cycle[n] + 12 * FRAME_CYCLES) > 8.0)
+                fail($sformatf("client %0d: phase error %0.3f ns within twelve frames of loop_locked at %0.0f ppm",
+                               n, phase_worst(n, lock_cycle[n], lock_cycle[n] + 12 * FRAME_CYCLES), client_ppm_set[n]));
             if (lock_dropped[n])
                 fail($sformatf("client %0d: loop_locked dropped, or holdover, at %0.0f ppm", n, client_ppm_set[n]));
             if (alarm_seen[n])
