@@ -159,7 +159,7 @@ each, are listed below.
    * - R2-5
      - The core period is 0.53 ns shorter than the reference period and 0.6 ns of skew is permitted, so the synchronized Gray count can legally step by 2. Taken as a fault, such a step made time invalid for up to 8.39 ms, until the next epoch.
      - serious
-     - Steps of 0, 1 and 2 are accepted, and the arrival skew of the Gray bits is bounded by a ``set_max_delay`` in the SDC (section 4.2).
+     - Steps of 0, 1 and 2 are accepted, and the clock-to-output and wire delay of each Gray bit is bounded by a ``set_max_delay`` in the SDC, which with the spread of the clock leaves holds the arrival skew below 2.7 ns (section 4.2).
      - ``+test=tref`` passes (B2), with a stretch of two-count steps that keeps time valid and one of three-count steps that does not. Sign-off crossings and slack of ``demapper`` pass (T6)
    * - R2-6
      - Timing between ``clk_core`` and ``clk_axi`` was signed off with no allowance for skew between the two pins, which the chip cannot deliver as zero.

@@ -17,7 +17,15 @@ there for timing. ``TRANSIT`` leaves the partition 1.9 ns after its clock
 pin at the slow corner, and a 24-bit comparison after it missed the
 7.47 ns period by 2 to 5 ns at placement.
 
-Revision 1.1 is built as a functional ECO on the routed top of release 1.0.
+Release 1.1 is now built by a new run of both levels from the main RTL,
+which holds revision 1.1, so the ECO described here is not part of the
+build or of CI. Its scripts (``flow/eco.mk``, ``flow/py/eco_*.py``,
+``flow/tcl/eco_*.tcl``), patches
+(``eco/rtl.patch``, ``eco/tb.patch``) and configuration
+(``eco/demapper_eco.toml``) run at commit 25c6950, with the make targets
+that this document names.
+
+Revision 1.1 was built as a functional ECO on the routed top of release 1.0.
 The four partitions, the top's pins and outline and every placed cell of
 the top stay as release 1.0 has them, so chip integration takes a new top
 netlist, GDS, parasitics and timing views only (integration notes, section

@@ -489,12 +489,12 @@ domains run (interface, section 4.2).
    * - ``rst_tref_n``
      - 8 ``clk_tref`` cycles
      - 64 ns
-     - The reference count restarts. Network time is invalid, and every client holds over until the next ``tref_sync`` pulse after the release.
+     - The reference count restarts. Network time is invalid, and every client holds over, until the first ``tref_sync`` pulse that the block takes after the release (interface, section 4.2).
 
 The AXI ready outputs are low from the first ``clk_axi`` edge that sees
-the AXI or the core reset until at least the second edge after both have
-ended. After a core or reference reset the client loops wait for the
-next ``tref_sync`` pulse, which can come up to 8.39 ms later.
+the AXI or the core reset and rise again at the edge that the interface,
+section 4.2, gives. After a core or reference reset the client loops wait
+for the next ``tref_sync`` pulse, which can come up to 8.39 ms later.
 
 6 Scan
 ======
@@ -773,15 +773,20 @@ synthesizer that samples the word on its own clock must not use a sample
 taken across that edge, for example by taking a value only when two
 successive samples agree.
 
-9 Minimum programmed delay
-==========================
+9 Programmed delay range
+========================
 
 The programmed delay ``D`` of each client should leave a fill target of
-at least 10 words, (D - T) x 2.4576 / 128 >= 10, that is D >= T + 521 ns,
-where T is the transit that ``TRANSIT`` reports. The transit follows the
-far mapper's justification and moved by up to about 200 ns from frame to
-frame on the bench, so ``D`` should be set from the largest ``TRANSIT``
-read over several frames while the client runs.
+10 to 250 words, 10 <= (D - T) x 2.4576 / 128 <= 250, that is
+T + 521 ns <= D <= T + 13,020 ns, where T is the transit that
+``TRANSIT`` reports. The transit follows the far mapper's justification
+and moved by up to about 200 ns from frame to frame on the bench, so the
+lower bound should be taken from the largest ``TRANSIT`` read over
+several frames while the client runs, and the upper bound from the
+smallest.
+
+A larger ``D`` does not fit the buffer, and the interface, section 3.3,
+gives what the block does with it.
 
 A smaller ``D`` is accepted. From 8 to 10 words the phase target holds
 once the loop is locked, but a placement can be clamped and start the

@@ -268,7 +268,7 @@ values.
      - ``FAS_ERRORS``
      - RC
      - 0
-     - [15:0] frames with an errored FAS while in frame
+     - [15:0] frames with an errored FAS while in frame, the one that ends the in-frame state included
    * - 0x014
      - ``NETWORK_TIME``
      - RO
@@ -308,7 +308,7 @@ the offset.
      - ``DELAY``
      - RW
      - 0x0C350
-     - [22:0] programmed end-to-end delay D in ns (reset 50,000 ns)
+     - [22:0] programmed end-to-end delay D in ns (reset 50,000 ns), at most ``TRANSIT`` + 13,020 ns (a fill target of 250 words)
    * - 0x08
      - ``NOMINAL_FREQ``
      - RW
@@ -328,7 +328,7 @@ the offset.
      - ``INJECT``
      - WO
      - 
-     - [31] go, [0] target (0 integrator, 1 frequency word), [2:1] copy (0 to 2), [12:8] bit
+     - [31] go, [0] target (0 integrator, 1 frequency word), [2:1] copy (0 to 2, and 3 does nothing), [12:8] bit
    * - 0x18
      - ``STATUS``
      - RO
@@ -379,9 +379,15 @@ matching disagreement bit.
 ``FILL_WINDOW`` take effect in the core cycle after the write. A change of
 ``DELAY`` or ``FILL_WINDOW`` while a client runs acts at its next
 recentering. Clearing ``enable`` stops the client at once and empties its
-buffer. ``DELAY`` should leave a fill target of at least 10 words, and a
+buffer, but its ODU1 framer, GMP decoder and timestamp check go on, so a
+disabled client still shows ``frame_lock`` and ``GMP`` and sets
+``frame_lost``, ``timestamp_missing`` and ``gmp_crc_error``.
+``DELAY`` should leave a fill target of at least 10 words, and a
 smaller one is accepted with the outcome given in the specification,
-section 6.8.
+section 6.8. A fill target above 250 words does not fit the buffer. The
+placement then holds the fill at 250 words, so the client starts early,
+the loop slows it until the writer drops words at the full buffer, and
+``fill_alarm`` stays 1.
 
 ``delay_short`` (revision 1.1) warns that ``DELAY`` leaves a fill
 target below 10 words. It is 1 while ``enable`` is 1, ``TRANSIT`` has
@@ -500,18 +506,23 @@ run.
    * - ``rst_axi_n``
      - The AXI slave returns to idle and drops any response it holds. Register contents are kept. A write that had reached the core side completes, and one that had not is lost whole.
    * - ``rst_tref_n``
-     - The reference count restarts. Network time becomes invalid and every client holds over until the next ``tref_sync`` pulse after the release.
+     - The reference count restarts. Network time becomes invalid, and every client holds over, until a ``tref_sync`` pulse launched at the second or a later ``clk_tref`` edge that samples ``rst_tref_n`` high. A pulse launched at the first such edge is ignored.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
-ready outputs are low from the first ``clk_axi`` edge that sees either the
-AXI or the core reset until at least the second edge after both have
-ended. An access may be presented from the cycle after that edge, and it
-waits until the readies rise, which is the fourth ``clk_axi`` edge after a
-core reset ends and the fifth after an AXI reset ends. A write counts as
-accepted when its second half is accepted. A half taken before a core
-reset is held through it, and the write then completes normally. An
-access cut off by a core reset answers SLVERR while the core is still in
-reset, 5 to 8 cycles after it was accepted.
+ready outputs are driven low at the first ``clk_axi`` edge that sees
+either the AXI or the core reset. On a channel that holds no access they
+are driven high again at the later of two ``clk_axi`` edges, the fourth
+edge that samples ``rst_axi_n`` high and the first edge at least five
+``clk_core`` cycles after the first ``clk_core`` edge that samples
+``rst_core_n`` high. The master first samples them high at the next
+``clk_axi`` edge. An access presented while the readies are low waits for
+them. A write counts as accepted when its second half is accepted. A half
+taken before a core reset is held through it, and the write then
+completes normally. An access cut off by a core reset answers SLVERR 5 to
+8 cycles after it was accepted, while a reset of the minimum length still
+holds the core. A shorter ``rst_core_n`` pulse that acts is seen by the
+AXI slave as well, so an access that it cuts off answers SLVERR and
+changes nothing, and no access is carried out twice.
 
 5 Partition ports
 =================

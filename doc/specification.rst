@@ -229,9 +229,14 @@ inverted.
 
 The Cm in frame i gives the number of client data bytes in the payload
 of frame i + 1. Bits 1:0 of JC2 and bits 7:5 of JC4 are sent as 0 and are
-covered by the CRCs. The first frame after ODU1 lock takes its Cm from
-the frame whose FAS gave the lock, and a frame with no known Cm delivers
-no client bits. Payload byte j carries client data when
+covered by the CRCs. The JC bytes are decoded in every frame in lock and
+in the frame whose FAS first matched, even when the next FAS does not
+confirm the match, so Cm, CnD and ``gmp_crc_error`` are taken from that
+frame too. No frame is decoded while the framer searches. The first frame
+in lock, whose FAS confirmed the lock, therefore takes its Cm from the
+frame whose FAS first matched. If that frame's JC3 check failed, it keeps
+the last Cm that passed its check since reset, and a frame with no such
+Cm delivers no client bits. Payload byte j carries client data when
 (j x Cm) mod 15232 < Cm, and is stuff otherwise. The client bits are the
 data bytes in order, most significant bit first. A frame whose JC3 check
 fails keeps the previous Cm and sets ``gmp_crc_error``, and one whose JC5
@@ -242,8 +247,10 @@ and a far mapper within 100 ppm sends 15,042 to 15,046.
 
 ODU1 frame alignment looks for the 48-bit FAS in the byte stream. Two FAS
 15,296 bytes apart give ``frame_lock``. Five frames in a row with an
-errored FAS drop it and set ``frame_lost``. Only frames in lock deliver
-client bits.
+errored FAS drop it and set ``frame_lost``. After the fifth errored FAS,
+or a second FAS that does not match, the search resumes with the next
+``trib_data`` word, so a FAS that ends in the same word is not found.
+Only frames in lock deliver client bits.
 
 3.5 Timestamps and network time
 -------------------------------
@@ -292,8 +299,18 @@ not moved for 16 core cycles, and on a core reset. It becomes valid again
 at the next epoch. Time 0 is the ``clk_tref`` edge that launches
 the ``tref_sync`` pulse, so the captured count is the one held while the
 pulse is high, and the epoch is applied three core cycles after the
-synchronized toggle changes. The arrival skew of the Gray bits, capture-clock skew
-included, is held below 2 ns by a ``set_max_delay`` in the SDC.
+synchronized toggle changes.
+
+The arrival skew of the Gray bits, clock leaves included, must stay below
+one reference period (8 ns) for every sampled count to be a count in
+order, and a step of three would need more than 8.53 ns. The SDC holds
+the clock-to-output and wire delay of each Gray bit, from its ``clk_tref``
+register to its first synchronizer stage, below 2 ns less the setup time,
+with clock latency left out. The first stages are ``clk_core`` sinks
+within the 0.6 ns skew limit of section 8. The ``clk_tref`` leaves have
+no skew limit, and in run R4 their mean arrivals lay within 0.02 ns of
+each other (integration notes, section 3.3). With that spread the arrival
+skew stays below 2.7 ns.
 
 4.3 Distribution
 ----------------
@@ -349,11 +366,15 @@ bank and the four client banks. Each client bank sits under its
 partition and is wired to its ``cfg_`` and ``sts_`` pins. The sticky bits
 and counters live in the banks. Any write to ``FAS_ERRORS`` clears it,
 whatever its data and strobes, and the ``INJECT`` fields are taken from
-the write data whatever their strobes. The AXI ready outputs rise at the
-fourth ``clk_axi`` edge that samples ``rst_axi_n`` high, and at the
-second ``clk_axi`` edge after the core side has left reset. An access cut
-off by a core reset answers SLVERR no earlier than the fourth cycle after
-it was accepted.
+the write data whatever their strobes. The slave takes the state of the
+core side from ``core_up``, a ``clk_core`` register that rises one core
+cycle after the core reset synchronizer releases. A core reset of a
+single cycle therefore still spans a ``clk_axi`` edge, so the slave sees
+it, cuts off any access in flight and clears its request toggle before
+the core side compares the toggle again. The AXI ready outputs follow the
+reset rule of the interface, section 4.2. An access cut off by a core
+reset answers SLVERR no earlier than the fourth cycle after it was
+accepted.
 
 5.4 Delay margin status
 -----------------------
@@ -501,11 +522,31 @@ The 20-bit integrator therefore holds 2.5 times its peak, and it stays
 clear of its limit for a ``NOMINAL_FREQ`` up to 250 ppm from the far
 mapper's rate.
 
-The loop is locked (``loop_locked``) after four timestamps in a row with
-``|e|`` below 8 ns, and leaves lock after four in a row above 16 ns. The
+The loop is locked (``loop_locked``) after eight values of e in a row
+with ``|e|`` below 8 ns, the last four of which sum to less than 8 ns in
+magnitude, and leaves lock after four in a row above 16 ns. The
 detector's own e scatters by about 4 ns either way, because network time
-reaches it in 8 ns steps, so a tighter rule would hold only by chance. With
-``loop_enable`` at 0 the frequency word stays at ``NOMINAL_FREQ``.
+reaches it in 8 ns steps, so a tighter rule on single values would hold
+only by chance. The sum of four values averages the steps out. The run
+of eight outlasts the pull-in of a frequency offset, whose phase error
+peaks about seven frames after the placement at 3.4 times the drift of
+one frame, which is 4.9 ns for 100 ppm.
+
+The phase target of 8 ns holds over the 12 frames that begin at the rise
+of ``loop_locked``, with the reset ``LOOP_GAIN`` and a ``NOMINAL_FREQ``
+up to 250 ppm from the far mapper's rate. Other ``LOOP_GAIN`` settings
+are not covered by the target. Lock is declared 8 to 9 frames after the
+placement when ``NOMINAL_FREQ`` matches the far mapper, at most 26
+frames after it for an offset up to 130 ppm and 29 up to 250 ppm.
+
+Only good timestamps give values of e, so a missing or rejected
+timestamp neither breaks nor extends a run. The good timestamps of a
+holdover give values too, except the one that places a recentering, so
+``loop_locked`` can rise or fall during a holdover and otherwise keeps
+its state through it and through a recentering. It is cleared only with
+``enable``. With ``loop_enable`` at 0 the values are judged in the same
+way, so ``loop_locked`` shows whether the phase lies within the rule,
+and the frequency word stays at ``NOMINAL_FREQ``.
 
 6.6 Buffer control, holdover and recentering
 --------------------------------------------
@@ -528,10 +569,11 @@ detector takes its snapshot when the read position comes within 80 bits
 of the timestamped bit, which keeps the extrapolation short. The transit
 is measured at the local time when the frame's first data byte enters the
 packer, and the packer records there whether network time is valid. A
-timestamp is good only when time was valid at that byte and is still
-valid when the timestamp is checked. When time becomes valid inside a
-frame, after its first data byte, that frame's timestamp is therefore
-not taken. It does not set ``timestamp_missing``, but like a missing one
+timestamp is good only when ``enable`` had taken effect and time was valid
+at that byte, and time is still valid when the timestamp is checked. When
+time becomes valid, or ``enable`` takes effect, inside a frame after its
+first data byte, that frame's timestamp is therefore not taken. It does
+not set ``timestamp_missing``, but like a missing one
 it ends a run of good timestamps. A client that waits for time, at start
 or in holdover, is placed or leaves holdover on the timestamp of the
 second frame that begins in valid time. The fill window is compared with the SRAM fill, which runs one to two
@@ -545,18 +587,29 @@ while ``loop_enable`` is 0.
 
 The client starts when ``enable`` is set. After two good timestamps the
 read position is placed, to one bit, where the timestamped bit leaves at
-ts + D, and only then does the loop run. The placement uses the second
+ts + D, and only then does the loop run. The bit's departure is
+extrapolated between the detector's snapshot and ts + D at the nominal
+bit period, as for the phase error (section 6.4). The placement uses the second
 good timestamp, latches ``DELAY``, the fill target and the window, and
 is clamped so that the fill stays within 6 to 250 words. ``DELAY``
 should give a fill target of at least 10 words, and section 6.8 gives
 what the block does below that. The loop holds over on loss of
 the ODU1 frame, on a missing timestamp and while time is invalid. In
 holdover the integrator and the frequency word are frozen and reads go
-on. When the fill leaves its window, ``fill_alarm`` is raised. Holdover
+on. When the fill leaves its window, ``fill_alarm`` is raised. A fill
+target above 250 words lies beyond the buffer and is latched as 511
+words, so ``fill_alarm`` is then raised whatever ``FILL_WINDOW``. Holdover
 ends after two good timestamps in a row. If the fill left its window
 during the holdover, the read position is then placed again as at start
 (recentering). Otherwise the loop resumes from the present read
-position, so a short holdover costs no client data.
+position, so a short holdover costs no client data. A recentering that
+finds the client early, after client words have left since the last
+placement, does not move the read position back over them. The position
+is held instead, and the gearbox sends one replacement word for every
+40 bits of the offset. The r bits that remain (1 to 39) open the next
+word as the last r bits of the replacement word, and the client bits
+follow them. That word also sets ``replacement_sent``. The timestamped
+bit then leaves at ts + D, and no client bit leaves twice.
 
 6.7 Triplicated loop state
 --------------------------
@@ -602,7 +655,7 @@ The clamp compares the snapshot fill with 6 words. Below 6 it places the
 read position later by the missing words, so the client starts 52.08 ns
 late for each word added, and a placement never starts the client early.
 A snapshot fill of 6 or 7 words is left as it is. The fill target latched
-by the placement is not clamped.
+by the placement is not raised to 6 words.
 
 When the SRAM fill is below 2 words at a wrap that needs a buffer word,
 the gearbox sends the replacement word, sets ``replacement_sent`` and
@@ -657,7 +710,7 @@ take 495,100 um2, 51.7% of the free core (run R4).
 The top holds the four partitions 30.24 um apart and 20.16 um from the
 west edge, so that every partition origin, and with it every partition
 pin, lies on the top's 0.48 um Metal4 grid, and the row sits on a row
-edge 30.24 um below the north edge. The top is 5136.48 x 1307.64 um
+edge 30.24 um below the north edge. The top is 5136.48 x 1307.88 um
 (3.93:1). The first synthesis gave 25,569 cells a partition and 11,242 at
 the top, against the planned 17,000 and 14,000, so the planned sizes
 were corrected to these figures. The integrator and its vote take about
