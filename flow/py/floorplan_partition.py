@@ -18,6 +18,11 @@ UTILIZATION = 0.52
 # and up add 1.5% more. The core is sized so that the final cells, not the
 # synthesized ones, fill 52% of the free area.
 FINAL_GROWTH = 1.153
+
+# The specification's die area goal of the partition. Where the target
+# utilization would give a larger outline, the free area is cut until the
+# outline fits, and the utilization rises above the target by as much.
+DIE_AREA_MAX = 1402000.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
@@ -64,6 +69,46 @@ SOUTH_PINS = [
 NORTH_PINS = [
     ("client_", None),
 ]
+
+
+def plan_outline(free_area, blocked, column_height, column_width, sram_height):
+    # Top width = 4 partition widths + gaps, top height = partition height +
+    # strip + gap, so the core width is ratio * (core height + rise) - shift.
+    ratio = TOP_ASPECT / 4
+    rise = 2 * MARGIN_Y + TOP_STRIP + TOP_GAPS_Y
+    shift = 2 * MARGIN_X + TOP_GAPS_X / 4
+    linear = ratio * rise - shift
+    core_height = (-linear + math.sqrt(linear ** 2 + 4 * ratio * (free_area + blocked))) / (2 * ratio)
+    south_band = core_height - column_height - NORTH_BAND
+    if south_band < SOUTH_BAND_MIN:
+        print(f"floorplan: south band of {south_band:.1f} um raised to {SOUTH_BAND_MIN} um")
+        south_band = SOUTH_BAND_MIN
+    core_height = south_band + column_height + NORTH_BAND
+    east_band = (free_area + blocked) / core_height - column_width
+    if east_band < EAST_BAND_MIN:
+        print(f"floorplan: east band of {east_band:.1f} um raised to {EAST_BAND_MIN} um")
+        east_band = EAST_BAND_MIN
+    core_width = snap(column_width + east_band, SITE_WIDTH, up=True)
+
+    # From south to north: south band, SRAM0 and SRAM1 with their pins facing
+    # south, SRAM2 and SRAM3 mirrored with their pins facing north, north band.
+    # A 70 um channel lies under SRAM1 and over SRAM2, and SRAM1 and SRAM2 sit
+    # back to back with only their two halos between them.
+    core_x = MARGIN_X
+    core_y = MARGIN_Y
+    column = []
+    y = snap(south_band + HALO_Y, ROW_HEIGHT, up=True)
+    for index, gap in enumerate([PIN_CHANNEL, 2 * HALO_Y, PIN_CHANNEL, None]):
+        column.append((index, y, "R0" if index < 2 else "MX"))
+        if gap is not None:
+            y = snap(y + sram_height + gap, ROW_HEIGHT, up=True)
+    core_height = snap(y + sram_height + HALO_Y + NORTH_BAND, ROW_HEIGHT, up=True)
+
+    # The rows round the height up, so the width is taken again from the area.
+    core_width = max(snap((free_area + blocked) / core_height, SITE_WIDTH), column_width + EAST_BAND_MIN)
+    die_width = core_width + 2 * MARGIN_X
+    die_height = core_height + 2 * MARGIN_Y
+    return die_width, die_height, core_x, core_y, core_width, core_height, column
 
 
 def snap(value, grid, up=False):
@@ -113,42 +158,17 @@ def main():
     column_width = sram_width + HALO_X
     blocked = 4 * column_width * (sram_height + 2 * HALO_Y)
     free_area = cell_area * FINAL_GROWTH / UTILIZATION
-    # Top width = 4 partition widths + gaps, top height = partition height +
-    # strip + gap, so the core width is ratio * (core height + rise) - shift.
-    ratio = TOP_ASPECT / 4
-    rise = 2 * MARGIN_Y + TOP_STRIP + TOP_GAPS_Y
-    shift = 2 * MARGIN_X + TOP_GAPS_X / 4
-    linear = ratio * rise - shift
-    core_height = (-linear + math.sqrt(linear ** 2 + 4 * ratio * (free_area + blocked))) / (2 * ratio)
-    south_band = core_height - column_height - NORTH_BAND
-    if south_band < SOUTH_BAND_MIN:
-        print(f"floorplan: south band of {south_band:.1f} um raised to {SOUTH_BAND_MIN} um")
-        south_band = SOUTH_BAND_MIN
-    core_height = south_band + column_height + NORTH_BAND
-    east_band = (free_area + blocked) / core_height - column_width
-    if east_band < EAST_BAND_MIN:
-        print(f"floorplan: east band of {east_band:.1f} um raised to {EAST_BAND_MIN} um")
-        east_band = EAST_BAND_MIN
-    core_width = snap(column_width + east_band, SITE_WIDTH, up=True)
-
-    # From south to north: south band, SRAM0 and SRAM1 with their pins facing
-    # south, SRAM2 and SRAM3 mirrored with their pins facing north, north band.
-    # A 70 um channel lies under SRAM1 and over SRAM2, and SRAM1 and SRAM2 sit
-    # back to back with only their two halos between them.
-    core_x = MARGIN_X
-    core_y = MARGIN_Y
-    column = []
-    y = snap(south_band + HALO_Y, ROW_HEIGHT, up=True)
-    for index, gap in enumerate([PIN_CHANNEL, 2 * HALO_Y, PIN_CHANNEL, None]):
-        column.append((srams[index], y, "R0" if index < 2 else "MX"))
-        if gap is not None:
-            y = snap(y + sram_height + gap, ROW_HEIGHT, up=True)
-    core_height = snap(y + sram_height + HALO_Y + NORTH_BAND, ROW_HEIGHT, up=True)
-
-    # The rows round the height up, so the width is taken again from the area.
-    core_width = max(snap((free_area + blocked) / core_height, SITE_WIDTH), column_width + EAST_BAND_MIN)
-    die_width = core_width + 2 * MARGIN_X
-    die_height = core_height + 2 * MARGIN_Y
+    while True:
+        outline = plan_outline(free_area, blocked, column_height, column_width, sram_height)
+        die_width, die_height = outline[0], outline[1]
+        if die_width * die_height <= DIE_AREA_MAX:
+            break
+        free_area *= 0.999
+    die_width, die_height, core_x, core_y, core_width, core_height, column = outline
+    column = [(srams[index], row_y, orient) for index, row_y, orient in column]
+    if free_area < cell_area * FINAL_GROWTH / UTILIZATION:
+        print(f"floorplan: free area cut to {free_area:.0f} um2 for a die of "
+              f"{die_width * die_height:.0f} um2, at most {DIE_AREA_MAX:.0f} um2")
 
     design.evalTclString(
         f"initialize_floorplan -site CoreSite -die_area {{0 0 {die_width:.2f} {die_height:.2f}}} "
