@@ -12,10 +12,10 @@ west to east) in a row along its north edge. The ports and registers are
 given in the interface document, and the function in the specification.
 This document gives what the chip must provide around the block. The
 outlines, pins, supply grid, scan chains and measured figures are those
-of run R4, which built both levels from one checkout, the partition with
-``LOOP_WIDTH`` at 20 bits and the top on the partition's views of the
-same run. Sign-off passed at both levels in run R4. Each table or
-paragraph names the run of its figures.
+of run R7, which built both levels of release 1.1 from one checkout, the
+partition with ``LOOP_WIDTH`` at 20 bits and the top on the partition's
+views of the same run. Sign-off passed at both levels in run R7. Each
+table or paragraph names the run of its figures.
 
 The outlines are listed below.
 
@@ -26,17 +26,17 @@ The outlines are listed below.
      - value
      - run
    * - ``demapper`` outline
-     - 5136.48 x 1307.88 um
-     - R4
+     - 5159.52 x 1307.88 um
+     - R7
    * - ``client_partition`` outline
-     - 1251.36 x 1115.10 um
-     - R4
+     - 1257.12 x 1115.10 um
+     - R7
    * - partition origins in the top (orientation N)
-     - x 20.16, 1301.76, 2583.36 and 3864.96 um, y 162.54 um
-     - R4
+     - x 20.16, 1307.52, 2594.88 and 3882.24 um, y 162.54 um
+     - R7
 
 The partition origins lie on the top's 0.48 um routing grid, at
-x = 20.16 + k x 1281.60 um for ``u_client<k>``, so every partition pin
+x = 20.16 + k x 1287.36 um for ``u_client<k>``, so every partition pin
 does as well.
 
 The top routes its signals no higher than Metal5 and its supply on
@@ -94,10 +94,10 @@ document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
 generated from the LEF abstracts and is written again after every
 change of an outline or a pin by::
 
-   python3 scripts/pin_table.py --run demapper=R4 --run client_partition=R4
+   python3 scripts/pin_table.py --run demapper=R7 --run client_partition=R7
 
 with the run names of the new abstracts. The present tables are those of
-run R4.
+run R7.
 
 3 Clocks
 ========
@@ -188,14 +188,14 @@ grade limits the transition on clock nets to 0.6 ns.
 
 The insertion delay of the block, from each clock pin to the register
 and SRAM clock pins, is listed below for balancing at chip level. In run
-R4 each tap drives its leaf buffers without the tree builder's root
+R7 each tap drives its leaf buffers without the tree builder's root
 buffer between them, and the trunk is routed alone before the signal
 nets and held. The flat figures come from the own clock-tree check on
-the flat design of run R4 with the parasitics of both levels. The mean
+the flat design of run R7 with the parasitics of both levels. The mean
 arrival is the average of the early and late arrival at a sink, the
 range is that of the sinks, and the latest arrival is the late arrival
 of the last sink. The sign-off figure is the mean arrival over the
-registers that the sign-off of run R4 times, with the partitions read as
+registers that the sign-off of run R7 times, with the partitions read as
 their Liberty views. The slow corner is aged, and the typical and fast
 corners are unaged. The ``shift`` mode gives the same figures. The
 ``clk_tref`` registers are outside the skew limit.
@@ -212,67 +212,67 @@ corners are unaged. The ``shift`` mode gives the same figures. The
      - run
    * - slow, aged
      - ``clk_core``
-     - 17,965
-     - 2.284 to 2.549
-     - 2.720
-     - 2.346
-     - R4
+     - 18,453
+     - 2.290 to 2.492
+     - 2.658
+     - 2.336
+     - R7
    * - slow, aged
      - ``clk_axi``
      - 159
-     - 2.357 to 2.574
-     - 2.751
-     - 2.420
-     - R4
+     - 2.408 to 2.555
+     - 2.731
+     - 2.445
+     - R7
    * - slow, aged
      - ``clk_tref``
      - 43
-     - 2.429 to 2.446
-     - 2.615
-     - 2.437
-     - R4
+     - 2.315 to 2.395
+     - 2.560
+     - 2.348
+     - R7
    * - typical
      - ``clk_core``
-     - 17,965
-     - 1.446 to 1.652
-     - 1.735
-     - 1.494
-     - R4
+     - 18,453
+     - 1.454 to 1.605
+     - 1.685
+     - 1.481
+     - R7
    * - typical
      - ``clk_axi``
      - 159
-     - 1.438 to 1.578
-     - 1.657
-     - 1.482
-     - R4
+     - 1.472 to 1.563
+     - 1.641
+     - 1.503
+     - R7
    * - typical
      - ``clk_tref``
      - 43
-     - 1.482 to 1.493
-     - 1.568
-     - 1.487
-     - R4
+     - 1.417 to 1.480
+     - 1.554
+     - 1.446
+     - R7
    * - fast
      - ``clk_core``
-     - 17,965
-     - 1.002 to 1.165
-     - 1.224
-     - 1.041
-     - R4
+     - 18,453
+     - 1.010 to 1.126
+     - 1.182
+     - 1.028
+     - R7
    * - fast
      - ``clk_axi``
      - 159
-     - 0.972 to 1.070
-     - 1.124
-     - 1.004
-     - R4
+     - 0.996 to 1.058
+     - 1.110
+     - 1.021
+     - R7
    * - fast
      - ``clk_tref``
      - 43
-     - 1.005 to 1.013
+     - 0.959 to 1.014
      - 1.064
-     - 1.009
-     - R4
+     - 0.987
+     - R7
 
 The same figures for the partition alone, from its own clock-tree check
 and its sign-off, are listed below for a reuse of its abstract.
@@ -289,25 +289,25 @@ and its sign-off, are listed below for a reuse of its abstract.
      - run
    * - slow, aged
      - ``clk_core``
-     - 3,958
-     - 0.935 to 1.096
-     - 1.170
-     - 1.024
-     - R4
+     - 4,030
+     - 0.927 to 1.083
+     - 1.155
+     - 0.977
+     - R7
    * - typical
      - ``clk_core``
-     - 3,958
-     - 0.584 to 0.703
-     - 0.738
-     - 0.652
-     - R4
+     - 4,030
+     - 0.577 to 0.698
+     - 0.733
+     - 0.624
+     - R7
    * - fast
      - ``clk_core``
-     - 3,958
-     - 0.398 to 0.488
-     - 0.512
-     - 0.451
-     - R4
+     - 4,030
+     - 0.392 to 0.485
+     - 0.509
+     - 0.433
+     - R7
 
 The skew and the worst clock transition are listed below. Skew is the
 spread of the mean arrivals over the ``clk_core`` sinks and, at the top,
@@ -326,23 +326,23 @@ transition.
      - worst clock transition, partition (ns)
      - run
    * - slow, aged
-     - 0.290
-     - 0.161
-     - 0.160
-     - 0.160
-     - R4
+     - 0.265
+     - 0.156
+     - 0.162
+     - 0.156
+     - R7
    * - typical
-     - 0.214
-     - 0.119
-     - 0.128
-     - 0.129
-     - R4
+     - 0.151
+     - 0.121
+     - 0.133
+     - 0.125
+     - R7
    * - fast
-     - 0.194
-     - 0.090
-     - 0.109
-     - 0.109
-     - R4
+     - 0.130
+     - 0.093
+     - 0.116
+     - 0.106
+     - R7
 
 The slow corner unaged was not measured by the clock-tree check.
 
@@ -353,7 +353,7 @@ The slow corner unaged was not measured by the clock-tree check.
 -------------
 
 The budgets below are the time that the chip's paths outside the block
-may use, as the block was signed off with them (run R4). They count from
+may use, as the block was signed off with them (run R7). They count from
 the mean clock arrival at the block's port registers. Every minimum
 (hold) budget is 0 ns. Every input was timed driven by an
 ``sg13g2_buf_4`` and every output with a load of 10 fF.
@@ -426,7 +426,7 @@ from each reset pin to 5.0 ns, with no hold check. ``scan_mode`` and
 
 The partition's pins meet registers of the top's strip through buffers
 only, and its client outputs leave the block through one buffer of the
-top in the north channel. Its budgets, as run R4 was signed off with
+top in the north channel. Its budgets, as run R7 was signed off with
 them, are listed below. The 3.0 ns on the strip side rests on an
 estimate of about 1.2 ns of clock-to-output and wire and 0.6 ns of skew
 in the top. Every input was timed driven by an ``sg13g2_buf_4`` and
@@ -499,15 +499,12 @@ for the next ``tref_sync`` pulse, which can come up to 8.39 ms later.
 6 Scan
 ======
 
-Every flip-flop of release 1.0 is on one of 20 chains, four in each
-partition and four in the top. Revision 1.1 adds 200 plain flip-flops to
-the top (four client banks of 50, the delay-margin status of the
-revision 1.1 ECO document, section 2.4), which join no chain, so that the
-chains, their lengths and the scan ports below stay as they are. The SRAMs are not reached by scan. Their
-enables are held off while ``scan_mode`` is high, and their BIST ports
-are tied inactive. The chains are stitched after placement, so they
-exist only in the netlists of the hand-off, and the RTL ties
-``scan_out`` low.
+Every flip-flop is on one of 20 chains, four in each partition and four
+in the top, the top's delay-margin registers included. The SRAMs are not
+reached by scan. Their enables are held off while ``scan_mode`` is high,
+and their BIST ports are tied inactive. The chains are stitched after
+placement, so they exist only in the netlists of the hand-off, and the
+RTL ties ``scan_out`` low.
 
 The chains are listed below with their lengths. The four chains of each
 partition are those of its own ``scan_in[3:0]`` and ``scan_out[3:0]``
@@ -525,45 +522,45 @@ pins, which the top joins to ``scan_in[4n+3:4n]`` and
    * - ``scan_in[4n]``, ``scan_out[4n]``
      - chain 0 of ``u_client<n>``
      - ``clk_core``
-     - 988
-     - R4
+     - 1006
+     - R7
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - chain 1 of ``u_client<n>``
      - ``clk_core``
-     - 988
-     - R4
+     - 1006
+     - R7
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - chain 2 of ``u_client<n>``
      - ``clk_core``
-     - 988
-     - R4
+     - 1006
+     - R7
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - chain 3 of ``u_client<n>``
      - ``clk_core``
-     - 986
-     - R4
+     - 1004
+     - R7
    * - ``scan_in[16]``, ``scan_out[16]``
      - top
      - ``clk_core``
-     - 1067
-     - R4
+     - 1167
+     - R7
    * - ``scan_in[17]``, ``scan_out[17]``
      - top
      - ``clk_core``
-     - 1066
-     - R4
+     - 1166
+     - R7
    * - ``scan_in[18]``, ``scan_out[18]``
      - top
      - ``clk_axi``
      - 159
-     - R4
+     - R7
    * - ``scan_in[19]``, ``scan_out[19]``
      - top
      - ``clk_tref``
      - 43
-     - R4
+     - R7
 
-The longest chain of run R4 takes 1067 shift cycles, 42.68 us at 25 MHz.
+The longest chain of run R7 takes 1167 shift cycles, 46.68 us at 25 MHz.
 The pin conditions in the two modes are listed below.
 
 .. list-table::
@@ -625,43 +622,43 @@ listed below.
      - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
      - 4.00 um
      - 60.00 um for each net
-     - R4
+     - R7
    * - ``demapper``
      - TopMetal1
      - vertical pairs of ``VDD`` and ``VSS`` 8 um apart over the full height, seven to each partition pitch with one centred in each channel between partitions, none over the partitions' north pin fields
      - 2.20 um
-     - 183.09 um between pairs
-     - R4
+     - 183.91 um between pairs
+     - R7
    * - ``demapper``
      - TopMetal1
      - further pairs in the strip only, one halfway between each two full-height pairs, ending at the partitions' south edge
      - 2.20 um
-     - 91.545 um between pairs in the strip
-     - R4
+     - 91.955 um between pairs in the strip
+     - R7
    * - ``demapper``
      - Metal1
      - standard-cell rails in the strip and the channels
      - 0.44 um
      - row pitch
-     - R4
+     - R7
    * - ``client_partition``
      - TopMetal1
      - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
      - 2.20 um
      - 75.60 um for each net
-     - R4
+     - R7
    * - ``client_partition``
      - Metal5
      - straps across each SRAM, joining its Metal4 supply straps
      - 2.00 um
      - 12.00 um
-     - R4
+     - R7
    * - ``client_partition``
      - Metal1
      - standard-cell rails
      - 0.44 um
      - row pitch
-     - R4
+     - R7
 
 The positions and counts of the supply pins are in the pin tables
 (``doc/pins.rst``).
@@ -685,18 +682,18 @@ top.
      - run
    * - ``client_partition``
      - 1.5%
-     - 0.108%
-     - 0.096%
-     - R4
+     - 0.141%
+     - 0.090%
+     - R7
    * - ``demapper`` (from its pins to the partition pins)
      - 0.5%
-     - 0.215%
-     - 0.182%
-     - R4
+     - 0.245%
+     - 0.200%
+     - R7
 
 Both figures rest on estimates. They are static drops at the power of
-the testbench's workload at the typical corner (193.5 mW for the whole
-block and 40.33 mW for each partition in run R4), from an activity
+the testbench's workload at the typical corner (198.1 mW for the whole
+block and 40.94 mW for each partition in run R7), from an activity
 without cell delays, so glitch power is left out. Each level's supply
 pins were held ideal over their whole length.
 
@@ -709,10 +706,10 @@ the block. No metal lies above TopMetal2 in the kit, so the block cannot
 spread the current along its straps, and the chip must feed every strap
 along its length. Fed only at the east and west edges, the straps would
 add the drop listed below at mid-die. The partitions' current is taken
-from the power of run R4 (40.33 mW for each partition, 134.4 mA for the
+from the power of run R7 (40.94 mW for each partition, 136.5 mA for the
 four at 1.2 V), spread evenly over the straps that cross the partitions.
 That power is the estimate of section 7.2, so the drops are estimates as
-well. A 4.00 um strap has about 18.6 ohm over the 5136.48 um of the
+well. A 4.00 um strap has about 18.7 ohm over the 5159.52 um of the
 block, at the kit's 14.5 mohm per square.
 
 .. list-table::
@@ -725,14 +722,14 @@ block, at the kit's 14.5 mohm per square.
      - run
    * - ``VDD``
      - 19
-     - 7.1 mA
-     - about 16 mV (1.4%)
-     - R4
+     - 7.2 mA
+     - about 17 mV (1.4%)
+     - R7
    * - ``VSS``
      - 18
-     - 7.5 mA
-     - about 17 mV (1.4%)
-     - R4
+     - 7.6 mA
+     - about 18 mV (1.5%)
+     - R7
 
 Either drop exceeds the chip's share of the static drop, so edge feeds
 alone are not enough.
@@ -860,7 +857,7 @@ they are not self-contained. They need the grade that make writes into
 ``build/grade``, the ``sdc.tcl`` of the sign-off installation, which
 refers the port budgets to the mean clock arrival, and the Tcl variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
-read. The sign-off DRC of both levels (run R4) did not check metal
+read. The sign-off DRC of both levels (run R7) did not check metal
 density, so the chip's density check is the first on the block.
 
 11 Antenna values
@@ -870,7 +867,7 @@ density, so the chip's density check is the first on the block.
 -----------------------
 
 Both abstracts carry the antenna values of every signal pin, taken from
-the routed database of their level (run R4). ``make handoff`` writes
+the routed database of their level (run R7). ``make handoff`` writes
 them into the abstracts of ``build/handoff/`` with
 ``flow/py/antenna_values.py`` and ``flow/py/lef_antenna.py``, and
 ``make views`` copies those abstracts to ``views/``. The abstract that
@@ -918,95 +915,95 @@ inside the block protects a chip wire that ends on an input.
      - run
    * - ``client_partition``
      - inputs other than those below
-     - 132
+     - 120
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R4
+     - R7
    * - ``client_partition``
-     - ``scan_en``, ``scan_in[1:0]``
-     - 3
+     - ``rst_core_n``, ``scan_en``, ``scan_in[3:0]``, ``time_count[3:0]``, ``time_count[8:6]``, ``trib_data[0]``, ``trib_data[2]``
+     - 15
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R4
+     - R7
    * - ``client_partition``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R4
+     - R7
    * - ``client_partition``
      - ``scan_mode``
      - 1
      - 1.6770
      - none
-     - three gates
-     - R4
+     - four gates
+     - R7
    * - ``client_partition``
      - outputs
      - 187
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R4
+     - R7
    * - ``demapper``
      - inputs other than those below
-     - 136
+     - 133
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R4
+     - R7
    * - ``demapper``
      - further inputs, resets included
-     - 30
+     - 33
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R4
+     - R7
    * - ``demapper``
      - ``clk_axi``, ``clk_tref``
      - 2
      - 0.2132
      - none
      - ``sg13g2_buf_2``
-     - R4
+     - R7
    * - ``demapper``
      - ``scan_mode``
      - 1
      - 0.7254
      - none
      - ``sg13g2_buf_8``
-     - R4
+     - R7
    * - ``demapper``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R4
+     - R7
    * - ``demapper``
      - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
      - 4
      - none
      - none
      - none, the pins are unread
-     - R4
+     - R7
    * - ``demapper``
      - outputs other than those below
      - 351
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R4
+     - R7
    * - ``demapper``
      - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
      - 2
      - none
      - 0.2992
      - ``sg13g2_tielo``
-     - R4
+     - R7
 
 11.2 Use at chip level
 ----------------------
@@ -1014,7 +1011,7 @@ inside the block protects a chip wire that ends on an input.
 The chip's router and antenna check may take the gate area of each
 input and the diffusion area of each output as exact. The block's own
 wires were checked at their own level, where sign-off found no antenna
-violation at either level in run R4.
+violation at either level in run R7.
 
 A check that adds a block's partial metal areas to the chip's wires can
 judge the whole net. ``check_antennas`` of the installed OpenROAD reads
@@ -1034,69 +1031,76 @@ pin's gate area, is largest at the pins listed below.
      - own ratio
      - run
    * - ``demapper``
-     - ``otu_data[27]``
+     - ``s_axi_awaddr[6]``
      - 0.1092
-     - 11.33
-     - 103.7
-     - R4
+     - 9.85
+     - 90.2
+     - R7
    * - ``client_partition``
-     - ``cfg_nominal_freq[1]``
-     - 0.1092
-     - 16.92
-     - 154.9
-     - R4
+     - ``scan_mode``
+     - 1.6770
+     - 232.25
+     - 138.5
+     - R7
 
 The kit limits the cumulative ratio to 200 on every metal layer while
 less than 0.16 um\ :sup:`2` of diffusion joins the net.
 
 The top reads the partition as its abstract without antenna values, so
-its sign-off in run R4 did not check the partition inputs. Its flow
-places an ``sg13g2_antennanp`` diode beside each partition input and
-beside each top-level gate that a partition output drives (1,292
-diodes). ``check_antennas`` on the top's final layout of run R4, read
-with the partition abstract of ``views/`` in place of the flow's,
-checked the 548 partition inputs and found no violation. The largest
-ratio at a partition input was 29.6 of 200 (Metal4, ``time_count[14]``
-of ``u_client2``). With each pin's own metal added, the largest was
-142.7 (Metal4, ``cfg_nominal_freq[10]`` of ``u_client1`` and
-``u_client3``).
+its sign-off in run R7 did not check the partition inputs. Its flow
+places an ``sg13g2_antennanp`` diode beside each partition input other
+than ``clk_core`` and beside each top-level gate that a partition output
+drives (1,384 diodes). ``check_antennas`` on the top's final layout of
+run R7, read with the partition abstract of the hand-off in place of the
+flow's, checked the 548 partition inputs and found no violation. At 24
+partition inputs the diode joins the net only on Metal5, so the limit
+on Metal4 stays at 200. The largest cumulative ratio among them was
+176.5 (Metal4, ``cfg_delay[19]`` of ``u_client1``). With the pin's own
+metal up to Metal4 added, that pin reaches 265.3, above the limit, and
+no other partition input exceeds 200. Where a diode has joined, the
+largest ratio was 1,636.7 (Metal5, ``trib_data[23]`` of ``u_client0``),
+against a limit of 153,396.
 
-12 Revision 1.1
-===============
+12 Release 1.1
+==============
 
-Revision 1.1 adds the delay-margin status bits and the new identifier
-(interface, sections 3.2 and 3.3) as an ECO on the routed top of release
-1.0 (revision 1.1 ECO document). The four partitions, the top's pins,
-outline and placed cells, its clock tree and its scan chains are those of
-release 1.0, so the chip takes again only the views of the top that the
-new cells and wires change. ``make handoff-eco`` writes the package into
-``build/handoff_eco``, laid out as that of release 1.0 (section 10).
+Release 1.1 is a new layout of both levels (run R7) from RTL that holds
+revision 1.1, the delay-margin status bits and the new identifier
+(interface, sections 3.2 and 3.3), and five defect mends. Chip
+integration therefore takes every view of both levels again (section
+10), and the pin tables with them. The revision 1.1 ECO on the routed top
+of release 1.0 is not delivered. The views of run R7 are compared below
+with the views and pin tables of release 1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - revision 1.1
-   * - ``demapper`` GDS
-     - take again
-   * - ``demapper`` netlists, with and without supply pins
-     - take again
-   * - ``demapper`` SPEF, each corner
-     - take again
-   * - ``demapper`` Liberty, each corner
-     - take again: 1,392 of its 2,598 timing tables change, by up to
-       0.141 ns on scan-output arcs and 0.035 ns on functional arcs at the
-       slow corner (run E15, ``scripts/liberty_changes.py``)
+     - release 1.1 against release 1.0
+   * - GDS, both levels
+     - new layout
+   * - netlists, with and without supply pins, both levels
+     - changed, synthesized, placed and routed again
+   * - SPEF, each corner, both levels
+     - changed
    * - ``demapper`` LEF
-     - unchanged apart from the antenna values of the pins (section 11):
-       revision 1.1's LEF equals ``views/demapper.lef`` byte for byte
-   * - SDC of each mode and corner
-     - unchanged
-   * - ``client_partition`` views
-     - unchanged
-   * - pins (``doc/pins.rst``)
-     - unchanged
+     - outline 5159.52 x 1307.88 um, was 5136.48 x 1307.88 um. The
+       west-edge pins (``clk_core``, ``rst_core_n``, ``otu_data``) are
+       unchanged. The other 445 signal pins and the TopMetal1 supply pins
+       moved, and the TopMetal2 supply straps are longer.
+   * - ``client_partition`` LEF
+     - outline 1257.12 x 1115.10 um, was 1251.36 x 1115.10 um. Every
+       signal pin moved, and the supply pins are unchanged.
+   * - Liberty, each corner
+     - changed: at the slow corner 2,355 of the top's 2,598 timing tables
+       change, by up to 0.732 ns (setup of ``s_axi_bready``), and 1,577 of
+       the partition's 1,614, by up to 0.675 ns (``trib_data[2]``). No pin
+       or arc is added or removed (``scripts/liberty_changes.py``).
+   * - SDC, each mode and corner
+     - the same clocks, budgets, derates and exceptions. Each port budget
+       refers to a register of the new netlist, so the reference pins
+       change.
+   * - pin tables
+     - changed as the LEF views
 
-The LEF and Liberty views of revision 1.1 are kept in ``views/rev1.1``,
-beside those of release 1.0 in ``views/``. Software reads ``ID`` to tell
-the revisions apart.
+Software reads ``ID`` to tell the revisions apart.

@@ -25,12 +25,11 @@ The ports and registers are given in the interface document. This
 document gives the formats, the function, the timing relations and the
 floorplan.
 
-The RTL is frozen at commit d42e20d. It was first frozen at f3cd87e,
-and the loop filter's width then went from 24 to 20 bits, the end of the
-accepted range nearest the planned size (section 6.5), with the whole
-bench run again at 20 bits before the layout was rebuilt. A later change
-to ``rtl/`` is made only as an ECO, with the frozen RTL and scripts left
-as they are. Revision 1.1 (section 5.4) is such an ECO on the top.
+Release 1.0 was built from RTL frozen at commit d42e20d, after the loop
+filter's width went from 24 to 20 bits, the end of the accepted range
+nearest the planned size (section 6.5). Release 1.1 holds revision 1.1
+(section 5.4) and the mends of sections 5.3, 6.5 and 6.6, and both levels
+are laid out again from it.
 
 2 Levels, clocks and modes
 ==========================
@@ -308,7 +307,7 @@ the clock-to-output and wire delay of each Gray bit, from its ``clk_tref``
 register to its first synchronizer stage, below 2 ns less the setup time,
 with clock latency left out. The first stages are ``clk_core`` sinks
 within the 0.6 ns skew limit of section 8. The ``clk_tref`` leaves have
-no skew limit, and in run R4 their mean arrivals lay within 0.02 ns of
+no skew limit, and in run R7 their mean arrivals lay within 0.08 ns of
 each other (integration notes, section 3.3). With that spread the arrival
 skew stays below 2.7 ns.
 
@@ -384,9 +383,7 @@ its sticky bit ``delay_short_seen`` (interface, section 3.3), so that
 software can see a ``DELAY`` that leaves a fill target below 10 words
 (section 6.8). The bit compares ``DELAY`` with the client's ``TRANSIT``
 in the ``clk_core`` domain of the bank. No port, partition pin or clock
-changes, and revision 1.1 is built as an ECO on the routed top of
-release 1.0, with the partitions as they are. The identifier reads
-0x444C0101.
+changes. The identifier reads 0x444C0101.
 
 6 Client partition
 ==================
@@ -685,39 +682,45 @@ this section, not the phase target.
 7 Floorplan
 ===========
 
-The floorplan is sized from the first synthesis at 52% partition
-utilization. Utilization is the area of the placed standard cells over
-the core area less the SRAMs and their halos. Tie cells, buffers and
-antenna diodes count, while fill and decap cells (``sg13g2_fill_*`` and
+The floorplan is sized from the synthesis at 52% partition utilization.
+Utilization is the area of the placed standard cells over the core area
+less the SRAMs and their halos. Tie cells, buffers and antenna diodes
+count, while fill and decap cells (``sg13g2_fill_*`` and
 ``sg13g2_decap_*``) are left out. The target of 52% holds within 1 point
-on the final database of the partition.
+on the final database of the partition. The partition's die area is
+held to at most 1,402,000 um2. Where 52% would give a larger outline, the
+free core is cut until the die fits, and the planned utilization rises
+above 52% by as much.
 
 7.1 Sizes
 ---------
 
 The outlines follow from the synthesis of each level. The partition is
 synthesized with every register kept as written and ``LOOP_WIDTH`` at 20
-bits, and its synthesized cells take 431,500 um2 after scan replacement
-and with the ABC buffers removed (run P8). The clock tree, repair and
+bits, and its synthesized cells take 445,900 um2 after scan replacement
+and with the ABC buffers removed (run R7). The clock tree, repair and
 hold buffers then add about 15% (13.8% in run P7, and 1.5% more once
 fanout trees start at ``sg13g2_buf_2``), so the core is sized for the
-synthesized area times 1.153 at 52%. That asks for 956,800 um2 of free
+synthesized area times 1.153 at 52%. That asks for 988,600 um2 of free
 core. The four SRAMs take 385,066 um2 more, with halos of 4.8 um in x
-and 3.78 um in y. The top's 4:1 outline and its 160 um strip then fix
-the partition at 1251.36 x 1115.10 um (1,395,400 um2), whose final cells
-take 495,100 um2, 51.7% of the free core (run R4).
+and 3.78 um in y. The top's 4:1 outline and its 160 um strip would then
+give a partition of 1267.20 x 1126.44 um (1,427,400 um2, run R6), above
+the die area limit, so the free core is cut to 963,200 um2 (53.4%
+planned). That fixes the partition at 1257.12 x 1115.10 um
+(1,401,800 um2), whose final cells take 509,700 um2, 52.9% of the free
+core (run R7).
 
 The top holds the four partitions 30.24 um apart and 20.16 um from the
 west edge, so that every partition origin, and with it every partition
 pin, lies on the top's 0.48 um Metal4 grid, and the row sits on a row
-edge 30.24 um below the north edge. The top is 5136.48 x 1307.88 um
-(3.93:1). The first synthesis gave 25,569 cells a partition and 11,242 at
+edge 30.24 um below the north edge. The top is 5159.52 x 1307.88 um
+(3.94:1). The first synthesis gave 25,569 cells a partition and 11,242 at
 the top, against the planned 17,000 and 14,000, so the planned sizes
 were corrected to these figures. The integrator and its vote take about
 2% of the partition, so a loop width of 20 bits leaves the partition far
 above 17,000 cells as well.
 
-The sizes are summarized below (run R4).
+The sizes are summarized below (run R7).
 
 .. list-table::
    :header-rows: 1
@@ -725,15 +728,15 @@ The sizes are summarized below (run R4).
    * - item
      - value
    * - partition outline
-     - 1251.36 x 1115.10 um
+     - 1257.12 x 1115.10 um
    * - partition utilization, final database
-     - 51.7% (planned 52.0%)
+     - 52.9% (planned 53.4%)
    * - SRAM pin channels
      - 70 um
    * - top outline
-     - 5136.48 x 1307.88 um (3.93:1)
+     - 5159.52 x 1307.88 um (3.94:1)
    * - partition origins
-     - x = 20.16 + k x 1281.60 um, y = 162.54 um
+     - x = 20.16 + k x 1287.36 um, y = 162.54 um
    * - channels between partitions and edges
      - 30.24 um apart, 20.16 um west and east, 30.24 um north
    * - strip height
