@@ -434,6 +434,76 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router)
      - -
+   * - N1
+     - ``client_partition``
+     - 403cadf (revision 1.1 RTL, before the mends)
+     - sign-off
+     - +0.077
+     - 0
+     - +0.024 (func, fast)
+     - 0
+     - 0
+     - 495,130
+   * - N1
+     - ``demapper``
+     - 403cadf (revision 1.1 RTL, before the mends)
+     - sign-off (views not committed)
+     - +0.375
+     - 0
+     - +0.064 (shift, fast)
+     - 0
+     - 0
+     - 342,014
+   * - R6
+     - ``client_partition``
+     - 14e3950 (release 1.1 RTL)
+     - sign-off, die area goal missed (1,427,400 um2)
+     - +0.092
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 508,957
+   * - R6
+     - ``demapper``
+     - 14e3950 (release 1.1 RTL)
+     - final
+     - +0.500
+     - 0
+     - +0.051 (flow, fast)
+     - 0
+     - -
+     - 340,679
+   * - B3
+     - bench
+     - 6b9c748
+     - RTL simulation, before and after the mends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R7
+     - ``client_partition``
+     - 235c4da, signed off at cfa38bc
+     - sign-off, SIGNOFF PASS
+     - +0.135
+     - 0
+     - +0.034 (func, fast)
+     - 0
+     - 0
+     - 509,660
+   * - R7
+     - ``demapper``
+     - 235c4da, signed off at cfa38bc
+     - sign-off, SIGNOFF PASS
+     - +0.485
+     - 0
+     - +0.047 (func, fast)
+     - 0
+     - 0
+     - 340,164
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -443,7 +513,9 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``trunk_attempts.rst``, ``own_check_faults.rst``, ``r4_release.rst``,
 ``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
 measurements behind the findings on release 1.0, ``e_eco.rst`` for the
-ECO runs E1 to E30 and ``r5_release.rst``. From P3 on, timing is
+ECO runs E1 to E30, ``r5_release.rst``, ``b3_defects.rst`` for the
+bench checks of release 1.1's mends, and ``r7_release.rst`` for runs N1,
+R6 and R7 of release 1.1. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.
