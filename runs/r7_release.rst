@@ -173,10 +173,26 @@ grew by 100 flops each. The partition's outline moved from 1251.36 to
 moved (integration notes, section 12). The timing at both corners, aged
 and unaged, is in ``runs/timing_summary.rst``.
 
+With nothing open, both levels were then run with ``signoff run
+--release`` on the same build at cfa38bc, each into a folder of its own
+(01:00 to 01:41 UTC, beside a CI run):
+
+::
+
+    PASS  faults       7 of 7 items passed, 172 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS client_partition: 32 passed; not applicable: frozen, levels
+    PASS  faults       5 of 5 items passed, 659 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS demapper: 33 passed; not applicable: frozen
+
+The lock was compared and passed in both, and the record check found
+the figures within 2% of ``runs/signoff.csv``.
+
 4 Not run or open
 =================
 
-``signoff run --release`` was not run on R7. The comparison with the
+The comparison with the
 RTL rests on random cycles for 2 of 13,315 points of the partition.
 Sign-off's DRC does not check metal density. Power and IR drop are
 estimates from a workload without cell delays. An antenna check across

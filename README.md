@@ -49,7 +49,9 @@ cfa38bc, and signed off there with
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. Both levels are signed
 off by `signoff`: SIGNOFF PASS at `client_partition` (31 passed) and at
 `demapper` (32 passed, levels included), and every own check passes
-(CHECKS PASS), the trunk report included. `signoff/pending` is empty. The table compares the
+(CHECKS PASS), the trunk report included. Both levels also pass
+`signoff run --release` on the same build, every planted fault included.
+`signoff/pending` is empty. The table compares the
 specification's targets with R7's figures.
 
 | target | specification | measured (R7) |
