@@ -288,6 +288,7 @@ module client_partition #(
     logic [19:0] jump_delta_plus40;
     logic [19:0] read_position;
     logic        replacement_sent;
+    logic        stalled;
 
     nco u_nco (
         .clk             (clk_core),
@@ -317,7 +318,8 @@ module client_partition #(
         .fill              (fill),
         .client_data       (client_data),
         .client_valid      (client_valid),
-        .replacement_sent  (replacement_sent)
+        .replacement_sent  (replacement_sent),
+        .stalled           (stalled)
     );
 
     // ------------------------------------------------------------------------
@@ -339,6 +341,7 @@ module client_partition #(
         .read_position     (read_position),
         .write_pointer     (write_pointer),
         .placed            (placed),
+        .stalled           (stalled),
         .record_strobe     (record_strobe),
         .record_position   (record_position),
         .record_time       (record_time),

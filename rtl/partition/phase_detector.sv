@@ -11,6 +11,7 @@ module phase_detector (
     input  logic [19:0]        read_position,
     input  logic [12:0]        write_pointer,
     input  logic               placed,
+    input  logic               stalled,
     input  logic               record_strobe,
     input  logic [19:0]        record_position,
     input  logic [19:0]        record_time,
@@ -246,10 +247,7 @@ module phase_detector (
     logic [19:0]        offset;
     logic [12:0]        placed_word;
     logic signed [12:0] placed_fill;
-    logic [12:0]        low_gap;
-    logic [12:0]        high_gap;
-    logic               too_low;
-    logic               too_high;
+    logic signed [12:0] clamp_words;
     logic [24:0]        target_words;
 
     assign results_ready = scaled && lead_scaled && headroom_scaled;
@@ -288,22 +286,81 @@ module phase_detector (
             placed_fill <= $signed(snap_write - placed_word);
         end
         if (finish[3]) begin
-            too_low  <= placed_fill < PLACE_FILL_LOW;
-            too_high <= placed_fill > PLACE_FILL_HIGH;
-            low_gap  <= 13'(PLACE_FILL_LOW - placed_fill);
-            high_gap <= 13'(placed_fill - PLACE_FILL_HIGH);
-        end
-        if (finish[4]) begin
-            if (too_low) begin
-                jump_delta <= offset - {low_gap, 7'd0};
-            end else if (too_high) begin
-                jump_delta <= offset + {high_gap, 7'd0};
+            if (placed_fill < PLACE_FILL_LOW) begin
+                clamp_words <= placed_fill - PLACE_FILL_LOW;
+            end else if (placed_fill > PLACE_FILL_HIGH) begin
+                clamp_words <= placed_fill - PLACE_FILL_HIGH;
             end else begin
-                jump_delta <= offset;
+                clamp_words <= 13'sd0;
             end
         end
-        if (finish[5]) begin
-            jump_delta_plus40 <= jump_delta + 20'd40;
+    end
+
+    // ------------------------------------------------------------------------
+    // Jump, counted from the snapshot
+    // ------------------------------------------------------------------------
+
+    // Every wrap that sends a replacement word for a short buffer leaves the
+    // read position 40 bits further behind the NCO, and the snapshot does
+    // not see it. The jump therefore collects 40 bits for each such wrap
+    // from the snapshot on, starting with the stalls of the last six cycles,
+    // which the sampled position does not yet show. The offset and the
+    // clamp are added in their own cycles, and a stall of those cycles is
+    // carried to the next one. Wraps come at least two cycles apart.
+    logic [4:0]  stall_history;
+    logic [2:0]  stalls_unseen;
+    logic        owed;
+    logic [19:0] slip;
+    logic [19:0] slip_plus40;
+    logic [19:0] jump_addend;
+
+    assign stalls_unseen = 3'(stalled) + 3'(stall_history[0]) + 3'(stall_history[1])
+                         + 3'(stall_history[2]) + 3'(stall_history[3]) + 3'(stall_history[4]);
+
+    always_comb begin
+        case ({owed, stalled})
+            2'b00: begin
+                slip        = 20'd0;
+                slip_plus40 = 20'd40;
+            end
+            2'b11: begin
+                slip        = 20'd80;
+                slip_plus40 = 20'd120;
+            end
+            default: begin
+                slip        = 20'd40;
+                slip_plus40 = 20'd80;
+            end
+        endcase
+        if (finish[4]) begin
+            jump_addend = offset;
+        end else if (finish[5]) begin
+            jump_addend = {clamp_words, 7'd0};
+        end else begin
+            jump_addend = slip;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stall_history <= 5'd0;
+            owed          <= 1'b0;
+        end else begin
+            stall_history <= {stall_history[3:0], stalled};
+            owed          <= (finish[4] || finish[5]) && (owed || stalled);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            jump_delta <= 20'd40 * 20'(stalls_unseen);
+        end else begin
+            jump_delta <= jump_delta + jump_addend;
+        end
+        if (finish[6]) begin
+            jump_delta_plus40 <= jump_delta + slip_plus40;
+        end else begin
+            jump_delta_plus40 <= jump_delta_plus40 + (stalled ? 20'd40 : 20'd0);
         end
     end
 

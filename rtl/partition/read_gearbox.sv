@@ -21,7 +21,8 @@ module read_gearbox (
     output logic signed [12:0] fill,
     output logic [39:0]        client_data,
     output logic               client_valid,
-    output logic               replacement_sent
+    output logic               replacement_sent,
+    output logic               stalled
 );
 
     localparam logic [39:0] REPLACEMENT = 40'hAAAAAAAAAA;
@@ -49,6 +50,7 @@ module read_gearbox (
     logic        send_ahead;
     logic        skip;
     logic        advance_ahead;
+    logic        stall;
     logic        issue;
 
     logic [LOOKAHEAD-1:0] scheduled_send;
@@ -95,6 +97,7 @@ module read_gearbox (
     assign send_ahead    = decide && room && !blocked && !hold_word;
     assign skip          = decide && refill && !send_ahead;
     assign advance_ahead = wrap_ahead && (send_ahead || refill || !placed || take_jump);
+    assign stall         = decide && !send_ahead && !refill && !hold_word;
     assign issue         = send_ahead && missing;
     assign partial_send  = send_ahead && hold_partial;
     assign read_enable   = issue;
@@ -102,7 +105,9 @@ module read_gearbox (
 
     // Both jump sums are formed from registers, and the wrap of the jump
     // cycle only selects the one with the added 40 bits, so it does not run
-    // through a carry chain.
+    // through a carry chain. The detector's delta counts the stalls up to
+    // two cycles back, and a stall in the cycle before the jump also takes
+    // the added 40 bits.
     logic [19:0] ahead_position;
     logic [19:0] jump_stay;
     logic [19:0] jump_advance;
@@ -126,7 +131,7 @@ module read_gearbox (
         .sum (jump_advance)
     );
 
-    assign ahead_jump = wrap_ahead ? jump_advance : jump_stay;
+    assign ahead_jump = wrap_ahead || stalled ? jump_advance : jump_stay;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -181,17 +186,27 @@ module read_gearbox (
         if (!rst_n) begin
             scheduled_send <= '0;
             jumped         <= 1'b0;
+            stalled        <= 1'b0;
         end else begin
             scheduled_send <= {scheduled_send[LOOKAHEAD-2:0], send_ahead};
             jumped         <= take_jump;
+            stalled        <= stall;
         end
     end
+
+    // The delta of the jump cycle is the detector's delta plus 40 bits for a
+    // stall in this cycle or the one before, which it does not count yet.
+    logic        delta_late;
+    logic [19:0] hold_delta;
+
+    assign delta_late = stalled || stall;
+    assign hold_delta = delta_late ? jump_delta_plus40 : jump_delta;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hold_select <= 1'b0;
         end else begin
-            hold_select <= jump_delta[19] && placed && (!refill || send_ahead);
+            hold_select <= hold_delta[19] && placed && (!refill || send_ahead);
         end
     end
 
@@ -201,7 +216,10 @@ module read_gearbox (
 
     // Wraps come at least two cycles apart, and the hold takes effect in the
     // second cycle after the jump, so the registered flag and the partial
-    // step below are settled at every wrap that uses them.
+    // step below are settled at every wrap that uses them. A replacement
+    // word sent for a short buffer during the hold, or before it takes
+    // effect, counts as a held word. Where such words exceed the hold, the
+    // client leaves late by the rest, as after any stall.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hold_bits   <= 20'd0;
@@ -213,10 +231,10 @@ module read_gearbox (
                 hold_bits   <= 20'd0;
                 hold_active <= 1'b0;
             end else if (hold_start) begin
-                hold_bits   <= 20'd0 - jump_delta;
+                hold_bits   <= hold_delta[19] ? 20'd0 - hold_delta : 20'd0;
                 hold_active <= 1'b0;
-            end else if (wrap_ahead && hold_word) begin
-                hold_bits <= hold_bits - 20'd40;
+            end else if (wrap_ahead && (hold_word || stall)) begin
+                hold_bits <= hold_bits >= 20'd40 ? hold_bits - 20'd40 : 20'd0;
             end else begin
                 hold_active <= hold_bits != 20'd0;
             end
