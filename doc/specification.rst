@@ -533,8 +533,7 @@ The phase target of 8 ns holds over the 12 frames that begin at the rise
 of ``loop_locked``, with the reset ``LOOP_GAIN`` and a ``NOMINAL_FREQ``
 up to 250 ppm from the far mapper's rate. Other ``LOOP_GAIN`` settings
 are not covered by the target. Lock is declared 8 to 9 frames after the
-placement when ``NOMINAL_FREQ`` matches the far mapper, at most 26
-frames after it for an offset up to 130 ppm and 29 up to 250 ppm.
+placement when ``NOMINAL_FREQ`` matches the far mapper.
 
 Only good timestamps give values of e, so a missing or rejected
 timestamp neither breaks nor extends a run. The good timestamps of a
