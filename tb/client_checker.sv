@@ -35,6 +35,8 @@ module client_checker (
     // next bit due
     longint    repeated_bits = 0;
 
+    bit        replacement_last = 0;
+
     // phase targets still ahead of the NCO
     typedef struct {
         longint target;
@@ -291,7 +293,10 @@ module client_checker (
         // client words
         if (client_valid && client_enabled[client]) begin
             longint wrap_index;
+            bit     replacement_before;
             wrap_index = 0;
+            replacement_before = replacement_last;
+            replacement_last = client_data == REPLACEMENT;
             if (chosen >= 0)
                 wrap_index = wraps[chosen] - longint'(wrap_bits[chosen][0]) - longint'(wrap_bits[chosen][1]);
             if (window_open) begin
@@ -302,6 +307,16 @@ module client_checker (
             end
             if (client_data == REPLACEMENT) begin
                 replacement_words[client]++;
+                if (replacement_before) begin
+                    replacement_runs[client][replacement_runs[client].size() - 1].last_cycle = cycle;
+                    replacement_runs[client][replacement_runs[client].size() - 1].words++;
+                end else begin
+                    replacement_run_t entry;
+                    entry.first_cycle = cycle;
+                    entry.last_cycle = cycle;
+                    entry.words = 1;
+                    replacement_runs[client].push_back(entry);
+                end
                 if (aligned[client] && !allow_gap[client])
                     fail($sformatf("client %0d: replacement word after bit %0d in steady state", client, next_bit[client]));
             end else if (aligned[client] && source_has(client, next_bit[client], 40)

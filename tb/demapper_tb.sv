@@ -1941,6 +1941,12 @@ module demapper_tb;
             if (discontinuities[n] != 0 || data_errors[n] != 0)
                 fail($sformatf("client %0d: a missing timestamp cost client data", n));
 
+        // second losses of clients 0 and 1
+        fork
+            lose_frame_again(0, 19, 5);
+            lose_frame_again(1, 23, 7);
+        join_none
+
         // recentering after the frame comes back
         back_cycle = cycle_now();
         wait_status(4'h8, 2, 1'b0, 8 * FRAME_CYCLES, "(holdover) after the frame came back");
@@ -1971,10 +1977,16 @@ module demapper_tb;
         set_loose(4'h8, 100.0);
         wait_aligned(4'h8, 2 * FRAME_CYCLES, "after recentering");
         expect_phase_after(4'h8, cycle_now(), 2, 4 * FRAME_CYCLES, "after recentering");
+        check_recentering(3, loss_cycle);
         if (phase_worst(3, cycle_now() - 2 * FRAME_CYCLES, cycle_now()) > 8.0)
             fail($sformatf("client 3: phase error %0.3f ns after recentering", phase_worst(3, cycle_now() - 2 * FRAME_CYCLES, cycle_now())));
         wait_status(4'h8, 1, 1'b1, 6 * FRAME_CYCLES, "(loop_locked) after recentering");
         note($sformatf("client 3: %0d replacement words, %0d discontinuities", replacement_words[3], discontinuities[3]));
+
+        // second loss of client 3
+        fork
+            lose_frame_again(3, 24, 5);
+        join_none
 
         // A standing step of 200 ns in client 2's timestamps gives detector
         // errors above 16 ns for several frames. The lock holds over three of
@@ -2039,6 +2051,117 @@ module demapper_tb;
                 fail($sformatf("client 2: integrator %0d after e %0d with ki_shift 15, not at a limit",
                                integrator, $signed(phase[15:0])));
         end
+
+        // recenterings done, short buffer met
+        while (recenterings_open != 0)
+            wait_cycles(500);
+        if (recentering_short_words == 0 && seed == 1)
+            fail("no recentering met a short buffer between its snapshot and its hold");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Early recentering
+    // ------------------------------------------------------------------------
+
+    // A recentering that finds the client early sends the timestamped bit of
+    // its own frame microseconds early, at the snapshot, and then holds the
+    // read position with a run of replacement words. The next timestamped
+    // bit must then leave at ts + D as closely as after a placement at
+    // start: within half the 8 ns step in which the detector sees network
+    // time, one bit, and up to 2 ns of drift over the frame at the frozen
+    // frequency. A hold one word too long adds 16.28 ns.
+    localparam real EARLY_NS       = -1000.0;
+    localparam int  HOLD_WORDS     = 16;
+    localparam real RECENTERING_NS = 7.0;
+
+    // Replacement words for a short buffer between the early bit and the
+    // hold are the case that the hold must absorb, so they are counted.
+    longint recentering_short_words = 0;
+    int     recenterings_open = 0;
+
+    function automatic void check_recentering(int client, longint from_cycle);
+        int     early;
+        int     hold;
+        int     placed;
+        longint after;
+        longint short_words;
+        real    error;
+        string  side;
+
+        // hold, the first long run after an early bit
+        early = -1;
+        hold = -1;
+        after = from_cycle;
+        foreach (replacement_runs[client][i]) begin
+            if (hold >= 0 || replacement_runs[client][i].first_cycle <= from_cycle
+                || replacement_runs[client][i].words < HOLD_WORDS)
+                continue;
+            foreach (phase_log[client][j])
+                if (phase_log[client][j].cycle > after && phase_log[client][j].cycle < replacement_runs[client][i].first_cycle
+                    && phase_log[client][j].error_ns < EARLY_NS)
+                    early = j;
+            if (early >= 0)
+                hold = i;
+            after = replacement_runs[client][i].last_cycle;
+        end
+        if (hold < 0) begin
+            fail($sformatf("client %0d: no early recentering with a hold after cycle %0d", client, from_cycle));
+            return;
+        end
+
+        // short-buffer words before the hold
+        short_words = 0;
+        foreach (replacement_runs[client][i])
+            if (replacement_runs[client][i].first_cycle > phase_log[client][early].cycle && i < hold)
+                short_words += replacement_runs[client][i].words;
+        recentering_short_words += short_words;
+
+        // first timestamped bit after the hold
+        placed = -1;
+        foreach (phase_log[client][j])
+            if (placed < 0 && phase_log[client][j].cycle > replacement_runs[client][hold].last_cycle)
+                placed = j;
+        if (placed < 0) begin
+            fail($sformatf("client %0d: no timestamped bit after the hold of the recentering", client));
+            return;
+        end
+        error = phase_log[client][placed].error_ns;
+        note($sformatf("client %0d: recentering held %0d words after %0d replacement words for a short buffer, next timestamped bit %0.3f ns from ts + D",
+                       client, replacement_runs[client][hold].words, short_words, error));
+        if (error > RECENTERING_NS || error < -RECENTERING_NS) begin
+            if (error < 0.0)
+                side = "before";
+            else
+                side = "after";
+            fail($sformatf("client %0d: timestamped bit left %0.2f ns %s ts + D at the recentering",
+                           client, error < 0.0 ? -error : error, side));
+        end
+    endfunction
+
+    // Clients 0, 1 and 3 lose their ODU1 frames a second time while client
+    // 2 takes its timestamp step. The errored frames are fixed in the far
+    // mapper's count. With seed 1, the seed of the sign-off run, clients 0
+    // and 1 then meet a short buffer between the snapshot and the hold.
+    // Another seed starts each loss at once if its frame has passed.
+    task automatic lose_frame_again(int client, longint first_frame, int frames);
+        longint loss_cycle;
+        bit [3:0] mask;
+        recenterings_open++;
+        mask = 4'(1 << client);
+        while (frame_now(client) < first_frame - 1)
+            wait_frame_start(client);
+        set_gap(mask, 1'b1);
+        set_loose(mask, 1.0e9);
+        loss_cycle = cycle_now();
+        repeat (frames)
+            u_far_mapper.odu1_fas_sequence[client].push_back(1);
+        wait_status(mask, 2, 1'b1, (frames + 2) * FRAME_CYCLES, "(holdover) after the errored FAS");
+        wait_status(mask, 2, 1'b0, 8 * FRAME_CYCLES, "(holdover) after the second frame loss");
+        expect_phase_after(mask, cycle_now(), 1, 2 * FRAME_CYCLES, "after the second recentering");
+        check_recentering(client, loss_cycle);
+        set_gap(mask, 1'b0);
+        set_loose(mask, 100.0);
+        recenterings_open--;
     endtask
 
     // ========================================================================

@@ -372,6 +372,15 @@ package demapper_tb_pkg;
     longint run_first        [CLIENTS][$];
     longint run_last         [CLIENTS][$];
 
+    // runs of replacement words at the client port
+    typedef struct {
+        longint first_cycle;
+        longint last_cycle;
+        longint words;
+    } replacement_run_t;
+
+    replacement_run_t replacement_runs [CLIENTS][$];
+
     typedef struct {
         longint cycle;
         longint frame;
