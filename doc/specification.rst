@@ -585,7 +585,10 @@ The client starts when ``enable`` is set. After two good timestamps the
 read position is placed, to one bit, where the timestamped bit leaves at
 ts + D, and only then does the loop run. The bit's departure is
 extrapolated between the detector's snapshot and ts + D at the nominal
-bit period, as for the phase error (section 6.4). The placement uses the second
+bit period, as for the phase error (section 6.4). Each replacement word
+that the gearbox sends for a short buffer after the snapshot holds the
+read position back by 40 bits, so the placement adds 40 bits for each
+one, up to the cycle in which it takes effect. The placement uses the second
 good timestamp, latches ``DELAY``, the fill target and the window, and
 is clamped so that the fill stays within 6 to 250 words. ``DELAY``
 should give a fill target of at least 10 words, and section 6.8 gives
@@ -604,8 +607,12 @@ placement, does not move the read position back over them. The position
 is held instead, and the gearbox sends one replacement word for every
 40 bits of the offset. The r bits that remain (1 to 39) open the next
 word as the last r bits of the replacement word, and the client bits
-follow them. That word also sets ``replacement_sent``. The timestamped
-bit then leaves at ts + D, and no client bit leaves twice.
+follow them. That word also sets ``replacement_sent``. A replacement
+word sent for a short buffer during the hold counts as one of its words.
+The timestamped bit then leaves at ts + D, and no client bit leaves
+twice. If a replacement word for a short buffer comes when fewer than
+40 bits remain to be held, the client leaves late by the excess, as
+after any replacement word (section 6.8).
 
 6.7 Triplicated loop state
 --------------------------
