@@ -4,36 +4,36 @@ client_partition,bench_input_words_per_cycle,1
 client_partition,bench_latency_in_cycles,13
 client_partition,bench_latency_out_cycles,4
 client_partition,bench_phase_error_ns,2.103
-client_partition,cell_area_um2,509660
+client_partition,cell_area_um2,510010
 client_partition,core_area_um2,1.37225e+06
 client_partition,die_area_um2,1.40181e+06
 client_partition,excepted_endpoints,0
 client_partition,exceptions,5
-client_partition,hold_slack_ns,0.033804
+client_partition,hold_slack_ns,0.044198
 client_partition,period_ns,7.47
-client_partition,power_mw,40.9352
-client_partition,setup_slack_ns,0.134994
-client_partition,synth_cells,28950
-client_partition,timed_endpoints,16666
-client_partition,wire_length_um,1.63849e+06
+client_partition,power_mw,40.8313
+client_partition,setup_slack_ns,0.003237
+client_partition,synth_cells,28956
+client_partition,timed_endpoints,16634
+client_partition,wire_length_um,1.63709e+06
 demapper,bench_client_cycles_per_word,2.17885
 demapper,bench_input_words_per_cycle,1
 demapper,bench_latency_in_cycles,13
 demapper,bench_latency_out_cycles,4
 demapper,bench_phase_error_ns,2.103
-demapper,cell_area_um2,340164
+demapper,cell_area_um2,340779
 demapper,core_area_um2,6.69904e+06
 demapper,die_area_um2,6.74803e+06
 demapper,excepted_endpoints,98
 demapper,exceptions,13
-demapper,hold_slack_ns,0.046745
+demapper,hold_slack_ns,0.043077
 demapper,max_delays_ns,15
 demapper,period_ns,7.47
-demapper,power_mw,198.065
-demapper,setup_slack_ns,0.485254
+demapper,power_mw,197.64
+demapper,setup_slack_ns,0.390071
 demapper,synth_cells,12733
 demapper,timed_endpoints,13749
-demapper,wire_length_um,1.63337e+06
+demapper,wire_length_um,1.63197e+06
 demapper_eco,bench_client_cycles_per_word,2.17885
 demapper_eco,bench_input_words_per_cycle,1
 demapper_eco,bench_latency_in_cycles,13
