@@ -12,9 +12,9 @@ west to east) in a row along its north edge. The ports and registers are
 given in the interface document, and the function in the specification.
 This document gives what the chip must provide around the block. The
 outlines, pins, supply grid, scan chains and measured figures are those
-of run R7, which built both levels of release 1.1 from one checkout, the
+of run R8, which built both levels of release 1.1 from one checkout, the
 partition with ``LOOP_WIDTH`` at 20 bits and the top on the partition's
-views of the same run. Sign-off passed at both levels in run R7. Each
+views of the same run. Sign-off passed at both levels in run R8. Each
 table or paragraph names the run of its figures.
 
 The outlines are listed below.
@@ -27,13 +27,13 @@ The outlines are listed below.
      - run
    * - ``demapper`` outline
      - 5159.52 x 1307.88 um
-     - R7
+     - R8
    * - ``client_partition`` outline
      - 1257.12 x 1115.10 um
-     - R7
+     - R8
    * - partition origins in the top (orientation N)
      - x 20.16, 1307.52, 2594.88 and 3882.24 um, y 162.54 um
-     - R7
+     - R8
 
 The partition origins lie on the top's 0.48 um routing grid, at
 x = 20.16 + k x 1287.36 um for ``u_client<k>``, so every partition pin
@@ -94,10 +94,10 @@ document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
 generated from the LEF abstracts and is written again after every
 change of an outline or a pin by::
 
-   python3 scripts/pin_table.py --run demapper=R7 --run client_partition=R7
+   python3 scripts/pin_table.py --run demapper=R8 --run client_partition=R8
 
 with the run names of the new abstracts. The present tables are those of
-run R7.
+run R8.
 
 3 Clocks
 ========
@@ -188,14 +188,14 @@ grade limits the transition on clock nets to 0.6 ns.
 
 The insertion delay of the block, from each clock pin to the register
 and SRAM clock pins, is listed below for balancing at chip level. In run
-R7 each tap drives its leaf buffers without the tree builder's root
+R8 each tap drives its leaf buffers without the tree builder's root
 buffer between them, and the trunk is routed alone before the signal
 nets and held. The flat figures come from the own clock-tree check on
-the flat design of run R7 with the parasitics of both levels. The mean
+the flat design of run R8 with the parasitics of both levels. The mean
 arrival is the average of the early and late arrival at a sink, the
 range is that of the sinks, and the latest arrival is the late arrival
 of the last sink. The sign-off figure is the mean arrival over the
-registers that the sign-off of run R7 times, with the partitions read as
+registers that the sign-off of run R8 times, with the partitions read as
 their Liberty views. The slow corner is aged, and the typical and fast
 corners are unaged. The ``shift`` mode gives the same figures. The
 ``clk_tref`` registers are outside the skew limit.
@@ -212,67 +212,67 @@ corners are unaged. The ``shift`` mode gives the same figures. The
      - run
    * - slow, aged
      - ``clk_core``
-     - 18,453
-     - 2.290 to 2.492
-     - 2.658
-     - 2.336
-     - R7
+     - 18,421
+     - 2.300 to 2.539
+     - 2.708
+     - 2.398
+     - R8
    * - slow, aged
      - ``clk_axi``
      - 159
-     - 2.408 to 2.555
-     - 2.731
-     - 2.445
-     - R7
+     - 2.401 to 2.452
+     - 2.621
+     - 2.423
+     - R8
    * - slow, aged
      - ``clk_tref``
      - 43
-     - 2.315 to 2.395
-     - 2.560
-     - 2.348
-     - R7
+     - 2.428 to 2.510
+     - 2.682
+     - 2.454
+     - R8
    * - typical
      - ``clk_core``
-     - 18,453
-     - 1.454 to 1.605
-     - 1.685
-     - 1.481
-     - R7
+     - 18,421
+     - 1.460 to 1.644
+     - 1.726
+     - 1.521
+     - R8
    * - typical
      - ``clk_axi``
      - 159
-     - 1.472 to 1.563
-     - 1.641
-     - 1.503
-     - R7
+     - 1.470 to 1.503
+     - 1.578
+     - 1.489
+     - R8
    * - typical
      - ``clk_tref``
      - 43
-     - 1.417 to 1.480
-     - 1.554
-     - 1.446
-     - R7
+     - 1.481 to 1.545
+     - 1.623
+     - 1.508
+     - R8
    * - fast
      - ``clk_core``
-     - 18,453
-     - 1.010 to 1.126
-     - 1.182
-     - 1.028
-     - R7
+     - 18,421
+     - 1.012 to 1.155
+     - 1.213
+     - 1.055
+     - R8
    * - fast
      - ``clk_axi``
      - 159
-     - 0.996 to 1.058
-     - 1.110
-     - 1.021
-     - R7
+     - 0.995 to 1.023
+     - 1.074
+     - 1.011
+     - R8
    * - fast
      - ``clk_tref``
      - 43
-     - 0.959 to 1.014
-     - 1.064
-     - 0.987
-     - R7
+     - 1.002 to 1.054
+     - 1.107
+     - 1.027
+     - R8
 
 The same figures for the partition alone, from its own clock-tree check
 and its sign-off, are listed below for a reuse of its abstract.
@@ -289,25 +289,25 @@ and its sign-off, are listed below for a reuse of its abstract.
      - run
    * - slow, aged
      - ``clk_core``
-     - 4,030
-     - 0.927 to 1.083
-     - 1.155
-     - 0.977
-     - R7
+     - 4,022
+     - 0.936 to 1.105
+     - 1.179
+     - 0.997
+     - R8
    * - typical
      - ``clk_core``
-     - 4,030
-     - 0.577 to 0.698
-     - 0.733
-     - 0.624
-     - R7
+     - 4,022
+     - 0.586 to 0.716
+     - 0.752
+     - 0.639
+     - R8
    * - fast
      - ``clk_core``
-     - 4,030
-     - 0.392 to 0.485
-     - 0.509
-     - 0.433
-     - R7
+     - 4,022
+     - 0.400 to 0.499
+     - 0.524
+     - 0.445
+     - R8
 
 The skew and the worst clock transition are listed below. Skew is the
 spread of the mean arrivals over the ``clk_core`` sinks and, at the top,
@@ -326,23 +326,23 @@ transition.
      - worst clock transition, partition (ns)
      - run
    * - slow, aged
-     - 0.265
-     - 0.156
-     - 0.162
-     - 0.156
-     - R7
+     - 0.239
+     - 0.169
+     - 0.182
+     - 0.182
+     - R8
    * - typical
-     - 0.151
-     - 0.121
-     - 0.133
-     - 0.125
-     - R7
-   * - fast
+     - 0.184
      - 0.130
-     - 0.093
-     - 0.116
-     - 0.106
-     - R7
+     - 0.149
+     - 0.149
+     - R8
+   * - fast
+     - 0.161
+     - 0.099
+     - 0.128
+     - 0.129
+     - R8
 
 The slow corner unaged was not measured by the clock-tree check.
 
@@ -353,7 +353,7 @@ The slow corner unaged was not measured by the clock-tree check.
 -------------
 
 The budgets below are the time that the chip's paths outside the block
-may use, as the block was signed off with them (run R7). They count from
+may use, as the block was signed off with them (run R8). They count from
 the mean clock arrival at the block's port registers. Every minimum
 (hold) budget is 0 ns. Every input was timed driven by an
 ``sg13g2_buf_4`` and every output with a load of 10 fF.
@@ -426,7 +426,7 @@ from each reset pin to 5.0 ns, with no hold check. ``scan_mode`` and
 
 The partition's pins meet registers of the top's strip through buffers
 only, and its client outputs leave the block through one buffer of the
-top in the north channel. Its budgets, as run R7 was signed off with
+top in the north channel. Its budgets, as run R8 was signed off with
 them, are listed below. The 3.0 ns on the strip side rests on an
 estimate of about 1.2 ns of clock-to-output and wire and 0.6 ns of skew
 in the top. Every input was timed driven by an ``sg13g2_buf_4`` and
@@ -522,45 +522,45 @@ pins, which the top joins to ``scan_in[4n+3:4n]`` and
    * - ``scan_in[4n]``, ``scan_out[4n]``
      - chain 0 of ``u_client<n>``
      - ``clk_core``
-     - 1006
-     - R7
+     - 1004
+     - R8
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - chain 1 of ``u_client<n>``
      - ``clk_core``
-     - 1006
-     - R7
+     - 1004
+     - R8
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - chain 2 of ``u_client<n>``
      - ``clk_core``
-     - 1006
-     - R7
+     - 1004
+     - R8
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - chain 3 of ``u_client<n>``
      - ``clk_core``
-     - 1004
-     - R7
+     - 1002
+     - R8
    * - ``scan_in[16]``, ``scan_out[16]``
      - top
      - ``clk_core``
      - 1167
-     - R7
+     - R8
    * - ``scan_in[17]``, ``scan_out[17]``
      - top
      - ``clk_core``
      - 1166
-     - R7
+     - R8
    * - ``scan_in[18]``, ``scan_out[18]``
      - top
      - ``clk_axi``
      - 159
-     - R7
+     - R8
    * - ``scan_in[19]``, ``scan_out[19]``
      - top
      - ``clk_tref``
      - 43
-     - R7
+     - R8
 
-The longest chain of run R7 takes 1167 shift cycles, 46.68 us at 25 MHz.
+The longest chain of run R8 takes 1167 shift cycles, 46.68 us at 25 MHz.
 The pin conditions in the two modes are listed below.
 
 .. list-table::
@@ -622,43 +622,43 @@ listed below.
      - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
      - 4.00 um
      - 60.00 um for each net
-     - R7
+     - R8
    * - ``demapper``
      - TopMetal1
      - vertical pairs of ``VDD`` and ``VSS`` 8 um apart over the full height, seven to each partition pitch with one centred in each channel between partitions, none over the partitions' north pin fields
      - 2.20 um
      - 183.91 um between pairs
-     - R7
+     - R8
    * - ``demapper``
      - TopMetal1
      - further pairs in the strip only, one halfway between each two full-height pairs, ending at the partitions' south edge
      - 2.20 um
      - 91.955 um between pairs in the strip
-     - R7
+     - R8
    * - ``demapper``
      - Metal1
      - standard-cell rails in the strip and the channels
      - 0.44 um
      - row pitch
-     - R7
+     - R8
    * - ``client_partition``
      - TopMetal1
      - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
      - 2.20 um
      - 75.60 um for each net
-     - R7
+     - R8
    * - ``client_partition``
      - Metal5
      - straps across each SRAM, joining its Metal4 supply straps
      - 2.00 um
      - 12.00 um
-     - R7
+     - R8
    * - ``client_partition``
      - Metal1
      - standard-cell rails
      - 0.44 um
      - row pitch
-     - R7
+     - R8
 
 The positions and counts of the supply pins are in the pin tables
 (``doc/pins.rst``).
@@ -682,18 +682,18 @@ top.
      - run
    * - ``client_partition``
      - 1.5%
-     - 0.141%
-     - 0.090%
-     - R7
+     - 0.110%
+     - 0.088%
+     - R8
    * - ``demapper`` (from its pins to the partition pins)
      - 0.5%
-     - 0.245%
-     - 0.200%
-     - R7
+     - 0.224%
+     - 0.199%
+     - R8
 
 Both figures rest on estimates. They are static drops at the power of
-the testbench's workload at the typical corner (198.1 mW for the whole
-block and 40.94 mW for each partition in run R7), from an activity
+the testbench's workload at the typical corner (197.6 mW for the whole
+block and 40.83 mW for each partition in run R8), from an activity
 without cell delays, so glitch power is left out. Each level's supply
 pins were held ideal over their whole length.
 
@@ -706,7 +706,7 @@ the block. No metal lies above TopMetal2 in the kit, so the block cannot
 spread the current along its straps, and the chip must feed every strap
 along its length. Fed only at the east and west edges, the straps would
 add the drop listed below at mid-die. The partitions' current is taken
-from the power of run R7 (40.94 mW for each partition, 136.5 mA for the
+from the power of run R8 (40.83 mW for each partition, 136.1 mA for the
 four at 1.2 V), spread evenly over the straps that cross the partitions.
 That power is the estimate of section 7.2, so the drops are estimates as
 well. A 4.00 um strap has about 18.7 ohm over the 5159.52 um of the
@@ -724,12 +724,12 @@ block, at the kit's 14.5 mohm per square.
      - 19
      - 7.2 mA
      - about 17 mV (1.4%)
-     - R7
+     - R8
    * - ``VSS``
      - 18
      - 7.6 mA
      - about 18 mV (1.5%)
-     - R7
+     - R8
 
 Either drop exceeds the chip's share of the static drop, so edge feeds
 alone are not enough.
@@ -857,7 +857,7 @@ they are not self-contained. They need the grade that make writes into
 ``build/grade``, the ``sdc.tcl`` of the sign-off installation, which
 refers the port budgets to the mean clock arrival, and the Tcl variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
-read. The sign-off DRC of both levels (run R7) did not check metal
+read. The sign-off DRC of both levels (run R8) did not check metal
 density, so the chip's density check is the first on the block.
 
 11 Antenna values
@@ -867,7 +867,7 @@ density, so the chip's density check is the first on the block.
 -----------------------
 
 Both abstracts carry the antenna values of every signal pin, taken from
-the routed database of their level (run R7). ``make handoff`` writes
+the routed database of their level (run R8). ``make handoff`` writes
 them into the abstracts of ``build/handoff/`` with
 ``flow/py/antenna_values.py`` and ``flow/py/lef_antenna.py``, and
 ``make views`` copies those abstracts to ``views/``. The abstract that
@@ -915,95 +915,95 @@ inside the block protects a chip wire that ends on an input.
      - run
    * - ``client_partition``
      - inputs other than those below
-     - 120
+     - 98
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R7
+     - R8
    * - ``client_partition``
-     - ``rst_core_n``, ``scan_en``, ``scan_in[3:0]``, ``time_count[3:0]``, ``time_count[8:6]``, ``trib_data[0]``, ``trib_data[2]``
-     - 15
+     - ``cfg_enable``, ``rst_core_n``, ``scan_en``, ``scan_in[3:0]``, ``time_count[2:1]``, ``time_count[4]``, ``time_count[6]``, ``trib_count[1:0]``, ``trib_data[23:0]``
+     - 37
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R7
+     - R8
    * - ``client_partition``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R7
+     - R8
    * - ``client_partition``
      - ``scan_mode``
      - 1
      - 1.6770
      - none
      - four gates
-     - R7
+     - R8
    * - ``client_partition``
      - outputs
      - 187
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R7
+     - R8
    * - ``demapper``
      - inputs other than those below
-     - 133
+     - 136
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R7
+     - R8
    * - ``demapper``
      - further inputs, resets included
-     - 33
+     - 30
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R7
+     - R8
    * - ``demapper``
      - ``clk_axi``, ``clk_tref``
      - 2
      - 0.2132
      - none
      - ``sg13g2_buf_2``
-     - R7
+     - R8
    * - ``demapper``
      - ``scan_mode``
      - 1
      - 0.7254
      - none
      - ``sg13g2_buf_8``
-     - R7
+     - R8
    * - ``demapper``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R7
+     - R8
    * - ``demapper``
      - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
      - 4
      - none
      - none
      - none, the pins are unread
-     - R7
+     - R8
    * - ``demapper``
      - outputs other than those below
      - 351
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R7
+     - R8
    * - ``demapper``
      - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
      - 2
      - none
      - 0.2992
      - ``sg13g2_tielo``
-     - R7
+     - R8
 
 11.2 Use at chip level
 ----------------------
@@ -1011,7 +1011,7 @@ inside the block protects a chip wire that ends on an input.
 The chip's router and antenna check may take the gate area of each
 input and the diffusion area of each output as exact. The block's own
 wires were checked at their own level, where sign-off found no antenna
-violation at either level in run R7.
+violation at either level in run R8.
 
 A check that adds a block's partial metal areas to the chip's wires can
 judge the whole net. ``check_antennas`` of the installed OpenROAD reads
@@ -1031,52 +1031,56 @@ pin's gate area, is largest at the pins listed below.
      - own ratio
      - run
    * - ``demapper``
-     - ``s_axi_awaddr[6]``
+     - ``s_axi_awaddr[7]``
      - 0.1092
-     - 9.85
-     - 90.2
-     - R7
+     - 9.35
+     - 85.6
+     - R8
    * - ``client_partition``
-     - ``scan_mode``
-     - 1.6770
-     - 232.25
-     - 138.5
-     - R7
+     - ``cfg_nominal_freq[14]``
+     - 0.1092
+     - 15.58
+     - 142.6
+     - R8
 
 The kit limits the cumulative ratio to 200 on every metal layer while
 less than 0.16 um\ :sup:`2` of diffusion joins the net.
 
 The top reads the partition as its abstract without antenna values, so
-its sign-off in run R7 did not check the partition inputs. Its flow
+its sign-off in run R8 did not check the partition inputs. Its flow
 places an ``sg13g2_antennanp`` diode beside each partition input other
 than ``clk_core`` and beside each top-level gate that a partition output
-drives (1,384 diodes). ``check_antennas`` on the top's final layout of
-run R7, read with the partition abstract of the hand-off in place of the
-flow's, checked the 548 partition inputs and found no violation. At 24
-partition inputs the diode joins the net only on Metal5, so the limit
-on Metal4 stays at 200. The largest cumulative ratio among them was
-176.5 (Metal4, ``cfg_delay[19]`` of ``u_client1``). With the pin's own
-metal up to Metal4 added, that pin reaches 265.3, above the limit, and
-no other partition input exceeds 200. Where a diode has joined, the
-largest ratio was 1,636.7 (Metal5, ``trib_data[23]`` of ``u_client0``),
-against a limit of 153,396.
+drives (1,384 diodes in run R8). ``check_antennas`` on the top's final
+layout of run R8, read with the partition abstract of the hand-off in
+place of the flow's, checked the 548 partition inputs and found no
+violation. At 29 partition inputs the diode joins the net only on
+Metal5, so the limit on Metal4 stays at 200. The largest cumulative
+ratio among them was 186.6 (Metal4, ``cfg_delay[20]`` of ``u_client1``).
+With the pin's own metal up to Metal4 added, that pin reaches 253.1,
+above the limit, and no other partition input exceeds 200. Where a diode
+has joined, the largest ratio was 1,578.8 (Metal5, ``time_count[3]`` of
+``u_client3``), against a limit of 153,396.
 
 12 Release 1.1
 ==============
 
-Release 1.1 is a new layout of both levels (run R7) from RTL that holds
-revision 1.1, the delay-margin status bits and the new identifier
-(interface, sections 3.2 and 3.3), and five defect mends. Chip
-integration therefore takes every view of both levels again (section
-10), and the pin tables with them. The revision 1.1 ECO on the routed top
-of release 1.0 is not delivered. The views of run R7 are compared below
-with the views and pin tables of release 1.0.
+Release 1.1 holds revision 1.1, the delay-margin status bits and the new
+identifier (interface, sections 3.2 and 3.3), and the mends of six
+defects (specification, sections 4.2, 5.3, 6.5 and 6.6). Its layout
+is that of run R8. Run R7 had laid out both levels of release 1.1 before the last mend,
+under which a placement counts the replacement words sent for a short
+buffer between the detector's snapshot and the hold or jump, 40 bits
+each (specification, section 6.6). The revision 1.1 ECO on the routed
+top of release 1.0 is not delivered.
+
+A chip that took the views of run R7 takes those listed below again. The
+views of run R8 are compared with those of run R7.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - release 1.1 against release 1.0
+     - run R8 against run R7
    * - GDS, both levels
      - new layout
    * - netlists, with and without supply pins, both levels
@@ -1084,23 +1088,33 @@ with the views and pin tables of release 1.0.
    * - SPEF, each corner, both levels
      - changed
    * - ``demapper`` LEF
-     - outline 5159.52 x 1307.88 um, was 5136.48 x 1307.88 um. The
-       west-edge pins (``clk_core``, ``rst_core_n``, ``otu_data``) are
-       unchanged. The other 445 signal pins and the TopMetal1 supply pins
-       moved, and the TopMetal2 supply straps are longer.
+     - outline, signal pins and supply pins unchanged. Only the antenna
+       values of the pins (section 11) changed.
    * - ``client_partition`` LEF
-     - outline 1257.12 x 1115.10 um, was 1251.36 x 1115.10 um. Every
-       signal pin moved, and the supply pins are unchanged.
+     - outline, signal pins and supply pins unchanged. The antenna values
+       of the pins changed, and the obstruction of Metal1 to TopMetal1
+       spans x 2.255 to 1252.465 um, was 1.775 to 1252.32 um.
    * - Liberty, each corner
-     - changed: at the slow corner 2,355 of the top's 2,598 timing tables
-       change, by up to 0.732 ns (setup of ``s_axi_bready``), and 1,577 of
-       the partition's 1,614, by up to 0.675 ns (``trib_data[2]``). No pin
-       or arc is added or removed (``scripts/liberty_changes.py``).
+     - changed: at the slow corner 2,221 of the top's 2,598 timing tables
+       change, by up to 0.649 ns (hold of ``s_axi_wstrb[2]``), and 1,566
+       of the partition's 1,614, by up to 0.631 ns (hold of
+       ``trib_count[1]``). No pin or arc is added or removed
+       (``scripts/liberty_changes.py``).
    * - SDC, each mode and corner
-     - the same clocks, budgets, derates and exceptions. Each port budget
-       refers to a register of the new netlist, so the reference pins
-       change.
+     - the same clocks, budgets, derates and exceptions, with each port
+       budget referred to a register pin of the run R8 netlist
    * - pin tables
-     - changed as the LEF views
+     - unchanged apart from the extent of the partition's obstruction
 
-Software reads ``ID`` to tell the revisions apart.
+The outlines and pins of both levels are unchanged, so the chip's
+floorplan and its routes to the block's pins stand. ``ID`` reads
+0x444C0101 in both layouts, so software cannot tell them apart. The two
+layouts are told apart by their views only.
+
+Against release 1.0 (``ID`` 0x444C0100), both outlines are wider
+(5159.52 against 5136.48 um at the top, 1257.12 against 1251.36 um in
+the partition, with the heights unchanged). Every signal pin of the
+partition has moved, and so have the top's signal pins other than
+``clk_core``, ``rst_core_n`` and ``otu_data`` on the west edge and its
+TopMetal1 supply pins. The top's TopMetal2 straps are longer. Every view
+of both levels is new.
