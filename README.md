@@ -12,7 +12,7 @@ long-life grade (cells derated 4% late for aging on top of 5% OCV).
 
 ![Routed partition](doc/images/client_partition_routed.png)
 
-The picture shows the routed partition of release 1.1 (run R7) with its
+The picture shows the routed partition of release 1.1 (run R8) with its
 SRAM column on the west edge, each SRAM's pin channel holding only its pin
 registers. `doc/images/demapper_routed.png` shows the routed top of the
 same run with the four partitions in a row along the north edge and the
@@ -22,12 +22,17 @@ top's logic in the strip along the south edge.
 
 Release 1.1 is the delivered design. Its RTL holds the delay-margin
 status of revision 1.1 (`STATUS.delay_short`, `STICKY.delay_short_seen`,
-`ID` 0x444C0101) and the mends of five defects found in release 1.0 and
+`ID` 0x444C0101) and the mends of six defects found in release 1.0 and
 revision 1.1:
 
 - a recentering that found the client early moved the read position
   back over words already sent, so client bits left twice; the position
   is now held with replacement words (specification, section 6.6);
+- a placement did not count the replacement words sent for a short
+  buffer between the detector's snapshot and the cycle in which the hold
+  or jump took effect, so an early recentering with the buffer running
+  short placed the client one word (16.28 ns) late; each such word now
+  counts as 40 bits of the placement;
 - a fill target beyond the buffer was latched as 255 words, so
   `fill_alarm` stayed 0 with the fill clamped at 250 words; such a target
   is now latched as 511 words;
@@ -42,46 +47,49 @@ revision 1.1:
   that bound and what limits the rest of the skew.
 
 Each mend has a check in the bench that fails on the RTL before it.
-Both levels are laid out again from this RTL by the release run R7
-(runs/r7_release.rst): a clean clone of 235c4da with an empty build
+Both levels are laid out again from this RTL by the release run R8
+(runs/r8_release.rst): a clean clone of a07f6f3 with an empty build
 folder, built with `make flow handoff THREADS=8`, its views committed in
-cfa38bc, and signed off there with
+81aaa29, and signed off there with
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. Both levels are signed
 off by `signoff`: SIGNOFF PASS at `client_partition` (31 passed) and at
 `demapper` (32 passed, levels included), and every own check passes
 (CHECKS PASS), the trunk report included. Both levels also pass
 `signoff run --release` on the same build, every planted fault included.
 `signoff/pending` is empty. The table compares the
-specification's targets with R7's figures.
+specification's targets with R8's figures.
 
-| target | specification | measured (R7) |
+| target | specification | measured (R8) |
 |---|---|---|
-| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.135 ns, top +0.485 ns, flat +0.135 ns |
-| hold, slow and fast corners | >= 0 | partition +0.034 ns, top +0.047 ns, flat +0.034 ns (all func, fast) |
-| clock insertion delay, flat | 5.1 ns at most | 2.658 ns |
-| core skew, flat, clk_axi included | 0.6 ns at most | 0.265 ns slow, 0.151 typical, 0.130 fast |
-| clock slew | 0.6 ns at most | 0.162 ns over 27,854 pins |
-| partition utilization | 52% | 52.9% of the final database (53.4% planned, the die goal binds) |
+| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.003 ns, top +0.390 ns, flat +0.004 ns |
+| hold, slow and fast corners | >= 0 | partition +0.044 ns (func), top +0.043 ns (shift), flat +0.043 ns (shift), all fast |
+| clock insertion delay, flat | 5.1 ns at most | 2.708 ns |
+| core skew, flat, clk_axi included | 0.6 ns at most | 0.239 ns slow, 0.184 typical, 0.161 fast |
+| clock slew | 0.6 ns at most | 0.182 ns over 27,852 pins |
+| partition utilization | 52% | 52.95% of the final database (53.4% planned, the die goal binds) |
 | top channels | 40 um at most | 30.24 um between partitions, 20.16 um west and east, 30.24 um north |
 | top outline | about 4:1 | 5159.52 x 1307.88 um (3.94:1) |
 | die area goals (locked) | partition 1,374,000 to 1,402,000 um2, top at most 6,800,000 um2 | 1,401,815 um2 and 6,748,033 um2 |
-| hold buffers | under 10% of cell area | partition 1.35%, top 1.03% |
-| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.14%, top 0.25% |
-| trunk layers and widths | Metal4 to TopMetal1, twice minimum | no segment off the rule at either level (170 and 217 trunk nets) |
-| TMR copy spacing | 10 um between outlines | 19.68 um |
+| hold buffers | under 10% of cell area | partition 1.25%, top 1.09% |
+| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.11%, top 0.22% |
+| trunk layers and widths | Metal4 to TopMetal1, twice minimum | no segment off the rule at either level (169 and 215 trunk nets) |
+| TMR copy spacing | 10 um between outlines | 18.72 um |
 | DRC and LVS | clean | clean at both levels |
 | input latency | 14 cycles at most | 13 |
 | output latency | 6 cycles at most | 4 |
 | throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 |
 | phase error over 12 frames | 8.0 ns at most | 2.103 ns |
 | mutants, all modules | 26 of 30 | partition 28, top 27 |
-| coverage, lines and branches | 90% | partition 98.6% and 97.7%, top 99.0% and 98.3% |
-| power, workload, typical corner | | partition 40.9 mW, top 198.1 mW |
+| coverage, lines and branches | 90% | partition 98.7% and 97.5%, top 99.0% and 98.2% |
+| power, workload, typical corner | | partition 40.8 mW, top 197.6 mW |
 
 Release 1.0 (commit 15e0c66, release run R4, runs/r4_release.rst) and its
 rebuild R5 (runs/r5_release.rst) were signed off at both levels. Its RTL
-has the five defects above, and it rebuilds at commit 25c6950 with
-`make flow handoff`.
+has the six defects above, and it rebuilds at commit 25c6950 with
+`make flow handoff`. Run R7 (runs/r7_release.rst) laid out and signed off
+release 1.1 before the mend of the placement's count of replacement
+words, and rebuilds at commit 7fc8ef6. R8's views replace R7's, with the
+same outlines and pins (integration notes, section 12).
 
 Revision 1.1 was first built as a functional ECO on the routed top of
 release 1.0 (doc/eco.rst, runs/e_eco.rst). That ECO met every check but
@@ -104,27 +112,37 @@ The weaknesses known so far are listed below.
 - A programmed delay that leaves a fill target below 10 words is accepted
   but can start the client late, and below 8 words it misses the 8 ns
   phase target and sends replacement words (specification, section 6.8).
-- Six mutants survive at each level (partition 8, 16, 93, 94, 106 and 109,
-  top 23, 28, 31, 97, 106 and 107), within the bars, and no new test was
-  written for them. Partition 94 holds `timestamp_overdue` at 0, so an
-  overdue timestamp is not exercised by the bench, and partition 93 is a
-  redundant `!placed` term of the gearbox.
+- Mutants survive within the bars, five of the partition's draw (8, 16,
+  93, 94 and 107) and seven of the top's (23, 28, 31, 92, 98, 108 and
+  109), and no new test was written for them. Partition 94 holds
+  `timestamp_overdue` at 0, so an overdue timestamp is not exercised by
+  the bench, and partition 93 is a redundant `!placed` term of the
+  gearbox. Top 92 moves a jump of the read position that meets a wrap,
+  or follows a stall, by 8 bits (3.3 ns), inside the 7 ns that the
+  bench's recentering check allows.
 - The partition keeps every register as the RTL writes it, so that the
   comparison with the RTL can pair them, which costs about 5% of its
   synthesized area.
-- Hold at the partition's fast corner has 0.034 ns to spare, in the
-  partition alone and in the flat design, and the top's has 0.047 ns.
-- The partition's final utilization is 52.9%, 0.1 point inside the own
-  check's tolerance, because the specification's die area goal caps the
+- Setup at the partition's slow corner aged has 0.003 ns to spare (flat
+  0.004 ns), on the path from `enable_q` through its fan-out tree to
+  `u_buffer.write_data[13]` by the SRAM column. Hold at the fast corner
+  has 0.044 ns (partition) and 0.043 ns (top and flat, scan shift), and
+  0.006 ns in scan shift at the fast corner aged, which sign-off does not
+  judge (runs/timing_summary.rst).
+- The partition's final utilization is 52.95%, 0.05 point inside the
+  own check's tolerance, because the specification's die area goal caps the
   outline (1,401,815 um2 against 1,402,000 um2) and release 1.1 adds
   cells (runs/r7_release.rst, section 2).
-- The comparison with the RTL rests on random cycles for 2 of 13,315
+- `ID` reads 0x444C0101 in R7's layout of release 1.1 and in R8's, so
+  software cannot tell whether a chip has the mend of the placement's
+  count of replacement words.
+- The comparison with the RTL rests on random cycles for 2 of 13,291
   points of the partition (`u_detector.headroom_words[41]`,
   `u_detector.target_words[24]`).
 - The top's TopMetal2 straps are signed off as ideal supplies over their
   whole length, so the chip must feed them along their length
   (integration notes, section 7).
-- The bench's twelve runs took 38 to 62 seconds together in release
+- The bench's twelve runs took 35 to 62 seconds together in release
   1.1's runs, more on a loaded machine, against the 40 seconds that the
   sign-off's function rules ask for, so gate-level and mutant runs are
   slower than they should be.
@@ -137,10 +155,19 @@ The weaknesses known so far are listed below.
   cycles. A new run whose first transit equals the last one of the run
   before waits for the next change of `TRANSIT` (interface, section 3.3).
 - A recentering that finds the client late still skips the bits that the
-  position passes, as the specification allows (section 6.6). A hold of
-  an early client whose last word finds the buffer short is not exercised
-  by the bench, and the hold counts one wrap at most every two cycles, so
-  it needs a `NOMINAL_FREQ` below 0x80000000.
+  position passes, as the specification allows (section 6.6). The hold
+  and the placement's count of replacement words take one wrap at most
+  every two cycles, so they need a `NOMINAL_FREQ` below 0x80000000.
+- The bench meets a replacement word for a short buffer between the
+  snapshot and the jump of a recentering only at the sign-off seed, in
+  two of the holdover run's four recenterings. A replacement word in the
+  two cycles after the jump, or at the last word of a hold, is not
+  exercised.
+- Measured at the port, placements at start and at recentering leave the
+  timestamped bit up to about 4.8 ns from ts + D, because the detector
+  sees network time in 8 ns steps (specification, section 6.5). The
+  bench's recentering check therefore allows 7 ns, against 16.28 ns for
+  a word too many.
 - The word that ends a hold of an early client is part replacement bits,
   part client bits, and sets `replacement_sent`.
 - The lock time with a matching `NOMINAL_FREQ` and the phase within the
@@ -168,9 +195,9 @@ The weaknesses known so far are listed below.
 - The search restart at the next word, the events of a disabled client
   and a failed JC3 check in the first matched frame are stated from the
   RTL and not exercised by the bench.
-- An antenna check across the hierarchy on R7's top, with the
-  partition's own metal added, gives a ratio of 265.3 at Metal4 on
-  `u_client1/cfg_delay[19]` against the kit's 200, because the diode
+- An antenna check across the hierarchy on R8's top, with the
+  partition's own metal added, gives a ratio of 253.1 at Metal4 on
+  `u_client1/cfg_delay[20]` against the kit's 200, because the diode
   beside that partition pin joins the net only on Metal5 (integration
   notes, section 11.2). Sign-off's antenna check reads the partition's
   abstract and does not see it, and the kit's antenna deck was not run on
@@ -179,13 +206,13 @@ The weaknesses known so far are listed below.
   timing tables, as in release 1.0, so the view writer appears to leave
   out the grade's derates. The top's sign-off reads the partition's views,
   and the flat timing check, which times the netlists with the derates,
-  passes (+0.135 ns).
+  passes (+0.004 ns).
 - Nothing checks the spread of the `clk_tref` leaves, which the Gray-count
   skew bound of section 4.2 relies on.
 
 ### RTL
 
-The RTL of release 1.1 is at commit b26f958 (partition) and 1228271
+The RTL of release 1.1 is at commit 700af14 (partition) and 1228271
 (top). Coverage and mutants run in CI on this RTL at both levels.
 
 ## Layout of the repository
