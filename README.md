@@ -125,10 +125,11 @@ The weaknesses known so far are listed below.
   synthesized area.
 - Setup at the partition's slow corner aged has 0.003 ns to spare (flat
   0.004 ns), on the path from `enable_q` through its fan-out tree to
-  `u_buffer.write_data[13]` by the SRAM column. Hold at the fast corner
-  has 0.044 ns (partition) and 0.043 ns (top and flat, scan shift), and
-  0.006 ns in scan shift at the fast corner aged, which sign-off does not
-  judge (runs/timing_summary.rst).
+  `u_buffer.write_data[13]` by the SRAM column. It is the path of the
+  design review's RR-4, whose replicated enable register is not built.
+  Hold at the fast corner has 0.044 ns (partition) and 0.043 ns (top and
+  flat, scan shift), and 0.006 ns in scan shift at the fast corner aged,
+  which sign-off does not judge (runs/timing_summary.rst).
 - The partition's final utilization is 52.95%, 0.05 point inside the
   own check's tolerance, because the specification's die area goal caps the
   outline (1,401,815 um2 against 1,402,000 um2) and release 1.1 adds
