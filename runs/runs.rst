@@ -504,6 +504,36 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 340,164
+   * - B4
+     - bench
+     - c91118a
+     - RTL simulation, before and after the mend of the placement's count
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R8
+     - ``client_partition``
+     - a07f6f3, signed off at 81aaa29
+     - sign-off, SIGNOFF PASS
+     - +0.003
+     - 0
+     - +0.044 (func, fast)
+     - 0
+     - 0
+     - 510,010
+   * - R8
+     - ``demapper``
+     - a07f6f3, signed off at 81aaa29
+     - sign-off, SIGNOFF PASS
+     - +0.390
+     - 0
+     - +0.043 (shift, fast)
+     - 0
+     - 0
+     - 340,779
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -514,8 +544,9 @@ The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``trunk_report_excerpt.rst``, ``rr_findings.rst``, which holds the
 measurements behind the findings on release 1.0, ``e_eco.rst`` for the
 ECO runs E1 to E30, ``r5_release.rst``, ``b3_defects.rst`` for the
-bench checks of release 1.1's mends, and ``r7_release.rst`` for runs N1,
-R6 and R7 of release 1.1. From P3 on, timing is
+bench checks of release 1.1's mends, ``r7_release.rst`` for runs N1,
+R6 and R7 of release 1.1, and ``r8_release.rst`` for the bench check B4
+of the placement's count of replacement words and the release run R8. From P3 on, timing is
 sign-off's, with propagated clocks and extracted parasitics, and DRC
 counts the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.
