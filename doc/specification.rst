@@ -532,8 +532,13 @@ one frame, which is 4.9 ns for 100 ppm.
 The phase target of 8 ns holds over the 12 frames that begin at the rise
 of ``loop_locked``, with the reset ``LOOP_GAIN`` and a ``NOMINAL_FREQ``
 up to 250 ppm from the far mapper's rate. Other ``LOOP_GAIN`` settings
-are not covered by the target. Lock is declared 8 to 9 frames after the
-placement when ``NOMINAL_FREQ`` matches the far mapper.
+are not covered by the target. Lock is declared 8 frames after the
+placement at the earliest, with the eighth good timestamp after it, and
+no latest time is given, even with ``NOMINAL_FREQ`` matching the far
+mapper, because the placement rests on the same 8 ns steps of network
+time and can leave the phase some 4 ns off, and the detector's scatter
+can then give a single value of e beyond 8 ns, which starts the run of
+eight again.
 
 Only good timestamps give values of e, so a missing or rejected
 timestamp neither breaks nor extends a run. The good timestamps of a

@@ -171,12 +171,12 @@ The weaknesses known so far are listed below.
   a word too many.
 - The word that ends a hold of an early client is part replacement bits,
   part client bits, and sets `replacement_sent`.
-- The lock time with a matching `NOMINAL_FREQ` and the phase within the
-  12 frames after `loop_locked` (specification, section 6.5) were
+- The specification, section 6.5, gives only the earliest lock time,
+  which follows from the lock rule, and no latest one for any
+  `NOMINAL_FREQ`. The phase within the 12 frames after `loop_locked` was
   measured in 156 short simulations with a fill target of about 125
   words and the reset `LOOP_GAIN`; other fill targets and gains were not
-  swept. The specification gives no lock time for a `NOMINAL_FREQ` off
-  the far mapper's rate.
+  swept.
 - In the align run, during the frame loss at a new line offset, client 3's
   data slips by up to 8 bits a few times, one of them a repeat of 8 bits,
   in release 1.0's RTL as well. The cause is not traced, and the bench
