@@ -176,7 +176,10 @@ The weaknesses known so far are listed below.
   `NOMINAL_FREQ`. The phase within the 12 frames after `loop_locked` was
   measured in 156 short simulations with a fill target of about 125
   words and the reset `LOOP_GAIN`; other fill targets and gains were not
-  swept.
+  swept. The bench waits for the first lock with time-outs (14 frames
+  after client data in the workload run, 10 frames after three phase
+  values in the holdover run), so a seed whose lock comes later fails
+  there, although the specification allows it.
 - In the align run, during the frame loss at a new line offset, client 3's
   data slips by up to 8 bits a few times, one of them a repeat of 8 bits,
   in release 1.0's RTL as well. The cause is not traced, and the bench
