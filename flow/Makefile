@@ -87,7 +87,7 @@ TMR_MIN_BITS := 52
 PLACE_DENSITY := 0.72
 
 partition: $(P)/place_timing.rpt $(P)/check_floorplan.rpt $(P)/constraints.rpt $(P)/final.odb $(P)/final.gds \
-           $(P)/layout.png $(P)/client_partition.lef \
+           $(P)/layout.png $(P)/client_partition.lef $(P)/client_partition_antenna.lef \
            $(P)/client_partition_slow.lib $(P)/client_partition_typ.lib $(P)/client_partition_fast.lib
 
 # Synthesis
@@ -101,12 +101,38 @@ $(P)/synth.v: $(P)/synth.stamp
 	    KEEP_REGISTERS=1 SINGLE_MAPPING=1 BLACKBOXES= RTL="$(call rel,$(PARTITION_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(P)/synth.log)
 	cd $(ROOT) && python3 flow/py/count_tmr.py $(call rel,$@) --min-bits $(TMR_MIN_BITS) --report $(call rel,$(P))/tmr.rpt
 
+# The flow's copy of the technology LEF, with the cumulative antenna ratios
+# 5% below the kit's limit of 200, for both levels
+TECH_FLOW_LEF := $(ROOT)/build/tech/sg13g2_tech_antenna.lef
+ANTENNA_MARGIN := 5
+
+$(ROOT)/build/tech/tech.stamp: FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/tech_antenna.py $(TECH_LEF) --value "margin $(ANTENNA_MARGIN)"
+
+$(TECH_FLOW_LEF): $(ROOT)/build/tech/tech.stamp
+	cd $(ROOT) && python3 flow/py/tech_antenna.py --lef $(TECH_LEF) --margin $(ANTENNA_MARGIN) --out $(call rel,$@)
+
+# The flow's copy of the SRAM's LEF, in which each input's gate area is
+# reduced by the SRAM's own wire behind the pin, measured on the SRAM's
+# layout. The antenna check and repair of the partition then count that
+# wire, which the kit's LEF gives for one layer only.
+SRAM_GDS      := $(SRAM_VIEWS)/gds/$(SRAM).gds
+SRAM_FLOW_LEF := $(P)/sram_antenna.lef
+
+$(P)/sram_antenna.stamp: FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/sram_antenna.py $(SRAM_GDS) $(SRAM_LEF) $(TECH_LEF)
+
+$(SRAM_FLOW_LEF): $(P)/sram_antenna.stamp
+	$(call run,klayout -b -r flow/py/sram_antenna.py -rd gds=$(SRAM_GDS) -rd lef=$(SRAM_LEF) -rd tech=$(TECH_LEF) \
+	    -rd cell=$(SRAM) -rd out=$(call rel,$(P))/sram_antenna.json -rd lef_out=$(call rel,$@),$(P)/sram_antenna.log)
+	@tail -1 $(P)/sram_antenna.log
+
 # Scan replacement
-$(P)/scan.stamp: $(P)/synth.v FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(P)/synth.v $(VIEWS)
+$(P)/scan.stamp: $(P)/synth.v $(TECH_FLOW_LEF) $(SRAM_FLOW_LEF) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(P)/synth.v $(VIEWS) $(TECH_FLOW_LEF) $(SRAM_FLOW_LEF)
 
 $(P)/scan.odb: $(P)/scan.stamp
-	$(call run,env LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" \
+	$(call run,env LEFS="$(call rel,$(TECH_FLOW_LEF)) $(CELL_LEF) $(call rel,$(SRAM_FLOW_LEF))" LIBS="$(CELLS_SLOW) $(SRAM_SLOW)" \
 	    NETLIST=$(call rel,$(P))/synth.v DESIGN=client_partition OUT=$(call rel,$@) \
 	    $(PYROAD) flow/py/scan_replace.py,$(P)/scan.log)
 
@@ -324,7 +350,6 @@ $(P)/final.odb: $(P)/final.stamp
 KIT_MAP     := $(KIT)/../libs.tech/klayout/tech/sg13g2.map
 KIT_LAYERS  := $(KIT)/../libs.tech/klayout/tech/sg13g2.lyp
 CELL_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-SRAM_GDS    := $(SRAM_VIEWS)/gds/$(SRAM).gds
 KLAYOUT     := klayout -zz -r
 
 $(P)/final.gds: $(P)/final.odb $(ROOT)/flow/py/stream_gds.py
@@ -380,6 +405,22 @@ $(P)/abstract.stamp: $(P)/final.odb FORCE
 
 $(P)/client_partition.lef: $(P)/abstract.stamp
 	$(call run,env IN=$(call rel,$(P))/final.odb OUT=$(call rel,$@) $(OPENROAD) flow/tcl/abstract_lef.tcl,$(P)/abstract_lef.log)
+
+# The top's flow and sign-off read the abstract with each input's gate area
+# less the partition's own wire at the pin over the limit of 200 (the
+# technology LEF's ANTENNACUMAREARATIO of every metal layer), since the
+# router sees none of the partition's wires.
+ANTENNA_LIMIT := 200
+
+$(P)/top_view.stamp: $(P)/abstract.stamp FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/antenna_values.py $(ROOT)/flow/py/lef_antenna.py $(P)/final.odb $(P)/client_partition.lef \
+	    --value "limit $(ANTENNA_LIMIT)"
+
+$(P)/client_partition_antenna.lef: $(P)/client_partition.lef $(P)/top_view.stamp
+	$(call run,env IN=$(call rel,$(P))/final.odb OUT=$(call rel,$(P))/client_partition_antenna.json \
+	    $(PYROAD) flow/py/antenna_values.py,$(P)/antenna_values.log)
+	cd $(ROOT) && python3 flow/py/lef_antenna.py --lef $(call rel,$(P))/client_partition.lef \
+	    --values $(call rel,$(P))/client_partition_antenna.json --own-metal-limit $(ANTENNA_LIMIT) --out $(call rel,$@)
 
 CORNER_slow := slow_1p08V_125C
 CORNER_typ  := typ_1p20V_25C

@@ -115,12 +115,16 @@ handoff-partition: $(PARTITION_HANDOFF)
 	$(call prune,$(HP),$(PARTITION_HANDOFF))
 
 # The top is built and signed off with the partition's views, so those that
-# it read must equal the ones handed off. The top read the abstract without
-# its antenna values, so they are left out of that comparison.
+# it read must equal the ones handed off. The top read the abstract with
+# other antenna values (its inputs' gate areas less the partition's own
+# wire), so they are left out of that comparison.
 handoff-top: $(TOP_HANDOFF) $(ABSTRACT) $(PARTITION_SLOW) $(PARTITION_FAST) handoff-partition
 	$(call prune,$(HT),$(TOP_HANDOFF))
-	@for view in $(ABSTRACT) $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_BUILD)/client_partition_typ.lib; do \
-	    tail -n +2 $(HP)/$${view##*/} | grep -v "^ *ANTENNA" | cmp -s - $$view \
+	@mkdir -p $(HW) && tail -n +2 $(HP)/client_partition.lef | grep -v "^ *ANTENNA" > $(HW)/abstract_read.lef
+	@grep -v "^ *ANTENNA" $(ABSTRACT) | cmp -s - $(HW)/abstract_read.lef \
+	    || { echo "FAIL  $(ABSTRACT), which the top read, differs from $(HP)/client_partition.lef"; exit 1; }
+	@for view in $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_BUILD)/client_partition_typ.lib; do \
+	    tail -n +2 $(HP)/$${view##*/} | cmp -s - $$view \
 	        || { echo "FAIL  $$view, which the top read, differs from $(HP)/$${view##*/}"; exit 1; }; \
 	done
 

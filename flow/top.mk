@@ -20,7 +20,7 @@ TOP_DENSITY := 0.45
 # PARTITION_BUILD can name a copy of these views, so that a rebuild of the
 # partition does not restart the top.
 PARTITION_BUILD ?= $(P)
-ABSTRACT       := $(PARTITION_BUILD)/client_partition.lef
+ABSTRACT       := $(PARTITION_BUILD)/client_partition_antenna.lef
 PARTITION_SLOW := $(PARTITION_BUILD)/client_partition_slow.lib
 PARTITION_FAST := $(PARTITION_BUILD)/client_partition_fast.lib
 PARTITION_GDS  := $(PARTITION_BUILD)/final.gds
@@ -41,11 +41,11 @@ $(D)/synth.v: $(D)/synth.stamp
 	    BLACKBOXES=client_partition RTL="$(call rel,$(TOP_RTL))" PERIOD_PS=7470 yosys -c flow/tcl/synth.tcl,$(D)/synth.log)
 
 # Scan replacement
-$(D)/scan.stamp: $(D)/synth.v $(ABSTRACT) $(PARTITION_SLOW) FORCE
-	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(D)/synth.v $(ABSTRACT) $(PARTITION_SLOW)
+$(D)/scan.stamp: $(D)/synth.v $(TECH_FLOW_LEF) $(ABSTRACT) $(PARTITION_SLOW) FORCE
+	@$(STAMP) $@ $(ROOT)/flow/py/scan_replace.py $(D)/synth.v $(TECH_FLOW_LEF) $(ABSTRACT) $(PARTITION_SLOW)
 
 $(D)/scan.odb: $(D)/scan.stamp
-	$(call run,env LEFS="$(TECH_LEF) $(CELL_LEF) $(call rel,$(ABSTRACT))" LIBS="$(call rel,$(TOP_LIBS))" \
+	$(call run,env LEFS="$(call rel,$(TECH_FLOW_LEF)) $(CELL_LEF) $(call rel,$(ABSTRACT))" LIBS="$(call rel,$(TOP_LIBS))" \
 	    NETLIST=$(call rel,$(D))/synth.v DESIGN=demapper OUT=$(call rel,$@) \
 	    $(PYROAD) flow/py/scan_replace.py,$(D)/scan.log)
 

@@ -36,10 +36,14 @@ sdc  = ["constraints/demapper_shift.sdc"]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
-# The hardened partition, placed four times from one abstract.
+# The hardened partition, placed four times from one abstract. The top's
+# flow and antenna check read it with each input's gate area less the
+# partition's own wire at the pin over the limit, so that the ratio of the
+# top's wire there counts the partition's wire too (integration notes,
+# section 11.2).
 [[macro]]
 name = "client_partition"
-lef  = "build/client_partition/client_partition.lef"
+lef  = "build/client_partition/client_partition_antenna.lef"
 gds  = "build/client_partition/final.gds"
 lib  = { slow = "build/client_partition/client_partition_slow.lib", typical = "build/client_partition/client_partition_typ.lib", fast = "build/client_partition/client_partition_fast.lib" }
 

@@ -19,8 +19,24 @@ def fail(message):
     sys.exit(f"lef_antenna: {message}")
 
 
-def antenna_lines(values, indent):
+def antenna_lines(values, indent, own_metal_limit=None):
     lines = []
+    if own_metal_limit is not None:
+        # The top's flow and sign-off view: an input's gate area less the
+        # block's own wire over the limit, so that the top's wire at the pin
+        # is held to what the block's own wire leaves of the limit. The
+        # block's diffusion is left out, since it may join the pin only above
+        # the pin's layer. Outputs carry nothing, as in the plain abstract,
+        # so that the top's gates see no diffusion from the block.
+        if values["direction"] != "INPUT" or values["gate_area"] <= 0:
+            return lines
+        own = sum(values["metal_area"].values())
+        effective = values["gate_area"] - own / own_metal_limit
+        if effective <= 0:
+            fail(f"the own metal of an input ({own:.4f} um2) reaches the limit of {own_metal_limit:g} alone")
+        lines.append(f"{indent}ANTENNAMODEL OXIDE1 ;")
+        lines.append(f"{indent}  ANTENNAGATEAREA {effective:.5f} ;")
+        return lines
     for layer, area in values["metal_area"].items():
         lines.append(f"{indent}ANTENNAPARTIALMETALAREA {area:.4f} LAYER {layer} ;")
     for layer, area in values["cut_area"].items():
@@ -38,6 +54,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--values", required=True, help="written by flow/py/antenna_values.py")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--own-metal-limit", type=float,
+                        help="write the top's view: each input's gate area less its own metal over this ratio")
     args = parser.parse_args()
 
     with open(args.values) as file:
@@ -75,7 +93,7 @@ def main():
         if PORT.match(line) and signal and not placed:
             if pin not in pins:
                 fail(f"pin {pin} of {args.lef} has no values in {args.values}")
-            written.extend(antenna_lines(pins.pop(pin), indent))
+            written.extend(antenna_lines(pins.pop(pin), indent, args.own_metal_limit))
             placed = True
         written.append(line)
         match = PIN_END.match(line)
