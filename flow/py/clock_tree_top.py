@@ -204,12 +204,46 @@ def main():
     # straight below the pin, so the last net is a short Metal4 drop. The
     # top's registers under the partition hang from a branch that starts at
     # the same H-tree node, and their delay is matched in the tree stage.
+    #
+    # The trunk rule keeps that drop at twice the minimum width, apart from
+    # 1.5 um at each pin. Centred below the pin, the driver's output was
+    # reached 1.92 um west of the pin's centre, and in run R9 the router
+    # joined the two with a jog at the minimum width beside the pin. The
+    # driver therefore stands shifted by whole sites, so that an upright
+    # Metal1 finger of its output lies under the pin's centre, with the
+    # most room on both sides of it.
+    def aligned_x(cell, pin_x):
+        """The centre of a driver whose west edge lies on a site of the strip's rows."""
+        master = db.findMaster(cell)
+        site = master.getSite().getWidth() / dbu
+        width = master.getWidth() / dbu
+        fingers = []
+        for mpin in master.findMTerm("X").getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == "Metal1" and box.getDY() > box.getDX():
+                    fingers.append((box.xMin() / dbu, box.xMax() / dbu))
+        origin = strip_rows[0][0]
+        base = origin + math.floor((pin_x - width / 2 - origin) / site + 1e-6) * site
+        best = None
+        for step in range(-12, 13):
+            west = base + step * site
+            local = pin_x - west
+            for left, right in fingers:
+                if left < local < right:
+                    key = (-min(local - left, right - local), abs(step))
+                    if best is None or key < best[0]:
+                        best = (key, west + width / 2)
+        if best is None:
+            sys.exit(f"clock_tree_top: no Metal1 finger of {cell}/X can stand under a partition pin")
+        return best[1]
+
     taps = []
     leaves = {}
     branches = []
     for index, name in enumerate(PARTITIONS):
         pin = partition_pins[name]
-        driver = place_buffer(f"clock_partition_{index}", TRUNK_CELL, pin.x, strip_top - row_height / 2, [pin.pin])
+        driver = place_buffer(f"clock_partition_{index}", TRUNK_CELL, aligned_x(TRUNK_CELL, pin.x),
+                              strip_top - row_height / 2, [pin.pin])
         loads = [driver.pin]
         if regions[name]:
             groups, nodes = taps_for(f"clock_region_{index}", regions[name], len(taps))
