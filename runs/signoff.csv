@@ -4,18 +4,18 @@ client_partition,bench_input_words_per_cycle,1
 client_partition,bench_latency_in_cycles,13
 client_partition,bench_latency_out_cycles,4
 client_partition,bench_phase_error_ns,2.103
-client_partition,cell_area_um2,510010
+client_partition,cell_area_um2,510229
 client_partition,core_area_um2,1.37225e+06
 client_partition,die_area_um2,1.40181e+06
 client_partition,excepted_endpoints,0
 client_partition,exceptions,5
-client_partition,hold_slack_ns,0.044198
+client_partition,hold_slack_ns,0.053067
 client_partition,period_ns,7.47
-client_partition,power_mw,40.8313
-client_partition,setup_slack_ns,0.003237
+client_partition,power_mw,40.8341
+client_partition,setup_slack_ns,0.043056
 client_partition,synth_cells,28956
 client_partition,timed_endpoints,16634
-client_partition,wire_length_um,1.63709e+06
+client_partition,wire_length_um,1.63993e+06
 demapper,bench_client_cycles_per_word,2.17885
 demapper,bench_input_words_per_cycle,1
 demapper,bench_latency_in_cycles,13
