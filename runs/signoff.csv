@@ -21,19 +21,19 @@ demapper,bench_input_words_per_cycle,1
 demapper,bench_latency_in_cycles,13
 demapper,bench_latency_out_cycles,4
 demapper,bench_phase_error_ns,2.103
-demapper,cell_area_um2,340779
+demapper,cell_area_um2,340260
 demapper,core_area_um2,6.69904e+06
 demapper,die_area_um2,6.74803e+06
 demapper,excepted_endpoints,98
 demapper,exceptions,13
-demapper,hold_slack_ns,0.043077
+demapper,hold_slack_ns,0.049282
 demapper,max_delays_ns,15
 demapper,period_ns,7.47
-demapper,power_mw,197.64
-demapper,setup_slack_ns,0.390071
+demapper,power_mw,197.688
+demapper,setup_slack_ns,0.533454
 demapper,synth_cells,12733
 demapper,timed_endpoints,13749
-demapper,wire_length_um,1.63197e+06
+demapper,wire_length_um,1.63405e+06
 demapper_eco,bench_client_cycles_per_word,2.17885
 demapper_eco,bench_input_words_per_cycle,1
 demapper_eco,bench_latency_in_cycles,13
