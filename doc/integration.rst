@@ -12,10 +12,10 @@ west to east) in a row along its north edge. The ports and registers are
 given in the interface document, and the function in the specification.
 This document gives what the chip must provide around the block. The
 outlines, pins, supply grid, scan chains and measured figures are those
-of run R8, which built both levels of release 1.1 from one checkout, the
-partition with ``LOOP_WIDTH`` at 20 bits and the top on the partition's
-views of the same run. Sign-off passed at both levels in run R8. Each
-table or paragraph names the run of its figures.
+of run R9, which built the partition of release 1.1 with ``LOOP_WIDTH``
+at 20 bits, and of run R10, which built the top on R9's partition views.
+Sign-off passed at the partition in run R9 and at the top in run R10.
+Each table or paragraph names the run of its figures.
 
 The outlines are listed below.
 
@@ -27,13 +27,13 @@ The outlines are listed below.
      - run
    * - ``demapper`` outline
      - 5159.52 x 1307.88 um
-     - R8
+     - R10
    * - ``client_partition`` outline
      - 1257.12 x 1115.10 um
-     - R8
+     - R9
    * - partition origins in the top (orientation N)
      - x 20.16, 1307.52, 2594.88 and 3882.24 um, y 162.54 um
-     - R8
+     - R10
 
 The partition origins lie on the top's 0.48 um routing grid, at
 x = 20.16 + k x 1287.36 um for ``u_client<k>``, so every partition pin
@@ -94,10 +94,10 @@ document "Dingo-Laysan demapper: pin tables" (``doc/pins.rst``). It is
 generated from the LEF abstracts and is written again after every
 change of an outline or a pin by::
 
-   python3 scripts/pin_table.py --run demapper=R8 --run client_partition=R8
+   python3 scripts/pin_table.py --run demapper=R10 --run client_partition=R9
 
 with the run names of the new abstracts. The present tables are those of
-run R8.
+runs R10 (top) and R9 (partition).
 
 3 Clocks
 ========
@@ -187,15 +187,15 @@ grade limits the transition on clock nets to 0.6 ns.
 -------------------
 
 The insertion delay of the block, from each clock pin to the register
-and SRAM clock pins, is listed below for balancing at chip level. In run
-R8 each tap drives its leaf buffers without the tree builder's root
+and SRAM clock pins, is listed below for balancing at chip level. In runs
+R9 and R10 each tap drives its leaf buffers without the tree builder's root
 buffer between them, and the trunk is routed alone before the signal
 nets and held. The flat figures come from the own clock-tree check on
-the flat design of run R8 with the parasitics of both levels. The mean
+the flat design of run R10 with the parasitics of both levels. The mean
 arrival is the average of the early and late arrival at a sink, the
 range is that of the sinks, and the latest arrival is the late arrival
 of the last sink. The sign-off figure is the mean arrival over the
-registers that the sign-off of run R8 times, with the partitions read as
+registers that the sign-off of run R10 times, with the partitions read as
 their Liberty views. The slow corner is aged, and the typical and fast
 corners are unaged. The ``shift`` mode gives the same figures. The
 ``clk_tref`` registers are outside the skew limit.
@@ -213,66 +213,66 @@ corners are unaged. The ``shift`` mode gives the same figures. The
    * - slow, aged
      - ``clk_core``
      - 18,421
-     - 2.300 to 2.539
-     - 2.708
-     - 2.398
-     - R8
-   * - slow, aged
-     - ``clk_axi``
-     - 159
-     - 2.401 to 2.452
-     - 2.621
-     - 2.423
-     - R8
-   * - slow, aged
-     - ``clk_tref``
-     - 43
-     - 2.428 to 2.510
-     - 2.682
+     - 2.340 to 2.558
+     - 2.731
      - 2.454
-     - R8
+     - R10
+   * - slow, aged
+     - ``clk_axi``
+     - 159
+     - 2.298 to 2.419
+     - 2.586
+     - 2.346
+     - R10
+   * - slow, aged
+     - ``clk_tref``
+     - 43
+     - 2.402 to 2.471
+     - 2.641
+     - 2.431
+     - R10
    * - typical
      - ``clk_core``
      - 18,421
-     - 1.460 to 1.644
-     - 1.726
-     - 1.521
-     - R8
+     - 1.486 to 1.637
+     - 1.719
+     - 1.550
+     - R10
    * - typical
      - ``clk_axi``
      - 159
-     - 1.470 to 1.503
-     - 1.578
-     - 1.489
-     - R8
+     - 1.416 to 1.478
+     - 1.552
+     - 1.440
+     - R10
    * - typical
      - ``clk_tref``
      - 43
-     - 1.481 to 1.545
-     - 1.623
-     - 1.508
-     - R8
+     - 1.468 to 1.527
+     - 1.603
+     - 1.499
+     - R10
    * - fast
      - ``clk_core``
      - 18,421
-     - 1.012 to 1.155
-     - 1.213
-     - 1.055
-     - R8
+     - 1.034 to 1.148
+     - 1.206
+     - 1.072
+     - R10
    * - fast
      - ``clk_axi``
      - 159
-     - 0.995 to 1.023
-     - 1.074
-     - 1.011
-     - R8
+     - 0.963 to 0.999
+     - 1.049
+     - 0.977
+     - R10
    * - fast
      - ``clk_tref``
      - 43
-     - 1.002 to 1.054
-     - 1.107
-     - 1.027
-     - R8
+     - 0.995 to 1.047
+     - 1.099
+     - 1.025
+     - R10
 
 The same figures for the partition alone, from its own clock-tree check
 and its sign-off, are listed below for a reuse of its abstract.
@@ -290,24 +290,24 @@ and its sign-off, are listed below for a reuse of its abstract.
    * - slow, aged
      - ``clk_core``
      - 4,022
-     - 0.936 to 1.105
-     - 1.179
-     - 0.997
-     - R8
+     - 0.937 to 1.112
+     - 1.186
+     - 0.999
+     - R9
    * - typical
      - ``clk_core``
      - 4,022
-     - 0.586 to 0.716
-     - 0.752
-     - 0.639
-     - R8
+     - 0.587 to 0.720
+     - 0.756
+     - 0.641
+     - R9
    * - fast
      - ``clk_core``
      - 4,022
-     - 0.400 to 0.499
-     - 0.524
+     - 0.400 to 0.503
+     - 0.528
      - 0.445
-     - R8
+     - R9
 
 The skew and the worst clock transition are listed below. Skew is the
 spread of the mean arrivals over the ``clk_core`` sinks and, at the top,
@@ -326,23 +326,23 @@ transition.
      - worst clock transition, partition (ns)
      - run
    * - slow, aged
-     - 0.239
-     - 0.169
-     - 0.182
-     - 0.182
-     - R8
+     - 0.260
+     - 0.175
+     - 0.185
+     - 0.185
+     - R10 (top), R9 (partition)
    * - typical
-     - 0.184
-     - 0.130
-     - 0.149
-     - 0.149
-     - R8
+     - 0.222
+     - 0.133
+     - 0.151
+     - 0.152
+     - R10 (top), R9 (partition)
    * - fast
-     - 0.161
-     - 0.099
-     - 0.128
-     - 0.129
-     - R8
+     - 0.185
+     - 0.103
+     - 0.130
+     - 0.130
+     - R10 (top), R9 (partition)
 
 The slow corner unaged was not measured by the clock-tree check.
 
@@ -353,7 +353,7 @@ The slow corner unaged was not measured by the clock-tree check.
 -------------
 
 The budgets below are the time that the chip's paths outside the block
-may use, as the block was signed off with them (run R8). They count from
+may use, as the block was signed off with them (run R10). They count from
 the mean clock arrival at the block's port registers. Every minimum
 (hold) budget is 0 ns. Every input was timed driven by an
 ``sg13g2_buf_4`` and every output with a load of 10 fF.
@@ -426,7 +426,7 @@ from each reset pin to 5.0 ns, with no hold check. ``scan_mode`` and
 
 The partition's pins meet registers of the top's strip through buffers
 only, and its client outputs leave the block through one buffer of the
-top in the north channel. Its budgets, as run R8 was signed off with
+top in the north channel. Its budgets, as run R9 was signed off with
 them, are listed below. The 3.0 ns on the strip side rests on an
 estimate of about 1.2 ns of clock-to-output and wire and 0.6 ns of skew
 in the top. Every input was timed driven by an ``sg13g2_buf_4`` and
@@ -523,44 +523,44 @@ pins, which the top joins to ``scan_in[4n+3:4n]`` and
      - chain 0 of ``u_client<n>``
      - ``clk_core``
      - 1004
-     - R8
+     - R9
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - chain 1 of ``u_client<n>``
      - ``clk_core``
      - 1004
-     - R8
+     - R9
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - chain 2 of ``u_client<n>``
      - ``clk_core``
      - 1004
-     - R8
+     - R9
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - chain 3 of ``u_client<n>``
      - ``clk_core``
      - 1002
-     - R8
+     - R9
    * - ``scan_in[16]``, ``scan_out[16]``
      - top
      - ``clk_core``
      - 1167
-     - R8
+     - R10
    * - ``scan_in[17]``, ``scan_out[17]``
      - top
      - ``clk_core``
      - 1166
-     - R8
+     - R10
    * - ``scan_in[18]``, ``scan_out[18]``
      - top
      - ``clk_axi``
      - 159
-     - R8
+     - R10
    * - ``scan_in[19]``, ``scan_out[19]``
      - top
      - ``clk_tref``
      - 43
-     - R8
+     - R10
 
-The longest chain of run R8 takes 1167 shift cycles, 46.68 us at 25 MHz.
+The longest chain of run R10 takes 1167 shift cycles, 46.68 us at 25 MHz.
 The pin conditions in the two modes are listed below.
 
 .. list-table::
@@ -622,43 +622,43 @@ listed below.
      - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
      - 4.00 um
      - 60.00 um for each net
-     - R8
+     - R10
    * - ``demapper``
      - TopMetal1
      - vertical pairs of ``VDD`` and ``VSS`` 8 um apart over the full height, seven to each partition pitch with one centred in each channel between partitions, none over the partitions' north pin fields
      - 2.20 um
      - 183.91 um between pairs
-     - R8
+     - R10
    * - ``demapper``
      - TopMetal1
      - further pairs in the strip only, one halfway between each two full-height pairs, ending at the partitions' south edge
      - 2.20 um
      - 91.955 um between pairs in the strip
-     - R8
+     - R10
    * - ``demapper``
      - Metal1
      - standard-cell rails in the strip and the channels
      - 0.44 um
      - row pitch
-     - R8
+     - R10
    * - ``client_partition``
      - TopMetal1
      - vertical straps over the full height, the partition's supply pins, joined by vias from the top's TopMetal2
      - 2.20 um
      - 75.60 um for each net
-     - R8
+     - R9
    * - ``client_partition``
      - Metal5
      - straps across each SRAM, joining its Metal4 supply straps
      - 2.00 um
      - 12.00 um
-     - R8
+     - R9
    * - ``client_partition``
      - Metal1
      - standard-cell rails
      - 0.44 um
      - row pitch
-     - R8
+     - R9
 
 The positions and counts of the supply pins are in the pin tables
 (``doc/pins.rst``).
@@ -683,17 +683,17 @@ top.
    * - ``client_partition``
      - 1.5%
      - 0.110%
-     - 0.088%
-     - R8
+     - 0.087%
+     - R9
    * - ``demapper`` (from its pins to the partition pins)
      - 0.5%
-     - 0.224%
-     - 0.199%
-     - R8
+     - 0.288%
+     - 0.204%
+     - R10
 
 Both figures rest on estimates. They are static drops at the power of
-the testbench's workload at the typical corner (197.6 mW for the whole
-block and 40.83 mW for each partition in run R8), from an activity
+the testbench's workload at the typical corner (197.7 mW for the whole
+block in run R10 and 40.83 mW for each partition in run R9), from an activity
 without cell delays, so glitch power is left out. Each level's supply
 pins were held ideal over their whole length.
 
@@ -706,7 +706,7 @@ the block. No metal lies above TopMetal2 in the kit, so the block cannot
 spread the current along its straps, and the chip must feed every strap
 along its length. Fed only at the east and west edges, the straps would
 add the drop listed below at mid-die. The partitions' current is taken
-from the power of run R8 (40.83 mW for each partition, 136.1 mA for the
+from the power of run R9 (40.83 mW for each partition, 136.1 mA for the
 four at 1.2 V), spread evenly over the straps that cross the partitions.
 That power is the estimate of section 7.2, so the drops are estimates as
 well. A 4.00 um strap has about 18.7 ohm over the 5159.52 um of the
@@ -724,12 +724,12 @@ block, at the kit's 14.5 mohm per square.
      - 19
      - 7.2 mA
      - about 17 mV (1.4%)
-     - R8
+     - R9
    * - ``VSS``
      - 18
      - 7.6 mA
      - about 18 mV (1.5%)
-     - R8
+     - R9
 
 Either drop exceeds the chip's share of the static drop, so edge feeds
 alone are not enough.
@@ -857,7 +857,7 @@ they are not self-contained. They need the grade that make writes into
 ``build/grade``, the ``sdc.tcl`` of the sign-off installation, which
 refers the port budgets to the mean clock arrival, and the Tcl variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) set before they are
-read. The sign-off DRC of both levels (run R8) did not check metal
+read. The sign-off DRC of both levels (runs R9 and R10) did not check metal
 density, so the chip's density check is the first on the block.
 
 11 Antenna values
@@ -867,12 +867,12 @@ density, so the chip's density check is the first on the block.
 -----------------------
 
 Both abstracts carry the antenna values of every signal pin, taken from
-the routed database of their level (run R8). ``make handoff`` writes
+the routed database of their level (runs R9 and R10). ``make handoff`` writes
 them into the abstracts of ``build/handoff/`` with
 ``flow/py/antenna_values.py`` and ``flow/py/lef_antenna.py``, and
-``make views`` copies those abstracts to ``views/``. The abstract that
-the flow writes for the top's own build has none, so the top was built
-and signed off on the partition without them.
+``make views`` copies those abstracts to ``views/``. The top's own flow
+and sign-off read the partition through a third view with other values
+(section 11.3).
 
 Each value is taken from the net that the pin has inside its level, in
 um\ :sup:`2`, as listed below.
@@ -919,91 +919,91 @@ inside the block protects a chip wire that ends on an input.
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R8
+     - R9
    * - ``client_partition``
      - ``cfg_enable``, ``rst_core_n``, ``scan_en``, ``scan_in[3:0]``, ``time_count[2:1]``, ``time_count[4]``, ``time_count[6]``, ``trib_count[1:0]``, ``trib_data[23:0]``
      - 37
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R8
+     - R9
    * - ``client_partition``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R8
+     - R9
    * - ``client_partition``
      - ``scan_mode``
      - 1
      - 1.6770
      - none
      - four gates
-     - R8
+     - R9
    * - ``client_partition``
      - outputs
      - 187
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R8
+     - R9
    * - ``demapper``
      - inputs other than those below
-     - 136
+     - 132
      - 0.1092
      - none
      - ``sg13g2_dlygate4sd3_1``
-     - R8
+     - R10
    * - ``demapper``
      - further inputs, resets included
-     - 30
+     - 34
      - 0.3146
      - none
      - ``sg13g2_buf_4``
-     - R8
+     - R10
    * - ``demapper``
      - ``clk_axi``, ``clk_tref``
      - 2
      - 0.2132
      - none
      - ``sg13g2_buf_2``
-     - R8
+     - R10
    * - ``demapper``
      - ``scan_mode``
      - 1
      - 0.7254
      - none
      - ``sg13g2_buf_8``
-     - R8
+     - R10
    * - ``demapper``
      - ``clk_core``
      - 1
      - 1.4508
      - none
      - ``sg13g2_buf_16``
-     - R8
+     - R10
    * - ``demapper``
      - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
      - 4
      - none
      - none
      - none, the pins are unread
-     - R8
+     - R10
    * - ``demapper``
      - outputs other than those below
      - 351
      - none
      - 1.4136
      - ``sg13g2_buf_4``
-     - R8
+     - R10
    * - ``demapper``
      - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
      - 2
      - none
      - 0.2992
      - ``sg13g2_tielo``
-     - R8
+     - R10
 
 11.2 Use at chip level
 ----------------------
@@ -1011,15 +1011,18 @@ inside the block protects a chip wire that ends on an input.
 The chip's router and antenna check may take the gate area of each
 input and the diffusion area of each output as exact. The block's own
 wires were checked at their own level, where sign-off found no antenna
-violation at either level in run R8.
+violation at either level in runs R9 (partition) and R10 (top), and so
+were the wires inside the SRAMs and the partitions (section 11.3).
 
 A check that adds a block's partial metal areas to the chip's wires can
 judge the whole net. ``check_antennas`` of the installed OpenROAD reads
 the partial areas but uses only the gate and diffusion areas of a block
 pin, so its ratio at a block input counts the chip's wires alone. With
 such a check, the chip's ratio at an input must leave room for the
-block's own wire. That wire, summed over the layers and divided by the
-pin's gate area, is largest at the pins listed below.
+block's own wire. The top does this for the partition (section 11.3),
+and a chip can do the same with the values of section 11.1. The block's
+own wire, summed over the layers and divided by the pin's gate area, is
+largest at the pins listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1031,35 +1034,63 @@ pin's gate area, is largest at the pins listed below.
      - own ratio
      - run
    * - ``demapper``
-     - ``s_axi_awaddr[7]``
+     - ``s_axi_awaddr[2]``
      - 0.1092
-     - 9.35
-     - 85.6
-     - R8
+     - 10.88
+     - 99.6
+     - R10
    * - ``client_partition``
      - ``cfg_nominal_freq[14]``
      - 0.1092
-     - 15.58
-     - 142.6
-     - R8
+     - 15.49
+     - 141.9
+     - R9
 
 The kit limits the cumulative ratio to 200 on every metal layer while
 less than 0.16 um\ :sup:`2` of diffusion joins the net.
 
-The top reads the partition as its abstract without antenna values, so
-its sign-off in run R8 did not check the partition inputs. Its flow
-places an ``sg13g2_antennanp`` diode beside each partition input other
-than ``clk_core`` and beside each top-level gate that a partition output
-drives (1,384 diodes in run R8). ``check_antennas`` on the top's final
-layout of run R8, read with the partition abstract of the hand-off in
-place of the flow's, checked the 548 partition inputs and found no
-violation. At 29 partition inputs the diode joins the net only on
-Metal5, so the limit on Metal4 stays at 200. The largest cumulative
-ratio among them was 186.6 (Metal4, ``cfg_delay[20]`` of ``u_client1``).
-With the pin's own metal up to Metal4 added, that pin reaches 253.1,
-above the limit, and no other partition input exceeds 200. Where a diode
-has joined, the largest ratio was 1,578.8 (Metal5, ``time_count[3]`` of
-``u_client3``), against a limit of 153,396.
+11.3 Wires inside the SRAMs and the partitions
+----------------------------------------------
+
+Sign-off's antenna check reads each level's routed database, in which
+each SRAM, and at the top each partition, is an abstract, so the wires
+inside them are not seen. The flow counts them itself, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - wire inside the block
+     - what the flow reads
+   * - SRAM inputs, in the partition
+     - measured on the kit's SRAM layout by ``flow/py/sram_antenna.py``: up to 86.9 times the gate area (``A_ADDR[3]``, ``B_ADDR[3]``), where the kit's LEF gives the wire of Metal2 only
+     - a run-time copy of the SRAM's LEF in which each input's ``ANTENNAGATEAREA`` is its gate area less its own wire over 200. The two BIST enables, whose gate areas the LEF gives layer by layer, keep the kit's values and are tied.
+   * - partition inputs, in the top
+     - the partition's routed wires of section 11.1
+     - ``build/client_partition/client_partition_antenna.lef``, the flow's abstract with each input's ``ANTENNAGATEAREA`` less its own wire over 200, no diffusion and no values on outputs. Top sign-off reads it too.
+   * - partition outputs, in the top
+     - the partition's driver, which may join the pin only above the pin's layer
+     - no diffusion at the output pins, so each top-level gate that a partition output drives needs diffusion of its own
+
+The top's flow also places an ``sg13g2_antennanp`` diode beside each
+partition input other than ``clk_core`` and beside each top-level gate
+that a partition output drives (1,384 diodes in runs R9 and R10). Both levels'
+flows read the technology LEF with the cumulative ratio without a diode
+at 190, 5% below the limit (``flow/py/tech_antenna.py``), because the
+kit's antenna deck takes each gate's area from the cell layouts and
+``check_antennas`` from the cell LEF. In R8 one net that
+``check_antennas`` put at 199.62 read 200.3 in the deck.
+
+The project's own check ``scripts/antenna_layout.py`` (``make checks``)
+judges the whole nets on each level's GDS. It runs a copy of the kit's
+antenna deck in which a layer's metal counts towards the cumulative
+ratio wherever no more than 0.16 um\ :sup:`2` of diffusion joins the
+gate by that layer, and every ratio is held to 200 without a diode. The
+kit's deck itself counts a gate as protected once any diffusion joins
+its net, even only above the layer being judged. The check found no
+marker on R9's partition and on R10's top. On R8's layout it found six nets into
+SRAM inputs at up to 236.3, two partition nets at 200.3 and
+``cfg_delay[20]`` of ``u_client1`` at 256.4 (runs/r9_release.rst).
 
 12 Release 1.1
 ==============
@@ -1067,24 +1098,30 @@ has joined, the largest ratio was 1,578.8 (Metal5, ``time_count[3]`` of
 Release 1.1 holds revision 1.1, the delay-margin status bits and the new
 identifier (interface, sections 3.2 and 3.3), and the mends of six
 defects (specification, sections 4.2, 5.3, 6.5 and 6.6). Its layout
-is that of run R8. Run R7 had laid out both levels of release 1.1 before the last mend,
-under which a placement counts the replacement words sent for a short
-buffer between the detector's snapshot and the hold or jump, 40 bits
-each (specification, section 6.6). The revision 1.1 ECO on the routed
-top of release 1.0 is not delivered.
+is that of runs R9 (partition) and R10 (top), which laid out both
+levels again with the flow's antenna mends of section 11.3, from the
+same RTL as run R8. R8's layout broke the kit's antenna limit on nets
+into SRAM inputs, on two partition nets and at one partition input of
+the top (runs/r9_release.rst). R10 built the top again on R9's
+partition, with each partition's clock driver aligned under its pin. Run
+R7 had laid out both levels of release 1.1 before the last mend, under
+which a placement counts the replacement words sent for a short buffer
+between the detector's snapshot and the hold or jump, 40 bits each
+(specification, section 6.6). The revision 1.1 ECO on the routed top of
+release 1.0 is not delivered.
 
-A chip that took the views of run R7 takes those listed below again. The
-views of run R8 are compared with those of run R7.
+A chip that took the views of run R8 takes those listed below again. The
+views of runs R9 and R10 are compared with those of run R8.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - run R8 against run R7
+     - runs R9 and R10 against run R8
    * - GDS, both levels
      - new layout
    * - netlists, with and without supply pins, both levels
-     - changed, synthesized, placed and routed again
+     - changed, placed and routed again from the same synthesis
    * - SPEF, each corner, both levels
      - changed
    * - ``demapper`` LEF
@@ -1093,16 +1130,19 @@ views of run R8 are compared with those of run R7.
    * - ``client_partition`` LEF
      - outline, signal pins and supply pins unchanged. The antenna values
        of the pins changed, and the obstruction of Metal1 to TopMetal1
-       spans x 2.255 to 1252.465 um, was 1.775 to 1252.32 um.
+       spans x 2.255 to 1252.32 um, was 2.255 to 1252.465 um.
    * - Liberty, each corner
-     - changed: at the slow corner 2,221 of the top's 2,598 timing tables
-       change, by up to 0.649 ns (hold of ``s_axi_wstrb[2]``), and 1,566
-       of the partition's 1,614, by up to 0.631 ns (hold of
-       ``trib_count[1]``). No pin or arc is added or removed
+     - changed: at the slow corner 1,933 of the top's 2,598 timing tables
+       change, and 1,378 of the partition's 1,614, by up to 0.353 ns
+       (clock-to-output of ``client_freq[11]``). Apart from the clock tree
+       paths of ``clk_core``, the top's change by up to 0.566 ns (hold of
+       ``s_axi_wdata[31]``). R8's top view gives 2.244 ns as the minimum
+       clock tree path of ``clk_core`` and 1.425 ns as the maximum (fall),
+       R10's 1.394 and 2.504 ns. No pin or arc is added or removed
        (``scripts/liberty_changes.py``).
    * - SDC, each mode and corner
      - the same clocks, budgets, derates and exceptions, with each port
-       budget referred to a register pin of the run R8 netlist
+       budget referred to a register pin of the run R9 and R10 netlists
    * - pin tables
      - unchanged apart from the extent of the partition's obstruction
 

@@ -307,7 +307,7 @@ the clock-to-output and wire delay of each Gray bit, from its ``clk_tref``
 register to its first synchronizer stage, below 2 ns less the setup time,
 with clock latency left out. The first stages are ``clk_core`` sinks
 within the 0.6 ns skew limit of section 8. The ``clk_tref`` leaves have
-no skew limit, and in run R8 their mean arrivals lay within 0.09 ns of
+no skew limit, and in run R10 their mean arrivals lay within 0.07 ns of
 each other (integration notes, section 3.3). With that spread the arrival
 skew stays below 2.7 ns.
 
@@ -709,7 +709,8 @@ above 52% by as much.
 The outlines follow from the synthesis of each level. The partition is
 synthesized with every register kept as written and ``LOOP_WIDTH`` at 20
 bits, and its synthesized cells take 445,900 um2 after scan replacement
-and with the ABC buffers removed (run R8). The clock tree, repair and
+and with the ABC buffers removed (runs R8 and R9, from the same
+synthesis). The clock tree, repair and
 hold buffers then add about 15% (13.8% in run P7, and 1.5% more once
 fanout trees start at ``sg13g2_buf_2``), so the core is sized for the
 synthesized area times 1.153 at 52%. That asks for 988,800 um2 of free
@@ -718,8 +719,8 @@ and 3.78 um in y. The top's 4:1 outline and its 160 um strip would then
 give a partition of 1267.20 x 1126.44 um (1,427,400 um2, run R6), above
 the die area limit, so the free core is cut to 963,200 um2 (53.4%
 planned). That fixes the partition at 1257.12 x 1115.10 um
-(1,401,800 um2), whose final cells take 510,000 um2, 52.95% of the free
-core (run R8).
+(1,401,800 um2), whose final cells take 510,200 um2, 52.97% of the free
+core (run R9).
 
 The top holds the four partitions 30.24 um apart and 20.16 um from the
 west edge, so that every partition origin, and with it every partition
@@ -731,7 +732,7 @@ were corrected to these figures. The integrator and its vote take about
 2% of the partition, so a loop width of 20 bits leaves the partition far
 above 17,000 cells as well.
 
-The sizes are summarized below (run R8).
+The sizes are summarized below (run R9).
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +742,7 @@ The sizes are summarized below (run R8).
    * - partition outline
      - 1257.12 x 1115.10 um
    * - partition utilization, final database
-     - 52.95% (planned 53.4%)
+     - 52.97% (planned 53.4%)
    * - SRAM pin channels
      - 70 um
    * - top outline

@@ -86,6 +86,32 @@ raised the count.
      - fails, hold -0.664 ns slow and -0.259 ns fast
      - 217 s / 203 s
 
+The antenna check of the GDS (``scripts/antenna_layout.py``) was added
+after these runs. It was seen to fail on R8's layout, rebuilt at 10d223f,
+where the flow had not counted the wires inside the SRAMs and the
+partition (runs/r9_release.rst), and to pass on the layout of R9
+(partition) and R10 (top). No planted fault stands for it in the
+sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - R9 and R10
+     - on the bad input
+     - time on four threads (R9 or R10 / bad input)
+   * - antenna, partition GDS
+     - R8's ``client_partition``
+     - passes, no marker
+     - fails, 76 markers on 8 nets, ratios up to 236.3
+     - 5 min / 5 min
+   * - antenna, top GDS
+     - R8's ``demapper``
+     - passes, no marker
+     - fails, 84 markers, ``cfg_delay[20]`` of ``u_client1`` at 256.4
+     - 12 min / 10 min
+
 2 Not covered
 =============
 

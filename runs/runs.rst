@@ -534,6 +534,66 @@ without fill. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 340,779
+   * - A1
+     - ``client_partition``
+     - 10d223f with the SRAM's run-time LEF, not committed
+     - final, the flow's report
+     - +0.040
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 510,041
+   * - A2
+     - ``client_partition``
+     - A1 with a routed antenna repair at a ratio margin of 5%, not committed
+     - final, the flow's report
+     - +0.040
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 510,041
+   * - A2
+     - ``demapper``
+     - A1 with ``client_partition_antenna.lef``, not committed
+     - final, the flow's report
+     - +0.419
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 340,144
+   * - R9
+     - ``client_partition``
+     - 92560e3, signed off at 8c89f9c
+     - sign-off, SIGNOFF PASS
+     - +0.043
+     - 0
+     - +0.053 (func, fast)
+     - 0
+     - 0
+     - 510,229
+   * - R9
+     - ``demapper``
+     - 92560e3, signed off at 8c89f9c
+     - sign-off, SIGNOFF FAIL: the own trunk check failed under faults
+     - +0.549
+     - 0
+     - +0.038 (shift, fast)
+     - 0
+     - 0
+     - 340,465
+   * - R10
+     - ``demapper``
+     - f8f8630 on R9's partition, signed off at 43b905d
+     - sign-off, SIGNOFF PASS
+     - +0.533
+     - 0
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - 340,260
 
 The records are ``p1_partition_place.rst``, ``t1_top_place.rst``,
 ``b1_bench.rst``, ``p2_t2_place.rst``, ``b2_bench.rst``,
@@ -546,7 +606,10 @@ measurements behind the findings on release 1.0, ``e_eco.rst`` for the
 ECO runs E1 to E30, ``r5_release.rst``, ``b3_defects.rst`` for the
 bench checks of release 1.1's mends, ``r7_release.rst`` for runs N1,
 R6 and R7 of release 1.1, and ``r8_release.rst`` for the bench check B4
-of the placement's count of replacement words and the release run R8. From P3 on, timing is
-sign-off's, with propagated clocks and extracted parasitics, and DRC
-counts the router's violations. ``runs/signoff.csv`` holds the figures
+of the placement's count of replacement words and the release run R8,
+and ``r9_release.rst`` for the antenna runs A1 and A2 and the release
+runs R9 and R10. From P3 on, timing is
+sign-off's, with propagated clocks and extracted parasitics, except for
+A1 and A2, whose figures are the flow's final reports, and DRC counts
+the router's violations. ``runs/signoff.csv`` holds the figures
 of the last full run of each level.

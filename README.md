@@ -12,10 +12,10 @@ long-life grade (cells derated 4% late for aging on top of 5% OCV).
 
 ![Routed partition](doc/images/client_partition_routed.png)
 
-The picture shows the routed partition of release 1.1 (run R8) with its
+The picture shows the routed partition of release 1.1 (run R9) with its
 SRAM column on the west edge, each SRAM's pin channel holding only its pin
-registers. `doc/images/demapper_routed.png` shows the routed top of the
-same run with the four partitions in a row along the north edge and the
+registers. `doc/images/demapper_routed.png` shows the routed top of run
+R10 with the four partitions in a row along the north edge and the
 top's logic in the strip along the south edge.
 
 ## Status
@@ -47,49 +47,64 @@ revision 1.1:
   that bound and what limits the rest of the skew.
 
 Each mend has a check in the bench that fails on the RTL before it.
-Both levels are laid out again from this RTL by the release run R8
-(runs/r8_release.rst): a clean clone of a07f6f3 with an empty build
-folder, built with `make flow handoff THREADS=8`, its views committed in
-81aaa29, and signed off there with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record`. Both levels are signed
-off by `signoff`: SIGNOFF PASS at `client_partition` (31 passed) and at
-`demapper` (32 passed, levels included), and every own check passes
-(CHECKS PASS), the trunk report included. Both levels also pass
-`signoff run --release` on the same build, every planted fault included.
-`signoff/pending` is empty. The table compares the
-specification's targets with R8's figures.
 
-| target | specification | measured (R8) |
+The layout of release 1.1 is that of runs R9 and R10
+(runs/r9_release.rst). R8's layout of the same RTL broke the kit's
+antenna limit where the router could not see the wires inside the SRAMs
+and the partitions. The flow now counts those wires and holds a 5%
+margin, and the project's own antenna check reads both levels' GDS
+(integration notes, section 11.3). R9 built both levels from a clean
+clone of 92560e3 with an empty build folder, with
+`make flow handoff THREADS=8`, and signed off the partition with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at its views commit
+8c89f9c: SIGNOFF PASS (30 passed, with the lock check not applicable
+in a clone outside the project's folder). R9's top failed the own trunk check
+at one partition clock pin, so R10 built the top again at f8f8630 on
+R9's partition, with each partition's clock driver aligned under its
+pin. Its views were committed in 43b905d, and the top was signed off
+there with `signoff run signoff/demapper.toml --record` and
+`make checks`: SIGNOFF PASS at `demapper` (31 passed, levels included,
+the lock not applicable as above), and every own check passes (CHECKS
+PASS), the antenna and trunk checks included. Both levels also pass
+`signoff run --release` on the same build, the lock and every planted
+fault included. `signoff/pending` is
+empty. The table compares the specification's targets with the figures
+of R9 (partition) and R10 (top and flat).
+
+| target | specification | measured (R9 partition, R10 top) |
 |---|---|---|
-| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.003 ns, top +0.390 ns, flat +0.004 ns |
-| hold, slow and fast corners | >= 0 | partition +0.044 ns (func), top +0.043 ns (shift), flat +0.043 ns (shift), all fast |
-| clock insertion delay, flat | 5.1 ns at most | 2.708 ns |
-| core skew, flat, clk_axi included | 0.6 ns at most | 0.239 ns slow, 0.184 typical, 0.161 fast |
-| clock slew | 0.6 ns at most | 0.182 ns over 27,852 pins |
-| partition utilization | 52% | 52.95% of the final database (53.4% planned, the die goal binds) |
+| core period, slow corner aged, OCV | 7.470 ns, WNS >= 0 | partition +0.043 ns, top +0.533 ns, flat +0.043 ns |
+| hold, slow and fast corners | >= 0 | partition +0.053 ns (func), top +0.049 ns (shift), flat +0.049 ns (shift), all fast |
+| clock insertion delay, flat | 5.1 ns at most | 2.731 ns |
+| core skew, flat, clk_axi included | 0.6 ns at most | 0.260 ns slow, 0.222 typical, 0.185 fast |
+| clock slew | 0.6 ns at most | 0.185 ns over 27,844 pins |
+| partition utilization | 52% | 52.97% of the final database (53.4% planned, the die goal binds) |
 | top channels | 40 um at most | 30.24 um between partitions, 20.16 um west and east, 30.24 um north |
 | top outline | about 4:1 | 5159.52 x 1307.88 um (3.94:1) |
 | die area goals (locked) | partition 1,374,000 to 1,402,000 um2, top at most 6,800,000 um2 | 1,401,815 um2 and 6,748,033 um2 |
-| hold buffers | under 10% of cell area | partition 1.25%, top 1.09% |
-| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.11%, top 0.22% |
-| trunk layers and widths | Metal4 to TopMetal1, twice minimum | no segment off the rule at either level (169 and 215 trunk nets) |
+| hold buffers | under 10% of cell area | partition 1.25%, top 1.06% |
+| static IR drop | 2% (1.5% partition, 0.5% top) | partition 0.11%, top 0.29% |
+| trunk layers and widths | Metal4 to TopMetal1, twice minimum | no segment off the rule at either level (169 and 223 trunk nets) |
 | TMR copy spacing | 10 um between outlines | 18.72 um |
 | DRC and LVS | clean | clean at both levels |
+| antennas, whole nets on the GDS (own check) | the kit's limit of 200 | no marker at either level |
 | input latency | 14 cycles at most | 13 |
 | output latency | 6 cycles at most | 4 |
 | throughput | 1.0 word in per cycle, 2.17 to 2.19 cycles per client word | 1.000, 2.1789 |
 | phase error over 12 frames | 8.0 ns at most | 2.103 ns |
 | mutants, all modules | 26 of 30 | partition 28, top 27 |
 | coverage, lines and branches | 90% | partition 98.7% and 97.5%, top 99.0% and 98.2% |
-| power, workload, typical corner | | partition 40.8 mW, top 197.6 mW |
+| power, workload, typical corner | | partition 40.8 mW, top 197.7 mW |
 
 Release 1.0 (commit 15e0c66, release run R4, runs/r4_release.rst) and its
 rebuild R5 (runs/r5_release.rst) were signed off at both levels. Its RTL
 has the six defects above, and it rebuilds at commit 25c6950 with
 `make flow handoff`. Run R7 (runs/r7_release.rst) laid out and signed off
 release 1.1 before the mend of the placement's count of replacement
-words, and rebuilds at commit 7fc8ef6. R8's views replace R7's, with the
-same outlines and pins (integration notes, section 12).
+words, and rebuilds at commit 7fc8ef6. Run R8 (runs/r8_release.rst)
+laid out and signed off the present RTL with the antenna faults above,
+and rebuilds at commit 10d223f. The views of R9 and R10 replace R8's,
+with the same outlines and pins (integration notes, section 12).
 
 Revision 1.1 was first built as a functional ECO on the routed top of
 release 1.0 (doc/eco.rst, runs/e_eco.rst). That ECO met every check but
@@ -123,20 +138,23 @@ The weaknesses known so far are listed below.
 - The partition keeps every register as the RTL writes it, so that the
   comparison with the RTL can pair them, which costs about 5% of its
   synthesized area.
-- Setup at the partition's slow corner aged has 0.003 ns to spare (flat
-  0.004 ns), on the path from `enable_q` through its fan-out tree to
-  `u_buffer.write_data[13]` by the SRAM column. It is the path of the
-  design review's RR-4, whose replicated enable register is not built.
-  Hold at the fast corner has 0.044 ns (partition) and 0.043 ns (top and
-  flat, scan shift), and 0.006 ns in scan shift at the fast corner aged,
-  which sign-off does not judge (runs/timing_summary.rst).
-- The partition's final utilization is 52.95%, 0.05 point inside the
+- Setup at the partition's slow corner aged has 0.043 ns to spare (flat
+  0.043 ns), on the path from `u_packer.lane[0]` through a
+  fan-out tree and a chain of wire buffers to `u_buffer.write_data[13]`
+  by the SRAM column. The design review's RR-4, the fan-out of
+  `enable_q` into the same column, stays open: its replicated enable
+  register is not built. Hold at the fast corner has 0.053 ns
+  (partition, func) and 0.049 ns (top and flat, scan shift), and 0.012 ns in
+  scan shift at the fast corner aged, which sign-off does not judge
+  (runs/timing_summary.rst).
+- The partition's final utilization is 52.97%, 0.03 point inside the
   own check's tolerance, because the specification's die area goal caps the
-  outline (1,401,815 um2 against 1,402,000 um2) and release 1.1 adds
-  cells (runs/r7_release.rst, section 2).
-- `ID` reads 0x444C0101 in R7's layout of release 1.1 and in R8's, so
-  software cannot tell whether a chip has the mend of the placement's
-  count of replacement words.
+  outline (1,401,815 um2 against 1,402,000 um2), release 1.1 adds
+  cells (runs/r7_release.rst, section 2) and the antenna mends add
+  diodes (runs/r9_release.rst).
+- `ID` reads 0x444C0101 in R7's, R8's and R10's layouts of release 1.1,
+  so software cannot tell whether a chip has the mend of the placement's
+  count of replacement words, nor the antenna mends.
 - The comparison with the RTL rests on random cycles for 2 of 13,291
   points of the partition (`u_detector.headroom_words[41]`,
   `u_detector.target_words[24]`).
@@ -199,13 +217,13 @@ The weaknesses known so far are listed below.
 - The search restart at the next word, the events of a disabled client
   and a failed JC3 check in the first matched frame are stated from the
   RTL and not exercised by the bench.
-- An antenna check across the hierarchy on R8's top, with the
-  partition's own metal added, gives a ratio of 253.1 at Metal4 on
-  `u_client1/cfg_delay[20]` against the kit's 200, because the diode
-  beside that partition pin joins the net only on Metal5 (integration
-  notes, section 11.2). Sign-off's antenna check reads the partition's
-  abstract and does not see it, and the kit's antenna deck was not run on
-  the top's GDS.
+- Sign-off's antenna check sees each SRAM and, at the top, each
+  partition as its abstract, so it does not see the wires inside them.
+  The flow counts those wires through reduced gate areas, and only the
+  project's own check (`scripts/antenna_layout.py`, a stricter copy of
+  the kit's antenna deck on each level's GDS) judges the whole nets
+  (integration notes, section 11.3). That check runs in `make checks`
+  and not in CI.
 - The slow aged and slow unaged Liberty views of both levels have equal
   timing tables, as in release 1.0, so the view writer appears to leave
   out the grade's derates. The top's sign-off reads the partition's views,
@@ -255,7 +273,8 @@ through global placement of the partition with its floorplan check, and
 `make handoff` writes the hand-off package, `make views` copies its
 abstracts into `views/`, `make reports` writes the timing reports at both
 corners, aged and unaged, and `make signoff` runs all of these with the
-full sign-off and the own checks. `make cases` regenerates `tests/cases`
+full sign-off and the own checks (`make checks`), the antenna check of
+both levels' GDS included. `make cases` regenerates `tests/cases`
 from the model.
 
 The revision 1.1 ECO on release 1.0 (doc/eco.rst) is not part of the
