@@ -224,6 +224,13 @@ The weaknesses known so far are listed below.
   the kit's antenna deck on each level's GDS) judges the whole nets
   (integration notes, section 11.3). That check runs in `make checks`
   and not in CI.
+- The SRAM inputs get antenna diodes only where the partition's repair
+  finds them needed with the SRAM's own wire counted, not one beside
+  each input. A diode at each of the 88 SRAM inputs of a partition whose
+  driver stands more than 20 um away at placement (addresses, enables
+  and clocks) would add about 479 um2 and take the partition's utilization
+  to about 53.02%, over the own check's tolerance. A new route is
+  judged by the same counting, and by the own check on the GDS.
 - The slow aged and slow unaged Liberty views of both levels have equal
   timing tables, as in release 1.0, so the view writer appears to leave
   out the grade's derates. The top's sign-off reads the partition's views,
