@@ -235,7 +235,8 @@ The weaknesses known so far are listed below.
   timing tables, as in release 1.0, so the view writer appears to leave
   out the grade's derates. The top's sign-off reads the partition's views,
   and the flat timing check, which times the netlists with the derates,
-  passes (+0.004 ns).
+  passes (its setup slack is the flat figure in the table of targets
+  above).
 - Nothing checks the spread of the `clk_tref` leaves, which the Gray-count
   skew bound of section 4.2 relies on.
 
