@@ -843,8 +843,17 @@ what each is read for.
      - the clocks, exceptions, derates and port budgets as signed off (sections 3 and 4), for chip timing and flat timing of the block
 
 Each Liberty view was written from one corner's session with the clocks
-propagated, so its arcs include the level's own clock tree and the
-grade's derates of that corner. The kit's SRAM views of the fast corner
+propagated, so its arcs include the level's own clock tree. The view
+writer applies no timing derate, so each arc holds the corner's
+underated delay, and the slow aged and slow unaged views have the same
+tables. The grade's derates reach the block at chip level from the
+hand-off SDC of the corner, whose cell derates apply to the block's
+delay arcs as to any cell's (a clock-to-output arc of 1.492 ns reads
+1.629 ns under the slow aged late derate of 1.092). They do not apply
+to the block's setup and hold checks at its inputs, so the paths across
+the boundary are judged with the derates by the flat timing check of
+``make checks``, which times both levels' netlists with their
+parasitics. The kit's SRAM views of the fast corner
 are at -55 C, so the partition's fast-corner timing rests on a view 15 C
 colder than that of its cells.
 

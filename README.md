@@ -231,12 +231,15 @@ The weaknesses known so far are listed below.
   and clocks) would add about 479 um2 and take the partition's utilization
   to about 53.02%, over the own check's tolerance. A new route is
   judged by the same counting, and by the own check on the GDS.
-- The slow aged and slow unaged Liberty views of both levels have equal
-  timing tables, as in release 1.0, so the view writer appears to leave
-  out the grade's derates. The top's sign-off reads the partition's views,
-  and the flat timing check, which times the netlists with the derates,
-  passes (its setup slack is the flat figure in the table of targets
-  above).
+- The view writer applies no timing derate, so the slow aged and slow
+  unaged Liberty views of both levels have equal timing tables, as in
+  release 1.0, and the grade's derates reach a block's delay arcs only
+  from the SDC of the level above (integration notes, section 10). They
+  do not reach the block's setup and hold checks at its inputs, so the
+  top's sign-off, which reads the partition's views, judges those checks
+  underated. The flat timing check, which times the netlists with the
+  derates, passes (its setup slack is the flat figure in the table of
+  targets above).
 - Nothing checks the spread of the `clk_tref` leaves, which the Gray-count
   skew bound of section 4.2 relies on.
 
