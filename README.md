@@ -129,12 +129,35 @@ The weaknesses known so far are listed below.
   phase target and sends replacement words (specification, section 6.8).
 - Mutants survive within the bars, five of the partition's draw (8, 16,
   93, 94 and 107) and seven of the top's (23, 28, 31, 92, 98, 108 and
-  109), and no new test was written for them. Partition 94 holds
-  `timestamp_overdue` at 0, so an overdue timestamp is not exercised by
-  the bench, and partition 93 is a redundant `!placed` term of the
-  gearbox. Top 92 moves a jump of the read position that meets a wrap,
-  or follows a stall, by 8 bits (3.3 ns), inside the 7 ns that the
-  bench's recentering check allows.
+  109). No new test was written for them. By reasoning, 92 and 109
+  change a port out of the bench's reach, and the others but 108
+  change none:
+  - Top 92 moves a jump of the read position that meets a wrap, or
+    follows a stall, by 8 bits (3.3 ns), inside the 7 ns that the
+    bench's recentering check allows.
+  - Top 109 loads the fill target in every cycle of a placement, not
+    only at its end. It can change `fill_alarm` only during the 51 or so
+    core cycles of a recentering's measurement, and no read of `STATUS`
+    in the bench met such a change.
+  - Partition 94 holds `timestamp_overdue` at 0. The count behind it
+    cannot reach 8,191 cycles in lock, because the top delivers every
+    slot's bytes in every OTU2 row and a locked ODU1 framer checks a
+    timestamp in every frame. A probe of the bench's runs (not kept)
+    read at most 6,581 cycles.
+  - Partition 93 is a redundant `!placed` term of the gearbox.
+  - Partition 107 loads the phase error one cycle late, five cycles
+    before anything reads it.
+  - Partition 8 and 16 set reset values that the first cycle after
+    release overwrites with the same value, and top 23 and 28 touch
+    state that the partition's own reset clears two cycles later (design
+    review, RV-7).
+  - Top 108 drops the reset of `scheduled_shift`, so the gearbox's word
+    window can shift in the first four cycles after reset, before any
+    client is placed. Why no port shows it was not traced further.
+  - Top 31 differs only at a phase error of 0, where -0 equals 0.
+  - Top 98 lets the MFAS check update `frame_unjustified` in the cycle
+    in which the offset lock drops. The first MFAS read after the lock
+    returns sets it again before any client byte is delivered.
 - The partition keeps every register as the RTL writes it, so that the
   comparison with the RTL can pair them, which costs about 5% of its
   synthesized area.
