@@ -619,9 +619,9 @@ listed below.
      - run
    * - ``demapper``
      - TopMetal2
-     - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``
+     - horizontal straps, the supply pins, ``VSS`` 30 um below each ``VDD``, and a last ``VDD`` strap 14.22 um above the northmost ``VSS`` at the north edge (y 1296.00 to 1300.00 um)
      - 4.00 um
-     - 60.00 um for each net
+     - 60.00 um for each net, the last ``VDD`` strap aside
      - R10
    * - ``demapper``
      - TopMetal1

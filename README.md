@@ -57,14 +57,17 @@ margin, and the project's own antenna check reads both levels' GDS
 clone of 92560e3 with an empty build folder, with
 `make flow handoff THREADS=8`, and signed off the partition with
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at its views commit
-8c89f9c: SIGNOFF PASS (30 passed, with the lock check not applicable
-in a clone outside the project's folder). R9's top failed the own trunk check
+8c89f9c: SIGNOFF PASS (30 passed). Four checks were not applicable
+there: the lock, in a clone outside the project's folder, frozen (no
+ECO), levels (no hardened block inside) and record (the figures were
+written to runs/signoff.csv, not compared). R9's top failed the own trunk check
 at one partition clock pin, so R10 built the top again at f8f8630 on
 R9's partition, with each partition's clock driver aligned under its
 pin. Its views were committed in 43b905d, and the top was signed off
 there with `signoff run signoff/demapper.toml --record` and
 `make checks`: SIGNOFF PASS at `demapper` (31 passed, levels included,
-the lock not applicable as above), and every own check passes (CHECKS
+with lock, frozen and record not applicable as above), and every own
+check passes (CHECKS
 PASS), the antenna and trunk checks included. Both levels also pass
 `signoff run --release` on the same build, the lock and every planted
 fault included. `signoff/pending` is
