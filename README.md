@@ -187,8 +187,9 @@ The weaknesses known so far are listed below.
 - The top's TopMetal2 straps are signed off as ideal supplies over their
   whole length, so the chip must feed them along their length
   (integration notes, section 7).
-- The bench's twelve runs took 35 to 62 seconds together in release
-  1.1's runs, more on a loaded machine, against the 40 seconds that the
+- The bench's twelve runs took 36 to 53 seconds together in the
+  sign-off of runs R9 and R10 and in the release run, more on a loaded
+  machine, against the 40 seconds that the
   sign-off's function rules ask for, so gate-level and mutant runs are
   slower than they should be.
 - The second alignment seed of release 1.0's bench gave its run to the
