@@ -162,8 +162,10 @@ The weaknesses known so far are listed below.
     in which the offset lock drops. The first MFAS read after the lock
     returns sets it again before any client byte is delivered.
 - The partition keeps every register as the RTL writes it, so that the
-  comparison with the RTL can pair them, which costs about 5% of its
-  synthesized area.
+  comparison with the RTL can pair them, which costs 4.8% of its
+  synthesized cell area. `flow/tcl/synth.tcl` gives 404,242 um2 with
+  `KEEP_REGISTERS=1`, as the flow runs it, and 385,659 um2 with
+  `KEEP_REGISTERS=0`, on the release 1.1 RTL.
 - Setup at the partition's slow corner aged has 0.043 ns to spare (flat
   0.043 ns), on the path from `u_packer.lane[0]` through a
   fan-out tree and a chain of wire buffers to `u_buffer.write_data[13]`
