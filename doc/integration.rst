@@ -869,6 +869,25 @@ refers the port budgets to the mean clock arrival, and the Tcl variable
 read. The sign-off DRC of both levels (runs R9 and R10) did not check metal
 density, so the chip's density check is the first on the block.
 
+The rest of the hand-off is written outside ``build/handoff/``, as the
+table below lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - written by
+     - file
+   * - long-life set-up
+     - ``scripts/grade.py`` (``make -C flow grade``), from the installed kit
+     - ``build/grade/grade.tcl`` and ``build/grade/aging.tcl``
+   * - timing reports, slow and fast, aged and unaged, of the partition, the top and the flat design
+     - ``make reports``
+     - ``build/reports/LEVEL/MODE_CORNER_AGE.rpt``, summarized in ``runs/timing_summary.rst``
+   * - trunk report of each level
+     - ``make checks``
+     - ``build/checks/LEVEL/trunk.rpt``, head and verdict in ``runs/trunk_report_excerpt.rst``
+
 11 Antenna values
 =================
 
